@@ -1,0 +1,308 @@
+Zapaleria-SCD decoder core specification
+========================================
+
+The core decodes two distance-9 rotated surface-code qubits for the
+room-temperature controller of a superconducting quantum processor. X and Z
+checks are decoded apart, so the core has four identical lanes, one for each
+qubit and check type. Each lane runs a sliding-window collision-clustering
+decoder on a register lattice. Syndrome rounds arrive every 1 us on a 32-bit
+stream from the link receiver on the west side, and corrections leave on a
+32-bit stream to the correction transmitter on the east side. An APB3
+register file on its own clock holds the lane enables, the window settings and
+the memory BIST control and status.
+
+The core is built in sky130 (``sky130_fd_sc_hd``) at 75 MHz and signed off at
+two levels: the lane partition ``scd_lane``, placed four times, and the core
+``scd_core``, which holds the lanes, six SRAM macros and the shared logic.
+Ports and registers are specified in the interface document. This document
+defines the decode bit by bit, the data path, the clocks and resets, the
+floorplan and the main sizes and margins.
+
+Lattice
+-------
+
+For one check type there are 40 checks (sites), 63 data qubits shared by two
+sites and 18 data qubits on a boundary. We draw the sites as 8 rows of 5 and
+number them ``s = 5r + c`` (row ``r`` 0 to 7, column ``c`` 0 to 4). Every
+spatial edge is one data qubit and joins two adjacent rows, or a site of row 0
+or row 7 to the boundary. The link receiver and transmitter own the mapping of
+physical checks and qubits to these indices. Both check types give the same
+graph, so the four lanes are identical.
+
+Spatial edges are numbered ``j`` = 0 to 80 from top to bottom:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - joins
+   * - ``j = 2c`` and ``2c + 1`` for ``c`` = 0 to 3, ``j = 8`` for ``c`` = 4
+     - site ``(0, c)`` to the top boundary
+   * - ``j = 9 + 9r + 2c`` for ``c`` = 0 to 4 (vertical)
+     - ``(r, c)`` to ``(r+1, c)``, for ``r`` = 0 to 6
+   * - ``j = 9 + 9r + 2c + 1`` for ``c`` = 0 to 3, ``r`` even (diagonal)
+     - ``(r, c)`` to ``(r+1, c+1)``
+   * - ``j = 9 + 9r + 2c + 1`` for ``c`` = 0 to 3, ``r`` odd (diagonal)
+     - ``(r, c+1)`` to ``(r+1, c)``
+   * - ``j = 72`` for ``c`` = 0, ``j = 71 + 2c`` and ``72 + 2c`` for ``c`` = 1 to 4
+     - site ``(7, c)`` to the bottom boundary
+
+Every site then has four spatial edges, except the eight sites of weight 2
+(``(r, 4)`` for even ``r`` and ``(r, 0)`` for odd ``r``), which have two. A
+temporal edge joins site ``s`` of one round to site ``s`` of the next round; a
+grown temporal edge is a measurement error and never gives a correction.
+
+The two boundary edges of one site give the same syndrome, so no decoder can
+tell them apart. The peeler always takes the lower index. A correction is
+right when the error and the correction together have no defect and cross the
+top boundary an even number of times (an odd count is a logical error).
+
+.. list-table:: Words
+   :header-rows: 1
+
+   * - word
+     - bits
+     - contents
+   * - round word
+     - 64
+     - bit ``s`` is the defect of site ``s`` (0 to 39), bits 40 to 63 zero
+   * - mask word
+     - 128
+     - bits 0 to 80 grown spatial edges, bit ``81 + s`` grown temporal edge
+       from site ``s`` to the next round, bit 121 overrun, bits 124:122 growth
+       steps used, bits 127:125 zero
+
+Window
+------
+
+Each lane holds a window of ``WINDOW`` rounds (a parameter, 9 as built),
+numbered ``w`` = 0 (oldest) to ``WINDOW - 1`` (newest). Per site it keeps the
+defect ``D``, the cluster's odd flag ``P`` and its boundary flag ``B``. Per
+edge it keeps one grown bit: the spatial edges of every round, the temporal
+edges between rounds ``w`` and ``w + 1``, and the future edge of each site of
+the newest round, which leads out of the window and counts as a boundary. At
+``WINDOW`` = 9 that is 729 spatial, 320 temporal and 40 future edge bits, and
+1,080 site bits.
+
+A site is a member when it holds a defect or has at least one grown edge. A
+cluster is a connected set of members joined by grown edges. A site is active
+when it is a member, ``P = 1`` and ``B = 0``.
+
+Load and shift
+~~~~~~~~~~~~~~
+
+A lane counts the rounds loaded since its window started (after reset, or
+when the lane is enabled). When a round is loaded:
+
+1. The window shifts by one round. The new round 0 is the old round 1 with
+   the pushes of the last commit cleared (see temporal pushes), and the new
+   round ``WINDOW - 1`` is the loaded round.
+2. Every grown bit is cleared, ``P`` is set to ``D`` and ``B`` is cleared.
+3. If fewer than ``WINDOW`` rounds have been loaded since the window started,
+   nothing is decoded or committed. Otherwise the window is decoded and round
+   0 is committed. The first committed round is the first round loaded after
+   the start.
+
+Growth step
+~~~~~~~~~~~
+
+One growth step takes one cycle and uses the state before the step:
+
+- Every edge with at least one active end becomes grown. A boundary edge or
+  future edge becomes grown when its site is active.
+- A site that was not a member and is reached (it has a newly grown edge
+  whose other end is active) gets ``P = 1``.
+- A site that newly grows a boundary edge or a future edge gets ``B = 1``.
+
+The contact test fires when any of these holds:
+
+1. a site is reached through two or more newly grown edges whose other ends
+   are active,
+2. a newly grown inner edge (spatial or temporal) joins two sites that were
+   both members before the step,
+3. a boundary edge or future edge is newly grown.
+
+The lattice is bipartite, so fronts mostly meet at a site and the first term
+is needed. It also fires inside one growing cluster from its second step on,
+which costs a wave but is harmless.
+
+Merge wave
+~~~~~~~~~~
+
+After every growth step whose contact test fired, the merge wave rewrites
+``P`` and ``B`` of every site. It takes 15 cycles: a down pass over rows 0 to
+7, one row per cycle, then an up pass over rows 6 to 0.
+
+A lattice row here is one row of 5 sites across every round of the window. A
+fragment is a run of sites of one column of one row, in consecutive rounds,
+joined by grown temporal edges. A fragment's own parity is the XOR of ``D``
+over its sites, and its own boundary bit is set when one of its sites has a
+grown boundary edge or future edge. Spatial edges join fragments of adjacent
+rows. A site of row ``r + 1`` is a join site when two or more of its spatial
+edges to row ``r`` are grown.
+
+Each fragment of rows 0 to 6 with at least one grown edge down to row
+``r + 1`` has one designated edge. It is the first of its grown down edges in
+this order: edges into a join site before other edges, then the lowest round,
+then the vertical edge before the diagonal. The fragment of row ``r + 1`` at
+the far end is the fragment's designated child. A fragment with no grown down
+edge is a root. Every fragment of row 7 is a root.
+
+- Down pass, row ``r`` = 0 to 7: every fragment takes ``P`` = its own parity
+  XOR the ``P`` of every fragment of row ``r - 1`` whose designated child it
+  is, and ``B`` = its own boundary bit OR the ``B`` of those fragments. All
+  its sites are written.
+- Up pass, row ``r`` = 6 to 0: every fragment that has a designated child
+  takes that child's ``P`` and ``B``. Roots keep their values.
+
+Every member then holds the flags of the root that its chain of designated
+children ends in. The flags are exact when all chains of a cluster end in one
+root. Where the chains of one cluster end in several roots, each root holds
+the parity and boundary bit of its own part only. A part whose root holds no
+defect then reads even and stops growing, while the rest of the cluster goes
+on. For every case named under exact cases below, each site's activity is the
+same as with exact flags, although the flags themselves may differ (a lone
+boundary error on edge 0 grows into ``(1, 0)`` and ``(1, 1)``, and the second
+becomes a root of its own). Sites that are not members get ``P = 0`` and
+``B = 0``.
+
+Stop and overrun
+~~~~~~~~~~~~~~~~
+
+The decode runs growth steps, each followed by a wave when its contact test
+fired, until no site is active or the step limit is reached. The step limit
+is the register setting ``MAX_STEPS`` (1 to 4, reset value 4). Four steps
+reach a boundary from any site and join two defects up to eight edges apart.
+If a site is still active after the last step, the lane commits anyway and
+sets the overrun bit of the mask word. The decode takes at most
+4 x (1 + 15) = 64 cycles.
+
+Commit and temporal pushes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit is the mask word of round 0: its 81 spatial edges, its 40 temporal
+edges to round 1, the overrun bit and the number of growth steps run.
+
+Temporal pushes are decided from rounds 0 and 1 alone. A defect of round 0
+whose temporal edge to round 1 is grown, and whose site in round 1 also holds
+a defect, is pushed: both defects are consumed by a measurement error. The
+lane clears the pushed sites of round 1 when the window next shifts, so the
+next window never sees the consumed defect.
+
+Peel
+~~~~
+
+The peeler turns each committed mask into corrections. For round ``t`` of a
+lane it reads the defects of rounds ``t`` and ``t + 1`` back from the round
+buffer and keeps the lane's carry, the sites pushed out of round ``t`` by the
+previous mask. The defects of round ``t`` are its stored defects with the
+carry cleared. It applies the push rule above with the grown temporal edges
+of the mask, removes the pushed defects and keeps them as the new carry.
+
+The remaining defects of round ``t`` are then moved along the grown spatial
+edges of the mask. Moving a defect along an edge flips that edge's correction
+bit and toggles the defect at the far end. Two sweeps are made, and within a
+row every move is decided from the state before that row's moves:
+
+- Down sweep, row ``r`` = 0 to 7. A defect moves along a grown edge to a
+  defect in row ``r + 1`` if it has one, else leaves through a grown boundary
+  edge, else moves along a grown edge to row ``r + 1``, preferring an edge
+  into a site that has two or more grown edges to row ``r``. Ties go to the
+  lowest edge index.
+- Up sweep, row ``r`` = 7 to 0. A defect moves along a grown edge to a
+  defect in row ``r - 1``, else leaves through a grown boundary edge, else
+  moves along a grown edge to row ``r - 1``, preferring an edge into a site
+  that has two or more grown edges to row ``r``. Ties go to the lowest edge
+  index.
+
+A defect left after both sweeps is unresolved and is counted in the packet.
+The up sweep corrects short chains towards the top boundary (two errors that
+leave one defect in row 1) that a down sweep alone would send the wrong way.
+
+Correction packet
+~~~~~~~~~~~~~~~~~
+
+Every committed round gives one packet of four beats on ``cor_``: a header and
+three data beats. Every beat carries the lane and round tags, and
+``cor_last`` marks the third data beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - contents
+   * - header
+     - 0
+     - overrun
+   * -
+     - 3:1
+     - growth steps run (0 to 4)
+   * -
+     - 9:4
+     - defects of the round after the carry (0 to 40)
+   * -
+     - 15:10
+     - pushed defects (0 to 40)
+   * -
+     - 31:16
+     - zero
+   * - data 0
+     - 31:0
+     - correction bits of edges 0 to 31
+   * - data 1
+     - 31:0
+     - correction bits of edges 32 to 63
+   * - data 2
+     - 16:0
+     - correction bits of edges 64 to 80
+   * -
+     - 22:17
+     - unresolved defects (0 to 40)
+   * -
+     - 31:23
+     - zero
+
+Everything in the header is known when the peeler takes the mask, so the
+header leaves on time. The unresolved count is known only after both sweeps
+and travels in the last beat.
+
+Exact cases
+~~~~~~~~~~~
+
+These must decode exactly, round by round, with no overrun and no unresolved
+defect, in the model and in the testbench: each of the 81 single data errors,
+errors on every boundary edge of rows 0 and 7, a single measurement error,
+two data errors far apart, and two defects two edges apart in one row, joined
+through the row above or the row below. Exactly means that the corrections of
+the error's round, and no others, are right in the sense given under
+Lattice.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The wave's flags differ from a plain connected-component computation when
+  the designated chains of one cluster end in several roots. With 0.3% data
+  and 0.3% measurement errors, 68.7% of waves differ somewhere in ``P`` or
+  ``B``, but only 4.5% differ in some site's activity, and 2.9% of decodes
+  commit a mask other than a decode with exact flags would. Overruns come
+  from this alone. The figures are from the model's summary (2,000 shots of
+  40 rounds, seed 2027).
+- A defect of round ``t`` whose partner lies in a later round at another
+  site (a data error whose second check is misread in the same round, or a
+  misread followed by a data error at that site) is not carried forward,
+  because the push rule needs a defect at the same site. In rows 1 to 6 the
+  peeler reports it unresolved and the partner is decoded alone in the next
+  window. In rows 0 and 7 it leaves through its own boundary edge, which is
+  still a right correction. Of the 144 placements of each of these two
+  shapes, 108 leave a defect.
+- A check misread in two consecutive rounds gives defects in rounds ``t`` and
+  ``t + 2`` at one site. Neither is pushed, and 30 of the 40 sites leave a
+  defect.
+- Two data errors that form a chain from row ``r`` to row ``r + 2`` leave a
+  defect in 7 of 200 placements.
+
+A wider push rule (an odd oldest-round fragment with no spatial boundary
+passes one defect over a grown temporal edge) would mend the second and third
+items. The lane would have to peel the oldest round itself to apply it before
+the next window, and that does not fit the latency budget as planned.

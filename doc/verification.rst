@@ -1,0 +1,72 @@
+Verification plan
+=================
+
+The reference model decodes a syndrome stream into the correction stream bit
+for bit, following the specification. It writes the test vectors that the
+testbenches read, and it checks the exact cases against the error that was
+injected. The self-checking testbench of ``scd_core`` drives the vectors
+through the ports and compares every correction beat with the model's.
+
+Vector files
+------------
+
+The model writes its vectors to ``tests/cases/vectors/`` as text files for
+``$readmemh``. Each file begins with a comment line naming its generator. A
+line whose marker bit is 0 ends the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line per
+     - bits
+   * - ``NAME_rounds.hex``
+     - round sent on ``syn_``, in sending order
+     - 39:0 defects, 46:40 round tag, 49:48 lane, 50 marker
+   * - ``NAME_packets.hex``
+     - expected beat on ``cor_``, in order within each lane
+     - 31:0 data, 38:32 round tag, 41:40 lane, 42 last, 47 marker
+   * - ``NAME_masks.hex``
+     - expected mask word of one lane, in commit order
+     - 127:0 mask word, 128 marker
+   * - ``NAME_lane_rounds.hex``
+     - round loaded into one lane, in order
+     - 39:0 defects, 40 marker
+
+Every case assumes that all four lanes are enabled before its first round,
+``MAX_STEPS`` = 4, and that each lane's window starts at the first round the
+lane receives. Lanes decode independently, so the packets of each lane are
+compared in order and the order between lanes is free. A case ends with
+``WINDOW - 1`` quiet rounds on each lane, so that every round of interest is
+committed.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``workload``
+     - all four lanes at the link's full rate (one round per lane per 75
+       cycles); every beat against the model; prints ``FIGURE
+       cycles_per_round`` and gives the activity for power
+   * - ``latency``
+     - one lane at a time, no contention, including a window whose decode
+       has a contact in all four growth steps; prints ``FIGURE
+       latency_cycles``
+   * - ``bist``
+     - a run passes on all six macros; prints ``FIGURE bist_cycles``; a
+       request under traffic is refused
+   * - ``decode``
+     - the exact cases of the specification, round by round
+   * - resets
+     - each reset alone and together, mid-traffic, at the minimum length,
+       from a random start state, in each cycle of a transfer between clocks,
+       after one and after two earlier register updates, and an access in
+       the first cycle after each reset ends
+   * - backpressure and lanes
+     - ``cor_ready`` low until every buffer is full, then released; lane 3
+       disabled under backpressure while lanes 0 to 2 keep their throughput;
+       a lane re-enabled; tags that break the order
