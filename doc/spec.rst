@@ -306,3 +306,292 @@ A wider push rule (an odd oldest-round fragment with no spatial boundary
 passes one defect over a grown temporal edge) would mend the second and third
 items. The lane would have to peel the oldest round itself to apply it before
 the next window, and that does not fit the latency budget as planned.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``scd_ingest``
+     - core
+     - takes syndrome beats, checks tags, assembles the round, loads an idle
+       lane directly, writes the round buffer, keeps each lane's occupancy
+   * - round buffer
+     - core
+     - two 512x32 macros (low and high half of the round word), address
+       ``{lane, round[6:0]}``, port 0 writes (ingest, BIST), port 1 reads
+       (peeler prefetch, lane catch-up loads)
+   * - ``scd_lane`` x4
+     - partition
+     - window, growth, contact test, merge wave, pushes, commit
+   * - ``scd_commit``
+     - core
+     - commit arbitration, mask-store pointers, catch-up loads, prefetch and
+       the peeler's feed
+   * - mask store
+     - core
+     - four 256x32 macros (bits 32k to 32k+31 of the mask word in macro
+       ``k``), address ``{lane, slot[5:0]}``, port 0 writes (lane commits,
+       BIST), port 1 reads (peeler)
+   * - ``scd_peeler``
+     - core
+     - one peeler for the four lanes, per-lane carry, correction packets
+   * - ``scd_regs``, ``scd_control``
+     - core, ``pclk`` and ``clk``
+     - APB3 register file and the ``clk`` side of every crossing
+   * - ``scd_mbist``
+     - core
+     - one March engine for all six macros
+
+A round stays in the round buffer from arrival until the peeler has peeled
+it, because the peeler reads the committed round's defects, and those of the
+round after it, back from port 1. A lane's 128 slots hold the rounds waiting
+to load, the ``WINDOW`` rounds in the lattice and up to 64 committed rounds in
+the mask store. The slot of a round is its round tag.
+
+Ingest
+~~~~~~
+
+A round is two beats on ``syn_``, the first with defects 0 to 31 and the
+second (``syn_last`` = 1) with defects 32 to 39 in bits 7:0. The completed
+round is written to both round-buffer macros in the cycle after its second
+beat. If the lane is enabled, idle and has no round waiting in the buffer, the
+round is also loaded into the lane directly from the ingest register;
+otherwise the lane loads it later from port 1 of the round buffer, in order.
+Beats for a disabled lane are accepted and dropped, so one lane never blocks
+the others. ``syn_ready`` is low while any enabled lane has all 128 slots in
+use, during reset and during a BIST run.
+
+Each enabled lane expects the round tag after the last round it took. A
+round with another tag is dropped and sets the lane's sticky order error,
+which is cleared when the lane is disabled. Software restarts such a lane by
+disabling and enabling it. A second beat that does not follow a first beat
+of the same lane and round, and a first beat followed by another first beat,
+are framing errors: the incomplete round is dropped and the lane's order error
+is set.
+
+Commit arbitration
+~~~~~~~~~~~~~~~~~~
+
+The four lanes share port 0 of the mask store. A commit is written when the
+lane's 64 slots are not full; when two or more lanes commit in the same
+cycle, a round-robin pointer decides, so a lane waits at most three cycles.
+Port 1 of the round buffer serves the peeler's prefetch first and then the
+lanes' catch-up loads in round-robin order.
+
+Peeler scheduling
+~~~~~~~~~~~~~~~~~
+
+The peeler prefetches the defects of rounds ``t`` and ``t + 1`` of a lane
+while that lane decodes round ``t``, so the reads add no latency. It takes a
+mask from the commit register when its queue is empty and from port 1 of the
+mask store otherwise, serving lanes with waiting masks in round-robin order.
+Packets never interleave. The sweeps of one mask overlap the data beats of
+the previous packet.
+
+Cycle budgets
+-------------
+
+Latency counts from the clock edge that accepts the beat completing a window
+to the edge on which the header beat of that window's committed round is
+first valid at ``cor_valid``. It applies without contention (the peeler idle,
+``cor_ready`` high, no other lane committing in the same cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - lane input register, loaded from the ingest register
+     - 1
+   * - shift, pushes applied, growth state cleared
+     - 1
+   * - decode, at most four growth steps with a wave after each
+     - 64
+   * - mask output register
+     - 1
+   * - commit register, mask-store write, peeler takes the mask
+     - 1
+   * - header beat registered at ``cor_``
+     - 2
+   * - total
+     - 70, limit 74
+
+A lane is busy for at most 68 cycles a round (load, shift, decode, mask
+register and commit), so it sustains one round per 75 cycles with 7 cycles
+spare for the mask-store write port. The peeler needs at most 18 cycles a
+mask with its sweeps overlapping the previous packet's beats, 72 cycles for
+four lanes. Under contention latency may grow. The testbench measures both
+figures.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 13.333 ns (75 MHz), 40 ns (25 MHz) in scan shift
+     - lanes, ingest, buffers, peeler, BIST
+   * - ``pclk``
+     - ``pclk``
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - APB register file
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - case analysis
+   * - ``func``
+     - ``clk`` 13.333 ns, ``pclk`` 50 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0. The BIST select is left free, so
+       BIST paths are timed at 75 MHz
+   * - ``bist``
+     - ``clk`` 13.333 ns, ``pclk`` 50 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST select = 1
+   * - ``shift``
+     - ``clk`` 40 ns on port ``clk``
+     - ``test_mode`` = 1, ``rst_n`` = 1, ``presetn`` = 1. ``scan_en`` is
+       left free so that shift and capture are both timed at 40 ns, and the
+       ``pclk`` domain runs on ``clk`` through the test clock mux
+
+Uncertainty is 0.4 ns for setup and 50 ps for hold in every mode. Derates are
+5% early and late on cells and nets, and 10% on the SRAMs, which have a
+typical view only.
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-stage synchronizer. In test mode the reset wrapper passes the reset pin
+straight through, so a shifted bit can never reset a domain. The settings
+cross to ``clk`` as quasi-static words qualified by a toggle that flips on
+every register write, through a two-stage synchronizer. After every ``rst_n``
+release the ``clk`` side loads the words once, whatever the toggle's level,
+and a ``presetn`` release flips the toggle once, so the core always follows
+the register file. A BIST start crosses as a four-phase request and
+acknowledge that either reset clears. Status crosses back as a snapshot: the
+``pclk`` side requests, the ``clk`` side captures every status word and
+acknowledges, and the ``pclk`` side copies the held words.
+
+Memory BIST
+-----------
+
+The engine runs March C- (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+r0``, ten operations a word) with four data backgrounds (``00000000``,
+``55555555``, ``33333333``, ``0F0F0F0F``) on port 0 of all six macros at once,
+and reads port 1 at the same address in every cycle in which port 0 reads, so
+no read meets a write to the same word. The 256-word macros idle while the
+address is 256 or above. A run takes 4 x 10 x 512 = 20,480 operation cycles
+plus a few cycles of pipeline, under the limit of 25,000. The BIST muxes sit
+on the macro input pins, and read data is compared in the functional capture
+registers, so no functional memory path gets a cycle. Each macro has a sticky
+fail bit, and the engine a done bit.
+
+A start is accepted only while every lane is disabled, no run is in progress
+and ingest, mask store and peeler are empty; otherwise it is refused and the
+refused bit is set. During a run ``syn_ready`` and ``cor_valid`` stay low. At
+its end the occupancies, mask pointers and carries are cleared, because the
+memories then hold test patterns.
+
+Scan
+----
+
+Every flop is a scan flop. Each lane is stitched as four chains, the core's
+own logic as four. Chain lengths are balanced within 10% among each level's
+own four chains, and none is longer than 1,200 flops. Chains are stitched by
+location after placement, with a lockup latch wherever a chain changes clock
+branch, and no chain ends on a synchronizer's first stage. Chains 0 to 3 use
+``scan_in[3:0]`` and ``scan_out[3:0]`` of the core, and chain ``4 + 4k + j``
+is chain ``j`` of lane ``k``.
+
+Floorplan
+---------
+
+Data flows west to east, and so does the floorplan. Every face of an SRAM
+carries signal pins: port 1's data, clock and part of its address lie on the
+top face, port 0's data, mask and part of its address on the bottom face, and
+the rest of the address and the selects on the side faces. Each macro is
+therefore turned (N or FS, never by 90 degrees) so that its read face points
+at its capture registers, and every face gets a channel. The read data pins
+can drive only about 28 fF (about 120 um of wire), so the capture registers
+sit in the channel in front of each read face.
+
+- West column: the two round-buffer macros, the lower one N and the upper
+  one FS, with their read faces across a middle channel of at least 60 um
+  that holds the 64 read capture registers. Their port-0 faces point north
+  and south into 40 um channels. Ingest sits at the west edge beside the
+  ``syn_`` pins.
+- Middle: the four lanes stacked north to south, load pins on their west
+  faces and commit pins on their east faces, with plain channels of at most
+  30 um between them.
+- East spine: the commit bus and the commit register, running past the four
+  lanes.
+- East column: the four mask-store macros, with their write faces meeting in
+  two shared channels of at least 60 um. The read faces of the middle two
+  meet in a channel that holds their capture registers, the peeler and the
+  way out for the ``cor_`` pins. The outer read faces have 40 um channels.
+- South strip: ``scd_regs``, the synchronizers, ``scd_mbist`` and the clock,
+  APB and test pins.
+
+Lanes route on met1 to met4 with their power pins on met4. The core routes on
+met1 to met5 and uses met5 mainly for its power grid, which joins the lanes'
+and the SRAMs' met4 pins.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - size (um)
+     - derivation
+   * - SRAM 512x32
+     - 683.1 x 416.54
+     - kit LEF
+   * - SRAM 256x32
+     - 479.78 x 397.5
+     - kit LEF
+   * - lane
+     - about 700 x 470
+     - about 15,000 cells and 136,000 um2 of cell area, 41% of the outline
+       after synthesis, which taps, clock tree and repair take to about 50%;
+       set from the trial layout
+   * - lane stack
+     - 700 x 1,970
+     - 4 x 470 + 3 x 30
+   * - round-buffer column
+     - 715 x 975
+     - 683.1 + 2 x 15 wide, 2 x 416.54 + 60 + 2 x 40 + 15 high
+   * - mask-store column
+     - 510 x 1,850
+     - 479.78 + 2 x 15 wide, 4 x 397.5 + 2 x 60 + 60 + 2 x 40 high
+   * - core
+     - about 2,300 x 2,150
+     - columns and spine side by side, with 375 um for ingest, spine and
+       channels; the lane stack and a 180 um south strip in height; aspect
+       ratio 1.07 against the limit of 1.5
+
+The clock insertion limit of 6.0 ns from the ``clk`` pin to every flop and
+macro clock pin is split as up to 3.5 ns from the pin to a lane's clock pin
+and up to 2.5 ns inside the lane. The core's own flops and the SRAM clock
+pins are balanced to the lanes' flops. The test clock mux and the clock gates
+each cost a stage inside this budget, and skew stays within 0.8 ns.
+
+The static IR drop limit of 3% per rail is shared between the levels as 1.0%
+inside a lane and 2.0% from the core's supply pins to the lane and SRAM pins,
+with 4 mA assumed for each SRAM (7.2 mW at 1.8 V).
+
+Read data of an SRAM is valid after the falling edge, so the path from the
+macro's read data to its capture register has half a cycle (6.67 ns less the
+macro's read delay and the uncertainty). The BIST compares in the same capture
+registers, so it adds no cycle and no logic to that path.
