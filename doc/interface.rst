@@ -205,7 +205,9 @@ APB
 
 The port is APB3 with no wait states: ``apb_ready`` is high in the access
 phase, except while ``presetn`` is asserted and until its synchronizer
-releases, when it is low and no transfer completes. An access to an address
+releases, when it is low and no transfer completes. An access whose setup
+phase falls in the first cycle after the release gets one wait state. Read
+data and ``apb_slverr`` are registered at the end of the setup phase. An access to an address
 not in the map completes with ``apb_slverr`` = 1, has no effect, and reads
 zero. Writes to read-only registers are ignored without an error.
 
@@ -264,7 +266,7 @@ Registers
 
 Counters wrap. Status registers (0x014 to 0x030) read a snapshot of the
 ``clk`` side that is renewed continuously, at most about 12 ``pclk`` cycles
-old. A macro passed BIST when ``done`` is 1 and its fail bit is 0. ``done``
+old. While the core is in reset they read zero. A macro passed BIST when ``done`` is 1 and its fail bit is 0. ``done``
 and the fail bits are cleared when a run starts. ``refused`` is set by a
 refused request and cleared by the next accepted one.
 
