@@ -34,7 +34,7 @@ module scd_core (
   output logic [19:0]  scan_out
 );
 
-  localparam int WINDOW = 9;
+  localparam int WINDOW = scd_pkg::WINDOW;
 
   // CLOCKS AND RESETS
   logic         core_rst_n;
@@ -255,9 +255,7 @@ module scd_core (
   logic [511:0] msk_data;
   logic [3:0]   sts_busy;
 
-  scd_lane #(
-    .WINDOW (WINDOW)
-  ) u_lane0 (
+  scd_lane u_lane0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .rnd_valid     (rnd_valid[0]),
@@ -275,9 +273,7 @@ module scd_core (
     .scan_out      (scan_out[7:4])
   );
 
-  scd_lane #(
-    .WINDOW (WINDOW)
-  ) u_lane1 (
+  scd_lane u_lane1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .rnd_valid     (rnd_valid[1]),
@@ -295,9 +291,7 @@ module scd_core (
     .scan_out      (scan_out[11:8])
   );
 
-  scd_lane #(
-    .WINDOW (WINDOW)
-  ) u_lane2 (
+  scd_lane u_lane2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .rnd_valid     (rnd_valid[2]),
@@ -315,9 +309,7 @@ module scd_core (
     .scan_out      (scan_out[15:12])
   );
 
-  scd_lane #(
-    .WINDOW (WINDOW)
-  ) u_lane3 (
+  scd_lane u_lane3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .rnd_valid     (rnd_valid[3]),
