@@ -58,13 +58,21 @@
     "data": [
       "tests/cases/vectors"
     ],
-    "seconds": 40,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=bist",
       "+test=decode",
-      "+test=bist"
+      "+test=registers",
+      "+test=backpressure",
+      "+test=lanes",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=sweep_settings +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=sweep_bist +verilator+rand+reset+2 +verilator+seed+15"
     ]
   },
   "spec": "doc/spec.rst",

@@ -46,7 +46,7 @@
     "data": [
       "tests/cases/vectors"
     ],
-    "seconds": 40,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [

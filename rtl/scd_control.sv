@@ -14,6 +14,7 @@ module scd_control (
 
   output logic [3:0]   lane_enable,
   output logic [2:0]   max_steps,
+  output logic         settings_ready,
   output logic         bist_start,
   output logic         bist_refused_pulse,
 
@@ -73,6 +74,8 @@ module scd_control (
       end
     end
   end
+
+  assign settings_ready = load_delay[2];
 
   assign max_steps = ((max_steps_raw == 3'd0) | (max_steps_raw > 3'd4)) ? 3'd4 : max_steps_raw;
 

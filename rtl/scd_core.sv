@@ -84,6 +84,7 @@ module scd_core (
   logic [223:0] ctl_status;
   logic [3:0]   lane_enable;
   logic [2:0]   max_steps;
+  logic         settings_ready;
   logic         bist_start;
   logic         bist_refused_pulse;  // counted inside scd_control
   logic         datapath_idle;
@@ -133,6 +134,7 @@ module scd_core (
     .ctl_status         (ctl_status),
     .lane_enable        (lane_enable),
     .max_steps          (max_steps),
+    .settings_ready     (settings_ready),
     .bist_start         (bist_start),
     .bist_refused_pulse (bist_refused_pulse),
     .datapath_idle      (datapath_idle),
@@ -193,9 +195,11 @@ module scd_core (
   logic [3:0]   occupied_one;
   logic [3:0]   occupied_two;
   logic         ingest_empty;
-  logic         bist_hold;
+  logic         ingest_hold;
 
-  assign bist_hold = bist_busy | bist_start;
+  // Ingest waits for the settings' first load after reset, so no round is
+  // taken while the lanes still read as disabled.
+  assign ingest_hold = bist_busy | bist_start | ~settings_ready;
 
   scd_ingest u_ingest (
     .clk          (clk),
@@ -209,7 +213,7 @@ module scd_core (
     .lane_on      (lane_on),
     .lane_drop    (lane_drop),
     .round_free   (round_free),
-    .bist_hold    (bist_hold),
+    .hold         (ingest_hold),
     .round_valid  (round_valid),
     .round_lane   (round_lane),
     .round_tag    (round_tag),

@@ -13,7 +13,7 @@ module scd_ingest (
   input  logic [3:0]   lane_on,
   input  logic [3:0]   lane_drop,
   input  logic [3:0]   round_free,     // the peeler took the lane's oldest round
-  input  logic         bist_hold,
+  input  logic         hold,
 
   output logic         round_valid,    // ingest register, also the round-buffer write
   output logic [1:0]   round_lane,
@@ -189,7 +189,7 @@ module scd_ingest (
     if (!rst_n)
       syn_ready <= 1'b0;
     else
-      syn_ready <= ~bist_hold & ~|lane_full;
+      syn_ready <= ~hold & ~|lane_full;
   end
 
   always_comb begin

@@ -1,0 +1,1323 @@
+`timescale 1ns/1ps
+
+module scd_core_tb;
+  import scd_bench_pkg::*;
+
+  // CLOCKS
+
+  real  clk_period = 13.333;
+  real  clk_rise = 0.0;
+  real  pclk_rise = 0.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  int   cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+      if (clk)
+        clk_rise = $realtime;
+    end
+  end
+
+  initial begin
+    #(PCLK_PHASE_NS);
+    forever begin
+      pclk = 1'b1;
+      pclk_rise = $realtime;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // DESIGN
+
+  logic        syn_valid = 1'b0;
+  logic        syn_ready;
+  logic [31:0] syn_data = '0;
+  logic [1:0]  syn_lane = '0;
+  logic [6:0]  syn_round = '0;
+  logic        syn_last = 1'b0;
+  logic        cor_valid;
+  logic        cor_ready = 1'b1;
+  logic [31:0] cor_data;
+  logic [1:0]  cor_lane;
+  logic [6:0]  cor_round;
+  logic        cor_last;
+  logic        apb_sel = 1'b0;
+  // The register file sees pclk through the test clock mux, one cell later
+  // than this bench. Inputs change shortly after the edge, as a real master's
+  // would, so a zero-delay simulation cannot race the muxed clock.
+  localparam realtime APB_DRIVE_NS = 1.0;
+  logic        apb_enable = 1'b0;
+  logic        apb_write = 1'b0;
+  logic [11:0] apb_addr = '0;
+  logic [31:0] apb_wdata = '0;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  scd_core dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .syn_valid  (syn_valid),
+    .syn_ready  (syn_ready),
+    .syn_data   (syn_data),
+    .syn_lane   (syn_lane),
+    .syn_round  (syn_round),
+    .syn_last   (syn_last),
+    .cor_valid  (cor_valid),
+    .cor_ready  (cor_ready),
+    .cor_data   (cor_data),
+    .cor_lane   (cor_lane),
+    .cor_round  (cor_round),
+    .cor_last   (cor_last),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_addr   (apb_addr),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // REPORTING
+
+  scd_scoreboard book = new();
+  string         test_name = "workload";
+  real           watchdog_ns = 2.0e6;
+  bit            finished = 1'b0;
+  bit            judging = 1'b0;
+
+  function automatic void fail(string message);
+    book.fail(message);
+  endfunction
+
+  task automatic finish_run();
+    finished = 1'b1;
+    if (book.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, book.errors, book.first_error);
+    $finish;
+  endtask
+
+  initial begin
+    forever begin
+      #5000;
+      if (!finished && $realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
+        finish_run();
+      end
+    end
+  end
+
+  // SYNDROME DRIVER AND CORRECTION MONITOR
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    book.now = cycle;
+    book.driver_edge(syn_valid, syn_ready, rst_n, judging);
+    book.monitor_edge(rst_n, judging, cor_valid, cor_ready, {cor_last, cor_lane, cor_round, cor_data});
+    syn_valid <= book.drive_valid;
+    syn_lane <= book.drive_lane;
+    syn_round <= book.drive_round;
+    syn_last <= book.drive_last;
+    syn_data <= book.drive_data;
+    cor_ready <= book.drive_ready;
+  end
+
+  // The syn_ inputs are inverted for half a nanosecond after each falling edge. syn_ready must not follow them,
+  // since it may depend on nothing the receiver drives in the same cycle.
+  always @(negedge clk) begin
+    logic previous;
+    logic [42:0] saved;
+    if (judging && rst_n) begin
+      previous = syn_ready;
+      saved = {syn_valid, syn_last, syn_lane, syn_round, syn_data};
+      {syn_valid, syn_last, syn_lane, syn_round, syn_data} <= ~saved;
+      #0.5;
+      if (rst_n && syn_ready !== previous)
+        fail($sformatf("syn_ready went from %0d to %0d when syn_ inputs changed in the middle of a cycle", previous,
+                       syn_ready));
+      {syn_valid, syn_last, syn_lane, syn_round, syn_data} <= saved;
+    end
+  end
+
+  // APB MASTER
+
+  typedef enum logic [2:0] {
+    APB_WRITE,
+    APB_READ,
+    APB_CHECK,
+    APB_UNMAPPED_READ,
+    APB_UNMAPPED_WRITE,
+    APB_ANY_WRITE       // may be cut short by presetn
+  } apb_kind_t;
+
+  typedef struct packed {
+    apb_kind_t   kind;
+    logic [11:0] address;
+    logic [31:0] data;   // write data or the value expected
+    logic [31:0] mask;
+  } apb_request_t;
+
+  apb_request_t apb_queue [$];
+  string        apb_labels [$];
+  int           apb_posted = 0;
+  int           apb_served = 0;
+  logic [31:0]  apb_result = '0;
+  bit           apb_done = 1'b0;
+  int           apb_waits = 0;
+  event         apb_setup;
+  bit           apb_judging = 1'b0;
+  int           pclk_since_release = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      pclk_since_release = 0;
+      if (apb_judging && apb_ready)
+        fail("apb_ready high while presetn is asserted");
+    end else if (pclk_since_release < 1000000)
+      pclk_since_release++;
+  end
+
+  // Requests queued together go out back to back, with the next setup phase in the cycle after the access phase.
+  initial begin
+    apb_request_t request;
+    string        label;
+    bit           write;
+    bit           done;
+    bit           slverr;
+    logic [31:0]  data;
+    int           waits;
+    int           since;
+    forever begin
+      @(posedge pclk);
+      while (apb_queue.size() > 0) begin
+        request = apb_queue.pop_front();
+        label = apb_labels.pop_front();
+        write = request.kind inside {APB_WRITE, APB_UNMAPPED_WRITE, APB_ANY_WRITE};
+        apb_sel <= #(APB_DRIVE_NS) 1'b1;
+        apb_enable <= #(APB_DRIVE_NS) 1'b0;
+        apb_write <= #(APB_DRIVE_NS) write;
+        apb_addr <= #(APB_DRIVE_NS) request.address;
+        apb_wdata <= #(APB_DRIVE_NS) write ? request.data : book.random_word();
+        -> apb_setup;
+        @(posedge pclk);
+        done = 1'b0;
+        slverr = 1'b0;
+        data = '0;
+        waits = 0;
+        since = 0;
+        if (presetn) begin
+          apb_enable <= #(APB_DRIVE_NS) 1'b1;
+          forever begin
+            @(posedge pclk);
+            if (!presetn)
+              break;
+            if (waits == 0)
+              since = pclk_since_release;
+            if (apb_ready) begin
+              data = apb_rdata;
+              slverr = apb_slverr;
+              done = 1'b1;
+              break;
+            end
+            waits++;
+            if (waits > 64) begin
+              fail($sformatf("APB access to %h still waiting after 64 pclk cycles", request.address));
+              break;
+            end
+          end
+        end
+        apb_sel <= #(APB_DRIVE_NS) 1'b0;
+        apb_enable <= #(APB_DRIVE_NS) 1'b0;
+
+        if (done && waits > 0 && since > APB_RELEASE_EDGES)
+          fail($sformatf("APB access to %h took %0d wait states, %0d pclk cycles after presetn", request.address,
+                         waits, since));
+        case (request.kind)
+          APB_UNMAPPED_READ:
+            if (!done || !slverr || data != '0)
+              fail($sformatf("read of unmapped %h: done %0d, apb_slverr %0d, data %h", request.address, done, slverr,
+                             data));
+          APB_UNMAPPED_WRITE:
+            if (!done || !slverr)
+              fail($sformatf("write to unmapped %h: done %0d, apb_slverr %0d", request.address, done, slverr));
+          APB_ANY_WRITE: ;
+          default:
+            if (!done)
+              fail($sformatf("APB %s %h did not complete", write ? "write to" : "read of", request.address));
+            else if (slverr)
+              fail($sformatf("APB %s %h answered apb_slverr", write ? "write to" : "read of", request.address));
+            else if (request.kind == APB_CHECK && ((data ^ request.data) & request.mask) != '0)
+              fail($sformatf("%s: %h reads %h, expected %h under mask %h", label, request.address, data,
+                             request.data, request.mask));
+        endcase
+        if (done && write && !slverr && request.address[11:2] inside {ADDR_LANE_ENABLE[11:2], ADDR_MAX_STEPS[11:2]})
+          book.updates++;
+        apb_result = data;
+        apb_done = done;
+        apb_waits = waits;
+        apb_served++;
+      end
+    end
+  end
+
+  task automatic apb_post(apb_kind_t kind, logic [11:0] address, logic [31:0] data, string label = "");
+    apb_queue.push_back({kind, address, data, 32'hFFFF_FFFF});
+    apb_labels.push_back(label);
+    apb_posted++;
+  endtask
+
+  task automatic apb_wait_all();
+    while (apb_served < apb_posted)
+      @(posedge pclk);
+  endtask
+
+  task automatic apb_call(apb_kind_t kind, logic [11:0] address, logic [31:0] data, logic [31:0] mask, string label);
+    int ticket;
+    apb_queue.push_back({kind, address, data, mask});
+    apb_labels.push_back(label);
+    apb_posted++;
+    ticket = apb_posted;
+    while (apb_served < ticket)
+      @(posedge pclk);
+  endtask
+
+  task automatic apb_write_word(logic [11:0] address, logic [31:0] data);
+    apb_call(APB_WRITE, address, data, '1, "");
+  endtask
+
+  task automatic apb_read_word(logic [11:0] address);
+    apb_call(APB_READ, address, '0, '1, "");
+  endtask
+
+  task automatic apb_check(logic [11:0] address, logic [31:0] value, logic [31:0] mask, string label);
+    apb_call(APB_CHECK, address, value, mask, label);
+  endtask
+
+  // An access set up in the first pclk cycle after presetn is released gets exactly one wait state.
+  task automatic apb_first_check(logic [11:0] address, logic [31:0] value, string label);
+    apb_check(address, value, '1, label);
+    if (apb_done && apb_waits != 1)
+      fail($sformatf("%s: %0d wait states, expected one", label, apb_waits));
+  endtask
+
+  task automatic apb_unmapped(logic [11:0] address);
+    apb_call(APB_UNMAPPED_READ, address, '0, '1, "");
+    apb_call(APB_UNMAPPED_WRITE, address, '1, '1, "");
+  endtask
+
+  // WAITS
+
+  task automatic wait_pclk(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  task automatic wait_clk(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_lane_quiet(int lane);
+    int start;
+    start = cycle;
+    while (book.lane_sending(lane) && cycle - start <= 20000)
+      @(posedge clk);
+    if (book.lane_sending(lane))
+      fail($sformatf("lane %0d rounds still waiting to be sent after 20000 cycles", lane));
+  endtask
+
+  task automatic wait_drain(int limit, string what);
+    int start;
+    start = cycle;
+    while (!book.drained() && cycle - start <= limit)
+      @(posedge clk);
+    if (!book.drained())
+      book.give_up(what, limit);
+    wait_clk(40);
+  endtask
+
+  task automatic wait_packets(int count);
+    int start;
+    start = cycle;
+    while (cycle - start < 20000 && !(book.received[0] >= count && book.received[1] >= count
+                                      && book.received[2] >= count && book.received[3] >= count))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_syn_ready(bit level, int limit, string what);
+    int start;
+    start = cycle;
+    while (syn_ready !== level && cycle - start <= limit)
+      @(posedge clk);
+    if (syn_ready !== level)
+      fail($sformatf("%s: syn_ready not %0d after %0d cycles", what, level, limit));
+  endtask
+
+  // SETTINGS
+
+  // A lane is enabled only when none of its rounds is in flight, because the first round after the change must
+  // start the window. With a step limit given, MAX_STEPS and LANE_ENABLE are written back to back, and the second
+  // write crosses while the first is still in flight.
+  task automatic set_lanes(logic [3:0] enables, int steps = -1);
+    logic [3:0] was;
+    was = book.reg_lane_enable[3:0];
+    for (int l = 0; l < LANES; l++)
+      if (enables[l] && !was[l])
+        wait_lane_quiet(l);
+    for (int l = 0; l < LANES; l++)
+      if (was[l] && !enables[l])
+        book.cut_lane(l);
+    if (steps >= 0) begin
+      apb_post(APB_WRITE, ADDR_MAX_STEPS, steps);
+      apb_post(APB_WRITE, ADDR_LANE_ENABLE, {28'b0, enables});
+      apb_wait_all();
+      apb_check(ADDR_MAX_STEPS, steps, '1, "MAX_STEPS written back to back");
+      apb_check(ADDR_LANE_ENABLE, {28'b0, enables}, '1, "LANE_ENABLE written back to back");
+    end else
+      apb_write_word(ADDR_LANE_ENABLE, {28'b0, enables});
+    book.reg_lane_enable = {28'b0, enables};
+    wait_clk(SETTLE_CYCLES);
+    if (steps >= 0)
+      book.core_steps = book.effective_steps(steps);
+    for (int l = 0; l < LANES; l++) begin
+      if (was[l] && !enables[l])
+        book.close_lane(l);
+      if (enables[l] && !was[l]) begin
+        book.new_epoch(l);
+        book.lane_on[l] = 1'b1;
+        book.next_tag[l] = 7'(book.random_word());
+      end
+    end
+  endtask
+
+  task automatic set_steps(int value);
+    apb_write_word(ADDR_MAX_STEPS, value);
+    wait_clk(SETTLE_CYCLES);
+    book.core_steps = book.effective_steps(value);
+  endtask
+
+  task automatic check_counters(string what);
+    wait_pclk(SNAPSHOT_PCLKS);
+    for (int l = 0; l < LANES; l++)
+      apb_check(ADDR_LANE_COUNT + 12'(4 * l), {16'(book.overruns[l]), 16'(book.received[l])}, '1,
+                $sformatf("%s, LANE_COUNT_%0d", what, l));
+    apb_check(ADDR_UNRESOLVED_COUNT, {16'b0, 16'(book.unresolved_total)}, '1, {what, ", UNRESOLVED_COUNT"});
+  endtask
+
+  task automatic check_errors(logic [3:0] value, string what);
+    wait_pclk(SNAPSHOT_PCLKS);
+    apb_check(ADDR_ERROR_STATUS, {28'b0, value}, '1, what);
+  endtask
+
+  task automatic check_id();
+    apb_read_word(ADDR_ID);
+    if (apb_result != ID_RESET)
+      fail($sformatf("ID reads %h, expected %h", apb_result, ID_RESET));
+    if (apb_result[7:0] != 8'd9)
+      fail($sformatf("window depth %0d, the vectors and probes are for 9", apb_result[7:0]));
+  endtask
+
+  // RESETS
+
+  bit release_settling = 1'b0;
+  int core_release_cycle = 0;
+
+  // Reset edges keep 0.5 ns away from every rising clock edge to avoid a race within one time step.
+  task automatic safe_moment();
+    while ($realtime - clk_rise < 0.5 || clk_rise + clk_period - $realtime < 0.5 || $realtime - pclk_rise < 0.5
+           || pclk_rise + PCLK_PERIOD_NS - $realtime < 0.5)
+      #0.7;
+  endtask
+
+  task automatic settle_after_release();
+    wait_clk(RELEASE_CYCLES);
+    for (int l = 0; l < LANES; l++)
+      if (book.closing[l])
+        book.close_lane(l);
+    book.core_steps = 4;
+    release_settling = 1'b0;
+  endtask
+
+  task automatic assert_resets(bit core, bit apb);
+    safe_moment();
+    if (core) begin
+      rst_n = 1'b0;
+      book.core_reset();
+    end
+    if (apb) begin
+      presetn = 1'b0;
+      book.apb_reset();
+    end
+    #1;
+    if (core && judging && (syn_ready || cor_valid))
+      fail($sformatf("1 ns after rst_n fell: syn_ready %0d, cor_valid %0d", syn_ready, cor_valid));
+    if (apb && apb_judging && apb_ready)
+      fail("1 ns after presetn fell: apb_ready high");
+  endtask
+
+  task automatic release_resets(bit core, bit apb);
+    safe_moment();
+    if (core) begin
+      rst_n = 1'b1;
+      core_release_cycle = cycle;
+      book.first_take_cycle = -1;
+    end
+    if (apb) begin
+      presetn = 1'b1;
+      release_settling = 1'b1;
+      fork
+        settle_after_release();
+      join_none
+    end
+  endtask
+
+  task automatic reset_pulse(bit core, bit apb);
+    assert_resets(core, apb);
+    #(RESET_NS - 1.0);
+    release_resets(core, apb);
+  endtask
+
+  // A beat waits on syn_ through the reset and must be taken in the first cycle that syn_ready is high.
+  task automatic check_first_take();
+    int start;
+    start = cycle;
+    while (book.first_take_cycle < 0 && cycle - start < READY_CYCLES + 2)
+      @(posedge clk);
+    if (book.first_take_cycle < 0)
+      fail($sformatf("no syndrome beat taken within %0d cycles of rst_n release", READY_CYCLES + 2));
+    else if (book.first_take_cycle == core_release_cycle)
+      fail("a syndrome beat was taken on the first clk edge after rst_n release");
+    else
+      book.note($sformatf("rst_n released in cycle %0d, first beat taken %0d cycles later", core_release_cycle,
+                          book.first_take_cycle - core_release_cycle));
+  endtask
+
+  task automatic wait_settled();
+    while (release_settling)
+      @(posedge clk);
+  endtask
+
+  // Order 1 resets the APB side first and order 2 the core first, each leaving the other side in its random state.
+  task automatic power_up(int order);
+    #1;
+    if (order == 1) begin
+      presetn = 1'b0;
+      #(RESET_NS);
+      release_resets(1'b0, 1'b1);
+      apb_judging = 1'b1;
+      apb_first_check(ADDR_ID, ID_RESET, "first access after presetn");
+      wait_clk(3);
+      reset_pulse(1'b1, 1'b0);
+    end else if (order == 2) begin
+      rst_n = 1'b0;
+      #(RESET_NS);
+      release_resets(1'b1, 1'b0);
+      judging = 1'b1;
+      wait_clk(5);
+      reset_pulse(1'b0, 1'b1);
+    end else begin
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #(RESET_NS);
+      release_resets(1'b1, 1'b1);
+    end
+    judging = 1'b1;
+    if (order != 1) begin
+      apb_judging = 1'b1;
+      apb_first_check(ADDR_ID, ID_RESET, "first access after presetn");
+    end
+    wait_settled();
+    for (int l = 0; l < LANES; l++)
+      book.lane_on[l] = 1'b0;
+    if (!syn_ready) begin
+      book.note("syn_ready low after power-up, waiting as for a BIST run left by the random start");
+      wait_syn_ready(1'b1, BIST_LIMIT + 1000, "after power-up");
+    end
+  endtask
+
+  // RUNS
+
+  task automatic run_workload();
+    real interval;
+    real worst;
+    int  copies;
+
+    copies = 3;
+    void'($value$plusargs("copies=%d", copies));
+    power_up(0);
+    check_id();
+    book.load_case(CASE_WORKLOAD, "workload");
+    set_lanes(4'hF);
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_cases(CASE_WORKLOAD, copies);
+    while (!book.driver_idle()) begin
+      wait_pclk(40);
+      apb_read_word(ADDR_LANE_COUNT + 12'(4 * book.random_below(4)));
+    end
+    wait_drain(4000, "workload");
+
+    worst = 0.0;
+    for (int l = 0; l < LANES; l++) begin
+      interval = book.lane_interval(l, 2);
+      book.note($sformatf("lane %0d: %0d packets, mean interval %0.2f cycles", l, book.header_cycle[l].size(),
+                          interval));
+      worst = (interval > worst) ? interval : worst;
+      if (book.header_cycle[l].size() < 20)
+        fail($sformatf("lane %0d: only %0d packets, too few for a throughput figure", l,
+                       book.header_cycle[l].size()));
+    end
+    $display("FIGURE cycles_per_round %0.1f", worst);
+    if (worst > real'(ROUND_PERIOD) + 0.05)
+      fail($sformatf("mean interval between packets %0.2f cycles, over %0d", worst, ROUND_PERIOD));
+    check_counters("workload");
+    check_errors(4'h0, "workload");
+  endtask
+
+  task automatic run_latency();
+    int source;
+    power_up(0);
+    check_id();
+    book.load_case(CASE_LATENCY, "latency");
+    source = 0;
+    while (source < LANES - 1 && book.case_rounds[CASE_LATENCY * LANES + source].size() == 0)
+      source++;
+    set_lanes(4'hF);
+    book.latency_on = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      book.start_pacing(l, ROUND_PERIOD, 3);
+      book.queue_case(CASE_LATENCY, source, l);
+      wait_drain(6000, $sformatf("latency, lane %0d", l));
+    end
+    book.latency_on = 1'b0;
+    book.note($sformatf("worst latency of a window with four growth steps: %0d cycles", book.latency_long));
+    if (book.latency_long == 0)
+      fail("no window with four growth steps was decoded");
+    $display("FIGURE latency_cycles %0d", book.latency_worst);
+    check_counters("latency");
+    check_errors(4'h0, "latency");
+  endtask
+
+  task automatic run_bist();
+    int  start;
+    int  finish;
+    int  fall;
+    int  rise;
+    int  taken;
+    bit  busy_seen;
+
+    power_up(0);
+    check_id();
+
+    // a clean run from reset
+    wait_syn_ready(1'b1, 100, "before BIST");
+    apb_write_word(ADDR_BIST_CONTROL, 32'h1);
+    start = cycle;
+    fall = -1;
+    rise = -1;
+    busy_seen = 1'b0;
+    fork
+      begin
+        while (syn_ready && cycle - start < 200)
+          @(posedge clk);
+        fall = cycle;
+        for (int l = 0; l < LANES; l++)
+          book.add_round(l, 40'(book.random_word()), book.quiet_outcome('1));
+        taken = book.beats_taken;
+        while (!syn_ready && cycle - start < BIST_LIMIT + 2000)
+          @(posedge clk);
+        rise = cycle;
+        if (book.beats_taken != taken)
+          fail("a syndrome beat was taken during the BIST run");
+      end
+    join_none
+    do begin
+      apb_read_word(ADDR_BIST_STATUS);
+      busy_seen |= apb_result[STATUS_BUSY];
+      if (apb_result[STATUS_REFUSED])
+        fail($sformatf("BIST request from reset refused, BIST_STATUS %h", apb_result));
+    end while (!apb_result[STATUS_DONE] && cycle - start < BIST_LIMIT + 2000);
+    finish = cycle;
+    if (apb_result != 32'h2)
+      fail($sformatf("BIST_STATUS %h at the end of the run, expected done and no fail bit", apb_result));
+    if (!busy_seen)
+      fail("BIST_STATUS never showed busy during the run");
+    wait_clk(4);
+    book.note($sformatf("syn_ready low for %0d cycles during the run", rise - fall));
+    if (fall < 0 || rise < 0 || rise - fall < BIST_OPERATIONS || rise - fall > finish - start)
+      fail($sformatf("syn_ready low for %0d cycles, expected %0d to %0d", rise - fall, BIST_OPERATIONS,
+                     finish - start));
+    $display("FIGURE bist_cycles %0d", finish - start);
+    if (finish - start >= BIST_LIMIT)
+      fail($sformatf("BIST took %0d cycles, limit %0d", finish - start, BIST_LIMIT));
+    apb_check(ADDR_BIST_STATUS, 32'h2, '1, "BIST_STATUS after the run");
+    wait_drain(200, "beats for disabled lanes after BIST");
+
+    // traffic after the run, and a request under traffic
+    book.load_case(CASE_LATENCY, "latency");
+    set_lanes(4'hF);
+    book.pace_lanes(ROUND_PERIOD);
+    for (int l = 0; l < LANES; l++)
+      book.queue_case(CASE_LATENCY, 0, l);
+    wait_clk(10 * ROUND_PERIOD);
+    apb_write_word(ADDR_BIST_CONTROL, 32'h1);
+    start = cycle;
+    do
+      apb_read_word(ADDR_BIST_STATUS);
+    while (!apb_result[STATUS_REFUSED] && cycle - start < 400);
+    if (apb_result != 32'h6)
+      fail($sformatf("BIST_STATUS %h after a request under traffic, expected done and refused (6)", apb_result));
+    wait_drain(4000, "traffic around a refused BIST request");
+    check_errors(4'h0, "after BIST");
+
+    // an accepted request clears refused and done, and rst_n aborts the run
+    set_lanes(4'h0);
+    wait_clk(100);
+    apb_write_word(ADDR_BIST_CONTROL, 32'h1);
+    start = cycle;
+    do
+      apb_read_word(ADDR_BIST_STATUS);
+    while (!apb_result[STATUS_BUSY] && cycle - start < 400);
+    if (apb_result != 32'h1)
+      fail($sformatf("BIST_STATUS %h after an accepted request, expected busy alone (1)", apb_result));
+    apb_write_word(ADDR_BIST_CONTROL, 32'h1);
+    start = cycle;
+    do
+      apb_read_word(ADDR_BIST_STATUS);
+    while (!apb_result[STATUS_REFUSED] && cycle - start < 400);
+    if (apb_result != 32'h5)
+      fail($sformatf("BIST_STATUS %h after a request during a run, expected busy and refused (5)", apb_result));
+    reset_pulse(1'b1, 1'b0);
+    wait_syn_ready(1'b1, READY_CYCLES, "after rst_n aborted a BIST run");
+    wait_pclk(SNAPSHOT_PCLKS);
+    apb_check(ADDR_BIST_STATUS, 32'h0, '1, "BIST_STATUS after rst_n aborted the run");
+    wait_clk(200);
+    if (!syn_ready)
+      fail("syn_ready fell again after the aborted BIST run");
+  endtask
+
+  task automatic run_decode();
+    power_up(0);
+    check_id();
+    book.load_case(CASE_DECODE, "decode");
+    set_lanes(4'hF);
+    book.round_gap_percent = 5;
+    book.ready_percent = 90;
+    book.queue_cases(CASE_DECODE, 1);
+    wait_drain(60000, "decode");
+    book.ready_percent = 100;
+    check_counters("decode");
+    check_errors(4'h0, "decode");
+  endtask
+
+  task automatic run_registers();
+    logic [11:0] address;
+
+    power_up(0);
+    check_id();
+
+    // reset values
+    apb_check(ADDR_LANE_ENABLE, 32'h0, '1, "LANE_ENABLE reset value");
+    apb_check(ADDR_MAX_STEPS, MAX_STEPS_RESET, '1, "MAX_STEPS reset value");
+    apb_check(ADDR_BIST_CONTROL, 32'h0, '1, "BIST_CONTROL reads zero");
+    wait_pclk(SNAPSHOT_PCLKS);
+    apb_check(ADDR_BIST_STATUS, 32'h0, '1, "BIST_STATUS reset value");
+    apb_check(ADDR_ERROR_STATUS, 32'h0, '1, "ERROR_STATUS reset value");
+    for (int l = 0; l < LANES; l++)
+      apb_check(ADDR_LANE_COUNT + 12'(4 * l), 32'h0, '1, "LANE_COUNT reset value");
+    apb_check(ADDR_UNRESOLVED_COUNT, 32'h0, '1, "UNRESOLVED_COUNT reset value");
+
+    // map
+    for (int word = 0; word < 64; word++) begin
+      address = 12'(4 * word);
+      if (address inside {ADDR_ID, ADDR_LANE_ENABLE, ADDR_MAX_STEPS, ADDR_BIST_CONTROL, ADDR_BIST_STATUS,
+                          ADDR_ERROR_STATUS, ADDR_UNRESOLVED_COUNT} || (address >= ADDR_LANE_COUNT && address < 12'h030))
+        continue;
+      apb_unmapped(address + 12'(word % 4));
+    end
+    apb_unmapped(12'h100);
+    apb_unmapped(12'h400);
+    apb_unmapped(12'h800);
+    apb_unmapped(12'hFFC);
+    apb_check(ADDR_LANE_ENABLE, 32'h0, '1, "LANE_ENABLE after writes to unmapped addresses");
+    apb_check(ADDR_MAX_STEPS, MAX_STEPS_RESET, '1, "MAX_STEPS after writes to unmapped addresses");
+
+    // read-write fields
+    apb_write_word(ADDR_LANE_ENABLE, 32'hFFFF_FFF0);
+    apb_check(ADDR_LANE_ENABLE, 32'h0, '1, "LANE_ENABLE holds bits 3:0 only");
+    for (int value = 0; value < 8; value++) begin
+      apb_write_word(ADDR_MAX_STEPS, 32'hFFFF_FFF8 | value);
+      apb_check(ADDR_MAX_STEPS, value, '1, "MAX_STEPS holds bits 2:0 as written");
+    end
+    apb_write_word(ADDR_LANE_ENABLE + 12'h1, 32'h3);
+    apb_check(ADDR_LANE_ENABLE + 12'h2, 32'h3, '1, "LANE_ENABLE with address bits 1:0 set");
+    apb_write_word(ADDR_MAX_STEPS + 12'h3, 32'h2);
+    apb_check(ADDR_MAX_STEPS, 32'h2, '1, "MAX_STEPS written with address bits 1:0 set");
+    apb_write_word(ADDR_LANE_ENABLE, 32'h0);
+    apb_write_word(ADDR_MAX_STEPS, MAX_STEPS_RESET);
+
+    // back-to-back transfers
+    apb_post(APB_WRITE, ADDR_MAX_STEPS, 32'h3);
+    apb_post(APB_CHECK, ADDR_MAX_STEPS, 32'h3, "read right after a write");
+    apb_post(APB_CHECK, ADDR_ID, ID_RESET, "second of two reads back to back");
+    apb_post(APB_WRITE, ADDR_MAX_STEPS, 32'h1);
+    apb_post(APB_WRITE, ADDR_LANE_ENABLE, 32'h0);
+    apb_post(APB_CHECK, ADDR_MAX_STEPS, 32'h1, "first of two writes back to back");
+    apb_post(APB_CHECK, ADDR_LANE_ENABLE, 32'h0, "second of two writes back to back");
+    apb_post(APB_WRITE, ADDR_LANE_ENABLE, 32'h5);
+    apb_post(APB_CHECK, ADDR_LANE_ENABLE, 32'h5, "LANE_ENABLE read right after a write");
+    apb_post(APB_WRITE, ADDR_LANE_ENABLE, 32'h0);
+    apb_post(APB_CHECK, ADDR_LANE_ENABLE, 32'h0, "LANE_ENABLE read right after a write");
+    apb_wait_all();
+    apb_write_word(ADDR_MAX_STEPS, MAX_STEPS_RESET);
+
+    // read-only registers ignore writes
+    apb_write_word(ADDR_ID, 32'h0);
+    apb_write_word(ADDR_BIST_CONTROL, 32'h0);
+    apb_write_word(ADDR_BIST_STATUS, 32'hFFFF_FFFF);
+    apb_write_word(ADDR_ERROR_STATUS, 32'hFFFF_FFFF);
+    for (int l = 0; l < LANES; l++)
+      apb_write_word(ADDR_LANE_COUNT + 12'(4 * l), 32'hFFFF_FFFF);
+    apb_write_word(ADDR_UNRESOLVED_COUNT, 32'hFFFF_FFFF);
+    wait_pclk(SNAPSHOT_PCLKS);
+    apb_check(ADDR_ID, ID_RESET, '1, "ID after a write");
+    apb_check(ADDR_BIST_STATUS, 32'h0, '1, "BIST_STATUS after writes");
+    apb_check(ADDR_ERROR_STATUS, 32'h0, '1, "ERROR_STATUS after a write");
+    for (int l = 0; l < LANES; l++)
+      apb_check(ADDR_LANE_COUNT + 12'(4 * l), 32'h0, '1, "LANE_COUNT after a write");
+    apb_check(ADDR_UNRESOLVED_COUNT, 32'h0, '1, "UNRESOLVED_COUNT after a write");
+    if (!syn_ready)
+      fail("syn_ready low after BIST_CONTROL was written with 0");
+
+    // enables and step limits as seen at the ports
+    set_lanes(4'h5);
+    for (int l = 0; l < LANES; l++) begin
+      book.start_pacing(l, 0, 0);
+      book.queue_probe(l, book.core_steps);
+    end
+    wait_drain(3000, "probe with lanes 0 and 2 enabled");
+    set_lanes(4'hF);
+    for (int value = 1; value <= 8; value++) begin
+      set_steps(value % 8);
+      for (int l = 0; l < LANES; l++)
+        book.queue_probe(l, book.core_steps);
+      wait_drain(3000, $sformatf("probe with MAX_STEPS %0d", value % 8));
+    end
+    set_lanes(4'h3, 2);
+    for (int l = 0; l < LANES; l++)
+      book.queue_probe(l, book.core_steps);
+    wait_drain(3000, "probe after MAX_STEPS 2 and LANE_ENABLE 3 back to back");
+    set_lanes(4'hF, 3);
+    for (int l = 0; l < LANES; l++)
+      book.queue_probe(l, book.core_steps);
+    wait_drain(3000, "probe after MAX_STEPS 3 and LANE_ENABLE F back to back");
+    check_counters("probes");
+    check_errors(4'h0, "probes");
+  endtask
+
+  task automatic run_backpressure();
+    int start;
+    int low;
+    int most;
+    int taken;
+
+    power_up(0);
+    check_id();
+    book.load_case(CASE_WORKLOAD, "workload");
+    set_lanes(4'hF);
+    book.round_gap_percent = 5;
+    book.beat_gap_percent = 10;
+    book.ready_percent = 0;
+    book.queue_cases(CASE_WORKLOAD, 3);
+
+    // fill until syn_ready stays low
+    start = cycle;
+    low = 0;
+    while (low < 200 && cycle - start < 20000) begin
+      @(posedge clk);
+      low = syn_ready ? 0 : low + 1;
+      for (int l = 0; l < LANES; l++)
+        if (book.rounds_taken[l] > SLOTS + book.headers[l] + 1)
+          fail($sformatf("lane %0d took %0d rounds with %0d packets offered, over %0d slots", l,
+                         book.rounds_taken[l], book.headers[l], SLOTS));
+    end
+    most = 0;
+    for (int l = 0; l < LANES; l++)
+      most = (book.rounds_taken[l] > most) ? book.rounds_taken[l] : most;
+    book.note($sformatf("syn_ready held low with %0d, %0d, %0d and %0d rounds taken, %0d packets offered",
+                        book.rounds_taken[0], book.rounds_taken[1], book.rounds_taken[2], book.rounds_taken[3],
+                        book.headers[0] + book.headers[1] + book.headers[2] + book.headers[3]));
+    if (low < 200)
+      fail("syn_ready never stayed low while cor_ready was held low");
+    if (most < SLOTS - 2)
+      fail($sformatf("syn_ready fell with at most %0d rounds in a lane, before the %0d slots were full", most, SLOTS));
+
+    // hold, then release
+    taken = book.beats_taken;
+    wait_clk(300);
+    if (book.beats_taken != taken)
+      fail("syndrome beats taken while every buffer was full");
+    book.ready_percent = 60;
+    wait_clk(2000);
+    book.ready_percent = 100;
+    wait_drain(40000, "backpressure");
+    check_counters("backpressure");
+    check_errors(4'h0, "backpressure");
+  endtask
+
+  task automatic run_lanes();
+    int  start;
+    int  low;
+    real interval;
+
+    power_up(0);
+    check_id();
+    book.load_case(CASE_WORKLOAD, "workload");
+    set_lanes(4'hF);
+
+    // tags that break the order
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_case(CASE_WORKLOAD, 0, 0, 5, ITEM_DROPPED);
+    book.queue_case(CASE_WORKLOAD, 1, 1, 6, ITEM_SECOND_ONLY);
+    book.queue_case(CASE_WORKLOAD, 2, 2, 7, ITEM_FIRST_ONLY);
+    book.queue_case(CASE_WORKLOAD, 3, 3);
+    wait_drain(6000, "rounds around broken tags");
+    check_errors(4'h7, "order errors of lanes 0 to 2");
+
+    // disable clears the order error, enable starts a fresh window
+    set_lanes(4'h8);
+    check_errors(4'h0, "order errors after disable");
+    set_lanes(4'hF);
+
+    // lane 3 fills every slot while cor_ready is low
+    book.ready_percent = 0;
+    for (int l = 0; l < 3; l++) begin
+      book.start_pacing(l, ROUND_PERIOD, 4 + 19 * l);
+      book.queue_case(CASE_WORKLOAD, l, l);
+      book.queue_case(CASE_WORKLOAD, l, l);
+    end
+    book.start_pacing(3, 0, 0);
+    for (int copy = 0; copy < 3; copy++)
+      book.queue_case(CASE_WORKLOAD, 3, 3);
+    start = cycle;
+    low = 0;
+    while (low < 50 && cycle - start < 8000) begin
+      @(posedge clk);
+      low = syn_ready ? 0 : low + 1;
+    end
+    book.note($sformatf("syn_ready low with %0d, %0d, %0d and %0d rounds taken", book.rounds_taken[0],
+                        book.rounds_taken[1], book.rounds_taken[2], book.rounds_taken[3]));
+    if (low < 50 || book.rounds_taken[3] < SLOTS - 2)
+      fail($sformatf("lane 3 did not fill its slots: %0d rounds taken, syn_ready low for %0d cycles",
+                     book.rounds_taken[3], low));
+
+    // disable lane 3 under backpressure
+    set_lanes(4'h7);
+    if (!syn_ready)
+      fail($sformatf("syn_ready still low %0d cycles after lane 3 was disabled", SETTLE_CYCLES));
+    book.lateness_from = cycle + 300;
+    for (int l = 0; l < 3; l++)
+      book.worst_lateness[l] = 0;
+    wait_clk(600);
+    book.ready_percent = 100;
+    for (int l = 0; l < LANES; l++)
+      wait_lane_quiet(l);
+    wait_drain(8000, "lanes 0 to 2 after lane 3 was disabled");
+    for (int l = 0; l < 3; l++) begin
+      interval = book.lane_interval(l, book.headers[l] > 40 ? book.headers[l] - 30 : 2);
+      book.note($sformatf("lane %0d: rounds at most %0d cycles late, packet interval %0.2f cycles", l,
+                          book.worst_lateness[l], interval));
+      if (book.worst_lateness[l] > 16)
+        fail($sformatf("lane %0d rounds up to %0d cycles late after lane 3 was disabled", l, book.worst_lateness[l]));
+      if (interval > real'(ROUND_PERIOD) + 0.05)
+        fail($sformatf("lane %0d packet interval %0.2f cycles after lane 3 was disabled", l, interval));
+    end
+    book.note($sformatf("%0d lane 3 packets seen in all", book.received[3]));
+
+    // lane 3 back with a fresh window
+    set_lanes(4'hF);
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    wait_drain(6000, "lane 3 enabled again");
+    check_errors(4'h0, "after lane 3 was enabled again");
+
+    // lane 1 disabled while packets are part sent
+    book.ready_percent = 50;
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    start = cycle;
+    low = book.received[1] + 12;
+    while (cycle - start < 4000 && !(book.received[1] >= low && book.beat_count > 0 && book.offer_lane == 1))
+      @(posedge clk);
+    if (cycle - start >= 4000)
+      fail("lane 1 sent no packet to disable it in the middle of");
+    set_lanes(4'hD);
+    wait_lane_quiet(1);
+    wait_drain(8000, "lanes 0, 2 and 3 after lane 1 was disabled");
+    book.ready_percent = 100;
+    set_lanes(4'hF);
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    wait_drain(6000, "lane 1 enabled again");
+    check_errors(4'h0, "after lane 1 was enabled again");
+  endtask
+
+  // Every stream restarts with a new tag after rst_n, since every enabled lane starts a fresh window.
+  task automatic run_reset_core();
+    power_up(1);
+    check_id();
+    book.load_case(CASE_WORKLOAD, "workload");
+
+    // one earlier update
+    set_lanes(4'hF);
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    wait_packets(15);
+    assert_resets(1'b1, 1'b0);
+    book.restart(CASE_WORKLOAD);
+    #(RESET_NS - 1.0);
+    release_resets(1'b1, 1'b0);
+    check_first_take();
+    wait_drain(6000, "after rst_n with one earlier update");
+    check_counters("after rst_n");
+    check_errors(4'h0, "after rst_n");
+
+    // two earlier updates
+    set_steps(2);
+    for (int probe = 0; probe < 4; probe++)
+      for (int l = 0; l < LANES; l++)
+        book.queue_probe(l, book.core_steps);
+    wait_packets(12);
+    assert_resets(1'b1, 1'b0);
+    book.restart(-1);
+    #(RESET_NS - 1.0);
+    release_resets(1'b1, 1'b0);
+    check_first_take();
+    wait_drain(4000, "after rst_n with two earlier updates");
+
+    // four earlier updates, idle
+    set_lanes(4'h5);
+    set_steps(3);
+    reset_pulse(1'b1, 1'b0);
+    wait_syn_ready(1'b1, READY_CYCLES, "after rst_n");
+    book.restart(-1);
+    wait_drain(4000, "after rst_n with four earlier updates");
+    book.note($sformatf("%0d register updates before the last rst_n", book.updates));
+    check_counters("after the last rst_n");
+    check_errors(4'h0, "after the last rst_n");
+
+    // status during a long rst_n
+    assert_resets(1'b1, 1'b0);
+    wait_pclk(4);
+    apb_check(ADDR_LANE_COUNT, 32'h0, '1, "LANE_COUNT_0 during rst_n");
+    apb_check(ADDR_UNRESOLVED_COUNT, 32'h0, '1, "UNRESOLVED_COUNT during rst_n");
+    release_resets(1'b1, 1'b0);
+    wait_syn_ready(1'b1, READY_CYCLES, "after a long rst_n");
+  endtask
+
+  task automatic presetn_mid_traffic();
+    real asserted;
+    assert_resets(1'b0, 1'b1);
+    asserted = $realtime - 1.0;
+    apb_call(APB_ANY_WRITE, ADDR_LANE_ENABLE, 32'hF, '1, "");
+    if (apb_done)
+      fail("an APB transfer completed while presetn was asserted");
+    #(RESET_NS - ($realtime - asserted));
+    release_resets(1'b0, 1'b1);
+    apb_first_check(ADDR_LANE_ENABLE, 32'h0, "first access after presetn");
+    apb_check(ADDR_MAX_STEPS, MAX_STEPS_RESET, '1, "MAX_STEPS after presetn");
+    wait_settled();
+  endtask
+
+  task automatic run_reset_apb();
+    int packets_before [LANES];
+
+    power_up(2);
+    check_id();
+    book.load_case(CASE_WORKLOAD, "workload");
+
+    // one earlier update
+    set_lanes(4'hF);
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    wait_packets(12);
+    presetn_mid_traffic();
+    for (int l = 0; l < LANES; l++)
+      packets_before[l] = book.received[l];
+    for (int l = 0; l < LANES; l++)
+      wait_lane_quiet(l);
+    wait_clk(300);
+    for (int l = 0; l < LANES; l++) begin
+      if (book.received[l] != packets_before[l])
+        fail($sformatf("lane %0d sent %0d packets after presetn disabled it", l,
+                       book.received[l] - packets_before[l]));
+      apb_read_word(ADDR_LANE_COUNT + 12'(4 * l));
+      if (int'(apb_result[15:0]) < book.received[l] % 65536)
+        fail($sformatf("LANE_COUNT_%0d reads %0d after presetn alone, below the %0d packets seen", l,
+                       apb_result[15:0], book.received[l]));
+    end
+    check_errors(4'h0, "after presetn");
+
+    // two earlier updates
+    set_lanes(4'hF);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    wait_drain(6000, "lanes enabled after presetn");
+    set_steps(1);
+    for (int probe = 0; probe < 3; probe++)
+      for (int l = 0; l < LANES; l++)
+        book.queue_probe(l, book.core_steps);
+    wait_packets(book.received[0] + 10);
+    presetn_mid_traffic();
+    for (int l = 0; l < LANES; l++)
+      wait_lane_quiet(l);
+    wait_clk(300);
+    set_lanes(4'hF);
+    for (int l = 0; l < LANES; l++)
+      book.queue_probe(l, book.core_steps);
+    wait_drain(4000, "step limit after presetn with two earlier updates");
+    check_errors(4'h0, "after the second presetn");
+  endtask
+
+  task automatic run_reset_both();
+    power_up(0);
+    check_id();
+    wait_pclk(SNAPSHOT_PCLKS);
+    apb_check(ADDR_LANE_ENABLE, 32'h0, '1, "LANE_ENABLE after power-up");
+    apb_check(ADDR_MAX_STEPS, MAX_STEPS_RESET, '1, "MAX_STEPS after power-up");
+    apb_check(ADDR_BIST_STATUS, 32'h0, '1, "BIST_STATUS after power-up");
+    apb_check(ADDR_ERROR_STATUS, 32'h0, '1, "ERROR_STATUS after power-up");
+    book.load_case(CASE_WORKLOAD, "workload");
+
+    // together, mid-traffic
+    set_lanes(4'hF);
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    wait_packets(12);
+    assert_resets(1'b1, 1'b1);
+    book.restart(CASE_WORKLOAD);
+    #(RESET_NS - 1.0);
+    release_resets(1'b1, 1'b1);
+    fork
+      check_first_take();
+      apb_first_check(ADDR_LANE_ENABLE, 32'h0, "first access after both resets");
+    join
+    wait_settled();
+    wait_drain(8000, "rounds dropped after both resets");
+    set_lanes(4'hF);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    wait_drain(6000, "after both resets");
+
+    // rst_n first, presetn released last
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    wait_packets(book.received[0] + 8);
+    assert_resets(1'b1, 1'b0);
+    book.restart(-1);
+    fork
+      begin
+        #60;
+        assert_resets(1'b0, 1'b1);
+        #(RESET_NS - 1.0);
+        release_resets(1'b0, 1'b1);
+        apb_first_check(ADDR_LANE_ENABLE, 32'h0, "first access after presetn released last");
+      end
+      begin
+        #(RESET_NS - 1.0);
+        release_resets(1'b1, 1'b0);
+        check_first_take();
+      end
+    join
+    wait_settled();
+    wait_drain(4000, "rounds around overlapping resets");
+    set_lanes(4'hF);
+    book.restart(-1);
+    wait_drain(4000, "probe after overlapping resets");
+
+    // presetn first, rst_n released last
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    wait_packets(book.received[0] + 8);
+    assert_resets(1'b0, 1'b1);
+    fork
+      begin
+        #(RESET_NS - 1.0);
+        release_resets(1'b0, 1'b1);
+        apb_first_check(ADDR_LANE_ENABLE, 32'h0, "first access after presetn released first");
+      end
+      begin
+        #60;
+        assert_resets(1'b1, 1'b0);
+        book.restart(-1);
+        #(RESET_NS - 1.0);
+        release_resets(1'b1, 1'b0);
+        check_first_take();
+      end
+    join
+    wait_settled();
+    wait_drain(4000, "rounds around overlapping resets");
+    set_lanes(4'hF);
+    book.restart(-1);
+    wait_drain(4000, "probe after overlapping resets");
+    check_errors(4'h0, "after overlapping resets");
+  endtask
+
+  // One reset per clk cycle of a LANE_ENABLE write as it crosses to clk, then a probe shows which lanes decode.
+  task automatic run_sweep_settings();
+    int         last;
+    logic [3:0] target;
+    string      name;
+
+    last = 24;
+    void'($value$plusargs("sweep=%d", last));
+    power_up(0);
+    check_id();
+    for (int kind = 0; kind < 3; kind++)
+      for (int delay = 0; delay <= last; delay++) begin
+        name = (kind == 0) ? "rst_n" : (kind == 1) ? "presetn" : "both resets";
+        if (book.reg_lane_enable[3:0] != 4'hF)
+          set_lanes(4'hF);
+        target = (delay % 2 == 0) ? 4'h5 : 4'hA;
+        fork
+          apb_call(APB_ANY_WRITE, ADDR_LANE_ENABLE, {28'b0, target}, '1, "");
+          begin
+            @(apb_setup);
+            repeat (delay) @(posedge clk);
+            #(clk_period * 0.3);
+            reset_pulse(kind != 1, kind != 0);
+          end
+        join
+        if (kind == 0 && !apb_done)
+          fail($sformatf("LANE_ENABLE write did not complete around rst_n %0d cycles in", delay));
+        if (kind == 0)
+          book.reg_lane_enable = {28'b0, target};
+        for (int l = 0; l < LANES; l++)
+          book.lane_on[l] = book.reg_lane_enable[l];
+        wait_settled();
+        wait_clk(SETTLE_CYCLES);
+        apb_check(ADDR_LANE_ENABLE, book.reg_lane_enable, '1,
+                  $sformatf("LANE_ENABLE after %s %0d cycles into the write", name, delay));
+        for (int l = 0; l < LANES; l++) begin
+          book.start_pacing(l, 0, 0);
+          book.queue_probe(l, book.core_steps);
+        end
+        wait_drain(3000, $sformatf("probe after %s %0d cycles into the write", name, delay));
+        wait_clk(100);
+      end
+  endtask
+
+  // One reset per clk cycle of a BIST request as it crosses to clk and is acknowledged.
+  task automatic run_sweep_bist();
+    int last;
+    int outcome;
+    int runs;
+    int start;
+
+    last = 40;
+    void'($value$plusargs("sweep=%d", last));
+    power_up(0);
+    check_id();
+    for (int kind = 0; kind < 2; kind++) begin
+      runs = 0;
+      for (int delay = 0; delay <= last; delay++) begin
+        wait_syn_ready(1'b1, 100, "before a BIST request");
+        fork
+          apb_call(APB_ANY_WRITE, ADDR_BIST_CONTROL, 32'h1, '1, "");
+          begin
+            @(apb_setup);
+            repeat (delay) @(posedge clk);
+            #(clk_period * 0.3);
+            reset_pulse(kind == 0, kind == 1);
+          end
+        join
+        wait_settled();
+        wait_clk(READY_CYCLES);
+        outcome = syn_ready ? 0 : 1;
+        for (int i = 0; i < 100; i++) begin
+          @(posedge clk);
+          if (syn_ready != (outcome == 0))
+            fail($sformatf("syn_ready changed %0d cycles after a reset %0d cycles into a BIST request", i, delay));
+        end
+        wait_pclk(SNAPSHOT_PCLKS);
+        apb_read_word(ADDR_BIST_STATUS);
+        if (apb_result[13:0] != 14'(outcome))
+          fail($sformatf("BIST_STATUS %h after %s %0d cycles into the request, expected busy %0d alone", apb_result,
+                         kind == 0 ? "rst_n" : "presetn", delay, outcome));
+        if (kind == 0 && outcome != 0)
+          fail($sformatf("BIST ran after rst_n %0d cycles into the request", delay));
+        if (kind == 1 && outcome == 0 && runs > 0)
+          fail($sformatf("no BIST run after presetn %0d cycles into the request, though earlier resets left one",
+                         delay));
+        if (kind == 1 && delay == 0 && outcome != 0)
+          fail("BIST ran though presetn came before its request completed");
+        runs += outcome;
+
+        if (kind == 1 && outcome != 0 && delay == last) begin
+          start = cycle;
+          do
+            apb_read_word(ADDR_BIST_STATUS);
+          while (!apb_result[STATUS_DONE] && cycle - start < BIST_LIMIT + 2000);
+          if (apb_result != 32'h2)
+            fail($sformatf("BIST_STATUS %h after a run that went on through presetn", apb_result));
+        end else if (outcome != 0)
+          reset_pulse(1'b1, 1'b0);
+        else begin
+          apb_write_word(ADDR_BIST_CONTROL, 32'h1);
+          wait_syn_ready(1'b0, 60, "a BIST request after the reset");
+          reset_pulse(1'b1, 1'b0);
+        end
+        wait_syn_ready(1'b1, READY_CYCLES + 2, "after a BIST run was aborted");
+      end
+      book.note($sformatf("%s: %0d of %0d delays left a BIST run going", kind == 0 ? "rst_n" : "presetn", runs,
+                          last + 1));
+      if (kind == 1 && runs == 0)
+        fail("no presetn in the sweep came late enough to leave the BIST run going");
+    end
+  endtask
+
+  // MAIN
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("show=%d", book.shown));
+    book.trace = $test$plusargs("trace");
+    book.seed(seed);
+    case (test_name)
+      "workload":       begin watchdog_ns = 1.0e6; run_workload(); end
+      "latency":        begin watchdog_ns = 1.0e6; run_latency(); end
+      "bist":           begin watchdog_ns = 1.5e6; run_bist(); end
+      "decode":         begin watchdog_ns = 2.0e6; run_decode(); end
+      "registers":      begin watchdog_ns = 1.0e6; run_registers(); end
+      "backpressure":   begin watchdog_ns = 1.5e6; run_backpressure(); end
+      "lanes":          begin watchdog_ns = 1.0e6; run_lanes(); end
+      "reset_core":     begin watchdog_ns = 1.0e6; run_reset_core(); end
+      "reset_apb":      begin watchdog_ns = 1.5e6; run_reset_apb(); end
+      "reset_both":     begin watchdog_ns = 1.0e6; run_reset_both(); end
+      "sweep_settings": begin watchdog_ns = 2.0e6; run_sweep_settings(); end
+      "sweep_bist":     begin watchdog_ns = 2.0e6; run_sweep_bist(); end
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
