@@ -1,0 +1,158 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Pinned so that runs compare; make NUM_CORES=8 overrides it.
+NUM_CORES = 4
+export NUM_CORES
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+OPENROAD ?= openroad
+BUILD ?= build
+
+STAMP = scripts/flow/stamp.sh
+
+include flow/common/kit.mk
+
+.PHONY: all lane signoff ci-flow FORCE
+all: lane
+
+FORCE:
+
+# One of the project's Tcl stages: $(call openroad_stage,ENVIRONMENT,SCRIPT,LOG)
+openroad_stage = mkdir -p $(dir $(3)) && env $(1) $(TIME) \
+  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(2) 2>&1 | tee $(3).tmp && mv $(3).tmp $(3)
+TIME = /usr/bin/time -f 'elapsed %e s, peak memory %M KB'
+
+export SCD_SLOW_LIBS SCD_FAST_LIBS SCD_TYPICAL_LIBS SCD_PLATFORM_DIR
+export SCD_LABEL_slow SCD_LABEL_fast SCD_LABEL_typical
+
+# LANE
+LANE_RTL_DIR ?= rtl
+LANE_BUILD ?= $(BUILD)/scd_lane
+LANE_HDL_FRONTEND ?= slang
+LANE_RTL_FILES := $(shell tclsh scripts/flow/rtl_files.tcl scd_lane $(LANE_RTL_DIR) 2>/dev/null)
+LANE_ORFS = $(LANE_BUILD)/orfs
+LANE_ORFS_RESULTS = $(LANE_ORFS)/results/sky130hd/scd_lane/base
+LANE_KEYS = $(LANE_BUILD)/keys
+LANE_LOGS = $(LANE_BUILD)/logs
+LANE_VIEWS = $(LANE_BUILD)/views
+LANE_SDC = flow/scd_lane/flow.sdc constraints/scd_lane/interface.sdc
+LANE_COMMON_TCL = flow/common/session.tcl
+
+# Clock insertion inside the lane for the views, until the lane has a tree:
+# 2.5 of the 6.0 ns budget at ss. Four clkbuf_8 stages into 50 fF each take
+# 1.36 ns at ss, 0.78 at tt and 0.54 at ff, which scales the rest.
+LANE_CLOCK_BUDGET_slow = 2.5
+LANE_CLOCK_BUDGET_typical = 1.4
+LANE_CLOCK_BUDGET_fast = 1.0
+
+lane_stage_env = SCD_DESIGN=scd_lane SCD_SDC=$(abspath flow/scd_lane/flow.sdc) \
+  SCD_BUILD=$(abspath $(LANE_BUILD))
+
+.PHONY: synth-lane floorplan-lane pdn-lane place-lane report-lane views-lane
+synth-lane: $(LANE_BUILD)/1_synth.odb
+floorplan-lane: $(LANE_BUILD)/2_floorplan.odb
+pdn-lane: $(LANE_BUILD)/3_pdn.odb
+place-lane: $(LANE_BUILD)/4_place.odb
+report-lane: $(LANE_BUILD)/reports/4_place.rpt
+views-lane: $(LANE_VIEWS)/scd_lane.lef \
+  $(foreach corner,$(SCD_CORNERS),$(LANE_VIEWS)/scd_lane_$(SCD_LABEL_$(corner)).lib)
+lane: views-lane report-lane
+
+# Synthesis: ORFS, in a work area of its own that is rebuilt from scratch.
+$(LANE_KEYS)/synth: FORCE
+	@[ -n "$(LANE_RTL_FILES)" ] || { echo "no scd_lane under $(LANE_RTL_DIR)" >&2; exit 1; }
+	@$(STAMP) $@ $(LANE_RTL_FILES) $(LANE_SDC) flow/scd_lane/config.mk \
+	  flow/common/platform.mk flow/common/kit.mk flow/common/synth.tcl \
+	  -- "$(LANE_HDL_FRONTEND)" $(FLOW_HOME) $(PDK_ROOT)
+
+$(LANE_BUILD)/1_synth.odb: $(LANE_KEYS)/synth
+	rm -rf $(LANE_ORFS)
+	mkdir -p $(LANE_LOGS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/scd_lane/config.mk) \
+	  WORK_HOME=$(abspath $(LANE_ORFS)) FLOW_HOME=$(FLOW_HOME) \
+	  LANE_RTL_FILES="$(abspath $(LANE_RTL_FILES))" \
+	  LANE_HDL_FRONTEND="$(LANE_HDL_FRONTEND)" \
+	  synth 2>&1 | tee $(LANE_LOGS)/1_synth.log
+	cp $(LANE_ORFS_RESULTS)/1_2_yosys.v $(LANE_BUILD)/1_synth.v
+	cp $(LANE_ORFS)/reports/sky130hd/scd_lane/base/synth_stat.txt $(LANE_BUILD)/synth_stat.txt
+	cp $(LANE_ORFS_RESULTS)/1_synth.odb $@
+
+# Floorplan: outline, pins and taps.
+$(LANE_KEYS)/floorplan: FORCE | $(LANE_BUILD)/1_synth.odb
+	@$(STAMP) $@ $(LANE_BUILD)/1_synth.v $(LANE_SDC) $(LANE_COMMON_TCL) \
+	  flow/common/scan.tcl flow/scd_lane/floorplan.tcl -- $(SCD_PLATFORM_DIR)
+
+$(LANE_BUILD)/2_floorplan.odb: $(LANE_KEYS)/floorplan
+	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/1_synth.odb) \
+	  SCD_OUTPUT=$(abspath $@),flow/scd_lane/floorplan.tcl,$(LANE_LOGS)/2_floorplan.log)
+
+# Power grid.
+$(LANE_KEYS)/pdn: FORCE | $(LANE_BUILD)/2_floorplan.odb
+	@$(STAMP) $@ $(LANE_KEYS)/floorplan flow/scd_lane/pdn.tcl $(LANE_COMMON_TCL)
+
+$(LANE_BUILD)/3_pdn.odb: $(LANE_KEYS)/pdn
+	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/2_floorplan.odb) \
+	  SCD_OUTPUT=$(abspath $@),flow/scd_lane/pdn.tcl,$(LANE_LOGS)/3_pdn.log)
+
+# Placement with scan.
+$(LANE_KEYS)/place: FORCE | $(LANE_BUILD)/3_pdn.odb
+	@$(STAMP) $@ $(LANE_KEYS)/pdn flow/scd_lane/place.tcl flow/common/scan.tcl \
+	  $(LANE_COMMON_TCL)
+
+$(LANE_BUILD)/4_place.odb: $(LANE_KEYS)/place
+	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/3_pdn.odb) \
+	  SCD_OUTPUT=$(abspath $@),flow/scd_lane/place.tcl,$(LANE_LOGS)/4_place.log)
+
+# Report of the placed lane.
+$(LANE_KEYS)/report: FORCE | $(LANE_BUILD)/4_place.odb
+	@$(STAMP) $@ $(LANE_KEYS)/place flow/common/report.tcl $(LANE_COMMON_TCL)
+
+$(LANE_BUILD)/reports/4_place.rpt: $(LANE_KEYS)/report
+	mkdir -p $(dir $@)
+	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/4_place.odb) \
+	  SCD_OUTPUT=$(abspath $@),flow/common/report.tcl,$(LANE_LOGS)/4_report.log)
+
+# Views for the core: the abstract and one timing model for each corner,
+# each corner in a session of its own.
+$(LANE_KEYS)/views: FORCE | $(LANE_BUILD)/4_place.odb
+	@$(STAMP) $@ $(LANE_KEYS)/place flow/common/views.tcl $(LANE_COMMON_TCL) \
+	  -- $(foreach corner,$(SCD_CORNERS),$(LANE_CLOCK_BUDGET_$(corner)))
+
+$(LANE_VIEWS)/scd_lane.lef: $(LANE_KEYS)/views
+	mkdir -p $(dir $@)
+	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/4_place.odb) \
+	  SCD_OUTPUT=$(abspath $@) SCD_CORNER=,flow/common/views.tcl,$(LANE_LOGS)/5_views_lef.log)
+
+define lane_view
+$(LANE_VIEWS)/scd_lane_$(SCD_LABEL_$(1)).lib: $(LANE_KEYS)/views
+	mkdir -p $$(dir $$@)
+	$$(call openroad_stage,$$(lane_stage_env) SCD_INPUT=$$(abspath $$(LANE_BUILD)/4_place.odb) \
+	  SCD_OUTPUT=$$(abspath $$@) SCD_CORNER=$(1) \
+	  SCD_CLOCK_BUDGET=$$(LANE_CLOCK_BUDGET_$(1)),flow/common/views.tcl,$$(LANE_LOGS)/5_views_$(1).log)
+endef
+$(foreach corner,$(SCD_CORNERS),$(eval $(call lane_view,$(corner))))
+
+.PHONY: clean-lane
+clean-lane:
+	rm -rf $(LANE_BUILD)
+
+# CORE
+# The core's flow adds its own targets and appends to these lists.
+CORE_TARGETS ?=
+SIGNOFF_TARGETS ?=
+-include $(wildcard flow/scd_core/core.mk)
+
+# Full rebuild through every level, in order.
+signoff: lane $(CORE_TARGETS) $(SIGNOFF_TARGETS)
+
+# CI's flow check: the lane through placement. Other checks join through
+# CI_TARGETS.
+CI_TARGETS ?=
+.PHONY: ci
+ci: $(CI_TARGETS) ci-flow
+ci-flow: place-lane report-lane

@@ -1,0 +1,89 @@
+source flow/scd_core/settings.tcl
+source flow/scd_core/scan.tcl
+set build $::env(CORE_BUILD)
+read_db $build/3_pdn.odb
+source flow/scd_core/corners.tcl
+read_sdc flow/scd_core/flow.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+
+# SRAM PIN BUFFERS
+# The RTL gives every SRAM address and mask pin a buffer of its own for a
+# sharp edge at the pin. Placement repair removes such buffers as redundant,
+# and a dont_touch buffer stops repair of its input net (RSZ-3006), so the
+# short net from the buffer to the pin is kept instead.
+set pin_buffers {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*" *] -filter "direction == input"] {
+    if {![regexp {/(addr|wmask)[0-9]+\[} [get_full_name $pin]]} continue
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        if {[string match *__buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            set_dont_touch $net
+            lappend pin_buffers [sta::sta_to_db_pin $pin] [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        }
+    }
+}
+puts "SRAM pin buffers: [expr {[llength $pin_buffers] / 2}]"
+
+# SCAN FLOPS
+puts "scan: [replace_scan_flops] flops replaced"
+
+# GLOBAL PLACEMENT
+# conb_1 beside some cells breaks npc.2, so it keeps a site clear on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
+source $build/pin_constraints.tcl
+place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 0.68
+
+# SCAN CHAINS
+# Chains are stitched on the first placement, so that timing-driven placement
+# and repair see the scan nets.
+stitch_scan_chains
+global_placement -timing_driven -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
+
+# PIN BUFFER PLACEMENT
+# Global placement pulls a pin buffer toward its mux, in the narrow strip
+# east of the mask store up to 250 um from its pin. Each buffer goes in front
+# of its pin, just outside the keep-out, and legalization finishes the job.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set reach [expr {round(($macro_halo + 2.0) * $dbu)}]
+foreach {pin buffer} $pin_buffers {
+    set box [$pin getBBox]
+    set macro [[$pin getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set faces [dict create \
+        west [expr {$x - [$macro xMin]}] east [expr {[$macro xMax] - $x}] \
+        south [expr {$y - [$macro yMin]}] north [expr {[$macro yMax] - $y}]]
+    set face [lindex [lsort -stride 2 -index 1 -integer $faces] 0]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    switch $face {
+        west { set x [expr {[$macro xMin] - $reach - $width}] }
+        east { set x [expr {[$macro xMax] + $reach}] }
+        south { set y [expr {[$macro yMin] - $reach - $height}] }
+        north { set y [expr {[$macro yMax] + $reach}] }
+    }
+    if {$face in {west east}} {
+        set y [expr {$y - $height / 2}]
+    } else {
+        set x [expr {$x - $width / 2}]
+    }
+    $buffer setLocation $x $y
+}
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+repair_timing -setup
+
+# LEGALIZATION
+# Repair buffers on long nets can land over a lane or an SRAM, up to about
+# 350 um from the nearest row, so the displacement limit is raised.
+detailed_placement -max_displacement {1000 200}
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/4_place.odb

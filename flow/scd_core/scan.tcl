@@ -1,0 +1,278 @@
+# Every flop becomes its scan twin (dfrtp to sdfrtp and so on), with SCE on
+# scan_en. Instance names stay, so the SDC queries still match.
+proc replace_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [[$block findBTerm scan_en] getNet]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $master -> base]} {
+            continue
+        }
+        set scan_master [$db findMaster sky130_fd_sc_hd__s$base]
+        if {$scan_master eq "NULL"} {
+            error "no scan twin for $master"
+        }
+        set name [$inst getName]
+        set location [$inst getLocation]
+        set orient [$inst getOrient]
+        set status [$inst getPlacementStatus]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend pins [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $scan_master $name]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus $status
+        foreach {pin net} $pins {
+            [$inst findITerm $pin] connect $net
+        }
+        [$inst findITerm SCE] connect $enable
+        incr count
+    }
+    global_connect
+    return $count
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^sky130_fd_sc_hd__s(e?df)} [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc center {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_net {flop} {
+    foreach pin {CLK CLK_N} {
+        set iterm [$flop findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$flop getName] has no clock pin"
+}
+
+proc output_net {object pin prefix} {
+    set iterm [$object findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set block [ord::get_db_block]
+        set name $prefix
+        set suffix 0
+        while {[$block findNet $name] ne "NULL"} {
+            set name ${prefix}_[incr suffix]
+        }
+        set net [odb::dbNet_create $block $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block ${name}_net]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Drive a scan output port from net. The port buffer that synthesis left on
+# the tied-low output is reused, and a tie cell left driving nothing is removed.
+# A lane output that the RTL already wires to its port stays as it is.
+proc drive_port {name net} {
+    set block [ord::get_db_block]
+    set port [port_net $name]
+    if {$net eq $port} {
+        return
+    }
+    set buffer ""
+    foreach iterm [$port getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {$buffer eq "" && [regexp {__buf_} [[$driver getMaster] getName]]} {
+            set buffer $driver
+            continue
+        }
+        $iterm disconnect
+        remove_idle_tie $driver
+    }
+    if {$buffer eq ""} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] ${name}_buffer]
+        [$buffer findITerm X] connect $port
+        $buffer setLocation {*}[center [$block findBTerm $name]]
+        $buffer setPlacementStatus PLACED
+    }
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input connect $net
+    if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+        set tie [lindex [$old getITerms] 0]
+        $tie disconnect
+        remove_idle_tie [$tie getInst]
+        odb::dbNet_destroy $old
+    }
+}
+
+proc remove_idle_tie {inst} {
+    if {[regexp {__conb_} [[$inst getMaster] getName]] && [connected_signals $inst] == 0} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+proc connected_signals {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc nearest {point members} {
+    lassign $point x y
+    set best ""
+    set best_distance inf
+    foreach member $members {
+        lassign [center $member] mx my
+        set distance [expr {abs($mx - $x) + abs($my - $y)}]
+        if {$distance < $best_distance} {
+            set best $member
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Order one chain from its scan input: clock branch by branch, each branch
+# nearest-neighbour first, so the chain changes branch as few times as it can.
+proc order_chain {start flops} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [[clock_net $flop] getName] $flop
+    }
+    set order {}
+    set point $start
+    while {[dict size $groups]} {
+        set best_group ""
+        set best_distance inf
+        dict for {branch members} $groups {
+            lassign [center [nearest $point $members]] mx my
+            set distance [expr {abs($mx - [lindex $point 0]) + abs($my - [lindex $point 1])}]
+            if {$distance < $best_distance} {
+                set best_group $branch
+                set best_distance $distance
+            }
+        }
+        set members [dict get $groups $best_group]
+        dict unset groups $best_group
+        while {[llength $members]} {
+            set next [nearest $point $members]
+            set members [lsearch -all -inline -not -exact $members $next]
+            lappend order $next
+            set point [center $next]
+        }
+    }
+    return $order
+}
+
+proc is_sync_first_stage {flop} {
+    foreach pattern $::sync_first_stage {
+        if {[string match $pattern [$flop getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The core's flops go to chains 0 to 3 in four strips of equal count from
+# west to east. A lockup latch, clocked by the launching branch, is placed
+# wherever a chain moves to another clock branch. Chain 4 + 4k + j passes
+# straight through chain j of lane k.
+proc stitch_scan_chains {} {
+    set block [ord::get_db_block]
+    set latch_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
+    set flops [lsort -integer -index 0 [lmap flop [scan_flops] {list [lindex [center $flop] 0] $flop}]]
+    set flops [lmap entry $flops {lindex $entry 1}]
+    set total [llength $flops]
+    set lengths {}
+    set latches 0
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        set first [expr {$chain * $total / $::scan_chains}]
+        set last [expr {($chain + 1) * $total / $::scan_chains - 1}]
+        set order [order_chain [center [$block findBTerm scan_in\[$chain\]]] [lrange $flops $first $last]]
+
+        # A chain must not end on a synchronizer's first stage.
+        set index [llength $order]
+        while {[is_sync_first_stage [lindex $order end]] && [incr index -1] > 0} {
+            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        }
+
+        set net [port_net scan_in\[$chain\]]
+        set branch ""
+        foreach flop $order {
+            set clock [clock_net $flop]
+            if {$branch ne "" && $clock ne $branch} {
+                set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_[incr latches]]
+                [$latch findITerm D] connect $net
+                [$latch findITerm GATE_N] connect $branch
+                $latch setLocation {*}[center $previous]
+                $latch setPlacementStatus PLACED
+                set net [output_net $latch Q scan_lockup_net_${chain}_$latches]
+            }
+            [$flop findITerm SCD] connect $net
+            set net [output_net $flop Q scan_net_[$flop getId]]
+            set branch $clock
+            set previous $flop
+        }
+        drive_port scan_out\[$chain\] $net
+        lappend lengths [llength $order]
+    }
+    if {[tcl::mathfunc::max {*}$lengths] > $::scan_max_length} {
+        error "scan: chains of [join $lengths {, }] flops, more than $::scan_max_length in one"
+    }
+
+    foreach lane [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lane_instances]] {
+        regexp {[0-9]+} [$lane getName] index
+        for {set bit 0} {$bit < 4} {incr bit} {
+            set chain [expr {4 + 4 * $index + $bit}]
+            set input [[$lane findITerm scan_in\[$bit\]] getNet]
+            if {$input ne [port_net scan_in\[$chain\]]} {
+                error "scan_in\[$chain\] does not reach [$lane getName]/scan_in\[$bit\]"
+            }
+            drive_port scan_out\[$chain\] [output_net $lane scan_out\[$bit\] lane_scan_out_$chain]
+        }
+    }
+    global_connect
+    puts "scan: core chains of [join $lengths {, }] flops, $latches lockup latches"
+    return $lengths
+}
+
+proc lane_instances {} {
+    set lanes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "scd_lane"} {
+            lappend lanes $inst
+        }
+    }
+    return $lanes
+}

@@ -1,0 +1,2 @@
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
