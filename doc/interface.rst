@@ -149,7 +149,10 @@ Ports
      - ``clk``
      - scan chain outputs
 
-Outside test, ``scan_en`` and ``test_mode`` must be held low.
+Outside test, ``scan_en`` and ``test_mode`` must be held low. With
+``test_mode`` = 1 the resets act straight from their pins and the APB
+registers run on ``clk`` in place of ``pclk``, so a tester can reach them
+with one clock; with ``scan_en`` = 0 they then behave as in functional mode.
 
 Port timing
 ~~~~~~~~~~~
@@ -209,7 +212,8 @@ releases, when it is low and no transfer completes. An access whose setup
 phase falls in the first cycle after the release gets one wait state. Read
 data and ``apb_slverr`` are registered at the end of the setup phase. An access to an address
 not in the map completes with ``apb_slverr`` = 1, has no effect, and reads
-zero. Writes to read-only registers are ignored without an error.
+zero. After ``presetn``, ``apb_rdata`` and ``apb_slverr`` are zero until the
+first access. Writes to read-only registers are ignored without an error.
 
 Registers
 ---------
@@ -225,8 +229,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5CD0_0009
-     - 31:8 0x5CD000, 7:0 window depth
+     - 0x5CD0_0007
+     - 31:8 0x5CD000, 7:0 window depth (7)
    * - 0x004
      - ``LANE_ENABLE``
      - RW
