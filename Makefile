@@ -146,13 +146,36 @@ clean-lane:
 CORE_TARGETS ?=
 SIGNOFF_TARGETS ?=
 -include $(wildcard flow/scd_core/core.mk)
+-include $(wildcard flow/scd_lane/backend.mk)
+-include $(wildcard scripts/sim/sim.mk)
 
 # Full rebuild through every level, in order.
 signoff: lane $(CORE_TARGETS) $(SIGNOFF_TARGETS)
 
-# CI's flow check: the lane through placement. Other checks join through
-# CI_TARGETS.
+# MODEL
+.PHONY: model model-test
+model-test:
+	python3 model/test_model.py
+
+model: model-test
+	python3 model/scd_model.py --summary --shots 2000
+
+# CONTINUOUS INTEGRATION
+# The function checks and the physical checks run side by side. The lane is
+# taken through placement; the core is judged on its synthesized netlist.
+SIGNOFF_OUT = $(BUILD)/signoff
 CI_TARGETS ?=
-.PHONY: ci
-ci: $(CI_TARGETS) ci-flow
+.PHONY: ci ci-function ci-physical ci-flow ci-early
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-physical
+
+ci-function: model-test
+	signoff run signoff/scd_core.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+
+ci-physical: ci-early $(CI_TARGETS)
+
 ci-flow: place-lane report-lane
+
+ci-early: ci-flow synth-core
+	signoff run signoff/scd_lane.toml --early $(LANE_BUILD)/4_place.odb --out $(SIGNOFF_OUT)/ci_lane_early
+	signoff run signoff/scd_core.toml --early $(CORE_BUILD)/1_synth.v --out $(SIGNOFF_OUT)/ci_core_early

@@ -75,14 +75,19 @@ top boundary an even number of times (an odd count is a logical error).
 Window
 ------
 
-Each lane holds a window of ``WINDOW`` rounds (a parameter, 9 as built),
+Each lane holds a window of ``WINDOW`` rounds (a parameter, 7 as built),
 numbered ``w`` = 0 (oldest) to ``WINDOW - 1`` (newest). Per site it keeps the
 defect ``D``, the cluster's odd flag ``P`` and its boundary flag ``B``. Per
 edge it keeps one grown bit: the spatial edges of every round, the temporal
 edges between rounds ``w`` and ``w + 1``, and the future edge of each site of
 the newest round, which leads out of the window and counts as a boundary. At
-``WINDOW`` = 9 that is 729 spatial, 320 temporal and 40 future edge bits, and
-1,080 site bits.
+``WINDOW`` = 7 that is 567 spatial, 240 temporal and 40 future edge bits, and
+840 site bits.
+
+The window depth was set from trial synthesis. The plan allows 7 to 11
+rounds and estimates 15,000 cells for a lane. With the flow's synthesis the
+placed lane had 14,207 cells at 7 rounds, 16,323 at 8 and 18,597 at 9, so 7
+comes nearest. Throughput and latency do not depend on the depth.
 
 A site is a member when it holds a defect or has at least one grown edge. A
 cluster is a connected set of members joined by grown edges. A site is active
@@ -562,10 +567,10 @@ Sizes and margins
      - 479.78 x 397.5
      - kit LEF
    * - lane
-     - about 700 x 470
-     - about 15,000 cells and 136,000 um2 of cell area, 41% of the outline
-       after synthesis, which taps, clock tree and repair take to about 50%;
-       set from the trial layout
+     - 689.08 x 467.84
+     - 14,207 cells at a window of 7; 140,849 um2 of cells with scan and
+       repair after placement, 45.3% of the outline, which the clock tree and
+       later repair take to about 50%
    * - lane stack
      - 700 x 1,970
      - 4 x 470 + 3 x 30

@@ -493,11 +493,23 @@ module scd_commit (
   end
 
   // DATAPATH IDLE
+  // The peeler's and the lanes' busy bits are registered before they are
+  // combined, because those units sit far from here. Idle then reads a cycle
+  // late, which is safe: it only admits a BIST run, and with every lane
+  // disabled no new work can start.
   logic         pipeline_busy;
+  logic         remote_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      remote_busy <= 1'b1;
+    else
+      remote_busy <= |packet_active | |sts_busy;
+  end
 
   always_comb begin
     pipeline_busy = read1_valid | read2_valid | read3_valid | store_read | store_read2
-                  | offer_valid | commit_valid | |lane_on | |packet_active | |sts_busy;
+                  | offer_valid | commit_valid | |lane_on | remote_busy;
     for (int lane = 0; lane < 4; lane++)
       pipeline_busy = pipeline_busy | ~store_empty[lane] | (waiting[lane] != 8'd0);
   end

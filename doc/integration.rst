@@ -1,0 +1,62 @@
+Integration notes
+=================
+
+These notes are for the team that places ``scd_core`` in the decoder ASIC.
+The ports, registers and transfer rules are in the interface document, and
+the decode in the specification.
+
+Placement and neighbours
+------------------------
+
+The core is a rectangle of about 2,292 x 2,143 um (aspect ratio 1.07). The
+syndrome pins are on the west edge, where the link receiver abuts, and the
+correction pins on the east edge, where the transmitter abuts. Clock, reset,
+APB and test pins are on the south edge. The core routes on met1 to met5 and
+its power grid uses met5 straps, so nothing of the chip may route over it on
+met5.
+
+- The link receiver and the transmitter must keep their clock arrival within
+  0.8 ns of the core's. The core's port constraints already allow for that
+  spread in both directions.
+- The register block may be far away: the APB pins have 27 ns each way on a
+  50 ns clock.
+- ``syn_ready`` is registered inside the core and leaves 6.0 ns of the cycle
+  to the receiver. ``cor_ready`` may arrive up to 5.3 ns after the clock.
+
+Clocks and resets
+-----------------
+
+``clk`` (75 MHz) and ``pclk`` (20 MHz) are asynchronous, and every crossing
+between them is inside the core. The clock insertion limit of 6.0 ns applies
+from the ``clk`` pin to every flop and macro clock pin, inside the lanes too.
+Both resets are active low and asynchronous. Each must be held low for at
+least 200 ns with both clocks running, and they may be asserted in any order.
+After ``rst_n`` the core loads the register settings again, so software need
+not rewrite them; after ``presetn`` every lane is disabled.
+
+Start-up sequence:
+
+1. Release ``presetn`` and ``rst_n`` (either order).
+2. Write ``MAX_STEPS`` if 4 is not wanted.
+3. Optionally run the memory BIST: write 1 to ``BIST_CONTROL`` and poll
+   ``BIST_STATUS`` until ``done``, which takes about 20,500 ``clk`` cycles.
+   Every fail bit must read 0.
+4. Write ``LANE_ENABLE``. Each enabled lane starts a fresh window at its next
+   round, whatever its tag.
+
+Test
+----
+
+With ``test_mode`` = 1 the reset synchronizers pass their pins through and the
+APB domain runs on ``clk``, so the whole core is tested with one clock.
+Scan chains 0 to 3 are the core's own logic and chain ``4 + 4k + j`` is chain
+``j`` of lane ``k``; each has its own ``scan_in`` and ``scan_out`` pin. Shift
+runs at 25 MHz. The chain order is written by the flow next to the placed
+database.
+
+Views
+-----
+
+The hand-off views (GDS, LEF, Liberty, netlist, SPEF and the SDC of each
+mode) are not yet produced, because the core has not been routed. The
+constraints of the three modes are in ``constraints/scd_core/``.

@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is one run of the flow or of ``signoff`` that decided something.
+Timing is at ss_100C_1v60 with 5% derates, 0.4 ns setup uncertainty and
+ideal clocks unless the row says otherwise; placement figures use
+placement-estimated parasitics and are estimates. The records below give the
+tool's own lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells / area
+   * - lane-place-w9-delay
+     - scd_lane
+     - placement
+     - +2.608
+     - 0
+     - not run
+     - 0 (global route trial)
+     - not run
+     - 28,420 / 164,871 um2 synthesized
+   * - lane-place-w9-stock
+     - scd_lane
+     - placement
+     - +0.960
+     - 0
+     - not run
+     - not run
+     - not run
+     - 18,597 / 190,256 um2 placed
+   * - lane-place-w8-stock
+     - scd_lane
+     - placement
+     - +1.236
+     - 0
+     - not run
+     - not run
+     - not run
+     - 16,323 / 162,443 um2 placed
+   * - lane-place-w7-delay
+     - scd_lane
+     - placement
+     - +2.667
+     - 0
+     - not run
+     - not run
+     - not run
+     - 21,686 / 153,785 um2 placed
+   * - lane-place-w7
+     - scd_lane
+     - placement
+     - +2.063
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,207 / 140,849 um2 placed, 45.3%
+   * - core-place-w7-a
+     - scd_core
+     - placement
+     - -1.896
+     - -5.545
+     - -0.608 (ff, before any hold repair)
+     - not run
+     - not run
+     - 57,385 cells, 287,117 um2 of own logic
+   * - core-place-w7-b
+     - scd_core
+     - placement
+     - -0.135
+     - -0.359
+     - -0.605 (ff, before any hold repair)
+     - not run
+     - not run
+     - 57,508 cells, 287,098 um2 of own logic

@@ -1,0 +1,70 @@
+# Zapaleria-SCD decoder core
+
+Zapaleria-SCD is the collision-clustering surface-code decoder core of a
+qubit-controller ASIC. It decodes two distance-9 logical qubits, X and Z
+checks apart, in four identical lattice lanes that share an ingest unit, a
+round buffer, a mask store and a row-wise peeler. Syndrome rounds arrive every
+1 us on a 32-bit stream from the west, corrections leave on a 32-bit stream to
+the east, and an APB3 register file on its own clock holds the settings and
+the memory BIST. It is built in sky130 (`sky130_fd_sc_hd`) at 75 MHz, with
+the lane hardened once and placed four times, and six OpenRAM SRAM macros.
+
+![Placed core](runs/core_place.png)
+
+The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), the review table is
+[doc/design_review.rst](doc/design_review.rst) and the test plan is
+[doc/verification.rst](doc/verification.rst).
+
+## Status
+
+The design is **not signed off**. It has been taken through placement at
+both levels; clock trees, routing, GDS and the full `signoff` runs are not
+done yet. Figures below come from commit FIGURES_COMMIT and the runs named in
+[runs/runs.rst](runs/runs.rst).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane WNS +2.06 ns, core WNS CORE_WNS ns (placement, ideal clocks, estimate) | lane-place-w7, core-place-w7 |
+| hold at ff_n40C_1v95 | 0 ns | not measured (no clock tree) | |
+| cycles per round and lane | 75 | 75 | bench workload |
+| latency, window complete to first correction | 74 cycles | 70 | bench latency |
+| memory BIST, all six macros | under 25,000 cycles | 20,508 | bench bist |
+| lane cells | 15,000 planned | 14,207 at a window of 7 | lane-place-w7 |
+| lane utilization | 50% final | 45.3% after placement | lane-place-w7 |
+| channels between lanes | 30 um at most | 29.92 um | core-place-w7 |
+| core aspect ratio | 1.5 at most | CORE_ASPECT | core-place-w7 |
+| scan chains | four per level, within 10%, 1,200 at most | lane 530, 529, 529, 529; core CORE_CHAINS | lane-place-w7, core-place-w7 |
+| clock insertion and skew | 6.0 ns, 0.8 ns | not built | |
+| static IR drop | 1.0% lane, 2.0% core | not analysed | |
+
+What is closed:
+- specification, interface, review table and reference model, with the
+  exact decode cases passing in the model;
+- the RTL of every unit at full size, and the self-checking testbench with
+  twelve runs, all passing in `signoff run --only lock,design,bench`;
+- constraints for `func`, `bist` and `shift` at both levels, and the
+  `signoff --early` checks of both levels;
+- synthesis, floorplan, power grid and placement with scan at both levels.
+
+What is open is listed in [signoff/pending](signoff/pending) and in the
+known limitations of the specification. The main items are the clock trees,
+routing, GDS, the full sign-off runs in every mode, the flat timing and
+insertion scripts, the scan shift simulation, and the decode limitation for a
+data error whose partner check is misread.
+
+## Use
+
+The project needs the `signoff` command, OpenROAD-flow-scripts at
+`$FLOW_HOME`, OpenROAD, Yosys, Verilator, Python 3 and the sky130A PDK at
+`$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing check: model test, `signoff --only lock,design,bench,mutants`, the lane through placement, `signoff --early` on both levels, the floorplan and scan rules check and its failing cases |
+| `make lane` | the lane from RTL through placement and its views |
+| `make place-core` | the core through placement, using the lane's views |
+| `make model` | the model's exact-case test and its summary |
+
+The test command is `make ci`; `.ci/run` installs what it needs and calls it.
+Build results go to `build/`, which is never committed.
