@@ -17,6 +17,15 @@ WORKLOAD_MEASUREMENT_RATE = 0.003
 LATENCY_SEED = 9100
 LATENCY_ROUNDS = 12
 LATENCY_RATE = 0.01
+LATENCY_MIXED_SEED = 9400
+LATENCY_MIXED_ROUNDS = 40
+LATENCY_MIXED_RATE = 0.02
+
+DENSE_SEED = 5501
+DENSE_ROUNDS = 60
+DENSE_RATES = (0.015, 0.02, 0.025, 0.03)  # data and measurement, lanes 0 to 3
+
+PROBE_SITE = 17
 
 
 def edge_between(first, second):
@@ -165,13 +174,36 @@ def search_stream(seed, tries, wanted):
 
 
 def latency_case(seed=LATENCY_SEED, tries=10000):
-    """A stream with a decode that has a contact in each of four steps, then one with an overrun."""
+    """Every lane gets a decode with a contact in each of four steps, one with an overrun, then a mixed stream."""
     contact_seed, contact_data, contact_defects = search_stream(
         seed, tries, lambda packet: packet["contacts"] == [True] * 4 and not packet["overrun"])
     overrun_seed, overrun_data, overrun_defects = search_stream(
         seed, tries, lambda packet: packet["overrun"])
 
-    data = contact_data + overrun_data
-    defects = contact_defects + overrun_defects
-    rounds = [(0, index % 128, value) for index, value in enumerate(defects)]
-    return {"rounds": rounds, "errors": {0: data}, "seeds": (contact_seed, overrun_seed)}
+    errors = {}
+    defects = {}
+    for lane in range(LANES):
+        mixed_data, mixed_defects = lane_stream(LATENCY_MIXED_SEED + lane, LATENCY_MIXED_ROUNDS,
+                                                LATENCY_MIXED_RATE)
+        errors[lane] = contact_data + overrun_data + mixed_data
+        defects[lane] = contact_defects + overrun_defects + mixed_defects
+    return {"rounds": interleave(defects), "errors": errors, "seeds": (contact_seed, overrun_seed)}
+
+
+def dense_case(seed=DENSE_SEED):
+    generator = random.Random(seed)
+    errors = {}
+    defects = {}
+    for lane, rate in enumerate(DENSE_RATES):
+        data, measurement = sample_errors(generator, DENSE_ROUNDS, rate, rate)
+        data += [0] * (WINDOW - 1)
+        measurement += [0] * (WINDOW - 1)
+        errors[lane] = data
+        defects[lane] = defects_from_errors(data, measurement)
+    return {"rounds": interleave(defects), "errors": errors, "seed": seed}
+
+
+def probe_case():
+    """A lone defect at PROBE_SITE between a quiet round and the quiet rounds that commit it."""
+    defects = [0, 1 << PROBE_SITE] + [0] * (WINDOW - 1)
+    return {"rounds": [(0, index, value) for index, value in enumerate(defects)]}

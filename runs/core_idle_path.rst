@@ -35,4 +35,4 @@ combined.
 The remaining misses are peeler sweep registers, within the 0.67 ns that the
 placement stage allows before the clock tree and timing repair. Hold at the
 fast corner (-0.605 ns) is before any hold repair and is left to the stage
-after the clock tree. The testbench passes with the change.
+after the clock tree.

@@ -198,6 +198,55 @@ module scd_core_tb;
       pclk_since_release++;
   end
 
+  // RESET PROBE
+  // While presetn is asserted and the master is idle, a read of an unmapped word is held in its setup phase and
+  // withdrawn at the release. A response register that missed its reset then still shows the error response.
+  bit probe_driving = 1'b0;
+  int setups_seen = 0;
+
+  initial begin
+    forever begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS + 0.5);
+      if (!presetn && apb_served == apb_posted && !probe_driving && !test_mode) begin
+        apb_sel = 1'b1;
+        apb_enable = 1'b0;
+        apb_write = 1'b0;
+        apb_addr = 12'h0FC;
+        probe_driving = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn && apb_sel && !apb_enable)
+      setups_seen++;
+  end
+
+  // From the presetn release until the first setup phase, read data and error must be zero.
+  task automatic check_apb_quiet();
+    int seen;
+    seen = setups_seen;
+    #0.5;
+    for (int i = 0; i < 16 && presetn && setups_seen == seen; i++) begin
+      if (apb_rdata !== '0 || apb_slverr !== 1'b0)
+        fail($sformatf("%0d pclk cycles after presetn release and before any access, apb_rdata %h, apb_slverr %0d", i,
+                       apb_rdata, apb_slverr));
+      @(negedge pclk);
+    end
+  endtask
+
+  // REGISTER EDGES
+  // Outputs of the register file may change only on a rising edge of the clock that runs it (1: pclk, 2: clk).
+  int apb_edge_check = 0;
+
+  always @(apb_rdata or apb_slverr or apb_ready) begin
+    if (apb_edge_check == 2 && $realtime != clk_rise)
+      fail($sformatf("test mode: APB outputs changed %0.3f ns after a rising edge of clk", $realtime - clk_rise));
+    else if (apb_edge_check == 1 && presetn && $realtime != pclk_rise)
+      fail($sformatf("APB outputs changed %0.3f ns after a rising edge of pclk", $realtime - pclk_rise));
+  end
+
   // Requests queued together go out back to back, with the next setup phase in the cycle after the access phase.
   initial begin
     apb_request_t request;
@@ -213,6 +262,7 @@ module scd_core_tb;
       while (apb_queue.size() > 0) begin
         request = apb_queue.pop_front();
         label = apb_labels.pop_front();
+        probe_driving = 1'b0;
         write = request.kind inside {APB_WRITE, APB_UNMAPPED_WRITE, APB_ANY_WRITE};
         apb_sel <= #(APB_DRIVE_NS) 1'b1;
         apb_enable <= #(APB_DRIVE_NS) 1'b0;
@@ -430,16 +480,17 @@ module scd_core_tb;
 
   task automatic check_id();
     apb_read_word(ADDR_ID);
-    if (apb_result != ID_RESET)
-      fail($sformatf("ID reads %h, expected %h", apb_result, ID_RESET));
-    if (apb_result[7:0] != 8'd9)
-      fail($sformatf("window depth %0d, the vectors and probes are for 9", apb_result[7:0]));
+    if (apb_result != book.id_reset)
+      fail($sformatf("ID reads %h, expected %h for the model's window of %0d", apb_result, book.id_reset,
+                     book.window));
   endtask
 
   // RESETS
 
   bit release_settling = 1'b0;
   int core_release_cycle = 0;
+  int core_releases = 0;
+  bit bist_quiet = 1'b1;   // no BIST request from the bench or a random start can reach the core
 
   // Reset edges keep 0.5 ns away from every rising clock edge to avoid a race within one time step.
   task automatic safe_moment();
@@ -479,15 +530,47 @@ module scd_core_tb;
     if (core) begin
       rst_n = 1'b1;
       core_release_cycle = cycle;
+      core_releases++;
       book.first_take_cycle = -1;
+      if (bist_quiet)
+        fork
+          watch_no_bist();
+        join_none
     end
     if (apb) begin
+      if (probe_driving) begin
+        apb_sel = 1'b0;
+        probe_driving = 1'b0;
+      end
       presetn = 1'b1;
       release_settling = 1'b1;
       fork
         settle_after_release();
+        check_apb_quiet();
       join_none
     end
+  endtask
+
+  // With no BIST request about, syn_ready must come up after rst_n and stay up.
+  task automatic watch_no_bist();
+    int start;
+    int release_number;
+    release_number = core_releases;
+    start = cycle;
+    while (syn_ready !== 1'b1 && cycle - start <= READY_CYCLES && rst_n && core_releases == release_number)
+      @(posedge clk);
+    for (int i = 0; i < 256 && rst_n && core_releases == release_number; i++) begin
+      if (syn_ready !== 1'b1) begin
+        fail($sformatf("syn_ready low %0d cycles after rst_n release, with no BIST requested", cycle - start));
+        break;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic check_bist_idle(string what);
+    wait_pclk(SNAPSHOT_PCLKS);
+    apb_check(ADDR_BIST_STATUS, 32'h0, '1, {what, ", BIST_STATUS with no BIST requested"});
   endtask
 
   task automatic reset_pulse(bit core, bit apb);
@@ -518,19 +601,23 @@ module scd_core_tb;
 
   // Order 1 resets the APB side first and order 2 the core first, each leaving the other side in its random state.
   task automatic power_up(int order);
+    bit quiet;
     #1;
     if (order == 1) begin
       presetn = 1'b0;
       #(RESET_NS);
       release_resets(1'b0, 1'b1);
       apb_judging = 1'b1;
-      apb_first_check(ADDR_ID, ID_RESET, "first access after presetn");
+      apb_first_check(ADDR_ID, book.id_reset, "first access after presetn");
       wait_clk(3);
       reset_pulse(1'b1, 1'b0);
     end else if (order == 2) begin
+      quiet = bist_quiet;
+      bist_quiet = 1'b0;
       rst_n = 1'b0;
       #(RESET_NS);
       release_resets(1'b1, 1'b0);
+      bist_quiet = quiet;
       judging = 1'b1;
       wait_clk(5);
       reset_pulse(1'b0, 1'b1);
@@ -543,7 +630,7 @@ module scd_core_tb;
     judging = 1'b1;
     if (order != 1) begin
       apb_judging = 1'b1;
-      apb_first_check(ADDR_ID, ID_RESET, "first access after presetn");
+      apb_first_check(ADDR_ID, book.id_reset, "first access after presetn");
     end
     wait_settled();
     for (int l = 0; l < LANES; l++)
@@ -592,25 +679,27 @@ module scd_core_tb;
     check_errors(4'h0, "workload");
   endtask
 
+  // Lanes run one at a time, so nothing contends and every packet's latency is its decode plus a constant.
   task automatic run_latency();
-    int source;
     power_up(0);
     check_id();
     book.load_case(CASE_LATENCY, "latency");
-    source = 0;
-    while (source < LANES - 1 && book.case_rounds[CASE_LATENCY * LANES + source].size() == 0)
-      source++;
     set_lanes(4'hF);
     book.latency_on = 1'b1;
     for (int l = 0; l < LANES; l++) begin
       book.start_pacing(l, ROUND_PERIOD, 3);
-      book.queue_case(CASE_LATENCY, source, l);
-      wait_drain(6000, $sformatf("latency, lane %0d", l));
+      book.queue_case(CASE_LATENCY, l, l);
+      wait_drain(40000, $sformatf("latency, lane %0d", l));
     end
     book.latency_on = 1'b0;
     book.note($sformatf("worst latency of a window with four growth steps: %0d cycles", book.latency_long));
+    foreach (book.offset_count[offset])
+      book.note($sformatf("%0d packets with latency %0d cycles over their decode", book.offset_count[offset], offset));
+    book.note($sformatf("%0d packets timed", book.latency_timed));
     if (book.latency_long == 0)
       fail("no window with four growth steps was decoded");
+    if (book.latency_timed < book.case_packets[CASE_LATENCY * LANES].size())
+      fail($sformatf("only %0d packets timed", book.latency_timed));
     $display("FIGURE latency_cycles %0d", book.latency_worst);
     check_counters("latency");
     check_errors(4'h0, "latency");
@@ -723,6 +812,12 @@ module scd_core_tb;
     book.ready_percent = 90;
     book.queue_cases(CASE_DECODE, 1);
     wait_drain(60000, "decode");
+
+    // dense errors on every lane with cor_ready at random
+    book.load_case(CASE_DENSE, "dense");
+    book.ready_percent = 50;
+    book.queue_cases(CASE_DENSE, 1);
+    wait_drain(60000, "dense");
     book.ready_percent = 100;
     check_counters("decode");
     check_errors(4'h0, "decode");
@@ -733,6 +828,7 @@ module scd_core_tb;
 
     power_up(0);
     check_id();
+    apb_edge_check = 1;
 
     // reset values
     apb_check(ADDR_LANE_ENABLE, 32'h0, '1, "LANE_ENABLE reset value");
@@ -777,7 +873,7 @@ module scd_core_tb;
     // back-to-back transfers
     apb_post(APB_WRITE, ADDR_MAX_STEPS, 32'h3);
     apb_post(APB_CHECK, ADDR_MAX_STEPS, 32'h3, "read right after a write");
-    apb_post(APB_CHECK, ADDR_ID, ID_RESET, "second of two reads back to back");
+    apb_post(APB_CHECK, ADDR_ID, book.id_reset, "second of two reads back to back");
     apb_post(APB_WRITE, ADDR_MAX_STEPS, 32'h1);
     apb_post(APB_WRITE, ADDR_LANE_ENABLE, 32'h0);
     apb_post(APB_CHECK, ADDR_MAX_STEPS, 32'h1, "first of two writes back to back");
@@ -798,7 +894,7 @@ module scd_core_tb;
       apb_write_word(ADDR_LANE_COUNT + 12'(4 * l), 32'hFFFF_FFFF);
     apb_write_word(ADDR_UNRESOLVED_COUNT, 32'hFFFF_FFFF);
     wait_pclk(SNAPSHOT_PCLKS);
-    apb_check(ADDR_ID, ID_RESET, '1, "ID after a write");
+    apb_check(ADDR_ID, book.id_reset, '1, "ID after a write");
     apb_check(ADDR_BIST_STATUS, 32'h0, '1, "BIST_STATUS after writes");
     apb_check(ADDR_ERROR_STATUS, 32'h0, '1, "ERROR_STATUS after a write");
     for (int l = 0; l < LANES; l++)
@@ -831,6 +927,58 @@ module scd_core_tb;
     wait_drain(3000, "probe after MAX_STEPS 3 and LANE_ENABLE F back to back");
     check_counters("probes");
     check_errors(4'h0, "probes");
+    apb_edge_check = 0;
+    test_mode_registers();
+  endtask
+
+  // APB transfer driven in step with clk, for test mode. Zero wait states are expected.
+  task automatic clk_transfer(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] expected,
+                              string label);
+    @(posedge clk);
+    #(APB_DRIVE_NS);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = data;
+    @(posedge clk);
+    #(APB_DRIVE_NS);
+    apb_enable = 1'b1;
+    @(negedge clk);
+    if (apb_ready !== 1'b1 || apb_slverr !== 1'b0)
+      fail($sformatf("test mode: %s, apb_ready %0d and apb_slverr %0d in the access phase", label, apb_ready,
+                     apb_slverr));
+    else if (!write && apb_rdata !== expected)
+      fail($sformatf("test mode: %s reads %h, expected %h", label, apb_rdata, expected));
+    @(posedge clk);
+    #(APB_DRIVE_NS);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+  endtask
+
+  // With test_mode high the register file runs on clk. Rounds and resets are quiet meanwhile.
+  task automatic test_mode_registers();
+    logic [31:0] enables;
+    enables = book.reg_lane_enable;
+    apb_wait_all();
+    wait_pclk(2);
+    @(posedge clk);
+    #(APB_DRIVE_NS);
+    test_mode = 1'b1;
+    wait_clk(4);
+    apb_edge_check = 2;
+    clk_transfer(1'b1, ADDR_LANE_ENABLE, 32'hA, '0, "LANE_ENABLE write");
+    clk_transfer(1'b0, ADDR_LANE_ENABLE, '0, 32'hA, "LANE_ENABLE");
+    clk_transfer(1'b0, ADDR_ID, '0, book.id_reset, "ID");
+    clk_transfer(1'b1, ADDR_LANE_ENABLE, enables, '0, "LANE_ENABLE write back");
+    clk_transfer(1'b0, ADDR_LANE_ENABLE, '0, enables, "LANE_ENABLE written back");
+    apb_edge_check = 0;
+    wait_clk(4);
+    @(posedge clk);
+    #(APB_DRIVE_NS);
+    test_mode = 1'b0;
+    wait_pclk(4);
+    apb_check(ADDR_LANE_ENABLE, enables, '1, "LANE_ENABLE after test mode");
   endtask
 
   task automatic run_backpressure();
@@ -978,6 +1126,47 @@ module scd_core_tb;
     book.queue_cases(CASE_WORKLOAD, 1);
     wait_drain(6000, "lane 1 enabled again");
     check_errors(4'h0, "after lane 1 was enabled again");
+    disable_sweep();
+    check_errors(4'h0, "after the disable sweep");
+  endtask
+
+  // A lane is disabled and enabled again at moments spread over its commits, with cor_ready held low so that its
+  // packet is on cor_ and its next masks wait in the peeler and the mask store. That packet must complete, and
+  // nothing else of the old window may follow it.
+  task automatic disable_sweep();
+    int lane;
+    int moments;
+    moments = 48;
+    void'($value$plusargs("moments=%d", moments));
+    book.ready_percent = 100;
+    for (int moment = 0; moment < moments; moment++) begin
+      lane = moment % LANES;
+      book.start_pacing(lane, 0, 0);
+      book.queue_probe(lane, book.core_steps);
+      book.queue_probe(lane, book.core_steps);
+      wait_clk(12 * moment);
+      book.ready_percent = 0;
+      wait_clk(40);
+
+      // rounds not yet sent are dropped, one half sent is finished
+      book.drop_unsent(lane);
+      while (book.lane_sending(lane))
+        @(posedge clk);
+      book.cut_lane(lane);
+      apb_post(APB_WRITE, ADDR_LANE_ENABLE, {28'b0, 4'hF & ~(4'b1 << lane)});
+      apb_post(APB_WRITE, ADDR_LANE_ENABLE, 32'hF);
+      apb_wait_all();
+      wait_clk(SETTLE_CYCLES);
+      book.close_lane(lane);
+      book.new_epoch(lane);
+      book.lane_on[lane] = 1'b1;
+      book.next_tag[lane] = 7'(book.random_word());
+
+      book.ready_percent = 100;
+      wait_drain(4000, $sformatf("lane %0d disabled %0d cycles into its rounds", lane, 12 * moment + 40));
+      book.queue_probe(lane, book.core_steps);
+      wait_drain(4000, $sformatf("lane %0d enabled again after %0d cycles", lane, 12 * moment + 40));
+    end
   endtask
 
   // Every stream restarts with a new tag after rst_n, since every enabled lane starts a fresh window.
@@ -999,6 +1188,7 @@ module scd_core_tb;
     wait_drain(6000, "after rst_n with one earlier update");
     check_counters("after rst_n");
     check_errors(4'h0, "after rst_n");
+    check_bist_idle("after rst_n");
 
     // two earlier updates
     set_steps(2);
@@ -1023,6 +1213,7 @@ module scd_core_tb;
     book.note($sformatf("%0d register updates before the last rst_n", book.updates));
     check_counters("after the last rst_n");
     check_errors(4'h0, "after the last rst_n");
+    check_bist_idle("after the last rst_n");
 
     // status during a long rst_n
     assert_resets(1'b1, 1'b0);
@@ -1045,6 +1236,23 @@ module scd_core_tb;
     apb_first_check(ADDR_LANE_ENABLE, 32'h0, "first access after presetn");
     apb_check(ADDR_MAX_STEPS, MAX_STEPS_RESET, '1, "MAX_STEPS after presetn");
     wait_settled();
+  endtask
+
+  // Rounds sent after presetn must be dropped, because every lane is disabled.
+  task automatic probe_disabled(string what);
+    int packets_before [LANES];
+    for (int l = 0; l < LANES; l++) begin
+      packets_before[l] = book.received[l];
+      book.start_pacing(l, 0, 0);
+      book.queue_probe(l, 4);
+    end
+    for (int l = 0; l < LANES; l++)
+      wait_lane_quiet(l);
+    wait_clk(300);
+    for (int l = 0; l < LANES; l++)
+      if (book.received[l] != packets_before[l])
+        fail($sformatf("%s: lane %0d sent %0d packets though presetn disabled it", what, l,
+                       book.received[l] - packets_before[l]));
   endtask
 
   task automatic run_reset_apb();
@@ -1074,6 +1282,7 @@ module scd_core_tb;
         fail($sformatf("LANE_COUNT_%0d reads %0d after presetn alone, below the %0d packets seen", l,
                        apb_result[15:0], book.received[l]));
     end
+    probe_disabled("after presetn with one earlier update");
     check_errors(4'h0, "after presetn");
 
     // two earlier updates
@@ -1084,16 +1293,18 @@ module scd_core_tb;
     for (int probe = 0; probe < 3; probe++)
       for (int l = 0; l < LANES; l++)
         book.queue_probe(l, book.core_steps);
-    wait_packets(book.received[0] + 10);
+    wait_packets(book.received[0] + 3);
     presetn_mid_traffic();
     for (int l = 0; l < LANES; l++)
       wait_lane_quiet(l);
     wait_clk(300);
+    probe_disabled("after presetn with two earlier updates");
     set_lanes(4'hF);
     for (int l = 0; l < LANES; l++)
       book.queue_probe(l, book.core_steps);
     wait_drain(4000, "step limit after presetn with two earlier updates");
     check_errors(4'h0, "after the second presetn");
+    check_bist_idle("after the second presetn");
   endtask
 
   task automatic run_reset_both();
@@ -1177,6 +1388,7 @@ module scd_core_tb;
     book.restart(-1);
     wait_drain(4000, "probe after overlapping resets");
     check_errors(4'h0, "after overlapping resets");
+    check_bist_idle("after overlapping resets");
   endtask
 
   // One reset per clk cycle of a LANE_ENABLE write as it crosses to clk, then a probe shows which lanes decode.
@@ -1219,7 +1431,7 @@ module scd_core_tb;
           book.queue_probe(l, book.core_steps);
         end
         wait_drain(3000, $sformatf("probe after %s %0d cycles into the write", name, delay));
-        wait_clk(100);
+        check_bist_idle($sformatf("%s %0d cycles into the write", name, delay));
       end
   endtask
 
@@ -1302,10 +1514,11 @@ module scd_core_tb;
     void'($value$plusargs("show=%d", book.shown));
     book.trace = $test$plusargs("trace");
     book.seed(seed);
+    book.load_model();
     case (test_name)
       "workload":       begin watchdog_ns = 1.0e6; run_workload(); end
       "latency":        begin watchdog_ns = 1.0e6; run_latency(); end
-      "bist":           begin watchdog_ns = 1.5e6; run_bist(); end
+      "bist":           begin watchdog_ns = 1.5e6; bist_quiet = 1'b0; run_bist(); end
       "decode":         begin watchdog_ns = 2.0e6; run_decode(); end
       "registers":      begin watchdog_ns = 1.0e6; run_registers(); end
       "backpressure":   begin watchdog_ns = 1.5e6; run_backpressure(); end
@@ -1314,7 +1527,7 @@ module scd_core_tb;
       "reset_apb":      begin watchdog_ns = 1.5e6; run_reset_apb(); end
       "reset_both":     begin watchdog_ns = 1.0e6; run_reset_both(); end
       "sweep_settings": begin watchdog_ns = 2.0e6; run_sweep_settings(); end
-      "sweep_bist":     begin watchdog_ns = 2.0e6; run_sweep_bist(); end
+      "sweep_bist":     begin watchdog_ns = 2.0e6; bist_quiet = 1'b0; run_sweep_bist(); end
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

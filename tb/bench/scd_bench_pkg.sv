@@ -10,7 +10,7 @@ package scd_bench_pkg;
   localparam logic [11:0] ADDR_LANE_COUNT = 12'h020;
   localparam logic [11:0] ADDR_UNRESOLVED_COUNT = 12'h030;
 
-  localparam logic [31:0] ID_RESET = 32'h5CD0_0009;
+  localparam logic [23:0] ID_PREFIX = 24'h5CD000;   // ID bits 31:8, bits 7:0 are the window depth
   localparam logic [31:0] MAX_STEPS_RESET = 32'h4;
 
   localparam int STATUS_BUSY = 0;
@@ -37,20 +37,11 @@ package scd_bench_pkg;
   localparam int APB_RELEASE_EDGES = 4;   // presetn released to apb_ready high
   localparam int SNAPSHOT_PCLKS = 16;     // status snapshot age, about 12 pclk cycles
 
-  // Lone defect at site 17 (row 3, column 2) after a quiet round and before eight quiet rounds. The beats
-  // are those of the reference model for each step limit, header first.
-  localparam int PROBE_SITE = 17;
-  localparam logic [127:0] PROBE_PACKET [1:4] = '{
-    {32'h0002_0000, 32'h0000_0000, 32'h4000_0000, 32'h0000_0013},
-    {32'h0002_0000, 32'h0000_0000, 32'h4020_0000, 32'h0000_0015},
-    {32'h0002_0000, 32'h0000_00C0, 32'h2010_0800, 32'h0000_0017},
-    {32'h0000_0000, 32'h0000_00C0, 32'h1008_0401, 32'h0000_0018}
-  };
-
   // VECTOR FILES
   localparam int CASE_WORKLOAD = 0;
   localparam int CASE_DECODE = 1;
   localparam int CASE_LATENCY = 2;
+  localparam int CASE_DENSE = 3;
   localparam int ROUND_LINES = 8192;
   localparam int PACKET_LINES = 32768;
 
@@ -72,6 +63,8 @@ package scd_bench_pkg;
     logic [6:0]   tag;
     logic [127:0] beats;
     logic [127:0] care;
+    bit           timed;    // the model gives the decode cycles
+    logic [7:0]   cycles;
   } expect_t;
 
   // Bookkeeping without delays lives in this class. Verilator inlines every module task and function into its
@@ -119,19 +112,51 @@ package scd_bench_pkg;
 
     // VECTORS
 
-    int           window = 9;
+    int           window = 0;
+    logic [31:0]  id_reset = '0;
     logic [51:0]  round_lines [ROUND_LINES];
-    logic [47:0]  packet_lines [PACKET_LINES];
+    logic [55:0]  packet_lines [PACKET_LINES];
+    logic [39:0]  probe_rounds [$];
+    logic [127:0] probe_packets [1:4];   // by step limit
     // Arrays of queues are sized as powers of two, because Verilator 5.046 loses push_back on other sizes.
     logic [46:0]  case_rounds [4 * LANES][$];    // {tag, defects}
-    logic [134:0] case_packets [4 * LANES][$];   // {tag, beats}
+    logic [142:0] case_packets [4 * LANES][$];   // {decode cycles, tag, beats}
+
+    // The window depth and the probe come from the model, which writes them beside the cases.
+    function void load_model();
+      logic [8:0] depth [2];
+
+      depth = '{default: '0};
+      $readmemh("tests/cases/vectors/window.hex", depth);
+      if (!depth[0][8] || depth[0][7:0] < 2)
+        fail($sformatf("window.hex: no window depth (%h)", depth[0]));
+      window = int'(depth[0][7:0]);
+      id_reset = {ID_PREFIX, depth[0][7:0]};
+
+      foreach (round_lines[i])
+        round_lines[i] = '0;
+      foreach (packet_lines[i])
+        packet_lines[i] = '0;
+      $readmemh("tests/cases/vectors/probe_rounds.hex", round_lines);
+      $readmemh("tests/cases/vectors/probe_packets.hex", packet_lines);
+      for (int line = 0; line < ROUND_LINES && round_lines[line][50]; line++)
+        probe_rounds.push_back(round_lines[line][39:0]);
+      if (probe_rounds.size() != window + 1)
+        fail($sformatf("probe_rounds.hex: %0d rounds for a window of %0d", probe_rounds.size(), window));
+      for (int steps = 1; steps <= 4; steps++)
+        for (int b = 0; b < 4; b++) begin
+          if (!packet_lines[4 * (steps - 1) + b][47])
+            fail($sformatf("probe_packets.hex: no packet for step limit %0d", steps));
+          probe_packets[steps][32 * b +: 32] = packet_lines[4 * (steps - 1) + b][31:0];
+        end
+    endfunction
 
     function void load_case(int number, string name);
       int           line;
       int           lane;
       int           index;
       int           beat [LANES];
-      logic [134:0] packet [LANES];
+      logic [142:0] packet [LANES];
 
       foreach (round_lines[i])
         round_lines[i] = '0;
@@ -152,7 +177,7 @@ package scd_bench_pkg;
       for (line = 0; line < PACKET_LINES && packet_lines[line][47]; line++) begin
         lane = int'(packet_lines[line][41:40]);
         if (beat[lane] == 0)
-          packet[lane] = {packet_lines[line][38:32], 128'b0};
+          packet[lane] = {packet_lines[line][55:48], packet_lines[line][38:32], 128'b0};
         else if (packet_lines[line][38:32] != packet[lane][134:128])
           fail($sformatf("%s_packets.hex line %0d: round tag changes inside a packet", name, line + 2));
         packet[lane][32 * beat[lane] +: 32] = packet_lines[line][31:0];
@@ -231,6 +256,8 @@ package scd_bench_pkg;
       outcome.tag = '0;
       outcome.beats = '0;
       outcome.care = (defects == '0) ? {{96{1'b1}}, 32'hFFFF_FFF0} : '0;
+      outcome.timed = 1'b0;
+      outcome.cycles = '0;
       return outcome;
     endfunction
 
@@ -277,6 +304,8 @@ package scd_bench_pkg;
         if (i < case_packets[index].size()) begin
           outcome.beats = case_packets[index][i][127:0];
           outcome.care = (i == 0 && carried) ? '0 : '1;
+          outcome.timed = !(i == 0 && carried);
+          outcome.cycles = case_packets[index][i][142:135];
         end else
           outcome = quiet_outcome(defects);
         add_round(lane, defects, outcome);
@@ -289,15 +318,17 @@ package scd_bench_pkg;
           queue_case(number, l, l);
     endfunction
 
+    // Round 1 of the probe holds its only defect, so round 0 is checked like a quiet round.
     function void queue_probe(int lane, int steps);
       expect_t outcome;
-      add_round(lane, '0, quiet_outcome('0));
-      outcome.tag = '0;
-      outcome.beats = PROBE_PACKET[steps];
-      outcome.care = '1;
-      add_round(lane, 40'd1 << PROBE_SITE, outcome);
-      for (int i = 0; i < window - 1; i++)
-        add_round(lane, '0, quiet_outcome('0));
+      for (int i = 0; i < probe_rounds.size(); i++) begin
+        outcome = quiet_outcome(probe_rounds[i]);
+        if (i == 1) begin
+          outcome.beats = probe_packets[steps];
+          outcome.care = '1;
+        end
+        add_round(lane, probe_rounds[i], outcome);
+      end
     endfunction
 
     function void start_pacing(int lane, int pace, int delay);
@@ -310,8 +341,16 @@ package scd_bench_pkg;
         start_pacing(l, pace, 4 + 19 * l);
     endfunction
 
+    // A packet of the old epoch that is still on cor_ keeps its expectation.
     function void new_epoch(int lane);
+      expect_t in_flight;
+      bit      keep;
+      keep = close_after_packet[lane] && expected[lane].size() > 0;
+      if (keep)
+        in_flight = expected[lane][0];
       expected[lane].delete();
+      if (keep)
+        expected[lane].push_back(in_flight);
       pending[lane].delete();
       closing[lane] = 1'b0;
       close_after_packet[lane] = 1'b0;
@@ -464,6 +503,10 @@ package scd_bench_pkg;
       return 1'b0;
     endfunction
 
+    function void drop_unsent(int lane);
+      send_queue[lane].delete();
+    endfunction
+
     function void flush_driver();
       for (int l = 0; l < LANES; l++)
         send_queue[l].delete();
@@ -534,11 +577,15 @@ package scd_bench_pkg;
     bit           latency_on = 1'b0;
     int           latency_worst = 0;
     int           latency_long = 0;
+    int           latency_offset = -1;   // latency less the model's decode cycles
+    int           latency_timed = 0;
+    int           offset_count [int];
 
     function void header_seen(int lane, logic [6:0] round, logic [31:0] header);
       int launch;
       int index;
       int latency;
+      int offset;
       launch = now - 1;
       if (trace)
         $display("TRACE cycle %0d: lane %0d round %0d header %h valid", now, lane, round, header);
@@ -553,6 +600,20 @@ package scd_bench_pkg;
             latency_long = (latency > latency_long) ? latency : latency_long;
           if (latency > LATENCY_LIMIT)
             fail($sformatf("lane %0d round %0d: latency %0d cycles, limit %0d", lane, round, latency, LATENCY_LIMIT));
+
+          // every packet must leave a fixed time after its decode
+          if (expected[lane].size() == 0 || !expected[lane][0].timed)
+            fail($sformatf("lane %0d round %0d: the model gives no decode cycles for this packet", lane, round));
+          else begin
+            offset = latency - int'(expected[lane][0].cycles);
+            offset_count[offset] = offset_count.exists(offset) ? offset_count[offset] + 1 : 1;
+            latency_timed++;
+            if (latency_offset < 0)
+              latency_offset = offset;
+            else if (offset != latency_offset)
+              fail($sformatf("lane %0d round %0d: latency %0d cycles with %0d decode cycles, so %0d more, not %0d",
+                             lane, round, latency, expected[lane][0].cycles, offset, latency_offset));
+          end
         end else
           fail($sformatf("lane %0d round %0d: header valid before the round that completes its window was taken",
                          lane, round));
