@@ -165,6 +165,7 @@ model: model-test
 # taken through placement; the core is judged on its synthesized netlist.
 SIGNOFF_OUT = $(BUILD)/signoff
 CI_TARGETS ?=
+CI_TARGETS += reset-sim-rtl reset-sim-test scan-sim-lane
 .PHONY: ci ci-function ci-physical ci-flow ci-early
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-physical
