@@ -70,3 +70,37 @@ Testbench runs
      - ``cor_ready`` low until every buffer is full, then released; lane 3
        disabled under backpressure while lanes 0 to 2 keep their throughput;
        a lane re-enabled; tags that break the order
+
+Own checks
+----------
+
+``signoff`` judges the testbench, coverage, mutants, equivalence, timing and
+layout. These checks of our own cover what it does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - what it shows
+   * - model test
+     - ``model-test``
+     - every exact case of the specification decodes right in the model
+   * - four-state reset simulation
+     - ``reset-sim``
+     - from an unknown start, no control output of the core or the lane is
+       unknown after each reset, on the RTL and the synthesized netlists
+       (Icarus)
+   * - scan shift simulation
+     - ``scan-sim``
+     - a walking one and random bits pass through each of the lane's and the
+       core's own four chains in exactly the traced number of cycles, on the
+       placed netlists
+   * - floorplan and scan rules
+     - ``check-floorplan``, ``check-floorplan-lane``
+     - utilization, channels, keep-outs, pin sides, macro orientation,
+       routing layers and chain balance of a placed database
+
+Each of them fails on the bad inputs kept in ``tests/cases/`` (targets
+``reset-sim-test``, ``scan-sim-test`` and ``check-floorplan-test``; the model
+test with ``--flip-correction``).
