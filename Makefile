@@ -168,7 +168,7 @@ CI_TARGETS ?=
 CI_TARGETS += reset-sim-rtl reset-sim-test scan-sim-lane
 .PHONY: ci ci-function ci-physical ci-flow ci-early
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-physical
+	$(MAKE) --no-print-directory -k -j2 ci-function ci-physical
 
 ci-function: model-test
 	signoff run signoff/scd_core.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function

@@ -79,7 +79,8 @@
   "model": "model/scd_model.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "scd_lane"
   ],
   "platform": "sky130hd",
   "flow": {

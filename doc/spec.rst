@@ -180,7 +180,9 @@ is the register setting ``MAX_STEPS`` (1 to 4, reset value 4). Four steps
 reach a boundary from any site and join two defects up to eight edges apart.
 If a site is still active after the last step, the lane commits anyway and
 sets the overrun bit of the mask word. The decode takes at most
-4 x (1 + 15) = 64 cycles.
+4 x (1 + 15) = 64 cycles. A decode that stops below the step limit spends one
+more cycle finding that no site is active, so its length is the number of
+steps plus 15 for each wave, plus one when it stopped below the limit.
 
 Commit and temporal pushes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,11 +290,11 @@ Known limitations
 
 - The wave's flags differ from a plain connected-component computation when
   the designated chains of one cluster end in several roots. With 0.3% data
-  and 0.3% measurement errors, 68.7% of waves differ somewhere in ``P`` or
-  ``B``, but only 4.5% differ in some site's activity, and 2.9% of decodes
-  commit a mask other than a decode with exact flags would. Overruns come
-  from this alone. The figures are from the model's summary (2,000 shots of
-  40 rounds, seed 2027).
+  and 0.3% measurement errors, 65.6% of waves differ somewhere in ``P`` or
+  ``B``, but only 3.7% differ in some site's activity, and 2.3% of decodes
+  commit a mask other than a decode with exact flags would (0.27% at 0.1%
+  errors). Overruns come from this alone. The figures are from the model's
+  summary at a window of 7 (2,000 shots of 40 rounds, seed 2027).
 - A defect of round ``t`` whose partner lies in a later round at another
   site (a data error whose second check is misread in the same round, or a
   misread followed by a data error at that site) is not carried forward,

@@ -25,7 +25,14 @@ line whose marker bit is 0 ends the list.
      - 39:0 defects, 46:40 round tag, 49:48 lane, 50 marker
    * - ``NAME_packets.hex``
      - expected beat on ``cor_``, in order within each lane
-     - 31:0 data, 38:32 round tag, 41:40 lane, 42 last, 47 marker
+     - 31:0 data, 38:32 round tag, 41:40 lane, 42 last, 47 marker, 55:48
+       decode cycles of the packet's window (header lines only)
+   * - ``window.hex``
+     - the window depth the vectors were made for
+     - 7:0 depth, 8 marker
+   * - ``probe_rounds.hex``, ``probe_packets.hex``
+     - a lone defect decoded with ``MAX_STEPS`` 1 to 4
+     - as above, one packet for each setting
    * - ``NAME_masks.hex``
      - expected mask word of one lane, in commit order
      - 127:0 mask word, 128 marker
@@ -54,13 +61,16 @@ Testbench runs
        cycles_per_round`` and gives the activity for power
    * - ``latency``
      - one lane at a time, no contention, including a window whose decode
-       has a contact in all four growth steps; prints ``FIGURE
+       has a contact in all four growth steps; every packet's latency less
+       its decode cycles must be the same constant (6); prints ``FIGURE
        latency_cycles``
    * - ``bist``
      - a run passes on all six macros; prints ``FIGURE bist_cycles``; a
        request under traffic is refused
    * - ``decode``
-     - the exact cases of the specification, round by round
+     - the exact cases of the specification, round by round, then a dense
+       random case (1.5 to 3% errors) and every pair of sites as defects in
+       one round, with ``cor_ready`` at random
    * - resets
      - each reset alone and together, mid-traffic, at the minimum length,
        from a random start state, in each cycle of a transfer between clocks,

@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-from scd_cases import dense_case, decode_case, latency_case, probe_case, workload_case
+from scd_cases import dense_case, decode_case, latency_case, pairs_case, probe_case, workload_case
 from scd_model import MAX_STEPS, WINDOW, decode_stream
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -88,6 +88,7 @@ def main():
     write_case(directory, "workload", workload, True)
 
     write_case(directory, "dense", dense_case(), False)
+    write_case(directory, "pairs", pairs_case(), False)
 
     latency = latency_case()
     packets = write_case(directory, "latency", latency, False)

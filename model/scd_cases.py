@@ -1,7 +1,8 @@
+import itertools
 import random
 
 from scd_model import (
-    BOUNDARY_EDGES, EDGE_ENDS, EDGES, WINDOW, decode_stream, defects_from_errors,
+    BOUNDARY_EDGES, EDGE_ENDS, EDGES, SITES, WINDOW, decode_stream, defects_from_errors,
     sample_errors, site_index,
 )
 
@@ -21,8 +22,10 @@ LATENCY_MIXED_SEED = 9400
 LATENCY_MIXED_ROUNDS = 40
 LATENCY_MIXED_RATE = 0.02
 
+PAIR_SPACING = 3
+
 DENSE_SEED = 5501
-DENSE_ROUNDS = 60
+DENSE_ROUNDS = 300
 DENSE_RATES = (0.015, 0.02, 0.025, 0.03)  # data and measurement, lanes 0 to 3
 
 PROBE_SITE = 17
@@ -207,3 +210,12 @@ def probe_case():
     """A lone defect at PROBE_SITE between a quiet round and the quiet rounds that commit it."""
     defects = [0, 1 << PROBE_SITE] + [0] * (WINDOW - 1)
     return {"rounds": [(0, index, value) for index, value in enumerate(defects)]}
+
+
+def pairs_case():
+    """Every pair of sites holds a defect in one round, a pair every PAIR_SPACING rounds, on lane 0 only."""
+    defects = []
+    for first, second in itertools.combinations(range(SITES), 2):
+        defects += [1 << first | 1 << second] + [0] * (PAIR_SPACING - 1)
+    defects += [0] * (WINDOW - 1)
+    return {"rounds": [(0, index % 128, value) for index, value in enumerate(defects)]}

@@ -360,9 +360,11 @@ class WindowDecode:
         self.overrun = 1 if any(self.active()) else 0
         return self
 
+    # A decode that stops because no site is active spends one more cycle, on the step that finds none. The
+    # step limit ends a decode without that test.
     @property
     def cycles(self):
-        return self.steps + WAVE_CYCLES * self.waves
+        return self.steps + WAVE_CYCLES * self.waves + (1 if self.steps < self.max_steps else 0)
 
     @property
     def mask(self):

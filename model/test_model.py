@@ -123,7 +123,7 @@ def check_vectors(results):
         status = os.system(f"{sys.executable} {os.path.join(HERE, 'make_vectors.py')} --output {scratch} > /dev/null")
         results.check("vectors generated", status == 0)
         names = sorted(name for name in os.listdir(scratch) if name.endswith(".hex"))
-        results.check("vector files present", len(names) == 15, f"{names}")
+        results.check("vector files present", len(names) == 17, f"{names}")
         for name in names:
             stored = os.path.join(VECTORS, name)
             same = os.path.exists(stored) and filecmp.cmp(stored, os.path.join(scratch, name), shallow=False)

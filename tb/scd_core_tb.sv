@@ -774,7 +774,7 @@ module scd_core_tb;
     while (!apb_result[STATUS_REFUSED] && cycle - start < 400);
     if (apb_result != 32'h6)
       fail($sformatf("BIST_STATUS %h after a request under traffic, expected done and refused (6)", apb_result));
-    wait_drain(4000, "traffic around a refused BIST request");
+    wait_drain(12000, "traffic around a refused BIST request");
     check_errors(4'h0, "after BIST");
 
     // an accepted request clears refused and done, and rst_n aborts the run
@@ -818,6 +818,13 @@ module scd_core_tb;
     book.ready_percent = 50;
     book.queue_cases(CASE_DENSE, 1);
     wait_drain(60000, "dense");
+
+    // every pair of sites in one round, on every lane
+    book.load_case(CASE_PAIRS, "pairs");
+    book.ready_percent = 90;
+    for (int l = 0; l < LANES; l++)
+      book.queue_case(CASE_PAIRS, 0, l);
+    wait_drain(200000, "pairs");
     book.ready_percent = 100;
     check_counters("decode");
     check_errors(4'h0, "decode");
@@ -1130,23 +1137,31 @@ module scd_core_tb;
     check_errors(4'h0, "after the disable sweep");
   endtask
 
-  // A lane is disabled and enabled again at moments spread over its commits, with cor_ready held low so that its
-  // packet is on cor_ and its next masks wait in the peeler and the mask store. That packet must complete, and
-  // nothing else of the old window may follow it.
+  // A lane is disabled and enabled again at moments spread over its commits, with cor_ready held low from the
+  // start, so that its masks wait in the peeler, the offer register and the mask store. On odd moments two rounds
+  // of a busy lane come first and commit the two oldest rounds of its window into both peeler stages, which leaves
+  // the lane's first mask in the offer register. A packet of the lane already on cor_ must complete, and nothing
+  // else of its old window may follow. cor_ready is random afterwards, so the last beat of that packet is
+  // sometimes held while the lane's next mask waits behind it.
   task automatic disable_sweep();
     int lane;
+    int busy;
+    int hold;
     int moments;
     moments = 48;
     void'($value$plusargs("moments=%d", moments));
-    book.ready_percent = 100;
     for (int moment = 0; moment < moments; moment++) begin
-      lane = moment % LANES;
-      book.start_pacing(lane, 0, 0);
-      book.queue_probe(lane, book.core_steps);
-      book.queue_probe(lane, book.core_steps);
-      wait_clk(12 * moment);
+      lane = (moment / 2) % LANES;
+      busy = (lane + 1) % LANES;
+      hold = 30 + 8 * moment;
       book.ready_percent = 0;
-      wait_clk(40);
+      book.start_pacing(lane, 1, moment % 2 == 0 ? 0 : 100);
+      book.start_pacing(busy, 1, moment % 2 == 0 ? 100 : 0);
+      book.queue_probe(lane, book.core_steps);
+      book.queue_probe(lane, book.core_steps);
+      for (int i = 0; i < 2; i++)
+        book.add_round(busy, '0, book.quiet_outcome('0));
+      wait_clk(hold);
 
       // rounds not yet sent are dropped, one half sent is finished
       book.drop_unsent(lane);
@@ -1162,10 +1177,11 @@ module scd_core_tb;
       book.lane_on[lane] = 1'b1;
       book.next_tag[lane] = 7'(book.random_word());
 
+      book.ready_percent = 50;
+      wait_drain(6000, $sformatf("lane %0d disabled %0d cycles into its rounds", lane, hold));
       book.ready_percent = 100;
-      wait_drain(4000, $sformatf("lane %0d disabled %0d cycles into its rounds", lane, 12 * moment + 40));
       book.queue_probe(lane, book.core_steps);
-      wait_drain(4000, $sformatf("lane %0d enabled again after %0d cycles", lane, 12 * moment + 40));
+      wait_drain(4000, $sformatf("lane %0d enabled again after %0d cycles", lane, hold));
     end
   endtask
 
@@ -1519,10 +1535,10 @@ module scd_core_tb;
       "workload":       begin watchdog_ns = 1.0e6; run_workload(); end
       "latency":        begin watchdog_ns = 1.0e6; run_latency(); end
       "bist":           begin watchdog_ns = 1.5e6; bist_quiet = 1'b0; run_bist(); end
-      "decode":         begin watchdog_ns = 2.0e6; run_decode(); end
+      "decode":         begin watchdog_ns = 4.0e6; run_decode(); end
       "registers":      begin watchdog_ns = 1.0e6; run_registers(); end
       "backpressure":   begin watchdog_ns = 1.5e6; run_backpressure(); end
-      "lanes":          begin watchdog_ns = 1.0e6; run_lanes(); end
+      "lanes":          begin watchdog_ns = 1.5e6; run_lanes(); end
       "reset_core":     begin watchdog_ns = 1.0e6; run_reset_core(); end
       "reset_apb":      begin watchdog_ns = 1.5e6; run_reset_apb(); end
       "reset_both":     begin watchdog_ns = 1.0e6; run_reset_both(); end

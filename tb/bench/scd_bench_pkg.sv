@@ -42,6 +42,7 @@ package scd_bench_pkg;
   localparam int CASE_DECODE = 1;
   localparam int CASE_LATENCY = 2;
   localparam int CASE_DENSE = 3;
+  localparam int CASE_PAIRS = 4;
   localparam int ROUND_LINES = 8192;
   localparam int PACKET_LINES = 32768;
 
@@ -119,8 +120,8 @@ package scd_bench_pkg;
     logic [39:0]  probe_rounds [$];
     logic [127:0] probe_packets [1:4];   // by step limit
     // Arrays of queues are sized as powers of two, because Verilator 5.046 loses push_back on other sizes.
-    logic [46:0]  case_rounds [4 * LANES][$];    // {tag, defects}
-    logic [142:0] case_packets [4 * LANES][$];   // {decode cycles, tag, beats}
+    logic [46:0]  case_rounds [8 * LANES][$];    // {tag, defects}
+    logic [142:0] case_packets [8 * LANES][$];   // {decode cycles, tag, beats}
 
     // The window depth and the probe come from the model, which writes them beside the cases.
     function void load_model();
