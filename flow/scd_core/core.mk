@@ -76,7 +76,7 @@ $(CORE_BUILD)/3_pdn.odb: $(CORE_KEYS)/pdn
 
 # Placement with scan.
 $(CORE_KEYS)/place: FORCE | $(CORE_BUILD)/3_pdn.odb
-	@$(STAMP) $@ $(CORE_KEYS)/pdn $(CORE_FLOW)/place.tcl $(CORE_FLOW)/scan.tcl \
+	@$(STAMP) $@ $(CORE_KEYS)/pdn $(CORE_FLOW)/place.tcl $(CORE_FLOW)/scan.tcl flow/common/supplies.tcl \
 	  $(CORE_FLOW)/corners.tcl $(CORE_FLOW)/settings.tcl $(CORE_SDC)
 
 $(CORE_BUILD)/4_place.odb: $(CORE_KEYS)/place

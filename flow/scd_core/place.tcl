@@ -86,4 +86,9 @@ detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 
+# SUPPLIES
+source flow/common/supplies.tcl
+global_connect
+scd_check_supplies
+
 write_db $build/4_place.odb

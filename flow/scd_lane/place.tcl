@@ -38,6 +38,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SUPPLIES
+source [file join [file dirname [info script]] ../common/supplies.tcl]
+global_connect
+scd_check_supplies
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

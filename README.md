@@ -25,16 +25,17 @@ done yet. Figures below come from commit FIGURES_COMMIT and the runs named in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane WNS +2.06 ns, core WNS CORE_WNS ns (placement, ideal clocks, estimate) | lane-place-w7, core-place-w7 |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane WNS +2.06 ns, core WNS -0.135 ns (placement, ideal clocks, estimate) | lane-place-w7, core-place-w7-b |
 | hold at ff_n40C_1v95 | 0 ns | not measured (no clock tree) | |
 | cycles per round and lane | 75 | 75 | bench workload |
 | latency, window complete to first correction | 74 cycles | 70 | bench latency |
 | memory BIST, all six macros | under 25,000 cycles | 20,508 | bench bist |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 100% | signoff mutants |
 | lane cells | 15,000 planned | 14,207 at a window of 7 | lane-place-w7 |
 | lane utilization | 50% final | 45.3% after placement | lane-place-w7 |
-| channels between lanes | 30 um at most | 29.92 um | core-place-w7 |
-| core aspect ratio | 1.5 at most | CORE_ASPECT | core-place-w7 |
-| scan chains | four per level, within 10%, 1,200 at most | lane 530, 529, 529, 529; core CORE_CHAINS | lane-place-w7, core-place-w7 |
+| channels between lanes | 30 um at most | 29.92 um | core-place-w7-b |
+| core outline and aspect ratio | 1.5 at most | 2,292.18 x 2,143.36 um, 1.07 | core-place-w7-b |
+| scan chains | four per level, within 10%, 1,200 at most | lane 530, 529, 529, 529; core 605, 606, 606, 606; shift simulation passes on all eight | lane-place-w7, core-place-w7-b |
 | clock insertion and skew | 6.0 ns, 0.8 ns | not built | |
 | static IR drop | 1.0% lane, 2.0% core | not analysed | |
 
