@@ -13,4 +13,6 @@ shape of VDD and VSS connected, because it looks at the grid, not at the
 cells. Both levels' placement stages now run ``global_connect`` after
 legalization and stop when any supply pin is left on no net
 (``flow/common/supplies.tcl``). The message above is the check failing on
-the database from before the fix; the rebuilt lane and core pass it.
+the database from before the fix. Rebuilt from a clean checkout, the lane
+and the core pass it with unchanged figures (lane WNS +2.063 ns, 45.3%; core
+WNS -0.135 ns, TNS -0.359 ns).

@@ -31,6 +31,7 @@ done yet. Figures below come from commit FIGURES_COMMIT and the runs named in
 | latency, window complete to first correction | 74 cycles | 70 | bench latency |
 | memory BIST, all six macros | under 25,000 cycles | 20,508 | bench bist |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 100% | signoff mutants |
+| coverage of lines and branches | 90% | 100%, 99.7% | signoff coverage |
 | lane cells | 15,000 planned | 14,207 at a window of 7 | lane-place-w7 |
 | lane utilization | 50% final | 45.3% after placement | lane-place-w7 |
 | channels between lanes | 30 um at most | 29.92 um | core-place-w7-b |
