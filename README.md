@@ -11,17 +11,18 @@ the lane hardened once and placed four times, and six OpenRAM SRAM macros.
 
 ![Placed core](runs/core_place.png)
 
-The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), the review table is
-[doc/design_review.rst](doc/design_review.rst) and the test plan is
-[doc/verification.rst](doc/verification.rst).
+The design is defined in the [specification](doc/spec.rst), its ports and
+registers in the [interface document](doc/interface.rst), and its review in
+the [design review](doc/design_review.rst). The [verification
+plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
+[integration notes](doc/integration.rst) complete the set.
 
 ## Status
 
 The design is **not signed off**. It has been taken through placement at
 both levels; clock trees, routing, GDS and the full `signoff` runs are not
 done yet. Figures below come from commit FIGURES_COMMIT and the runs named in
-[runs/runs.rst](runs/runs.rst).
+the [run table](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,18 +48,23 @@ What is closed:
   twelve runs, all passing in `signoff run --only lock,design,bench`;
 - constraints for `func`, `bist` and `shift` at both levels, and the
   `signoff --early` checks of both levels;
-- synthesis, floorplan, power grid and placement with scan at both levels.
+- mutants (26 of 30, and 20 of 20 in control logic) and coverage;
+- synthesis, floorplan, power grid and placement with scan at both levels,
+  with placed timing within 0.67 ns of the period at the slow corner;
+- the four-state reset simulation and the scan shift simulation through the
+  lane's and the core's own chains.
 
-What is open is listed in [signoff/pending](signoff/pending) and in the
+What is open is listed in the [pending list](signoff/pending) and in the
 known limitations of the specification. The main items are the clock trees,
-routing, GDS, the full sign-off runs in every mode, the flat timing and
-insertion scripts, the scan shift simulation, and the decode limitation for a
-data error whose partner check is misread.
+routing (the lane's first global route is congested on met1 to met4), GDS,
+the full sign-off runs in every mode, the hand-off views, the flat timing,
+insertion and IR scripts, and the decode limitation for a data error whose
+partner check is misread.
 
 ## Use
 
 The project needs the `signoff` command, OpenROAD-flow-scripts at
-`$FLOW_HOME`, OpenROAD, Yosys, Verilator, Python 3 and the sky130A PDK at
+`$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 and the sky130A PDK at
 `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
 
 | command | what it does |
@@ -67,6 +73,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts at
 | `make lane` | the lane from RTL through placement and its views |
 | `make place-core` | the core through placement, using the lane's views |
 | `make model` | the model's exact-case test and its summary |
+| `make reset-sim scan-sim` | the four-state reset simulation and the scan shift simulation |
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 Build results go to `build/`, which is never committed.
