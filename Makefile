@@ -149,8 +149,15 @@ SIGNOFF_TARGETS ?=
 -include $(wildcard flow/scd_lane/backend.mk)
 -include $(wildcard scripts/sim/sim.mk)
 
-# Full rebuild through every level, in order.
-signoff: lane $(CORE_TARGETS) $(SIGNOFF_TARGETS)
+# Full rebuild through every level, in order, then the sign-off runs. The
+# lane and the core stop at placement for now, so the runs list what is
+# still open.
+.PHONY: signoff-runs
+signoff: lane $(CORE_TARGETS) $(SIGNOFF_TARGETS) signoff-runs
+
+signoff-runs: lane $(CORE_TARGETS)
+	signoff run signoff/scd_lane.toml --out $(SIGNOFF_OUT)/scd_lane
+	signoff run signoff/scd_core.toml --out $(SIGNOFF_OUT)/scd_core
 
 # MODEL
 .PHONY: model model-test
