@@ -82,3 +82,12 @@ tool's own lines, the cause and the fix.
      - not run
      - not run
      - 57,508 cells, 287,098 um2 of own logic
+   * - lane-grt-w7
+     - scd_lane
+     - clock tree and global route
+     - +1.089
+     - 0
+     - +0.056 (ff)
+     - 0
+     - not run
+     - 48.6% with taps, tree, repair and 679 diodes

@@ -1,0 +1,61 @@
+LANE_BACKEND_TCL = $(LANE_COMMON_TCL) flow/scd_lane/stage_report.tcl
+
+.PHONY: cts-lane grt-lane route-lane final-lane gds-lane
+cts-lane: $(LANE_BUILD)/5_cts.odb
+grt-lane: $(LANE_BUILD)/6_1_grt.odb
+route-lane: $(LANE_BUILD)/6_2_route.odb
+final-lane: $(LANE_BUILD)/6_final.odb
+gds-lane: $(LANE_BUILD)/6_final.gds
+SIGNOFF_TARGETS += gds-lane
+
+# Clock tree, then timing repair against the built tree.
+$(LANE_KEYS)/cts: FORCE | $(LANE_BUILD)/4_place.odb
+	@$(STAMP) $@ $(LANE_KEYS)/place flow/scd_lane/cts.tcl flow/common/scan.tcl $(LANE_BACKEND_TCL)
+
+$(LANE_BUILD)/5_cts.odb: $(LANE_KEYS)/cts
+	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/4_place.odb) \
+	  SCD_OUTPUT=$(abspath $@),flow/scd_lane/cts.tcl,$(LANE_LOGS)/5_cts.log)
+
+# Global route, repair on its parasitics, and antenna diodes.
+$(LANE_KEYS)/grt: FORCE | $(LANE_BUILD)/5_cts.odb
+	@$(STAMP) $@ $(LANE_KEYS)/cts flow/scd_lane/global_route.tcl $(LANE_BACKEND_TCL)
+
+$(LANE_BUILD)/6_1_grt.odb: $(LANE_KEYS)/grt
+	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/5_cts.odb) \
+	  SCD_OUTPUT=$(abspath $@),flow/scd_lane/global_route.tcl,$(LANE_LOGS)/6_1_grt.log)
+
+# Detailed route.
+$(LANE_KEYS)/route: FORCE | $(LANE_BUILD)/6_1_grt.odb
+	@$(STAMP) $@ $(LANE_KEYS)/grt flow/scd_lane/route.tcl $(LANE_BACKEND_TCL)
+
+$(LANE_BUILD)/6_2_route.odb: $(LANE_KEYS)/route
+	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/6_1_grt.odb) \
+	  SCD_OUTPUT=$(abspath $@),flow/scd_lane/route.tcl,$(LANE_LOGS)/6_2_route.log)
+
+# Fill and the final database, with its DEF and netlist.
+$(LANE_KEYS)/final: FORCE | $(LANE_BUILD)/6_2_route.odb
+	@$(STAMP) $@ $(LANE_KEYS)/route flow/scd_lane/finish.tcl flow/common/supplies.tcl \
+	  $(LANE_BACKEND_TCL)
+
+$(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v &: $(LANE_KEYS)/final
+	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/6_2_route.odb) \
+	  SCD_OUTPUT=$(abspath $(LANE_BUILD)/6_final.odb),flow/scd_lane/finish.tcl,$(LANE_LOGS)/6_final.log)
+
+# GDS. The layer file names its LEFs relative to the DEF's folder, so both
+# are given by their real paths; with a path through the build link the
+# stream loses its vias with only a warning.
+LANE_LYT = $(LANE_BUILD)/klayout.lyt
+
+$(LANE_LYT): $(SCD_PLATFORM_DIR)/sky130hd.lyt
+	mkdir -p $(LANE_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(SCD_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  $(SCD_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  --reference-dir $$(realpath $(LANE_BUILD))
+
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.def $(LANE_LYT)
+	$(TIME) klayout -zz -rd design_name=scd_lane -rd in_def=$$(realpath $<) \
+	  -rd in_files="$(SCD_PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds" -rd seal_file= \
+	  -rd out_file=$(LANE_BUILD)/6_final.tmp.gds -rd tech_file=$$(realpath $(LANE_LYT)) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE_LOGS)/6_gds.log
+	mv $(LANE_BUILD)/6_final.tmp.gds $@

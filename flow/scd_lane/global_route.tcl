@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] ../common/session.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+set ::clock_tree_built 1
+scd::open_stage {slow fast}
+scd::exclude_cells 1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# LAYERS
+# The lattice wiring runs mostly east to west. With the full capacity, global
+# routing fills 79% of met1 and 63% of met3 but 12% of met4, and any cut of
+# the layers' capacity leaves overflow: 517 at 0.1 on every layer, 4,556 at
+# the stock 0.2, and the 0.6, 0.45, 0.2, 0.15 set had not converged after 30
+# minutes. The router's own default takes about a fifth off every layer, so
+# the adjustment is set to zero.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1-met4 0
+
+# GLOBAL ROUTE
+set congestion_report $::env(SCD_BUILD)/reports/6_1_grt_congestion.rpt
+file mkdir [file dirname $congestion_report]
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+repair_timing -hold_margin 0.05 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Some nets take a dozen diodes, which pushes their drivers over the slew and
+# capacitance limits again. The repair reroutes a few nets, which then need
+# diodes of their own.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(SCD_BUILD)/reports/6_1_grt_antennas.rpt
+
+estimate_parasitics -global_routing
+report_clock_latency -scenes slow
+report_checks -path_delay max -scenes slow -format end -group_path_count 5
+report_checks -path_delay min -scenes fast -format end -group_path_count 5
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+scd::stage_report 6_1_grt [list [format "antennas     %d nets over the ratio after repair" \
+  [ant::antenna_violation_count]]]
+
+scd::write_stage
