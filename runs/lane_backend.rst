@@ -17,10 +17,11 @@ against the built tree and global routing with antenna repair
     antennas     0 nets over the ratio after repair
 
 Global routing ends with no overflow (met1 79%, met2 59%, met3 63% and met4
-12% used). The first trials overflowed: the placer had left all fifteen clock
-gates beside their enable logic at the east face, so every gated branch
-crossed the lane. The tree stage now moves the gates to the middle of the
-lane, where the trunk ends, before building the tree.
+12% used). Earlier trial global routes from scratch scripts overflowed, with
+edges on met1 to met3 over capacity. The stage that passes moves the fifteen
+clock gates from the east face, where the placer had left them beside their
+enable logic, to the middle of the lane before building the tree; which of
+the changes between the trials removed the overflow was not separated.
 
 Two figures are over their budgets and stay open:
 
