@@ -20,25 +20,25 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 ## Status
 
 The design is **not signed off**. It has been taken through placement at
-both levels; clock trees, routing, GDS and the full `signoff` runs are not
-done yet. Figures below come from commit FIGURES_COMMIT and the runs named in
+both levels and the lane through its clock tree and global route; detailed
+routing, GDS and the full `signoff` runs are not done yet. Figures below come from commit FIGURES_COMMIT and the runs named in
 the [run table](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane WNS +2.06 ns, core WNS -0.135 ns (placement, ideal clocks, estimate) | lane-place-w7, core-place-w7-b |
-| hold at ff_n40C_1v95 | 0 ns | not measured (no clock tree) | |
+| hold at ff_n40C_1v95 | 0 ns | lane +0.056 ns at global route; core not measured (no clock tree) | lane-grt-w7 |
 | cycles per round and lane | 75 | 75 | bench workload |
 | latency, window complete to first correction | 74 cycles | 70 | bench latency |
 | memory BIST, all six macros | under 25,000 cycles | 20,508 | bench bist |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 100% | signoff mutants |
 | coverage of lines and branches | 90% | 100%, 99.7% | signoff coverage |
 | lane cells | 15,000 planned | 14,207 at a window of 7 | lane-place-w7 |
-| lane utilization | 50% final | 45.3% after placement | lane-place-w7 |
+| lane utilization | 50% final | 48.6% after global route, with taps, tree, repair and diodes | lane-grt-w7 |
 | channels between lanes | 30 um at most | 29.92 um | core-place-w7-b |
 | core outline and aspect ratio | 1.5 at most | 2,292.18 x 2,143.36 um, 1.07 | core-place-w7-b |
 | scan chains | four per level, within 10%, 1,200 at most | lane 530, 529, 529, 529; core 605, 606, 606, 606; shift simulation passes on all eight | lane-place-w7, core-place-w7-b |
-| clock insertion and skew | 6.0 ns, 0.8 ns | not built | |
+| clock insertion and skew | 6.0 ns, 0.8 ns (2.5 ns inside a lane) | lane 2.00 to 2.51 ns, skew 0.51 ns at ss; core tree not built | lane-grt-w7 |
 | static IR drop | 1.0% lane, 2.0% core | not analysed | |
 
 What is closed:
@@ -56,7 +56,7 @@ What is closed:
 
 What is open is listed in the [pending list](signoff/pending) and in the
 known limitations of the specification. The main items are the clock trees,
-routing (the lane's first global route is congested on met1 to met4), GDS,
+detailed routing, GDS,
 the full sign-off runs in every mode, the hand-off views, the flat timing,
 insertion and IR scripts, and the decode limitation for a data error whose
 partner check is misread.
