@@ -24,7 +24,7 @@ both levels and the lane through its clock tree and global route; detailed
 routing, GDS and the full `signoff` runs are not done yet. Figures below come from the runs named in the [run table](runs/runs.rst),
 made on commits e346c8d to 2366439; the RTL and constraints did not change
 between them. A clean checkout of e1a4f4f reproduced the bench, mutant,
-lane placement and early sign-off figures, and one of 1ea929c the core's
+lane placement and early sign-off figures, and one of 8b27d2b the core's
 placement.
 
 | target | limit | measured | run |
