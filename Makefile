@@ -148,6 +148,7 @@ SIGNOFF_TARGETS ?=
 -include $(wildcard flow/scd_core/core.mk)
 -include $(wildcard flow/scd_lane/backend.mk)
 -include $(wildcard scripts/sim/sim.mk)
+-include $(wildcard scripts/checks/checks.mk)
 
 # Full rebuild through every level, in order, then the sign-off runs. The
 # lane and the core stop at placement for now, so the runs list what is
