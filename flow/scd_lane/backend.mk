@@ -24,13 +24,17 @@ $(LANE_BUILD)/6_1_grt.odb: $(LANE_KEYS)/grt
 	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/5_cts.odb) \
 	  SCD_OUTPUT=$(abspath $@),flow/scd_lane/global_route.tcl,$(LANE_LOGS)/6_1_grt.log)
 
-# Detailed route.
+# Detailed route, with a cap on the router's iterations.
+LANE_ROUTE_ITERATIONS ?= 20
+
 $(LANE_KEYS)/route: FORCE | $(LANE_BUILD)/6_1_grt.odb
-	@$(STAMP) $@ $(LANE_KEYS)/grt flow/scd_lane/route.tcl $(LANE_BACKEND_TCL)
+	@$(STAMP) $@ $(LANE_KEYS)/grt flow/scd_lane/route.tcl $(LANE_BACKEND_TCL) \
+	  -- $(LANE_ROUTE_ITERATIONS)
 
 $(LANE_BUILD)/6_2_route.odb: $(LANE_KEYS)/route
 	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/6_1_grt.odb) \
-	  SCD_OUTPUT=$(abspath $@),flow/scd_lane/route.tcl,$(LANE_LOGS)/6_2_route.log)
+	  SCD_OUTPUT=$(abspath $@) SCD_ROUTE_ITERATIONS=$(LANE_ROUTE_ITERATIONS), \
+	  flow/scd_lane/route.tcl,$(LANE_LOGS)/6_2_route.log)
 
 # Fill and the final database, with its DEF and netlist.
 $(LANE_KEYS)/final: FORCE | $(LANE_BUILD)/6_2_route.odb

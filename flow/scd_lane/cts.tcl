@@ -73,11 +73,11 @@ set_propagated_clock [all_clocks]
 report_cts
 
 # BALANCING
-# Each gate and the free-running buffer head one branch. Every branch is
-# brought to the latest one at ss by clkbuf_2 stages in front of its head,
-# about 0.2 ns each, until it lies within half a stage. The target stays that
-# of the unpadded tree, because a stage that overshoots would otherwise raise
-# it round after round; a branch that ends up late loses its last stage.
+# Each gate and each buffer of free-running registers heads one branch. Every
+# branch is brought to the latest one at ss by clkbuf_2 stages in front of its
+# head, about 0.2 ns each, until it lies within half a stage. The target stays
+# that of the unpadded tree, because a stage that overshoots would otherwise
+# raise it round after round. A branch that ends up late loses a stage.
 proc scd::clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -111,16 +111,15 @@ proc scd::branch_middles {branches} {
 
 # Takes out the stage next to a branch head and joins the head to its input.
 proc scd::remove_stage {stage} {
-  set input [[$stage findITerm A] getNet]
-  set output [[$stage findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $stage} {
-      $iterm disconnect
-      $iterm connect $input
-    }
+  set name [$stage getName]
+  set input [get_nets -of_objects [get_pins $name/A]]
+  set output [get_nets -of_objects [get_pins $name/X]]
+  foreach pin [get_pins -of_objects $output -filter "direction == input"] {
+    disconnect_pin $output $pin
+    connect_pin $input $pin
   }
-  odb::dbInst_destroy $stage
-  odb::dbNet_destroy $output
+  delete_instance [get_cells $name]
+  delete_net $output
 }
 
 set branches {}
@@ -138,6 +137,7 @@ set middles [scd::branch_middles $branches]
 set target [tcl::mathfunc::max {*}[dict values $middles]]
 for {set round 0} {$round < 12} {incr round} {
   set changed 0
+  set late {}
   dict for {name branch} $branches {
     lassign $branch head_pin sinks stages
     set gap [expr {$target - [dict get $middles $name]}]
@@ -149,10 +149,17 @@ for {set round 0} {$round < 12} {incr round} {
       dict set branches $name [list $head_pin $sinks [linsert $stages 0 $stage]]
       incr changed
     } elseif {$gap < -$half_stage && [llength $stages]} {
-      scd::remove_stage [lindex $stages 0]
-      dict set branches $name [list $head_pin $sinks [lrange $stages 1 end]]
-      incr changed
+      lappend late $name
     }
+  }
+
+  # A removal leaves the estimator unfit for insert_buffer (EST-0104) until
+  # the parasitics are estimated again, so removals come last in a round.
+  foreach name $late {
+    lassign [dict get $branches $name] head_pin sinks stages
+    scd::remove_stage [lindex $stages 0]
+    dict set branches $name [list $head_pin $sinks [lrange $stages 1 end]]
+    incr changed
   }
   set middles [scd::branch_middles $branches]
   puts [format "cts: balancing round %d, %d stages changed, branches %.3f to %.3f ns for %.3f" \

@@ -20,15 +20,20 @@ if {$setup_wns < -0.1 || $hold_wns < -0.02} {
 }
 
 # DETAILED ROUTE
+# The iterations are capped so that a route which does not converge ends
+# with its violations reported instead of running for a day. On this lane
+# each iteration takes about 25 minutes on four threads.
 set reports $::env(SCD_BUILD)/reports
 file mkdir $reports
-set route_args [list -verbose 1 -output_drc $reports/6_2_route_drc.rpt]
+set route_args [list -verbose 1 -output_drc $reports/6_2_route_drc.rpt \
+  -droute_end_iter $::env(SCD_ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
 
 # ANTENNAS
 # Nets rerouted around a violation can break the rule again, so the repair
-# runs until the check is clean, three rounds at most.
-for {set round 0} {$round < 3} {incr round} {
+# runs until the check is clean, three rounds at most. A route that still
+# has violations gets no repair, since each round routes again.
+for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] == 0} {incr round} {
   if {![check_antennas]} break
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   detailed_route {*}$route_args
