@@ -91,3 +91,30 @@ tool's own lines, the cause and the fix.
      - 0
      - not run
      - 48.6% with taps, tree, repair and 679 diodes
+   * - lane-route-w7
+     - scd_lane
+     - detailed route, stopped after two iterations
+     - +1.084 (global-route parasitics)
+     - 0
+     - +0.057 (ff)
+     - 0
+     - 102,661
+     - 48.6%, as lane-grt-w7
+   * - lane-grt-lattice
+     - scd_lane
+     - global route, lattice registers placed by script
+     - +1.899 (after the tree)
+     - 0
+     - +0.053 (ff)
+     - 0 (no layer adjustment)
+     - not run
+     - 48.2%, wirelength 1,537,444 um
+   * - lane-grt-l35
+     - scd_lane
+     - global route, lattice registers placed, 709 x 710 um
+     - not reported
+     - not reported
+     - not reported
+     - 4,216 (0.2 on every layer)
+     - not run
+     - wirelength 2,344,447 um
