@@ -57,7 +57,7 @@ dict for {side sinks} $free_sides {
   lappend free_roots [sta::sta_to_db_inst [insert_buffer -net [$trunk getName] \
     -load_pins [lmap sink $sinks { lindex $sink 0 }] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
     -location [list [expr {double($x) / $dbu}] $trunk_y] \
-    -buffer_name clk_free_$side -net_name clk_free_$side]]
+    -buffer_name clk_free_$side -net_name clk_free_${side}_net]]
 }
 detailed_placement
 
@@ -143,9 +143,10 @@ for {set round 0} {$round < 12} {incr round} {
     set gap [expr {$target - [dict get $middles $name]}]
     if {$gap > $half_stage} {
       lassign [[$block findInst $name] getLocation] x y
+      # A Verilog netlist cannot hold an instance and a net of one name.
       set stage [sta::sta_to_db_inst [insert_buffer -load_pins $head_pin -buffer_cell $stage_cell \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clk_balance -net_name clk_balance]]
+        -buffer_name clk_balance -net_name clk_balance_net]]
       dict set branches $name [list $head_pin $sinks [linsert $stages 0 $stage]]
       incr changed
     } elseif {$gap < -$half_stage && [llength $stages]} {
