@@ -90,3 +90,27 @@ Open
   row clocks, which reach registers spread over the whole lane. Tighter
   sink clustering (10 sinks, 35 um) made the worst pin slower (0.34 ns), so
   that change was not kept.
+
+Sign-off run on the unclean route
+---------------------------------
+
+We ran `signoff run` on the lane as routed in lane-route-w7, with every
+layout, logic and timing check except DRC and LVS (run
+signoff-lane-route-w7, ``build/signoff/lane_dirty``). Its summary line::
+
+    figures: ... wire_length_um=1.2315e+06 period_ns=13.333
+      setup_slack_ns=0.056058 hold_slack_ns=0.046853 timed_endpoints=15328
+
+- Placement, grid, corners, parasitics, slack, sdc, constrained and
+  exceptions pass. Setup slack is +0.056 ns and hold slack +0.047 ns over
+  every mode and corner, on wires that still have shorts.
+- Clock-pin slew is 165.97 ps at tt against 150 ps, at 68 of 2,117 pins
+  (worst g_row[1].odd_q[33]_reg/CLK).
+- At ss, 104 pins are over the 1.5 ns slew limit (worst 1.765 ns) and 20
+  drivers over their capacitance limit, on nets that the detours of the
+  unclean route lengthened.
+- Antennas: 174 nets over the ratio.
+- The logic checks could not read the netlist: the tree stage had given a
+  balancing buffer and its output net the same name (clk_balance3216).
+  The tree script now names them apart; the lane must be rebuilt from its
+  tree stage before those checks can run.

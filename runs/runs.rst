@@ -118,3 +118,12 @@ tool's own lines, the cause and the fix.
      - 4,216 (0.2 on every layer)
      - not run
      - wirelength 2,344,447 um
+   * - signoff-lane-route-w7
+     - scd_lane
+     - sign-off run on lane-route-w7, DRC and LVS left out
+     - +0.056 (every mode and corner, extracted)
+     - 0
+     - +0.047
+     - not applicable
+     - routing check open, 174 antenna nets
+     - 145,930 um2 of cells

@@ -20,12 +20,18 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 ## Status
 
 The design is **not signed off**. It has been taken through placement at
-both levels and the lane through its clock tree and global route; detailed
-routing, GDS and the full `signoff` runs are not done yet. Figures below come from the runs named in the [run table](runs/runs.rst),
-made on commits e346c8d to 2366439; the RTL and constraints did not change
-between them. A clean checkout of e1a4f4f reproduced the bench, mutant,
-lane placement and early sign-off figures, and one of 8b27d2b the core's
-placement.
+both levels, and the lane through its clock tree, global route and a
+detailed route that did not converge: 102,661 violations after two
+iterations, mostly met1 shorts and spacing (run lane-route-w7, on the
+scripts of c8521d1). The lane's wiring needs more of met1 to met4 than its
+outline holds. Larger outlines and a placement of the lattice registers by
+script did not make it routable at global route; the [lane route
+record](runs/lane_route.rst) gives the figures. The core's clock tree and
+routing, GDS and the full `signoff` runs are not done yet. Other figures
+below come from the runs named in the [run table](runs/runs.rst), made on
+commits e346c8d to 2366439; the RTL and constraints did not change since.
+A clean checkout of e1a4f4f reproduced the bench, mutant, lane placement
+and early sign-off figures, and one of 8b27d2b the core's placement.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,6 +49,7 @@ placement.
 | scan chains | four per level, within 10%, 1,200 at most | lane 530, 529, 529, 529; core 605, 606, 606, 606; shift simulation passes on all eight | lane-place-w7, core-place-w7-b |
 | clock insertion and skew | 6.0 ns, 0.8 ns (2.5 ns inside a lane) | lane 2.00 to 2.51 ns, skew 0.51 ns at ss; core tree not built | lane-grt-w7 |
 | static IR drop | 1.0% lane, 2.0% core | not analysed | |
+| lane detailed route | no violation | 102,661 violations after two iterations | lane-route-w7 |
 
 What is closed:
 - specification, interface, review table and reference model, with the
@@ -55,11 +62,15 @@ What is closed:
 - synthesis, floorplan, power grid and placement with scan at both levels,
   with placed timing within 0.67 ns of the period at the slow corner;
 - the four-state reset simulation and the scan shift simulation through the
-  lane's and the core's own chains.
+  lane's and the core's own chains;
+- the project's own post-layout checks (flat timing across both levels,
+  clock insertion, skew and slew, lane utilization and channels), each
+  seen to fail on its bad input in `make checks-test`. They have not run on
+  a final layout, because neither level has a clean route.
 
 What is open is listed in the [pending list](signoff/pending) and in the
-known limitations of the specification. The main items are the clock trees,
-detailed routing, GDS,
+known limitations of the specification. The main items are a routable
+lane, the core's clock tree and routing, GDS,
 the full sign-off runs in every mode, the hand-off views, the flat timing,
 insertion and IR scripts, and the decode limitation for a data error whose
 partner check is misread.
@@ -72,11 +83,13 @@ The project needs the `signoff` command, OpenROAD-flow-scripts at
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check: model test, `signoff --only lock,design,bench,mutants`, the lane through placement, `signoff --early` on both levels, the floorplan and scan rules check and its failing cases |
+| `make ci` | the landing check: model test, `signoff --only lock,design,bench,mutants`, the lane through placement, `signoff --early` on both levels, the floorplan and scan rules check and its failing cases, the failing cases of the post-layout checks |
 | `make lane` | the lane from RTL through placement and its views |
 | `make place-core` | the core through placement, using the lane's views |
 | `make model` | the model's exact-case test and its summary |
 | `make reset-sim scan-sim` | the four-state reset simulation and the scan shift simulation |
+| `make flat-timing clock-tree-check utilization-check` | the project's own post-layout checks, on the final netlists, SPEF and databases |
+| `make checks-test` | each of those checks on its bad input, which must fail |
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 Build results go to `build/`, which is never committed.
