@@ -147,6 +147,7 @@ CORE_TARGETS ?=
 SIGNOFF_TARGETS ?=
 -include $(wildcard flow/scd_core/core.mk)
 -include $(wildcard flow/scd_lane/backend.mk)
+-include $(wildcard flow/scd_core/backend.mk)
 -include $(wildcard scripts/sim/sim.mk)
 -include $(wildcard scripts/checks/checks.mk)
 

@@ -1,0 +1,74 @@
+CORE_BACKEND_TCL = $(CORE_FLOW)/settings.tcl $(CORE_FLOW)/corners.tcl $(CORE_FLOW)/stage_report.tcl \
+  $(CORE_FLOW)/hold.tcl flow/common/supplies.tcl $(CORE_SDC)
+
+# Clock insertion inside the lane at the slow and fast corners. The lane's
+# views are written with LANE_CLOCK_BUDGET in place of its tree, so that
+# budget stands for the lane here. Once the views come from the lane's own
+# tree, this is set empty and the stages read the views' clock tree arcs.
+CORE_LANE_LATENCY ?= slow $(LANE_CLOCK_BUDGET_slow) fast $(LANE_CLOCK_BUDGET_fast)
+core_backend_env = $(core_stage_env) CORE_LANE_LATENCY="$(CORE_LANE_LATENCY)"
+
+.PHONY: cts-core grt-core route-core final-core gds-core
+cts-core: $(CORE_BUILD)/5_cts.odb
+grt-core: $(CORE_BUILD)/6_1_grt.odb
+route-core: $(CORE_BUILD)/6_2_route.odb
+final-core: $(CORE_BUILD)/6_final.odb
+gds-core: $(CORE_BUILD)/6_final.gds
+SIGNOFF_TARGETS += gds-core
+
+# Clock tree, branches for the lanes and the test clock mux, and timing
+# repair against the built tree.
+$(CORE_KEYS)/cts: FORCE | $(CORE_BUILD)/4_place.odb
+	@$(STAMP) $@ $(CORE_KEYS)/place $(CORE_FLOW)/cts.tcl $(CORE_BACKEND_TCL) -- $(CORE_LANE_LATENCY)
+
+$(CORE_BUILD)/5_cts.odb: $(CORE_KEYS)/cts
+	$(call openroad_stage,$(core_backend_env),$(CORE_FLOW)/cts.tcl,$(CORE_LOGS)/5_cts.log)
+
+# Global route, repair on its parasitics, and antenna diodes.
+$(CORE_KEYS)/grt: FORCE | $(CORE_BUILD)/5_cts.odb
+	@$(STAMP) $@ $(CORE_KEYS)/cts $(CORE_FLOW)/global_route.tcl $(CORE_BACKEND_TCL)
+
+$(CORE_BUILD)/6_1_grt.odb: $(CORE_KEYS)/grt
+	$(call openroad_stage,$(core_backend_env),$(CORE_FLOW)/global_route.tcl,$(CORE_LOGS)/6_1_grt.log)
+
+# Detailed route, with a cap on the router's iterations.
+CORE_ROUTE_ITERATIONS ?= 20
+
+$(CORE_KEYS)/route: FORCE | $(CORE_BUILD)/6_1_grt.odb
+	@$(STAMP) $@ $(CORE_KEYS)/grt $(CORE_FLOW)/route.tcl $(CORE_BACKEND_TCL) -- $(CORE_ROUTE_ITERATIONS)
+
+$(CORE_BUILD)/6_2_route.odb: $(CORE_KEYS)/route
+	$(call openroad_stage,$(core_backend_env) CORE_ROUTE_ITERATIONS=$(CORE_ROUTE_ITERATIONS), \
+	  $(CORE_FLOW)/route.tcl,$(CORE_LOGS)/6_2_route.log)
+
+# Fill and the final database, with its DEF and netlist.
+$(CORE_KEYS)/final: FORCE | $(CORE_BUILD)/6_2_route.odb
+	@$(STAMP) $@ $(CORE_KEYS)/route $(CORE_FLOW)/finish.tcl $(CORE_BACKEND_TCL)
+
+$(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.def $(CORE_BUILD)/6_final.v &: $(CORE_KEYS)/final
+	$(call openroad_stage,$(core_backend_env),$(CORE_FLOW)/finish.tcl,$(CORE_LOGS)/6_final.log)
+
+# GDS: the standard cells, the SRAMs from the kit and the lane's own GDS,
+# merged by cell name. The layer file names its LEFs relative to the DEF's
+# folder, so both are given by their real paths; with a path through a link
+# the stream loses its vias with only a warning.
+CORE_LYT = $(CORE_BUILD)/klayout.lyt
+CORE_LANE_GDS = $(LANE_BUILD)/6_final.gds
+CORE_GDS_FILES = $(SCD_PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+  $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(master).gds) $(CORE_LANE_GDS)
+
+$(CORE_LYT): $(SCD_PLATFORM_DIR)/sky130hd.lyt $(SRAM_VIEW_FILES) $(LANE_VIEWS)/scd_lane.lef
+	mkdir -p $(CORE_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(SCD_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  $(SCD_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach master,$(SRAM_MASTERS),$$(realpath $(SRAM_VIEWS)/$(master).lef)) \
+	  $$(realpath $(LANE_VIEWS)/scd_lane.lef) \
+	  --reference-dir $$(realpath $(CORE_BUILD))
+
+$(CORE_BUILD)/6_final.gds: $(CORE_BUILD)/6_final.def $(CORE_LYT) $(CORE_LANE_GDS)
+	$(TIME) klayout -zz -rd design_name=scd_core -rd in_def=$$(realpath $<) \
+	  -rd in_files="$(CORE_GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$(CORE_BUILD)/6_final.tmp.gds -rd tech_file=$$(realpath $(CORE_LYT)) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CORE_LOGS)/6_gds.log
+	mv $(CORE_BUILD)/6_final.tmp.gds $@

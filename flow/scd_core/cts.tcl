@@ -1,0 +1,344 @@
+source flow/scd_core/settings.tcl
+source flow/scd_core/stage_report.tcl
+source flow/scd_core/hold.tcl
+source flow/common/supplies.tcl
+set build $::env(CORE_BUILD)
+read_db $build/4_place.odb
+source flow/scd_core/corners.tcl
+read_sdc flow/scd_core/flow.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tree_cell sky130_fd_sc_hd__clkbuf_16
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# Buffered wire from one point to another, east or west first, with a
+# repeater at most every repeater_span um and a buffer at the far end that
+# drives the loads. The loads sit on the net that feeds the wire. Returns the
+# input pin of the first repeater. At ss a clkbuf_16 takes 0.3 to 0.45 ns
+# whatever the span, and a 700 um span gives about 0.25 ns of slew.
+set repeater_span 700.0
+proc clock_route {prefix loads from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {max(1, int(ceil($length / $::repeater_span)))}]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set along [expr {$length * $stage / $stages}]
+        set run [expr {min($along, abs($x1 - $x0))}]
+        set x [expr {$x0 + ($x1 >= $x0 ? $run : -$run)}]
+        set rise [expr {$along - $run}]
+        set y [expr {$y0 + ($y1 >= $y0 ? $rise : -$rise)}]
+        set buffer [insert_buffer -load_pins $loads -buffer_cell $::tree_cell -location [list $x $y] \
+                        -buffer_name ${prefix}_$stage -net_name ${prefix}_$stage]
+        set loads [get_pins [get_full_name $buffer]/A]
+    }
+    return $loads
+}
+
+# The point just outside the keep-out of a block, in front of one of its pins.
+proc outside_pin {iterm} {
+    set box [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set faces [dict create \
+        west [expr {$x - [$macro xMin]}] east [expr {[$macro xMax] - $x}] \
+        south [expr {$y - [$macro yMin]}] north [expr {[$macro yMax] - $y}]]
+    set reach [expr {round(($::macro_halo + 10.0) * $::dbu)}]
+    switch [lindex [lsort -stride 2 -index 1 -integer $faces] 0] {
+        west { set x [expr {[$macro xMin] - $reach}] }
+        east { set x [expr {[$macro xMax] + $reach}] }
+        south { set y [expr {[$macro yMin] - $reach}] }
+        north { set y [expr {[$macro yMax] + $reach}] }
+    }
+    return [list [microns $x] [microns $y]]
+}
+
+# Middle of the bounding box of a list of points.
+proc middle {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# CLOCK SINKS
+# Only the core's flops and latches stay on clk for the tree builder. The
+# lanes and the test clock mux come off it and get branches of their own,
+# since both must be reached well ahead of the flops. The SRAM clock pins
+# come off too and are hung on the finished tree next to the flops around
+# them.
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_pins [get_full_name $pin] 1
+}
+set lane_pins {}
+set sram_pins {}
+set mux_pins {}
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "scd_lane"} {
+        lappend lane_pins $pin
+    } elseif {[string match sky130_sram_* $master]} {
+        lappend sram_pins $pin
+    } elseif {![dict exists $register_pins [get_full_name $pin]]} {
+        lappend mux_pins $pin
+    }
+}
+if {[llength $mux_pins] != 1 || ![llength $lane_pins] || ![llength $sram_pins]} {
+    error "cts: expected one test clock mux, the lanes and the SRAMs on clk, found\
+           [llength $mux_pins], [llength $lane_pins] and [llength $sram_pins]"
+}
+set mux_pin [lindex $mux_pins 0]
+set test_clock_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $mux_pin] -filter "direction == output"]]
+foreach pin [concat $lane_pins $sram_pins $mux_pins] {
+    disconnect_pin clk $pin
+}
+puts "cts: [llength $lane_pins] lane and [llength $sram_pins] SRAM clock pins and [get_full_name $mux_pin] taken off clk"
+
+# ROOT
+# One buffer at the clock pin takes the port's edge and feeds three
+# branches: the core's tree, the lanes and the test clock mux.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set root_point [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+                    [microns [expr {max([$pin_box yMin], [$core yMin])}]]]
+set root [get_full_name [insert_buffer -net clk -buffer_cell $tree_cell -location $root_point \
+                             -buffer_name clk_root -net_name clk_trunk]]
+
+# CORE TREE
+# Only clkbuf_16 is a tree buffer, so the tree builder leaves the clkbuf_8
+# at the head of the core's branch alone. It is fixed at the root, where the tree
+# builder would otherwise move it to the middle of the sinks.
+set flops [get_pins -of_objects [get_nets -of_objects [get_pins $root/X]] -filter "direction == input"]
+set core_root [get_full_name [insert_buffer -load_pins $flops -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+                                  -location $root_point -buffer_name clk_core_root -net_name clk_core]]
+[sta::sta_to_db_inst [get_cells $core_root]] setPlacementStatus FIRM
+clock_tree_synthesis -clk_nets [list [get_full_name [get_nets -of_objects [get_pins $core_root/X]]] \
+                                   [get_full_name $test_clock_net]] \
+    -root_buf $tree_cell -buf_list $tree_cell -sink_clustering_enable -repair_clock_nets \
+    -no_insertion_delay -dont_use_dummy_load -apply_ndr none
+set_propagated_clock [all_clocks]
+report_cts
+
+# The tree builder leaves the wire from the head of the branch to its first
+# buffer in the middle of the flops unrepeated, about 2 mm here. The head
+# becomes a clkbuf_16 to drive the first span of it.
+replace_cell [get_cells $core_root] $tree_cell
+[sta::sta_to_db_inst [get_cells $core_root]] setPlacementStatus PLACED
+set tops [get_pins -of_objects [get_nets -of_objects [get_pins $core_root/X]] -filter "direction == input"]
+set tree_top [middle [lmap pin $tops {
+    lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] { microns $value }
+}]]
+clock_route clk_core_trunk $tops $root_point $tree_top
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin gets a buffer in front of it, driven like the nearest
+# leaf buffer of the tree, so the pin is clocked level with the flops there.
+set leaves {}
+foreach pin [dict get [clock_sinks] core] {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] && [get_property [get_cells -of_objects $driver] ref_name] eq $tree_cell} {
+        dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+foreach pin $sram_pins {
+    lassign [outside_pin [sta::sta_to_db_pin $pin]] x y
+    set nearest {}
+    set distance 1e9
+    foreach leaf [dict keys $leaves] {
+        lassign [[sta::sta_to_db_inst [get_cells $leaf]] getLocation] leaf_x leaf_y
+        set gap [expr {abs([microns $leaf_x] - $x) + abs([microns $leaf_y] - $y)}]
+        if {$gap < $distance} {
+            set nearest $leaf
+            set distance $gap
+        }
+    }
+    connect_pin [get_full_name [get_nets -of_objects [get_pins $nearest/A]]] $pin
+    insert_buffer -load_pins $pin -buffer_cell $tree_cell -location [list $x $y] \
+        -buffer_name clk_sram -net_name clk_sram
+    puts [format "cts: %s beside leaf %s, %.0f um away" [get_full_name $pin] $nearest $distance]
+}
+
+# LANE FEED
+# A repeated trunk from the root runs east along the south edge and north up
+# the channel in front of the lanes' clock pins to the middle of their span,
+# and a tree of equal arms splits it from there to every lane pin. Returns
+# the input pin at the head of the part built.
+proc lane_feed {from points} {
+    if {[llength $points] == 1} {
+        lassign [lindex $points 0] x y pin
+        set lane [get_full_name [get_cells -of_objects $pin]]
+        return [clock_route clk_${lane}_arm [list $pin] $from [list $x $y]]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]
+                    >= [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 1 : 0}]
+    set points [lsort -real -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set heads {}
+    foreach group [list [lrange $points 0 $half-1] [lrange $points $half end]] {
+        if {[llength $group] == 1} {
+            lappend heads [lane_feed $from $group]
+            continue
+        }
+        set tap [middle $group]
+        set loads [lane_feed $tap $group]
+        incr ::lane_branch
+        lappend heads [clock_route clk_lane_branch_$::lane_branch $loads $from $tap]
+    }
+    return $heads
+}
+
+set trunk [get_full_name [get_nets -of_objects [get_pins $root/X]]]
+foreach pin $lane_pins {
+    connect_pin $trunk $pin
+}
+set lane_branch 0
+set points [lmap pin $lane_pins { concat [outside_pin [sta::sta_to_db_pin $pin]] [list $pin] }]
+set lane_tap [middle $points]
+clock_route clk_lane_trunk [lane_feed $lane_tap $points] $root_point $lane_tap
+
+# TEST CLOCK MUX
+# In test mode clk reaches the APB flops through the mux and their own tree,
+# so the mux gets a branch of its own that is padded below.
+set mux_box [[sta::sta_to_db_inst [get_cells -of_objects $mux_pin]] getBBox]
+connect_pin $trunk $mux_pin
+clock_route clk_test [list $mux_pin] $root_point [list [microns [$mux_box xMin]] [microns [$mux_box yMin]]]
+
+# BALANCING
+# Each branch is brought to the latest one at ss by clkbuf_2 stages in front
+# of its head, until it lies within half a stage. A lane counts with the
+# clock insertion inside it, so its pin is reached that much earlier than
+# the core's flops.
+proc driver_input {pin} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    return [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+}
+
+proc branch_middle {branch} {
+    lassign $branch head sinks offset
+    lassign [clock_span $sinks clk slow] early late middle
+    return [expr {$middle + $offset}]
+}
+
+proc update_placement {} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+proc add_stage {branch} {
+    lassign $branch head sinks offset stages
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $head]]
+    lassign [$inst getLocation] x y
+    set stage [get_full_name [insert_buffer -load_pins $head -buffer_cell $::stage_cell \
+                                  -location [list [microns $x] [microns $y]] \
+                                  -buffer_name clk_balance -net_name clk_balance]]
+    return [list [get_pins $stage/A] $sinks $offset [linsert $stages 0 $stage]]
+}
+
+# Takes out the stage at the head of a branch and joins its load to its input.
+proc remove_stage {branch} {
+    lassign $branch head sinks offset stages
+    set stages [lassign $stages stage]
+    set input [get_nets -of_objects [get_pins $stage/A]]
+    set output [get_nets -of_objects [get_pins $stage/X]]
+    set load [get_pins -of_objects $output -filter "direction == input"]
+    disconnect_pin $output $load
+    delete_instance [get_cells $stage]
+    delete_net $output
+    connect_pin [get_full_name $input] $load
+    return [list $load $sinks $offset $stages]
+}
+
+update_placement
+set sinks [clock_sinks]
+lassign [lane_latency slow] lane_early lane_late
+set branches [dict create \
+    core [list [get_pins $core_root/A] [concat [dict get $sinks core] [dict get $sinks sram]] 0.0 {}] \
+    test [list [driver_input $mux_pin] [dict get $sinks test] 0.0 {}]]
+foreach pin [dict get $sinks lane] {
+    dict set branches [get_full_name [get_cells -of_objects $pin]] \
+        [list [driver_input $pin] [list $pin] [expr {($lane_early + $lane_late) / 2}] {}]
+}
+set middles [dict map {name branch} $branches { branch_middle $branch }]
+dict for {name middle} $middles {
+    puts [format "cts: branch %-10s %.3f ns at ss before padding" $name $middle]
+}
+
+# The delay of one stage is measured on the branch furthest from the target.
+set stage_cell sky130_fd_sc_hd__clkbuf_2
+set target [tcl::mathfunc::max {*}[dict values $middles]]
+set earliest [lindex [lsort -stride 2 -index 1 -real $middles] 0]
+set before [dict get $middles $earliest]
+dict set branches $earliest [add_stage [dict get $branches $earliest]]
+update_placement
+dict set middles $earliest [branch_middle [dict get $branches $earliest]]
+set stage_delay [expr {[dict get $middles $earliest] - $before}]
+puts [format "cts: one %s stage takes %.3f ns at ss" $stage_cell $stage_delay]
+
+for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    dict for {name branch} $branches {
+        set count [expr {round(($target - [dict get $middles $name]) / $stage_delay)}]
+        for {} {$count > 0} {incr count -1} {
+            set branch [add_stage $branch]
+            incr changed
+        }
+        for {} {$count < 0 && [llength [lindex $branch 3]]} {incr count} {
+            set branch [remove_stage $branch]
+            incr changed
+        }
+        dict set branches $name $branch
+    }
+    update_placement
+    set middles [dict map {name branch} $branches { branch_middle $branch }]
+    puts [format "cts: balancing round %d, %d stages changed, branches %.3f to %.3f ns for %.3f" \
+              $round $changed [tcl::mathfunc::min {*}[dict values $middles]] \
+              [tcl::mathfunc::max {*}[dict values $middles]] $target]
+    if {!$changed} break
+}
+dict for {name branch} $branches {
+    puts [format "cts: branch %-10s %.3f ns at ss with %d stages" $name [dict get $middles $name] [llength [lindex $branch 3]]]
+}
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc flow/scd_core/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup is repaired to a margin first, because hold repair then takes setup
+# slack on the input port paths, whose clock paths see 5% derates on more
+# than 5 ns of insertion.
+repair_timing -setup -setup_margin 0.4 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -verbose
+set left [repair_hold_leftovers 0.05 {
+    detailed_placement -max_displacement {1000 200}
+    estimate_parasitics -placement
+}]
+if {[llength $left]} {
+    puts "hold: no setup slack to mend [join $left {, }]"
+}
+detailed_placement -max_displacement {1000 200}
+check_placement -verbose
+
+# SUPPLIES
+global_connect
+scd_check_supplies
+
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -format end -group_path_count 5
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+stage_report 5_cts
+
+write_db $build/5_cts.odb

@@ -1,0 +1,75 @@
+source flow/scd_core/settings.tcl
+source flow/scd_core/stage_report.tcl
+source flow/scd_core/hold.tcl
+source flow/common/supplies.tcl
+set build $::env(CORE_BUILD)
+read_db $build/5_cts.odb
+source flow/scd_core/corners.tcl
+set ::clock_tree_built 1
+read_sdc flow/scd_core/flow.sdc
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# LAYERS
+# The lanes block met1 to met4 over their whole outline, so signals between
+# the west and east columns cross in the lane channels, the south strip or
+# on met5. Met5 carries the power straps and keeps most of its tracks for
+# them.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set_global_routing_layer_adjustment met1-met4 0.3
+set_global_routing_layer_adjustment met5 0.7
+
+# GLOBAL ROUTE
+set reports $build/reports
+file mkdir $reports
+set congestion_report $reports/6_1_grt_congestion.rpt
+proc reroute {} {
+    global_route -start_incremental
+    detailed_placement -max_displacement {1000 200}
+    global_route -end_incremental -congestion_report_file $::congestion_report
+    estimate_parasitics -global_routing
+}
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# The slew margin leaves room for the antenna diodes added below.
+repair_design -slew_margin 50 -cap_margin 20
+reroute
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -verbose
+reroute
+set left [repair_hold_leftovers 0.05 reroute]
+if {[llength $left]} {
+    puts "hold: no setup slack to mend [join $left {, }]"
+}
+
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Nets that take many diodes can break the slew and capacitance limits again,
+# and the nets that repair reroutes can need diodes of their own.
+estimate_parasitics -global_routing
+repair_design
+reroute
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/6_1_grt_antennas.rpt
+
+# SUPPLIES
+global_connect
+scd_check_supplies
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -format end -group_path_count 5
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+stage_report 6_1_grt [list \
+    "overflow     none, since global_route stops on any" \
+    [format "antennas     %d nets over the ratio after repair" [ant::antenna_violation_count]]]
+
+write_db $build/6_1_grt.odb
