@@ -127,3 +127,12 @@ tool's own lines, the cause and the fix.
      - not applicable
      - routing check open, 174 antenna nets
      - 145,930 um2 of cells
+   * - core-cts-w7
+     - scd_core
+     - clock tree and hold repair, on the placed lane's views
+     - +0.112
+     - 0
+     - +0.041 (ff)
+     - not run
+     - not run
+     - insertion 5.06 to 5.61 ns at ss, skew 0.55 ns

@@ -27,7 +27,8 @@ scripts of c8521d1). The lane's wiring needs more of met1 to met4 than its
 outline holds. Larger outlines and a placement of the lattice registers by
 script did not make it routable at global route; the [lane route
 record](runs/lane_route.rst) gives the figures. The core's clock tree and
-routing, GDS and the full `signoff` runs are not done yet. Other figures
+routing, GDS and the full `signoff` runs are not done yet; the core's clock
+tree stage is written and has run once on the placed lane's views. Other figures
 below come from the runs named in the [run table](runs/runs.rst), made on
 commits e346c8d to 2366439; the RTL and constraints did not change since.
 A clean checkout of e1a4f4f reproduced the bench, mutant, lane placement
@@ -47,7 +48,7 @@ and early sign-off figures, and one of 8b27d2b the core's placement.
 | channels between lanes | 30 um at most | 29.92 um | core-place-w7-b |
 | core outline and aspect ratio | 1.5 at most | 2,292.18 x 2,143.36 um, 1.07 | core-place-w7-b |
 | scan chains | four per level, within 10%, 1,200 at most | lane 530, 529, 529, 529; core 605, 606, 606, 606; shift simulation passes on all eight | lane-place-w7, core-place-w7-b |
-| clock insertion and skew | 6.0 ns, 0.8 ns (2.5 ns inside a lane) | lane 2.00 to 2.51 ns, skew 0.51 ns at ss; core tree not built | lane-grt-w7 |
+| clock insertion and skew | 6.0 ns, 0.8 ns (2.5 ns inside a lane) | lane 2.00 to 2.51 ns, skew 0.51 ns at ss; flat 5.06 to 5.61 ns, skew 0.55 ns at ss, with 2.5 ns standing in for the lane's tree (estimate) | lane-grt-w7, core-cts-w7 |
 | static IR drop | 1.0% lane, 2.0% core | not analysed | |
 | lane detailed route | no violation | 102,661 violations after two iterations | lane-route-w7 |
 
