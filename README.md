@@ -28,7 +28,8 @@ outline holds. Larger outlines and a placement of the lattice registers by
 script did not make it routable at global route; the [lane route
 record](runs/lane_route.rst) gives the figures. The core's clock tree and
 routing, GDS and the full `signoff` runs are not done yet; the core's clock
-tree stage is written and has run once on the placed lane's views. Other figures
+tree stage is written and has run once on the placed lane's views (run
+core-cts-w7, whose stage inputs hash equal to those of 6fca777). Other figures
 below come from the runs named in the [run table](runs/runs.rst), made on
 commits e346c8d to 2366439; the RTL and constraints did not change since.
 A clean checkout of e1a4f4f reproduced the bench, mutant, lane placement
