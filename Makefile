@@ -118,24 +118,80 @@ $(LANE_BUILD)/reports/4_place.rpt: $(LANE_KEYS)/report
 	  SCD_OUTPUT=$(abspath $@),flow/common/report.tcl,$(LANE_LOGS)/4_report.log)
 
 # Views for the core: the abstract and one timing model for each corner,
-# each corner in a session of its own.
-$(LANE_KEYS)/views: FORCE | $(LANE_BUILD)/4_place.odb
-	@$(STAMP) $@ $(LANE_KEYS)/place flow/common/views.tcl $(LANE_COMMON_TCL) \
-	  -- $(foreach corner,$(SCD_CORNERS),$(LANE_CLOCK_BUDGET_$(corner)))
+# each corner in a session of its own. They come from the routed lane, with
+# its extracted parasitics and built tree. LANE_VIEW_SOURCE=4_place writes
+# them from the placed lane instead, with placement parasitics and the
+# insertion budgets above, so that the core can be built before the lane is
+# routed. CI does that, since it never routes the lane.
+LANE_VIEW_SOURCE ?= 6_final
+ifeq ($(filter 4_place 6_final,$(LANE_VIEW_SOURCE)),)
+$(error LANE_VIEW_SOURCE is 4_place or 6_final, not "$(LANE_VIEW_SOURCE)")
+endif
+LANE_VIEW_DB = $(LANE_BUILD)/$(LANE_VIEW_SOURCE).odb
+LANE_SPEF = $(LANE_BUILD)/6_final.spef
+LANE_CELL_LEF = $(SCD_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+lane_routed_views = $(filter 6_final,$(LANE_VIEW_SOURCE))
 
+# Parasitics of the routed lane, which its timing models and the hand-off read.
+$(LANE_KEYS)/spef: FORCE | $(LANE_BUILD)/6_final.odb
+	@$(STAMP) $@ $(LANE_KEYS)/final flow/common/views.tcl $(LANE_COMMON_TCL) \
+	  $(SCD_PLATFORM_DIR)/rcx_patterns.rules
+
+$(LANE_SPEF): $(LANE_KEYS)/spef
+	$(call openroad_stage,$(lane_stage_env) SCD_VIEW=spef SCD_INPUT=$(abspath $(LANE_BUILD)/6_final.odb) \
+	  SCD_OUTPUT=$(abspath $@),flow/common/views.tcl,$(LANE_LOGS)/6_spef.log)
+
+$(LANE_KEYS)/views: FORCE | $(LANE_VIEW_DB)
+	@$(STAMP) $@ $(LANE_KEYS)/$(if $(lane_routed_views),final,place) flow/common/views.tcl \
+	  flow/common/abstract_antenna.tcl $(LANE_COMMON_TCL) $(LANE_CELL_LEF) -- $(LANE_VIEW_SOURCE) \
+	  $(if $(lane_routed_views),,$(foreach corner,$(SCD_CORNERS),$(LANE_CLOCK_BUDGET_$(corner))))
+
+# The abstract, then the gate area behind each input, which
+# write_abstract_lef leaves out.
 $(LANE_VIEWS)/scd_lane.lef: $(LANE_KEYS)/views
 	mkdir -p $(dir $@)
-	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/4_place.odb) \
-	  SCD_OUTPUT=$(abspath $@) SCD_CORNER=,flow/common/views.tcl,$(LANE_LOGS)/5_views_lef.log)
+	$(call openroad_stage,$(lane_stage_env) SCD_VIEW=abstract SCD_INPUT=$(abspath $(LANE_VIEW_DB)) \
+	  SCD_OUTPUT=$(abspath $(LANE_VIEWS)/scd_lane.abstract.lef), \
+	  flow/common/views.tcl,$(LANE_LOGS)/views_abstract.log)
+	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_VIEW_DB)) \
+	  SCD_ABSTRACT=$(abspath $(LANE_VIEWS)/scd_lane.abstract.lef) SCD_ANTENNA_LEFS=$(LANE_CELL_LEF) \
+	  SCD_OUTPUT=$(abspath $@),flow/common/abstract_antenna.tcl,$(LANE_LOGS)/views_antenna.log)
+
+lane_view_timing = $(if $(lane_routed_views),SCD_SPEF=$(abspath $(LANE_SPEF)),SCD_CLOCK_BUDGET=$(LANE_CLOCK_BUDGET_$(1)))
 
 define lane_view
-$(LANE_VIEWS)/scd_lane_$(SCD_LABEL_$(1)).lib: $(LANE_KEYS)/views
+$(LANE_VIEWS)/scd_lane_$(SCD_LABEL_$(1)).lib: $(LANE_KEYS)/views $(if $(lane_routed_views),$(LANE_SPEF))
 	mkdir -p $$(dir $$@)
-	$$(call openroad_stage,$$(lane_stage_env) SCD_INPUT=$$(abspath $$(LANE_BUILD)/4_place.odb) \
-	  SCD_OUTPUT=$$(abspath $$@) SCD_CORNER=$(1) \
-	  SCD_CLOCK_BUDGET=$$(LANE_CLOCK_BUDGET_$(1)),flow/common/views.tcl,$$(LANE_LOGS)/5_views_$(1).log)
+	$$(call openroad_stage,$$(lane_stage_env) SCD_VIEW=liberty SCD_INPUT=$$(abspath $$(LANE_VIEW_DB)) \
+	  SCD_OUTPUT=$$(abspath $$@) SCD_CORNER=$(1) $$(call lane_view_timing,$(1)), \
+	  flow/common/views.tcl,$$(LANE_LOGS)/views_$(1).log)
 endef
 $(foreach corner,$(SCD_CORNERS),$(eval $(call lane_view,$(corner))))
+
+# Each bad input must stop the views with its own message. The cases run on
+# the placed lane.
+VIEW_CASES = tests/cases/views
+VIEW_CASE_LOGS = $(LANE_LOGS)/view_cases
+view_case_env = $(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/4_place.odb) SCD_CORNER=slow
+view_case = if env $(view_case_env) $(2) SCD_OUTPUT=$(VIEW_CASE_LOGS)/$(1).out \
+  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(3) > $(VIEW_CASE_LOGS)/$(1).log 2>&1; then \
+  echo "views-test: $(1) was not refused" >&2; exit 1; fi; \
+  grep -F "$(4)" $(VIEW_CASE_LOGS)/$(1).log || { \
+  echo "views-test: $(1) stopped without \"$(4)\", see $(VIEW_CASE_LOGS)/$(1).log" >&2; exit 1; }
+
+.PHONY: views-test
+views-test: $(LANE_BUILD)/4_place.odb
+	mkdir -p $(VIEW_CASE_LOGS)
+	@$(call view_case,timing_source,SCD_VIEW=liberty,flow/common/views.tcl,a timing model needs SCD_SPEF)
+	@$(call view_case,absent_spef,SCD_VIEW=liberty SCD_SPEF=$(VIEW_CASES)/absent.spef, \
+	  flow/common/views.tcl,cannot read file $(VIEW_CASES)/absent.spef)
+	@$(call view_case,driving_cell,SCD_VIEW=liberty SCD_CLOCK_BUDGET=$(LANE_CLOCK_BUDGET_slow) \
+	  SCD_SDC=$(VIEW_CASES)/driving_cell.sdc,flow/common/views.tcl,would count a driving cell)
+	@$(call view_case,cell_antenna,SCD_ANTENNA_LEFS=$(VIEW_CASES)/cells_without_antenna.lef \
+	  SCD_ABSTRACT=$(VIEW_CASES)/abstract_without_pins.lef,flow/common/abstract_antenna.tcl,no antenna area for)
+	@$(call view_case,abstract_pins,SCD_ANTENNA_LEFS=$(LANE_CELL_LEF) \
+	  SCD_ABSTRACT=$(VIEW_CASES)/abstract_without_pins.lef,flow/common/abstract_antenna.tcl,0 in the abstract)
+	@echo "views-test: all five cases refused"
 
 .PHONY: clean-lane
 clean-lane:
@@ -148,6 +204,7 @@ SIGNOFF_TARGETS ?=
 -include $(wildcard flow/scd_core/core.mk)
 -include $(wildcard flow/scd_lane/backend.mk)
 -include $(wildcard flow/scd_core/backend.mk)
+-include $(wildcard flow/common/handoff.mk)
 -include $(wildcard scripts/sim/sim.mk)
 -include $(wildcard scripts/checks/checks.mk)
 
@@ -177,7 +234,7 @@ CI_TARGETS ?=
 CI_TARGETS += reset-sim-rtl reset-sim-test scan-sim-lane
 .PHONY: ci ci-function ci-physical ci-flow ci-early
 ci:
-	$(MAKE) --no-print-directory -k -j2 ci-function ci-physical
+	$(MAKE) --no-print-directory -k -j2 LANE_VIEW_SOURCE=4_place ci-function ci-physical
 
 ci-function: model-test
 	signoff run signoff/scd_core.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function

@@ -1,0 +1,142 @@
+# HAND-OFF VIEWS
+# The SDC of each mode is written by the timer from the mode's files, so it
+# stands alone, with every sourced file, variable and reference register of
+# the port budgets resolved. Comments are lost on the way, so the reasons for
+# the exceptions are read in the mode files.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_LANE = $(HANDOFF)/scd_lane
+HANDOFF_CORE = $(HANDOFF)/scd_core
+HANDOFF_MODES = func bist shift
+
+.PHONY: handoff handoff-lane handoff-core
+handoff: handoff-lane handoff-core
+
+# The core is built from the lane's views, so both levels hand off the
+# routed lane's.
+handoff_needs_routed_lane = @[ "$(LANE_VIEW_SOURCE)" = 6_final ] || { \
+  echo "handoff: the lane's views come from $(LANE_VIEW_SOURCE), and the hand-off needs LANE_VIEW_SOURCE=6_final" >&2; \
+  exit 1; }
+
+# LANE
+HANDOFF_LANE_VIEWS = scd_lane.lef $(foreach corner,$(SCD_CORNERS),scd_lane_$(SCD_LABEL_$(corner)).lib)
+HANDOFF_LANE_FILES = $(addprefix $(HANDOFF_LANE)/,scd_lane.gds scd_lane.spef scd_lane.v scd_lane.pg.v \
+  $(HANDOFF_LANE_VIEWS) $(foreach mode,$(HANDOFF_MODES),scd_lane_$(mode).sdc))
+HANDOFF_LANE_SDC = $(wildcard constraints/scd_lane/*.sdc) /opt/signoff/sdc.tcl
+
+handoff-lane: $(HANDOFF_LANE_FILES)
+
+$(HANDOFF_LANE)/scd_lane.gds: $(LANE_BUILD)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_LANE)/scd_lane.spef: $(LANE_SPEF)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(addprefix $(HANDOFF_LANE)/,$(HANDOFF_LANE_VIEWS)): $(HANDOFF_LANE)/%: $(LANE_VIEWS)/%
+	$(handoff_needs_routed_lane)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(LANE_KEYS)/handoff_netlist: FORCE | $(LANE_BUILD)/6_final.odb
+	@$(STAMP) $@ $(LANE_KEYS)/final flow/common/views.tcl $(LANE_COMMON_TCL)
+
+$(HANDOFF_LANE)/scd_lane.v $(HANDOFF_LANE)/scd_lane.pg.v &: $(LANE_KEYS)/handoff_netlist
+	mkdir -p $(HANDOFF_LANE)
+	$(call openroad_stage,$(lane_stage_env) SCD_VIEW=netlist SCD_INPUT=$(abspath $(LANE_BUILD)/6_final.odb) \
+	  SCD_OUTPUT=$(abspath $(HANDOFF_LANE)/scd_lane.v),flow/common/views.tcl,$(LANE_LOGS)/handoff_netlist.log)
+
+$(LANE_KEYS)/handoff_sdc: FORCE | $(LANE_SPEF)
+	@$(STAMP) $@ $(LANE_KEYS)/spef flow/common/views.tcl $(LANE_COMMON_TCL) $(HANDOFF_LANE_SDC)
+
+define lane_handoff_sdc
+$(HANDOFF_LANE)/scd_lane_$(1).sdc: $(LANE_KEYS)/handoff_sdc $(LANE_SPEF)
+	mkdir -p $$(dir $$@)
+	$$(call openroad_stage,$$(lane_stage_env) SCD_VIEW=sdc SCD_INPUT=$$(abspath $$(LANE_BUILD)/6_final.odb) \
+	  SCD_SPEF=$$(abspath $$(LANE_SPEF)) SCD_MODE_SDC=constraints/scd_lane/$(1).sdc \
+	  SCD_OUTPUT=$$(abspath $$@),flow/common/views.tcl,$$(LANE_LOGS)/handoff_$(1)_sdc.log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call lane_handoff_sdc,$(mode))))
+
+# CORE
+# The core's sessions read the SRAMs' typical view at every corner, and the
+# lane's model of that corner.
+HANDOFF_CORE_FILES = $(addprefix $(HANDOFF_CORE)/,scd_core.gds scd_core.lef scd_core.spef scd_core.v scd_core.pg.v \
+  $(foreach corner,$(SCD_CORNERS),scd_core_$(SCD_LABEL_$(corner)).lib) \
+  $(foreach mode,$(HANDOFF_MODES),scd_core_$(mode).sdc))
+HANDOFF_CORE_DB = $(CORE_BUILD)/6_final.odb
+HANDOFF_CORE_SDC = $(CORE_FLOW)/flow.sdc $(wildcard constraints/scd_core/*.sdc) /opt/signoff/sdc.tcl
+CORE_SRAM_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(master)_TT_1p8V_25C.lib)
+CORE_SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(master).lef)
+core_macro_libs = $(abspath $(CORE_SRAM_LIBS) $(LANE_VIEWS)/scd_lane_$(SCD_LABEL_$(1)).lib)
+core_handoff_env = SCD_DESIGN=scd_core SCD_SDC=$(abspath $(CORE_FLOW)/flow.sdc) \
+  SCD_BUILD=$(abspath $(CORE_BUILD)) SCD_INPUT=$(abspath $(HANDOFF_CORE_DB)) \
+  SCD_SLOW_LIBS="$(SCD_SLOW_LIBS) $(call core_macro_libs,slow)" \
+  SCD_FAST_LIBS="$(SCD_FAST_LIBS) $(call core_macro_libs,fast)" \
+  SCD_TYPICAL_LIBS="$(SCD_TYPICAL_LIBS) $(call core_macro_libs,typical)"
+
+handoff-core: $(HANDOFF_CORE_FILES)
+
+$(HANDOFF_CORE)/scd_core.gds: $(CORE_BUILD)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(CORE_KEYS)/handoff_spef: FORCE | $(HANDOFF_CORE_DB)
+	@$(STAMP) $@ $(CORE_KEYS)/final flow/common/views.tcl $(LANE_COMMON_TCL) \
+	  $(SCD_PLATFORM_DIR)/rcx_patterns.rules
+
+$(HANDOFF_CORE)/scd_core.spef: $(CORE_KEYS)/handoff_spef
+	mkdir -p $(dir $@)
+	$(call openroad_stage,$(core_handoff_env) SCD_VIEW=spef SCD_OUTPUT=$(abspath $@), \
+	  flow/common/views.tcl,$(CORE_LOGS)/handoff_spef.log)
+
+$(CORE_KEYS)/handoff_netlist: FORCE | $(HANDOFF_CORE_DB)
+	@$(STAMP) $@ $(CORE_KEYS)/final flow/common/views.tcl $(LANE_COMMON_TCL)
+
+$(HANDOFF_CORE)/scd_core.v $(HANDOFF_CORE)/scd_core.pg.v &: $(CORE_KEYS)/handoff_netlist
+	mkdir -p $(HANDOFF_CORE)
+	$(call openroad_stage,$(core_handoff_env) SCD_VIEW=netlist SCD_OUTPUT=$(abspath $(HANDOFF_CORE)/scd_core.v), \
+	  flow/common/views.tcl,$(CORE_LOGS)/handoff_netlist.log)
+
+# The abstract's input pins drive cells, SRAMs or lanes.
+$(CORE_KEYS)/handoff_abstract: FORCE | $(HANDOFF_CORE_DB) $(CORE_SRAM_LEFS) $(LANE_VIEWS)/scd_lane.lef
+	@$(STAMP) $@ $(CORE_KEYS)/final flow/common/views.tcl flow/common/abstract_antenna.tcl \
+	  $(LANE_COMMON_TCL) $(LANE_CELL_LEF) $(CORE_SRAM_LEFS) $(LANE_VIEWS)/scd_lane.lef
+
+$(HANDOFF_CORE)/scd_core.lef: $(CORE_KEYS)/handoff_abstract
+	$(handoff_needs_routed_lane)
+	mkdir -p $(dir $@)
+	$(call openroad_stage,$(core_handoff_env) SCD_VIEW=abstract \
+	  SCD_OUTPUT=$(abspath $(CORE_BUILD)/scd_core.abstract.lef), \
+	  flow/common/views.tcl,$(CORE_LOGS)/handoff_abstract.log)
+	$(call openroad_stage,$(core_handoff_env) SCD_ABSTRACT=$(abspath $(CORE_BUILD)/scd_core.abstract.lef) \
+	  SCD_ANTENNA_LEFS="$(LANE_CELL_LEF) $(abspath $(CORE_SRAM_LEFS) $(LANE_VIEWS)/scd_lane.lef)" \
+	  SCD_OUTPUT=$(abspath $@),flow/common/abstract_antenna.tcl,$(CORE_LOGS)/handoff_antenna.log)
+
+# Timing models, each corner in a session of its own, from the same SDC as
+# the core's flow and without its driving cells.
+$(CORE_KEYS)/handoff_liberty: FORCE | $(HANDOFF_CORE)/scd_core.spef $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
+	@$(STAMP) $@ $(CORE_KEYS)/handoff_spef flow/common/views.tcl $(LANE_COMMON_TCL) \
+	  $(HANDOFF_CORE_SDC) $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
+
+define core_handoff_liberty
+$(HANDOFF_CORE)/scd_core_$(SCD_LABEL_$(1)).lib: $(CORE_KEYS)/handoff_liberty $(HANDOFF_CORE)/scd_core.spef
+	$$(handoff_needs_routed_lane)
+	$$(call openroad_stage,$$(core_handoff_env) SCD_VIEW=liberty SCD_CORNER=$(1) \
+	  SCD_SPEF=$$(abspath $(HANDOFF_CORE)/scd_core.spef) SCD_OUTPUT=$$(abspath $$@), \
+	  flow/common/views.tcl,$$(CORE_LOGS)/handoff_$(1).log)
+endef
+$(foreach corner,$(SCD_CORNERS),$(eval $(call core_handoff_liberty,$(corner))))
+
+$(CORE_KEYS)/handoff_sdc: FORCE | $(HANDOFF_CORE)/scd_core.spef $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
+	@$(STAMP) $@ $(CORE_KEYS)/handoff_spef flow/common/views.tcl $(LANE_COMMON_TCL) \
+	  $(HANDOFF_CORE_SDC) $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
+
+define core_handoff_sdc
+$(HANDOFF_CORE)/scd_core_$(1).sdc: $(CORE_KEYS)/handoff_sdc $(HANDOFF_CORE)/scd_core.spef
+	$$(handoff_needs_routed_lane)
+	$$(call openroad_stage,$$(core_handoff_env) SCD_VIEW=sdc SCD_SPEF=$$(abspath $(HANDOFF_CORE)/scd_core.spef) \
+	  SCD_MODE_SDC=constraints/scd_core/$(1).sdc SCD_OUTPUT=$$(abspath $$@), \
+	  flow/common/views.tcl,$$(CORE_LOGS)/handoff_$(1)_sdc.log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call core_handoff_sdc,$(mode))))
