@@ -40,7 +40,7 @@ LANE_KEYS = $(LANE_BUILD)/keys
 LANE_LOGS = $(LANE_BUILD)/logs
 LANE_VIEWS = $(LANE_BUILD)/views
 LANE_SDC = flow/scd_lane/flow.sdc constraints/scd_lane/interface.sdc
-LANE_COMMON_TCL = flow/common/session.tcl
+LANE_COMMON_TCL = flow/common/session.tcl flow/common/wire_rc.tcl
 
 # Clock insertion inside the lane for the views, until the lane has a tree:
 # 2.5 of the 6.0 ns budget at ss. Four clkbuf_8 stages into 50 fF each take
@@ -128,18 +128,23 @@ ifeq ($(filter 4_place 6_final,$(LANE_VIEW_SOURCE)),)
 $(error LANE_VIEW_SOURCE is 4_place or 6_final, not "$(LANE_VIEW_SOURCE)")
 endif
 LANE_VIEW_DB = $(LANE_BUILD)/$(LANE_VIEW_SOURCE).odb
-LANE_SPEF = $(LANE_BUILD)/6_final.spef
+lane_spef = $(LANE_BUILD)/6_final_$(1).spef
+LANE_SPEF_FILES = $(foreach corner,$(SCD_CORNERS),$(call lane_spef,$(corner)))
 LANE_CELL_LEF = $(SCD_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 lane_routed_views = $(filter 6_final,$(LANE_VIEW_SOURCE))
 
-# Parasitics of the routed lane, which its timing models and the hand-off read.
-$(LANE_KEYS)/spef: FORCE | $(LANE_BUILD)/6_final.odb
-	@$(STAMP) $@ $(LANE_KEYS)/final flow/common/views.tcl $(LANE_COMMON_TCL) \
-	  $(SCD_PLATFORM_DIR)/rcx_patterns.rules
+# Parasitics of the routed lane at each corner, which its timing models and
+# the hand-off read.
+define lane_final_spef
+$(LANE_KEYS)/spef_$(1): FORCE | $(LANE_BUILD)/6_final.odb
+	@$$(STAMP) $$@ $(LANE_KEYS)/final flow/common/views.tcl $(LANE_COMMON_TCL) $(SCD_EXTRACT_$(1))
 
-$(LANE_SPEF): $(LANE_KEYS)/spef
-	$(call openroad_stage,$(lane_stage_env) SCD_VIEW=spef SCD_INPUT=$(abspath $(LANE_BUILD)/6_final.odb) \
-	  SCD_OUTPUT=$(abspath $@),flow/common/views.tcl,$(LANE_LOGS)/6_spef.log)
+$(call lane_spef,$(1)): $(LANE_KEYS)/spef_$(1)
+	$$(call openroad_stage,$$(lane_stage_env) SCD_VIEW=spef SCD_INPUT=$$(abspath $(LANE_BUILD)/6_final.odb) \
+	  SCD_EXTRACT_RULES=$(SCD_EXTRACT_$(1)) SCD_OUTPUT=$$(abspath $$@), \
+	  flow/common/views.tcl,$(LANE_LOGS)/6_spef_$(1).log)
+endef
+$(foreach corner,$(SCD_CORNERS),$(eval $(call lane_final_spef,$(corner))))
 
 $(LANE_KEYS)/views: FORCE | $(LANE_VIEW_DB)
 	@$(STAMP) $@ $(LANE_KEYS)/$(if $(lane_routed_views),final,place) flow/common/views.tcl \
@@ -157,10 +162,10 @@ $(LANE_VIEWS)/scd_lane.lef: $(LANE_KEYS)/views
 	  SCD_ABSTRACT=$(abspath $(LANE_VIEWS)/scd_lane.abstract.lef) SCD_ANTENNA_LEFS=$(LANE_CELL_LEF) \
 	  SCD_OUTPUT=$(abspath $@),flow/common/abstract_antenna.tcl,$(LANE_LOGS)/views_antenna.log)
 
-lane_view_timing = $(if $(lane_routed_views),SCD_SPEF=$(abspath $(LANE_SPEF)),SCD_CLOCK_BUDGET=$(LANE_CLOCK_BUDGET_$(1)))
+lane_view_timing = $(if $(lane_routed_views),SCD_SPEF=$(abspath $(call lane_spef,$(1))),SCD_CLOCK_BUDGET=$(LANE_CLOCK_BUDGET_$(1)))
 
 define lane_view
-$(LANE_VIEWS)/scd_lane_$(SCD_LABEL_$(1)).lib: $(LANE_KEYS)/views $(if $(lane_routed_views),$(LANE_SPEF))
+$(LANE_VIEWS)/scd_lane_$(SCD_LABEL_$(1)).lib: $(LANE_KEYS)/views $(if $(lane_routed_views),$(call lane_spef,$(1)))
 	mkdir -p $$(dir $$@)
 	$$(call openroad_stage,$$(lane_stage_env) SCD_VIEW=liberty SCD_INPUT=$$(abspath $$(LANE_VIEW_DB)) \
 	  SCD_OUTPUT=$$(abspath $$@) SCD_CORNER=$(1) $$(call lane_view_timing,$(1)), \
@@ -237,10 +242,10 @@ CI_TARGETS ?=
 CI_TARGETS += reset-sim-rtl reset-sim-test scan-sim-lane
 .PHONY: ci ci-function ci-physical ci-flow ci-early
 ci:
-	$(MAKE) --no-print-directory -k -j2 LANE_VIEW_SOURCE=4_place ci-function ci-physical
+	$(MAKE) --no-print-directory -k -j2 LANE_VIEW_SOURCE=4_place SCAN_SOURCE=4_place ci-function ci-physical
 
 ci-function: model-test
-	signoff run signoff/scd_core.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+	signoff run signoff/scd_core.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 
 ci-physical: ci-early $(CI_TARGETS)
 

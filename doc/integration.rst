@@ -8,7 +8,7 @@ the decode in the specification.
 Placement and neighbours
 ------------------------
 
-The core is a rectangle of about 2,292 x 2,143 um (aspect ratio 1.07). The
+The core is a rectangle of 2,494.12 x 2,415.36 um (aspect ratio 1.03). The
 syndrome pins are on the west edge, where the link receiver abuts, and the
 correction pins on the east edge, where the transmitter abuts. Clock, reset,
 APB and test pins are on the south edge. The core routes on met1 to met5 and
@@ -57,6 +57,12 @@ database.
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and the SDC of each
-mode) are not yet produced, because the core has not been routed. The
-constraints of the three modes are in ``constraints/scd_core/``.
+``make handoff`` writes the views of both levels to ``build/handoff``: GDS,
+the abstract LEF with antenna gate areas on its inputs, one Liberty model and
+one SPEF for each corner, the netlist with and without supplies, and the SDC
+of each mode. Each SPEF comes from the kit's extraction rules of its corner
+(maximum at ss, nominal at tt, minimum at ff), and each Liberty model is
+written from the SPEF of its corner in a session of its own. Clock-to-output
+arcs carry the latest arrival only, so they read optimistic for hold, and
+the project's flat timing across both levels covers that. The constraints of
+the three modes are in ``constraints/scd_core/``.

@@ -67,7 +67,10 @@ their input pins. It runs March C- with ten operations a word:
 same address whenever port 0 reads. Addresses run over 512 words; the
 256-word mask-store macros are enabled only below 256. Read data is compared
 in the wrappers' capture registers, so the BIST adds no cycle to any
-functional path. A run takes 20,480 operation cycles plus pipeline; the
+functional path. Each macro's comparison builds the expected word from its
+own copy of the background and invert bits, one cycle after the engine's,
+and its result is registered beside the macro before it joins the fail
+bits. A run takes 20,480 operation cycles plus pipeline; the
 testbench measured 20,508 cycles from the register write to ``done``.
 
 Software starts a run by writing 1 to ``BIST_CONTROL`` with every lane

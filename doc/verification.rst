@@ -180,7 +180,8 @@ layout. These checks of our own cover what it does not measure:
      - ``scan-sim``
      - a walking one and random bits pass through each of the lane's and the
        core's own four chains in exactly the traced number of cycles, on the
-       placed netlists
+       netlists of the final databases (``SCAN_SOURCE=4_place`` takes the
+       placed ones, as CI does)
    * - floorplan and scan rules
      - ``check-floorplan``, ``check-floorplan-lane``
      - utilization, channels, keep-outs, pin sides, macro orientation,

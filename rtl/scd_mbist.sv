@@ -59,10 +59,10 @@ module scd_mbist (
   logic               active_last;
   logic [1:0]         check_read;
   logic [1:0]         check_small;
-  logic [1:0]         check_background [2];
-  logic [1:0]         check_invert;
+  logic [1:0]         check_background;
+  logic               check_invert;
   logic [1:0]         check_last;
-  logic [31:0]        expected;
+  logic [31:0]        expected [MACROS];
   logic [MACROS-1:0]  mismatch;
 
   assign launch = start & ~busy;
@@ -148,27 +148,45 @@ module scd_mbist (
     if (!rst_n) begin
       check_read <= 2'b00;
       check_small <= 2'b00;
-      check_background[0] <= 2'd0;
-      check_background[1] <= 2'd0;
-      check_invert <= 2'b00;
+      check_background <= 2'd0;
+      check_invert <= 1'b0;
       check_last <= 2'b00;
     end else begin
       check_read <= {check_read[0], enable1};
       check_small <= {check_small[0], enable_small1};
-      check_background[0] <= active_background;
-      check_background[1] <= check_background[0];
-      check_invert <= {check_invert[0], active_invert};
+      check_background <= active_background;
+      check_invert <= active_invert;
       check_last <= {check_last[0], active_last};
     end
   end
 
-  assign expected = pattern(check_background[1], check_invert[1]);
+  // EXPECTED WORD
+  // Each macro's comparison takes the background and invert bits from a copy
+  // of its own, since one register driving all six across the core missed
+  // setup. Synthesis merges equal registers unless they are kept.
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_expected
+    logic [1:0] background_copy;
+    logic       invert_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        background_copy <= 2'd0;
+        invert_copy <= 1'b0;
+      end else begin
+        background_copy <= check_background;
+        invert_copy <= check_invert;
+      end
+    end
+
+    assign expected[macro] = pattern(background_copy, invert_copy);
+  end
 
   always_comb begin
     for (int macro = 0; macro < MACROS; macro++) begin
       mismatch[macro] = check_read[1]
                       & ((macro < LARGE_MACROS) | check_small[1])
-                      & ((rdata0_q[32 * macro +: 32] != expected) | (rdata1_q[32 * macro +: 32] != expected));
+                      & ((rdata0_q[32 * macro +: 32] != expected[macro]) | (rdata1_q[32 * macro +: 32] != expected[macro]));
     end
   end
 

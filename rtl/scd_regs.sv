@@ -150,8 +150,8 @@ module scd_regs #(
   end
 
   // BIST REQUEST
-  // A write that finds the handshake busy waits as pending, so every write
-  // gets its own accept or refuse decision.
+  // A write that finds the handshake busy waits as pending until the request
+  // can start. Further writes while one is pending merge into it.
   scd_sync u_bist_ack_sync (
     .clk   (pclk),
     .rst_n (presetn),

@@ -19,7 +19,8 @@ handoff_needs_routed_lane = @[ "$(LANE_VIEW_SOURCE)" = 6_final ] || { \
 
 # LANE
 HANDOFF_LANE_VIEWS = scd_lane.lef $(foreach corner,$(SCD_CORNERS),scd_lane_$(SCD_LABEL_$(corner)).lib)
-HANDOFF_LANE_FILES = $(addprefix $(HANDOFF_LANE)/,scd_lane.gds scd_lane.spef scd_lane.v scd_lane.pg.v \
+HANDOFF_LANE_SPEFS = $(foreach corner,$(SCD_CORNERS),scd_lane_$(SCD_LABEL_$(corner)).spef)
+HANDOFF_LANE_FILES = $(addprefix $(HANDOFF_LANE)/,scd_lane.gds $(HANDOFF_LANE_SPEFS) scd_lane.v scd_lane.pg.v \
   $(HANDOFF_LANE_VIEWS) $(foreach mode,$(HANDOFF_MODES),scd_lane_$(mode).sdc))
 HANDOFF_LANE_SDC = $(wildcard constraints/scd_lane/*.sdc) /opt/signoff/sdc.tcl
 
@@ -29,9 +30,12 @@ $(HANDOFF_LANE)/scd_lane.gds: $(LANE_BUILD)/6_final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_LANE)/scd_lane.spef: $(LANE_SPEF)
-	mkdir -p $(dir $@)
-	cp $< $@
+define lane_handoff_spef
+$(HANDOFF_LANE)/scd_lane_$(SCD_LABEL_$(1)).spef: $(call lane_spef,$(1))
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+$(foreach corner,$(SCD_CORNERS),$(eval $(call lane_handoff_spef,$(corner))))
 
 $(addprefix $(HANDOFF_LANE)/,$(HANDOFF_LANE_VIEWS)): $(HANDOFF_LANE)/%: $(LANE_VIEWS)/%
 	$(handoff_needs_routed_lane)
@@ -46,14 +50,17 @@ $(HANDOFF_LANE)/scd_lane.v $(HANDOFF_LANE)/scd_lane.pg.v &: $(LANE_KEYS)/handoff
 	$(call openroad_stage,$(lane_stage_env) SCD_VIEW=netlist SCD_INPUT=$(abspath $(LANE_BUILD)/6_final.odb) \
 	  SCD_OUTPUT=$(abspath $(HANDOFF_LANE)/scd_lane.v),flow/common/views.tcl,$(LANE_LOGS)/handoff_netlist.log)
 
-$(LANE_KEYS)/handoff_sdc: FORCE | $(LANE_SPEF)
-	@$(STAMP) $@ $(LANE_KEYS)/spef flow/common/views.tcl $(LANE_COMMON_TCL) $(HANDOFF_LANE_SDC)
+lane_spef_env = $(foreach corner,$(SCD_CORNERS),SCD_SPEF_$(corner)=$(abspath $(call lane_spef,$(corner))))
+
+$(LANE_KEYS)/handoff_sdc: FORCE | $(LANE_SPEF_FILES)
+	@$(STAMP) $@ $(foreach corner,$(SCD_CORNERS),$(LANE_KEYS)/spef_$(corner)) flow/common/views.tcl \
+	  $(LANE_COMMON_TCL) $(HANDOFF_LANE_SDC)
 
 define lane_handoff_sdc
-$(HANDOFF_LANE)/scd_lane_$(1).sdc: $(LANE_KEYS)/handoff_sdc $(LANE_SPEF)
+$(HANDOFF_LANE)/scd_lane_$(1).sdc: $(LANE_KEYS)/handoff_sdc $(LANE_SPEF_FILES)
 	mkdir -p $$(dir $$@)
 	$$(call openroad_stage,$$(lane_stage_env) SCD_VIEW=sdc SCD_INPUT=$$(abspath $$(LANE_BUILD)/6_final.odb) \
-	  SCD_SPEF=$$(abspath $$(LANE_SPEF)) SCD_MODE_SDC=constraints/scd_lane/$(1).sdc \
+	  $$(lane_spef_env) SCD_MODE_SDC=constraints/scd_lane/$(1).sdc \
 	  SCD_OUTPUT=$$(abspath $$@),flow/common/views.tcl,$$(LANE_LOGS)/handoff_$(1)_sdc.log)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call lane_handoff_sdc,$(mode))))
@@ -61,7 +68,9 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call lane_handoff_sdc,$(mode))))
 # CORE
 # The core's sessions read the SRAMs' typical view at every corner, and the
 # lane's model of that corner.
-HANDOFF_CORE_FILES = $(addprefix $(HANDOFF_CORE)/,scd_core.gds scd_core.lef scd_core.spef scd_core.v scd_core.pg.v \
+core_handoff_spef = $(HANDOFF_CORE)/scd_core_$(SCD_LABEL_$(1)).spef
+CORE_HANDOFF_SPEFS = $(foreach corner,$(SCD_CORNERS),$(call core_handoff_spef,$(corner)))
+HANDOFF_CORE_FILES = $(CORE_HANDOFF_SPEFS) $(addprefix $(HANDOFF_CORE)/,scd_core.gds scd_core.lef scd_core.v scd_core.pg.v \
   $(foreach corner,$(SCD_CORNERS),scd_core_$(SCD_LABEL_$(corner)).lib) \
   $(foreach mode,$(HANDOFF_MODES),scd_core_$(mode).sdc))
 HANDOFF_CORE_DB = $(CORE_BUILD)/6_final.odb
@@ -81,14 +90,18 @@ $(HANDOFF_CORE)/scd_core.gds: $(CORE_BUILD)/6_final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(CORE_KEYS)/handoff_spef: FORCE | $(HANDOFF_CORE_DB)
-	@$(STAMP) $@ $(CORE_KEYS)/final flow/common/views.tcl $(LANE_COMMON_TCL) \
-	  $(SCD_PLATFORM_DIR)/rcx_patterns.rules
+define core_handoff_spef_rule
+$(CORE_KEYS)/handoff_spef_$(1): FORCE | $(HANDOFF_CORE_DB)
+	@$$(STAMP) $$@ $(CORE_KEYS)/final flow/common/views.tcl $(LANE_COMMON_TCL) $(SCD_EXTRACT_$(1))
 
-$(HANDOFF_CORE)/scd_core.spef: $(CORE_KEYS)/handoff_spef
-	mkdir -p $(dir $@)
-	$(call openroad_stage,$(core_handoff_env) SCD_VIEW=spef SCD_OUTPUT=$(abspath $@), \
-	  flow/common/views.tcl,$(CORE_LOGS)/handoff_spef.log)
+$(call core_handoff_spef,$(1)): $(CORE_KEYS)/handoff_spef_$(1)
+	mkdir -p $$(dir $$@)
+	$$(call openroad_stage,$$(core_handoff_env) SCD_VIEW=spef SCD_EXTRACT_RULES=$(SCD_EXTRACT_$(1)) \
+	  SCD_OUTPUT=$$(abspath $$@),flow/common/views.tcl,$(CORE_LOGS)/handoff_spef_$(1).log)
+endef
+$(foreach corner,$(SCD_CORNERS),$(eval $(call core_handoff_spef_rule,$(corner))))
+core_spef_env = $(foreach corner,$(SCD_CORNERS),SCD_SPEF_$(corner)=$(abspath $(call core_handoff_spef,$(corner))))
+CORE_HANDOFF_SPEF_KEYS = $(foreach corner,$(SCD_CORNERS),$(CORE_KEYS)/handoff_spef_$(corner))
 
 $(CORE_KEYS)/handoff_netlist: FORCE | $(HANDOFF_CORE_DB)
 	@$(STAMP) $@ $(CORE_KEYS)/final flow/common/views.tcl $(LANE_COMMON_TCL)
@@ -115,27 +128,27 @@ $(HANDOFF_CORE)/scd_core.lef: $(CORE_KEYS)/handoff_abstract
 
 # Timing models, each corner in a session of its own, from the same SDC as
 # the core's flow and without its driving cells.
-$(CORE_KEYS)/handoff_liberty: FORCE | $(HANDOFF_CORE)/scd_core.spef $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
-	@$(STAMP) $@ $(CORE_KEYS)/handoff_spef flow/common/views.tcl $(LANE_COMMON_TCL) \
+$(CORE_KEYS)/handoff_liberty: FORCE | $(CORE_HANDOFF_SPEFS) $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
+	@$(STAMP) $@ $(CORE_HANDOFF_SPEF_KEYS) flow/common/views.tcl $(LANE_COMMON_TCL) \
 	  $(HANDOFF_CORE_SDC) $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
 
 define core_handoff_liberty
-$(HANDOFF_CORE)/scd_core_$(SCD_LABEL_$(1)).lib: $(CORE_KEYS)/handoff_liberty $(HANDOFF_CORE)/scd_core.spef
+$(HANDOFF_CORE)/scd_core_$(SCD_LABEL_$(1)).lib: $(CORE_KEYS)/handoff_liberty $(call core_handoff_spef,$(1))
 	$$(handoff_needs_routed_lane)
 	$$(call openroad_stage,$$(core_handoff_env) SCD_VIEW=liberty SCD_CORNER=$(1) \
-	  SCD_SPEF=$$(abspath $(HANDOFF_CORE)/scd_core.spef) SCD_OUTPUT=$$(abspath $$@), \
+	  SCD_SPEF=$$(abspath $(call core_handoff_spef,$(1))) SCD_OUTPUT=$$(abspath $$@), \
 	  flow/common/views.tcl,$$(CORE_LOGS)/handoff_$(1).log)
 endef
 $(foreach corner,$(SCD_CORNERS),$(eval $(call core_handoff_liberty,$(corner))))
 
-$(CORE_KEYS)/handoff_sdc: FORCE | $(HANDOFF_CORE)/scd_core.spef $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
-	@$(STAMP) $@ $(CORE_KEYS)/handoff_spef flow/common/views.tcl $(LANE_COMMON_TCL) \
+$(CORE_KEYS)/handoff_sdc: FORCE | $(CORE_HANDOFF_SPEFS) $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
+	@$(STAMP) $@ $(CORE_HANDOFF_SPEF_KEYS) flow/common/views.tcl $(LANE_COMMON_TCL) \
 	  $(HANDOFF_CORE_SDC) $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
 
 define core_handoff_sdc
-$(HANDOFF_CORE)/scd_core_$(1).sdc: $(CORE_KEYS)/handoff_sdc $(HANDOFF_CORE)/scd_core.spef
+$(HANDOFF_CORE)/scd_core_$(1).sdc: $(CORE_KEYS)/handoff_sdc $(CORE_HANDOFF_SPEFS)
 	$$(handoff_needs_routed_lane)
-	$$(call openroad_stage,$$(core_handoff_env) SCD_VIEW=sdc SCD_SPEF=$$(abspath $(HANDOFF_CORE)/scd_core.spef) \
+	$$(call openroad_stage,$$(core_handoff_env) SCD_VIEW=sdc $$(core_spef_env) \
 	  SCD_MODE_SDC=constraints/scd_core/$(1).sdc SCD_OUTPUT=$$(abspath $$@), \
 	  flow/common/views.tcl,$$(CORE_LOGS)/handoff_$(1)_sdc.log)
 endef

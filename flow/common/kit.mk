@@ -14,3 +14,10 @@ SCD_CORNERS = slow fast typical
 SCD_LABEL_slow = ss_100C_1v60
 SCD_LABEL_fast = ff_n40C_1v95
 SCD_LABEL_typical = tt_025C_1v80
+
+# Extraction rules by corner: the kit's maximum stack at ss, nominal at tt
+# and minimum at ff.
+SCD_EXTRACT_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+SCD_EXTRACT_slow = $(SCD_EXTRACT_DIR)/rules.openrcx.sky130A.max.calibre
+SCD_EXTRACT_typical = $(SCD_EXTRACT_DIR)/rules.openrcx.sky130A.nom.calibre
+SCD_EXTRACT_fast = $(SCD_EXTRACT_DIR)/rules.openrcx.sky130A.min.calibre

@@ -13,6 +13,7 @@
 #                              that corner, ns, until the block has a tree
 
 namespace eval scd {}
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Liberty for the corners named (slow, fast, typical), one OpenROAD corner each.
 proc scd::read_libraries {corners} {
@@ -57,7 +58,7 @@ proc scd::exclude_cells {{delay_cells 0}} {
 }
 
 proc scd::set_wire_model {} {
-  source $::env(SCD_PLATFORM_DIR)/setRC.tcl
+  scd::apply_wire_rc $::env(SCD_DESIGN)
 }
 
 proc scd::write_stage {} {

@@ -10,9 +10,11 @@ switch $view {
   }
 
   spef {
+    # The kit's rules of one corner, with its cut resistances.
     read_db $::env(SCD_INPUT)
+    scd::set_via_resistance
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(SCD_PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(SCD_EXTRACT_RULES)
     write_spef $output
   }
 
@@ -90,7 +92,9 @@ switch $view {
     # budgets is the one nearest the mean clock arrival at all of them.
     scd::read_libraries {slow typical fast}
     read_db $::env(SCD_INPUT)
-    read_spef $::env(SCD_SPEF)
+    foreach corner {slow typical fast} {
+      read_spef -corner $corner $::env(SCD_SPEF_$corner)
+    }
     set ::clock_tree_built 1
     read_sdc $::env(SCD_MODE_SDC)
     write_sdc -no_timestamp $output

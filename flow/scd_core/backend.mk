@@ -1,5 +1,5 @@
-CORE_BACKEND_TCL = $(CORE_FLOW)/settings.tcl $(CORE_FLOW)/corners.tcl $(CORE_FLOW)/stage_report.tcl \
-  $(CORE_FLOW)/hold.tcl flow/common/supplies.tcl $(CORE_SDC)
+CORE_BACKEND_TCL = $(CORE_FLOW)/settings.tcl $(CORE_FLOW)/corners.tcl flow/common/wire_rc.tcl $(CORE_FLOW)/stage_report.tcl \
+  $(CORE_FLOW)/hold.tcl $(CORE_FLOW)/antennas.tcl flow/common/supplies.tcl $(CORE_SDC)
 
 # Clock insertion inside the lane at the slow and fast corners. Views of the
 # routed lane carry its tree in their clock arcs, so nothing is added. Views
@@ -54,19 +54,18 @@ $(CORE_BUILD)/6_2_route.odb: $(CORE_KEYS)/route
 # The routed core's parasitics at ss and ff, each from the kit's rules for
 # that corner and in a session of its own, since extraction changes the
 # wires that it reads.
-CORE_EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane
-CORE_EXTRACT_slow = $(CORE_EXTRACT_RULES)/rules.openrcx.sky130A.max.calibre
-CORE_EXTRACT_fast = $(CORE_EXTRACT_RULES)/rules.openrcx.sky130A.min.calibre
+CORE_EXTRACT_slow = $(SCD_EXTRACT_slow)
+CORE_EXTRACT_fast = $(SCD_EXTRACT_fast)
 
 $(CORE_KEYS)/route_spef_slow: FORCE | $(CORE_BUILD)/6_2_route.odb
-	@$(STAMP) $@ $(CORE_KEYS)/route $(CORE_FLOW)/extract.tcl $(CORE_EXTRACT_slow)
+	@$(STAMP) $@ $(CORE_KEYS)/route $(CORE_FLOW)/extract.tcl flow/common/wire_rc.tcl $(CORE_EXTRACT_slow)
 
 $(CORE_BUILD)/6_2_route_slow.spef: $(CORE_KEYS)/route_spef_slow
 	$(call openroad_stage,$(core_stage_env) CORE_EXTRACT_RULES=$(CORE_EXTRACT_slow) CORE_SPEF=$@, \
 	  $(CORE_FLOW)/extract.tcl,$(CORE_LOGS)/6_2_spef_slow.log)
 
 $(CORE_KEYS)/route_spef_fast: FORCE | $(CORE_BUILD)/6_2_route.odb
-	@$(STAMP) $@ $(CORE_KEYS)/route $(CORE_FLOW)/extract.tcl $(CORE_EXTRACT_fast)
+	@$(STAMP) $@ $(CORE_KEYS)/route $(CORE_FLOW)/extract.tcl flow/common/wire_rc.tcl $(CORE_EXTRACT_fast)
 
 $(CORE_BUILD)/6_2_route_fast.spef: $(CORE_KEYS)/route_spef_fast
 	$(call openroad_stage,$(core_stage_env) CORE_EXTRACT_RULES=$(CORE_EXTRACT_fast) CORE_SPEF=$@, \

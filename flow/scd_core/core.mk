@@ -77,7 +77,7 @@ $(CORE_BUILD)/3_pdn.odb: $(CORE_KEYS)/pdn
 # Placement with scan.
 $(CORE_KEYS)/place: FORCE | $(CORE_BUILD)/3_pdn.odb
 	@$(STAMP) $@ $(CORE_KEYS)/pdn $(CORE_FLOW)/place.tcl $(CORE_FLOW)/scan.tcl flow/common/supplies.tcl \
-	  $(CORE_FLOW)/corners.tcl $(CORE_FLOW)/settings.tcl $(CORE_SDC)
+	  $(CORE_FLOW)/corners.tcl flow/common/wire_rc.tcl $(CORE_FLOW)/settings.tcl $(CORE_SDC)
 
 $(CORE_BUILD)/4_place.odb: $(CORE_KEYS)/place
 	$(call openroad_stage,$(core_stage_env),$(CORE_FLOW)/place.tcl,$(CORE_LOGS)/4_place.log)

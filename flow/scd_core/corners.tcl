@@ -14,7 +14,8 @@ foreach corner {slow fast} {
     }
 }
 
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/common/wire_rc.tcl
+scd::apply_wire_rc scd_core
 
 # Probe cells carry shapes on every layer and the lpflow cells are for other
 # supplies, so repair must not use them.

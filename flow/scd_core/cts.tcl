@@ -180,39 +180,47 @@ set root [get_full_name [insert_buffer -net clk -buffer_cell $tree_cell -locatio
 # The lane stack splits the core's flops into a west and an east column. One
 # tree over both put its upper buffers over the lanes, and legalization moved
 # them up to 400 um onto long wires, so the flops north-west of the stack came
-# 1 ns after the others (core-g1: 5.33 to 6.34 ns at ss). Each column gets a
-# tree of its own, and the balancing below brings both to one target. Only
-# clkbuf_16 is a tree buffer, so the tree builder leaves the clkbuf_8 at the
-# head of each tree in place. The heads are fixed while the trees are built,
-# because the tree builder would otherwise move them to the middle of their
-# sinks.
+# 1 ns after the others (core-g1: 5.33 to 6.34 ns at ss). A tree for each
+# column still spread its flops over 1.05 ns at ss on the fitted wire model,
+# the far end of each column last (core-cts-x1: 4.89 to 5.95 ns), so each
+# column is split again at the middle of the stack's height, and each of the
+# four regions gets a tree of its own. The balancing below brings them to one
+# target. Only clkbuf_16 is a tree buffer, so the tree builder leaves the
+# clkbuf_8 at the head of each tree in place. The heads are fixed while the
+# trees are built, because the tree builder would otherwise move them to the
+# middle of their sinks.
 set lane_xs {}
+set lane_ys {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "scd_lane"} {
         set box [$inst getBBox]
         lappend lane_xs [microns [$box xMin]] [microns [$box xMax]]
+        lappend lane_ys [microns [$box yMin]] [microns [$box yMax]]
     }
 }
 set stack_x [expr {([tcl::mathfunc::min {*}$lane_xs] + [tcl::mathfunc::max {*}$lane_xs]) / 2}]
-proc side_of {pin} {
-    return [expr {[lindex [location $pin] 0] < $::stack_x ? "west" : "east"}]
+set stack_y [expr {([tcl::mathfunc::min {*}$lane_ys] + [tcl::mathfunc::max {*}$lane_ys]) / 2}]
+proc region_of {pin} {
+    lassign [location $pin] x y
+    return [expr {$x < $::stack_x ? "west" : "east"}]_[expr {$y < $::stack_y ? "south" : "north"}]
 }
+set regions {west_south west_north east_south east_north}
 
 set flops [get_pins -of_objects [get_nets -of_objects [get_pins $root/X]] -filter "direction == input"]
-set column_flops [dict create west {} east {}]
+set region_flops [dict create]
 foreach pin $flops {
-    dict lappend column_flops [side_of $pin] $pin
+    dict lappend region_flops [region_of $pin] $pin
 }
 set core_roots {}
 set tree_nets {}
-foreach side {west east} {
-    set head [get_full_name [insert_buffer -load_pins [dict get $column_flops $side] \
+foreach region $regions {
+    set head [get_full_name [insert_buffer -load_pins [dict get $region_flops $region] \
                                  -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location $root_point \
-                                 -buffer_name clk_core_${side}_root -net_name clk_core_$side]]
+                                 -buffer_name clk_core_${region}_root -net_name clk_core_$region]]
     [sta::sta_to_db_inst [get_cells $head]] setPlacementStatus FIRM
-    dict set core_roots $side $head
+    dict set core_roots $region $head
     lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $head/X]]]
-    puts [format "cts: %s tree over %d flops" $side [llength [dict get $column_flops $side]]]
+    puts [format "cts: %s tree over %d flops" $region [llength [dict get $region_flops $region]]]
 }
 clock_tree_synthesis -clk_nets [concat $tree_nets [list [get_full_name $test_clock_net]]] \
     -root_buf $tree_cell -buf_list $tree_cell -sink_clustering_enable -repair_clock_nets \
@@ -223,12 +231,12 @@ report_cts
 # The tree builder leaves the wire from the head of a tree to its first
 # buffer in the middle of the flops unrepeated, up to 2 mm here. Each head
 # becomes a clkbuf_16 to drive the first span of it.
-dict for {side head} $core_roots {
+dict for {region head} $core_roots {
     replace_cell [get_cells $head] $tree_cell
     [sta::sta_to_db_inst [get_cells $head]] setPlacementStatus PLACED
     set tops [get_pins -of_objects [get_nets -of_objects [get_pins $head/X]] -filter "direction == input"]
     set tree_top [middle [lmap pin $tops { location $pin }]]
-    clock_route clk_core_${side}_trunk $tops $root_point $tree_top
+    clock_route clk_core_${region}_trunk $tops $root_point $tree_top
 }
 
 # LEAVES
@@ -392,13 +400,13 @@ proc remove_stage {branch} {
 update_placement
 set sinks [clock_sinks]
 lassign [lane_latency slow] lane_early lane_late
-set column_sinks [dict create west {} east {}]
+set region_sinks [dict create]
 foreach pin [concat [dict get $sinks core] [dict get $sinks sram]] {
-    dict lappend column_sinks [side_of $pin] $pin
+    dict lappend region_sinks [region_of $pin] $pin
 }
 set branches [dict create test [list [driver_input $mux_pin] [dict get $sinks test] 0.0 {}]]
-dict for {side head} $core_roots {
-    dict set branches core_$side [list [get_pins $head/A] [dict get $column_sinks $side] 0.0 {}]
+dict for {region head} $core_roots {
+    dict set branches core_$region [list [get_pins $head/A] [dict get $region_sinks $region] 0.0 {}]
 }
 foreach pin [dict get $sinks lane] {
     dict set branches [get_full_name [get_cells -of_objects $pin]] \

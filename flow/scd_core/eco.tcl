@@ -1,5 +1,6 @@
 source flow/scd_core/settings.tcl
 source flow/scd_core/stage_report.tcl
+source flow/scd_core/antennas.tcl
 source flow/scd_core/hold.tcl
 source flow/common/supplies.tcl
 set build $::env(CORE_BUILD)
@@ -111,7 +112,7 @@ detailed_route {*}$route_args
 # round routes again.
 for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] == 0} {incr round} {
     if {![check_antennas]} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    repair_antennas_all 1
     detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/6_3_eco_antennas.rpt

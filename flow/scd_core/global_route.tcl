@@ -1,5 +1,6 @@
 source flow/scd_core/settings.tcl
 source flow/scd_core/stage_report.tcl
+source flow/scd_core/antennas.tcl
 source flow/scd_core/hold.tcl
 source flow/common/supplies.tcl
 set build $::env(CORE_BUILD)
@@ -71,10 +72,16 @@ report_worst_slack -min
 report_tns
 
 # REPAIR
-# repair_design on the global route's parasitics reroutes incrementally for
-# every net that it visits, and did not finish in 80 minutes (core-grt-c4).
-# Placement repaired the nets with a slew margin, so this stage repairs
-# timing only, and the electrical check below shows what is left.
+# The global route takes some nets around the lane stack and through the
+# lane channels, up to four times their placed length, and sign-off's
+# extraction of core-g2 found 1,905 pins over the slew limit on such nets.
+# Slew is repaired here on the route's own parasitics, in two rounds, with
+# the moved cells routed again after each. One round took 38 s and left 169
+# of 615 violations on a trial of core-g2's tree (core-grt-d1).
+for {set round 0} {$round < 2} {incr round} {
+    repair_design -slew_margin 10 -cap_margin 10
+    reroute
+}
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -verbose
 reroute
@@ -84,7 +91,7 @@ if {[llength $left]} {
 }
 
 # ANTENNAS
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas_all 5
 check_placement -verbose
 
 check_antennas -report_file $reports/6_1_grt_antennas.rpt

@@ -1,5 +1,6 @@
 source flow/scd_core/settings.tcl
 source flow/scd_core/stage_report.tcl
+source flow/scd_core/antennas.tcl
 set build $::env(CORE_BUILD)
 read_db $build/6_1_grt.odb
 source flow/scd_core/corners.tcl
@@ -35,7 +36,7 @@ detailed_route {*}$route_args
 # has violations gets no repair, since each round routes again.
 for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] == 0} {incr round} {
     if {![check_antennas]} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas_all 5
     detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/6_2_route_antennas.rpt

@@ -1,5 +1,12 @@
 LANE_BACKEND_TCL = $(LANE_COMMON_TCL) flow/scd_lane/stage_report.tcl
 
+# THREADS
+# Placement and routing depend on the thread count, so every stage of the
+# lane from placement on runs on one pinned count.
+LANE_THREADS = 8
+$(LANE_BUILD)/4_place.odb $(LANE_BUILD)/5_cts.odb $(LANE_BUILD)/6_1_grt.odb $(LANE_BUILD)/6_2_route.odb \
+  $(LANE_BUILD)/6_3_eco.odb $(LANE_BUILD)/6_final.odb: private NUM_CORES = $(LANE_THREADS)
+
 .PHONY: cts-lane grt-lane route-lane eco-lane final-lane gds-lane
 cts-lane: $(LANE_BUILD)/5_cts.odb
 grt-lane: $(LANE_BUILD)/6_1_grt.odb
@@ -25,10 +32,8 @@ $(LANE_BUILD)/6_1_grt.odb: $(LANE_KEYS)/grt
 	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/5_cts.odb) \
 	  SCD_OUTPUT=$(abspath $@),flow/scd_lane/global_route.tcl,$(LANE_LOGS)/6_1_grt.log)
 
-# Detailed route, with a cap on the router's iterations. The router's result
-# depends on its thread count, so that is fixed too.
+# Detailed route, with a cap on the router's iterations.
 LANE_ROUTE_ITERATIONS ?= 20
-$(LANE_BUILD)/6_2_route.odb: NUM_CORES = 6
 
 $(LANE_KEYS)/route: FORCE | $(LANE_BUILD)/6_1_grt.odb
 	@$(STAMP) $@ $(LANE_KEYS)/grt flow/scd_lane/route.tcl $(LANE_BACKEND_TCL) \
@@ -41,24 +46,30 @@ $(LANE_BUILD)/6_2_route.odb: $(LANE_KEYS)/route
 
 # ECO on the routed lane: slew, capacitance and setup repair on extracted
 # parasitics, with only the touched nets routed again.
-$(LANE_BUILD)/6_3_eco.odb: NUM_CORES = 6
 
-# Extraction changes the wires that it reads, so the routed lane's
-# parasitics come from a session of their own.
-$(LANE_KEYS)/route_spef: FORCE | $(LANE_BUILD)/6_2_route.odb
-	@$(STAMP) $@ $(LANE_KEYS)/route flow/common/views.tcl $(LANE_COMMON_TCL) \
-	  $(SCD_PLATFORM_DIR)/rcx_patterns.rules
+# Extraction changes the wires that it reads, so each corner's parasitics
+# of the routed lane come from a session of their own.
+LANE_ECO_CORNERS = slow fast
 
-$(LANE_BUILD)/6_2_route.spef: $(LANE_KEYS)/route_spef
-	$(call openroad_stage,$(lane_stage_env) SCD_VIEW=spef SCD_INPUT=$(abspath $(LANE_BUILD)/6_2_route.odb) \
-	  SCD_OUTPUT=$(abspath $@),flow/common/views.tcl,$(LANE_LOGS)/6_2_spef.log)
+define lane_route_spef
+$(LANE_KEYS)/route_spef_$(1): FORCE | $(LANE_BUILD)/6_2_route.odb
+	@$$(STAMP) $$@ $(LANE_KEYS)/route flow/common/views.tcl $(LANE_COMMON_TCL) $(SCD_EXTRACT_$(1))
 
-$(LANE_KEYS)/eco: FORCE | $(LANE_BUILD)/6_2_route.spef
-	@$(STAMP) $@ $(LANE_KEYS)/route_spef flow/scd_lane/eco.tcl $(LANE_BACKEND_TCL) -- $(LANE_ROUTE_ITERATIONS)
+$(LANE_BUILD)/6_2_route_$(1).spef: $(LANE_KEYS)/route_spef_$(1)
+	$$(call openroad_stage,$$(lane_stage_env) SCD_VIEW=spef SCD_INPUT=$$(abspath $(LANE_BUILD)/6_2_route.odb) \
+	  SCD_EXTRACT_RULES=$(SCD_EXTRACT_$(1)) SCD_OUTPUT=$$(abspath $$@), \
+	  flow/common/views.tcl,$(LANE_LOGS)/6_2_spef_$(1).log)
+endef
+$(foreach corner,$(LANE_ECO_CORNERS),$(eval $(call lane_route_spef,$(corner))))
+
+$(LANE_KEYS)/eco: FORCE | $(foreach corner,$(LANE_ECO_CORNERS),$(LANE_BUILD)/6_2_route_$(corner).spef)
+	@$(STAMP) $@ $(foreach corner,$(LANE_ECO_CORNERS),$(LANE_KEYS)/route_spef_$(corner)) \
+	  flow/scd_lane/eco.tcl $(LANE_BACKEND_TCL) -- $(LANE_ROUTE_ITERATIONS)
 
 $(LANE_BUILD)/6_3_eco.odb: $(LANE_KEYS)/eco
 	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/6_2_route.odb) \
-	  SCD_SPEF=$(abspath $(LANE_BUILD)/6_2_route.spef) \
+	  SCD_SPEF_SLOW=$(abspath $(LANE_BUILD)/6_2_route_slow.spef) \
+	  SCD_SPEF_FAST=$(abspath $(LANE_BUILD)/6_2_route_fast.spef) \
 	  SCD_OUTPUT=$(abspath $@) SCD_ROUTE_ITERATIONS=$(LANE_ROUTE_ITERATIONS), \
 	  flow/scd_lane/eco.tcl,$(LANE_LOGS)/6_3_eco.log)
 

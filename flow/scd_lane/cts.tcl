@@ -83,6 +83,69 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list sky130_fd_sc
 set_propagated_clock [all_clocks]
 report_cts
 
+# LIGHTER LEAVES
+# Sign-off allows 150 ps of slew at a clock pin at tt, and the routed lane of
+# lane-eco-l40 had 177.87 ps at 159 pins, on leaves whose registers spread
+# over a few hundred um. A leaf whose slowest pin passes 0.18 ns at ss, about
+# 0.125 ns at tt, is split at the median of its longer side: a twin of its
+# buffer, fed from the same net, takes the far half. Every register keeps its
+# number of stages, so the split moves no branch in the balancing below.
+# Splitting the nets above the leaves too took 438 of the 1,009 tree pins
+# under 0.15 ns at ss, but the twins' load added 0.3 ns of insertion, which
+# the lane's 2.5 ns share does not have.
+set twin_slew 0.18
+set twin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set twins 0
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $twin_master} continue
+  set output [[$inst findITerm X] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input eq "NULL"} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+      set loads {}
+      break
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] < 4} continue
+  set slowest [tcl::mathfunc::max {*}[lmap iterm $loads {
+    get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max_rise }]]
+  if {$slowest <= $twin_slew} continue
+
+  set places [lmap iterm $loads { concat $iterm [scd::center [$iterm getInst]] }]
+  set xs [lmap place $places { lindex $place 1 }]
+  set ys [lmap place $places { lindex $place 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set places [lsort -integer -index $axis $places]
+  set far [lrange $places [expr {[llength $places] / 2}] end]
+
+  set name [$inst getName]_twin
+  set twin [odb::dbInst_create $block $twin_master $name]
+  set twin_net [odb::dbNet_create $block ${name}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input
+  [$twin findITerm X] connect $twin_net
+  set x 0
+  set y 0
+  foreach place $far {
+    [lindex $place 0] disconnect
+    [lindex $place 0] connect $twin_net
+    incr x [lindex $place 1]
+    incr y [lindex $place 2]
+  }
+  $twin setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  incr twins
+}
+puts "cts: $twins leaves split"
+global_connect
+detailed_placement
+
 # BALANCING
 # Each gate and each buffer of free-running registers heads one branch. Every
 # branch is brought to the latest one at ss by clkbuf_2 stages in front of its

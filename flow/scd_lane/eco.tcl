@@ -11,9 +11,10 @@ set block [ord::get_db_block]
 # EXTRACTED PARASITICS
 # The routed lane's long nets carry antenna diodes and detours that the
 # global route's estimate did not see: sign-off found 100 pins over the slew
-# limit at ss. The repair works on the routed lane's extracted parasitics.
+# limit at ss. The repair works on the kit's extraction of each corner, as
+# sign-off's does.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SCD_SPEF)
+  read_spef -corner $corner $::env(SCD_SPEF_[string toupper $corner])
 }
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max

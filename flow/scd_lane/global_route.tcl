@@ -57,7 +57,7 @@ check_antennas -report_file $::env(SCD_BUILD)/reports/6_1_grt_antennas.rpt
 # round, whose last OR gate drives 27 loads, from met to -0.32 ns. Setup is
 # repaired once more on the final global route.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

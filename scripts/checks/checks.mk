@@ -6,9 +6,9 @@ OPENROAD ?= openroad
 
 # INPUTS
 FLAT_CORE_NETLIST ?= $(BUILD)/handoff/scd_core/scd_core.v
-FLAT_CORE_SPEF ?= $(BUILD)/handoff/scd_core/scd_core.spef
+FLAT_CORE_SPEF ?= $(BUILD)/handoff/scd_core/scd_core_%.spef
 FLAT_LANE_NETLIST ?= $(BUILD)/handoff/scd_lane/scd_lane.v
-FLAT_LANE_SPEF ?= $(BUILD)/handoff/scd_lane/scd_lane.spef
+FLAT_LANE_SPEF ?= $(BUILD)/handoff/scd_lane/scd_lane_%.spef
 LANE_FINAL_ODB ?= $(BUILD)/scd_lane/6_final.odb
 CORE_FINAL_ODB ?= $(BUILD)/scd_core/6_final.odb
 

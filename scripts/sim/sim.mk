@@ -88,8 +88,16 @@ scan_netlist = $(call openroad_stage,SIM_DATABASE=$(scan_database_$(1)) SIM_NETL
   scripts/sim/scan_netlist.tcl,$(2)/$(1)_netlist.log)
 
 # The lanes are empty modules at the core, which checks its own chains 0 to 3.
-scan_database_scd_lane = $(LANE_BUILD)/4_place.odb
-scan_database_scd_core = $(CORE_BUILD)/4_place.odb
+# The chains are shifted on the final databases, with the tree, repair,
+# hold and antenna cells in place. SCAN_SOURCE=4_place takes the placed
+# ones instead, as CI does, since it never routes. The failing cases always
+# run on the placed databases.
+SCAN_SOURCE ?= 6_final
+ifeq ($(filter 4_place 6_final,$(SCAN_SOURCE)),)
+$(error SCAN_SOURCE is 4_place or 6_final, not "$(SCAN_SOURCE)")
+endif
+scan_database_scd_lane = $(LANE_BUILD)/$(SCAN_SOURCE).odb
+scan_database_scd_core = $(CORE_BUILD)/$(SCAN_SOURCE).odb
 scan_environment_scd_lane = SIM_CHAIN_RECORD=$(LANE_BUILD)/scan_chains.txt
 scan_environment_scd_core = SIM_STUBS=scd_lane SIM_STUB_FILE=$(1)/scd_lane_stub.v
 scan_options_scd_core = -Pscan_tb.CORE=1
@@ -120,11 +128,14 @@ SCAN_TEST = $(SIM_BUILD)/scan_test
 # $(call scan_case,CASE,LEVEL,MESSAGE)
 define scan_case
 rm -rf $(SCAN_TEST)/$(1)
-$(call scan_netlist,$(2),$(SCAN_TEST)/$(1),SIM_CASE=$(SIM_CASES)/$(1).tcl)
+$(call scan_netlist,$(2),$(SCAN_TEST)/$(1),SIM_CASE=$(SIM_CASES)/$(1).tcl SIM_DATABASE=$(scan_case_database_$(2)))
 $(call sim_compile,$(SCAN_TEST)/$(1)/sim.vvp,scan_tb,$(SIM_GATE_DELAY) $(scan_options_$(2)),scripts/sim/scan_tb.sv $(SCAN_TEST)/$(1)/$(2).v $(call scan_files_$(2),$(SCAN_TEST)/$(1)))
 $(call sim_fail,$(SCAN_TEST)/$(1)/sim.vvp,+chains=$(SCAN_TEST)/$(1)/$(2)_chains.txt,$(SCAN_TEST)/$(1)/sim.log,$(3))
 endef
 
-scan-sim-test: $(scan_database_scd_lane) $(scan_database_scd_core)
+scan_case_database_scd_lane = $(LANE_BUILD)/4_place.odb
+scan_case_database_scd_core = $(CORE_BUILD)/4_place.odb
+
+scan-sim-test: $(scan_case_database_scd_lane) $(scan_case_database_scd_core)
 	$(call scan_case,scan_open_input,scd_lane,chain 1 FAIL.*measured -1 cycles)
 	$(call scan_case,scan_skip_flop,scd_core,chain 2 FAIL)

@@ -23,6 +23,14 @@ if {$corner ni {slow fast}} {
     stop input "FLAT_CORNER is '$corner', not slow or fast"
 }
 set label [setting SCD_LABEL_$corner]
+
+# Each corner has its own parasitics, so a SPEF path may hold % for the
+# corner's label.
+foreach name {FLAT_CORE_SPEF FLAT_LANE_SPEF} {
+    if {[info exists env($name)]} {
+        set env($name) [string map [list % $label] $env($name)]
+    }
+}
 puts "$check in mode $mode at $label"
 
 set libraries [input_files SCD_[string toupper $corner]_LIBS]

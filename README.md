@@ -103,7 +103,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts at
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check: model test, `signoff --only lock,design,bench,mutants`, the lane through placement, `signoff --early` on both levels, the floorplan and scan rules check and its failing cases, the failing cases of the post-layout checks |
+| `make ci` | the landing check: model test, `signoff --only lock,design,bench,mutants,coverage`, the lane through placement, `signoff --early` on both levels, the floorplan and scan rules check and its failing cases, the failing cases of the post-layout checks |
 | `make lane` | the lane from RTL through its detailed route and routing ECO, and its views for the core from the routed lane (`LANE_VIEW_SOURCE=4_place` writes them from the placed lane, as CI does) |
 | `make place-core` | the core through placement, using the lane's views |
 | `make gds-core` | the core through clock tree, global and detailed route, its routing ECO and GDS |
@@ -111,7 +111,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts at
 | `make model` | the model's exact-case test and its summary |
 | `make reset-sim scan-sim` | the four-state reset simulation and the scan shift simulation |
 | `make flat-timing clock-tree-check utilization-check` | the project's own post-layout checks, on the final netlists, SPEF and databases |
-| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF with antenna gate areas, Liberty for each corner, netlists with and without supplies, SPEF and one SDC for each mode |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF with antenna gate areas, Liberty for each corner, netlists with and without supplies, SPEF for each corner from the kit's extraction rules, and one SDC for each mode |
 | `make views-test` | the views' refusals of bad inputs |
 | `make checks-test` | each of those checks on its bad input, which must fail |
 
