@@ -582,9 +582,15 @@ One buffer at the ``clk`` pin feeds every branch of the core:
 - a repeated trunk to the middle of the lanes' clock pins on their west
   faces, and from there a tree of equal arms to each lane;
 - the test clock mux, which drives the register file's tree;
-- one tree for the core's flops west of the lane stack and one for those
-  east of it, since a single tree over both columns would put its upper
-  buffers over the lanes.
+- four trees for the core's flops, one for each quarter that the lane
+  stack's middle lines cut the core into. One tree over both columns put
+  its upper buffers over the lanes, and one tree for each column left its
+  far end 1 ns after its near end.
+
+Inside the lane, one buffer at the clock pin drives a trunk to the clock
+gates in the middle of the lane and to the free-running registers, and each
+leaf whose registers spread too far for a sharp edge is split between two
+buffers on the same input, so that no register gains a stage.
 
 Each branch is brought to the latest one at ss by single buffer stages at
 its head, and a lane's branch counts with the insertion inside the lane, so

@@ -72,3 +72,110 @@ Also tried on core-g2's tree, and left out because they changed nothing:
 - A met5 adjustment of 0.25 instead of 0.7: the derated met5 resource went
   from 61,056 to 62,165 and the result was the same. The straps take 30% of
   met5, and the router used 3.9% of what is left.
+
+Lane on the fitted model (lane-g3)
+----------------------------------
+
+The lane was rebuilt from synthesis with the fitted model, 8 threads pinned
+from placement on. Its tree stage now splits each leaf whose slowest clock
+pin passes 0.18 ns at ss: a second clkbuf_16 on the same input net takes
+the far half of the registers (33 leaves). On the placed tree this took the
+worst clock-pin slew at tt from 0.150 to 0.123 ns. Splitting the nets above
+the leaves too brought the tree pins over 0.15 ns at ss from 1,009 to 438,
+but added 0.3 ns of insertion, and was left out. The tree builder's own
+options changed little: sink clusters of 10 within 40 um gave 1,068 pins
+over, buffers every 100 um 884 with 0.35 ns more insertion, and a clock-path
+max transition in the SDC left the tree as it was.
+
+The ECO stage read the kit's extraction and found +0.27 ns of setup and one
+slew pin before its repair. Sign-off of the final lane (signoff-lane-g3):
+
+.. code-block:: text
+
+   SIGNOFF PASS scd_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   slew/func/ss_100C_1v60 0 pins over; worst _4197_/Y 1.322 ns (at most 1.491)
+   slew/func/tt_025C_1v80 129.85 ps (at most 150), msk_data[124]_reg/CLK; 0 of 2117 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-eco-l40 (signoff-lane-eco-d)
+     - lane-g3 (signoff-lane-g3)
+   * - setup at ss, func and bist
+     - -0.312 ns, one endpoint
+     - +0.274 ns
+   * - hold at ff
+     - +0.051 ns
+     - +0.085 ns
+   * - slew and capacitance pins over at ss
+     - 11 and 1
+     - 0 and 0
+   * - clock-pin slew at tt
+     - 177.87 ps, 159 pins over
+     - 129.85 ps
+   * - clock arrival, mean and skew at ss
+     - 2.693 ns, 0.379 ns
+     - 2.703 ns, 0.483 ns
+   * - cell area
+     - 152,081 um2
+     - 159,676 um2
+   * - power
+     - 1.92 mW
+     - 1.96 mW
+
+The first run of the new lane failed DRC and LVS because ``make lane`` stops
+at the views and the GDS was still lane-eco-l40's; ``make gds-lane`` wrote
+it again and the second run passed. The tree inside the lane still takes
+2.34 to 3.09 ns at ss in the lane's slow view, over its 2.5 ns share, and
+its pins above the leaves still pass 0.15 ns at ss.
+
+Core trials on the fitted model
+-------------------------------
+
+These trials ran on core-g2's synthesized netlist and the lane views of
+lane-eco-l40, each from the stage named, to judge the core's scripts before
+the full run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - core-x1
+     - placement and the two column trees on the fitted model
+     - after the tree (core-cts-x1): setup -0.478 ns, hold -0.059 ns; flops 4.89 to
+       5.95 ns at ss, skew 1.058 ns, the far end of each column last.
+       Global route stopped in antenna repair on a diode for a dont_touch
+       SRAM pin net (ODB-0373).
+   * - core-x2
+     - four region trees on core-x1's placement
+     - after the tree: sinks 5.05 to 5.75 ns, skew 0.700 ns; setup
+       -0.951 ns on syn_ input paths into ingest. After global route with
+       two slew rounds (306 and 49 pins, 344 buffers): setup -1.121 ns,
+       hold -0.045 ns. Routed past the start condition, the kit's
+       extraction read -0.65 ns (a lane load pin, ingest inputs) and 330
+       pins over the slew limit, against 1,893 on core-g2.
+   * - core-y1
+     - slew margin 10% instead of 30% at placement and after the tree
+     - after the tree: setup +0.012 ns, hold +0.011 ns, skew 0.710 ns. After
+       global route: setup -3.98 ns, from the round buffer's read registers
+       to the peeler across the lane stack, on detoured routes. Left out.
+   * - core-x2, second route
+     - a second full global route after the slew repair, so that the
+       resistance-aware nets are picked on the route's own parasitics
+     - -1.67 to -1.65 ns; left out
+   * - core-x2, ECO
+     - drivers of pins over a limit on the extraction sized up in place
+     - 150 drivers, 128 sized in three rounds; pins over 330 to 228, worst
+       1.69 to 0.78 ns. Legalization with the other cells locked failed its
+       padding check at one tie cell (DPL-0033), so it now falls back to
+       moving the neighbours.
+
+The slow paths of core-x2 run through chains of small repeaters that
+placement repair strung every 60 um along the load channel, 25 of them on the
+path to ``u_lane0/rnd_valid``. With the 30% margin on the fitted model they
+are too many, and with 10% the nets that cross the lane stack are left to the
+global route's detours. Neither margin closes both, and the full run below
+keeps 30%.

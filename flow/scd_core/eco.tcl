@@ -54,14 +54,15 @@ proc net_shapes {} {
 }
 
 # SCOPE
-# The ECO mends only what the route left: nets with routing violations, and
-# antennas. Buffers that repair adds after routing are judged on bare wire,
-# since their nets have no extracted parasitics, and legalization moved some
-# of them 400 um off the lanes and SRAMs onto long nets: setup fell from
-# -0.52 to -9.67 ns and slew failed at 2,612 pins (signoff-core-g1-eco).
-# Sizing alone stopped on routes that the route stage's diodes had left
-# without their pins (RSZ-0074). Timing and slew are therefore closed before
-# routing. Only new and resized cells may move in legalization.
+# The ECO mends what the route left: nets with routing violations, drivers
+# too weak for their extracted load, and antennas. Buffers that repair adds
+# after routing are judged on bare wire, since their nets have no extracted
+# parasitics, and legalization moved some of them 400 um off the lanes and
+# SRAMs onto long nets: setup fell from -0.52 to -9.67 ns and slew failed at
+# 2,612 pins (signoff-core-g1-eco). repair_design's sizing stopped on routes
+# that the route stage's diodes had left without their pins (RSZ-0074), so
+# the drivers are swapped directly below. Timing is closed before routing.
+# Only resized cells may move in legalization.
 set before [net_shapes]
 set placed {}
 foreach inst [$block getInsts] {
@@ -71,6 +72,76 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# SLEW
+# The driver of each pin over a slew or capacitance limit on the extracted
+# parasitics takes the next larger cell of its kind, for up to three rounds.
+# It is swapped in place and only it moves in legalization, so the routes of
+# other nets stay. On core-x2 after routing, 330 pins were over, most of them
+# behind single-drive gates in the peeler, such as an xnor2_1 with 200 um of
+# wire (1.69 ns).
+proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s.*VIOLATED} $line all name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc larger_master {master} {
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] all stem size]} {
+        return NULL
+    }
+    set best NULL
+    set best_size 0
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            if {![regexp {^(.*_)([0-9]+)$} [$candidate getName] all candidate_stem candidate_size]} continue
+            if {$candidate_stem ne $stem || $candidate_size <= $size} continue
+            set cells [get_lib_cells -quiet */[$candidate getName]]
+            if {$cells eq "" || [get_property [lindex $cells 0] dont_use]} continue
+            if {$best eq "NULL" || $candidate_size < $best_size} {
+                set best $candidate
+                set best_size $candidate_size
+            }
+        }
+    }
+    return $best
+}
+
+set sized 0
+for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach name [limit_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        set master [larger_master [$inst getMaster]]
+        if {$master eq "NULL"} continue
+        replace_cell [get_cells $name] [$master getName]
+        incr changed
+    }
+    incr sized $changed
+    puts "eco: slew round $round, [llength [dict keys $drivers]] drivers, $changed sized up"
+    if {!$changed} break
+}
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+
 set locked {}
 dict for {name master} $placed {
     set inst [$block findInst $name]
@@ -79,7 +150,16 @@ dict for {name master} $placed {
         lappend locked $inst
     }
 }
-detailed_placement -max_displacement {1000 200}
+# A larger cell put beside a locked tie cell broke the tie cell's padding
+# (DPL-0033 on core-x2), so where the check fails the other cells may move
+# too, and their nets are routed again.
+if {[catch {detailed_placement -max_displacement {1000 200}; check_placement} message]} {
+    puts "eco: legalization with the unchanged cells locked failed: $message"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement -max_displacement {1000 200}
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -125,6 +205,7 @@ estimate_parasitics -global_routing
 stage_report 6_3_eco [list \
     [format "drc          %d violations after detailed routing" [drt::detailed_route_num_drvs]] \
     [format "antennas     %d nets over the ratio" [ant::antenna_violation_count]] \
-    [format "rerouted     %d nets" $rerouted]]
+    [format "rerouted     %d nets" $rerouted] \
+    [format "sized        %d drivers for slew" $sized]]
 
 write_db $build/6_3_eco.odb
