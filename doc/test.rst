@@ -15,17 +15,21 @@ writes the order of each level's chains next to its placed database
 
    * - chains
      - ports of ``scd_core``
-     - flops (runs lane-place-w7, core-g2)
+     - flops (runs lane-g3, core-g4)
    * - core 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 609, 610, 609, 610, with two lockup latches where a chain passes from
+     - 613, 613, 613, 614, with two lockup latches where a chain passes from
        the ``clk`` branch to the ``pclk`` branch
    * - lane ``k``, chain ``j``
      - ``scan_in[4 + 4k + j]``, ``scan_out[4 + 4k + j]``
      - 530, 529, 529, 529 in every lane
 
 Chains are balanced within 10% among each level's own four, none is longer
-than 1,200 flops, and no chain ends on a synchronizer's first stage. Shift
+than 1,200 flops, and no chain ends on a synchronizer's first stage. The
+core's chains also pass between the four region trees of its clock, where
+they have no lockup latch. The hops that missed hold there have a hold
+buffer each instead, which the routing ECO inserts; a latch at each such
+hop is still open. Shift
 runs at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. In test mode the
 reset synchronizers pass their pins through and the APB domain runs on
 ``clk``, so the tester holds ``rst_n`` and ``presetn`` high and drives one

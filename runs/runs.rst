@@ -388,3 +388,75 @@ tool's own lines, the cause and the fix.
      - not applicable
      - DRC, LVS and antenna pass
      - 25 checks pass; 152,081 um2 of cells, 38.7%; slack, electrical, clocks open
+   * - core-grt-d1
+     - scd_core
+     - global route of core-g2's tree on the fitted wire model, one slew repair round
+     - -1.29 (global route parasitics)
+     - not kept
+     - not run
+     - 0
+     - not run
+     - 615 slew pins over, 169 after one round (38 s, 328 buffers)
+   * - lane-g3
+     - scd_lane
+     - ``make lane`` and ``make gds-lane`` on the fitted wire model, leaves split at the tree, 8 threads
+     - +0.27 (extracted, before the ECO)
+     - 0
+     - +0.085 (ff, sign-off)
+     - 0
+     - 0, no antenna net
+     - 159,676 um2 of cells; 40.6% with taps, tree, repair and diodes
+   * - signoff-lane-g3
+     - scd_lane
+     - ``signoff run --record`` in full on lane-g3
+     - +0.274 (extracted; shift +26.353)
+     - 0
+     - +0.085 (ff, every mode)
+     - not applicable
+     - DRC, LVS and antenna pass
+     - SIGNOFF PASS, 27 checks; clock-pin slew 129.85 ps at tt; 1.96 mW
+   * - core-x1
+     - scd_core
+     - trial: placement and column trees on the fitted model (core-g2's netlist)
+     - -0.478 (after the tree)
+     - not kept
+     - -0.059
+     - global route stopped at ODB-0373
+     - not reached
+     - skew 1.058 ns at ss after the tree
+   * - core-x2
+     - scd_core
+     - trial: four region trees on core-x1's placement, routed past the start condition, ECO
+     - -0.65 (extracted after routing; -1.121 at global route)
+     - -12.11
+     - -0.045 (global route)
+     - 0
+     - 0 after the ECO
+     - 330 slew pins after routing, 228 after sizing 128 drivers
+   * - core-y1
+     - scd_core
+     - trial: 10% slew margin at placement and after the tree
+     - -3.98 (global route)
+     - -60.78
+     - +0.047
+     - 0
+     - not run
+     - +0.012 ns after the tree; peeler paths across the lane stack after global route
+   * - core-g4
+     - scd_core
+     - ``make gds-core`` on lane-g3's views: region trees, global-route slew repair, routing ECO with sizing and hold repair (0.03 ns)
+     - -0.040 (global route); +0.12 extracted before the ECO
+     - -0.061 (global route)
+     - +0.015 (global route); -0.06 extracted before the ECO
+     - 0
+     - 0, no antenna net
+     - 71,395 cells with taps and fill aside; 34,911 placed cells and 316,565 um2 by sign-off's count
+   * - signoff-core-g4
+     - scd_core
+     - ``signoff run --record`` in full on core-g4
+     - +0.151 (extracted; shift +7.814)
+     - 0
+     - -0.018 (ff, 6 endpoints in func and bist)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - 27 checks pass; 178 slew pins over at ss, 15 at tt; port skew 0.298 ns; 93.2 mW; IR drop 0.056%

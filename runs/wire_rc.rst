@@ -179,3 +179,69 @@ path to ``u_lane0/rnd_valid``. With the 30% margin on the fitted model they
 are too many, and with 10% the nets that cross the lane stack are left to the
 global route's detours. Neither margin closes both, and the full run below
 keeps 30%.
+
+Full core run (core-g4)
+-----------------------
+
+``make gds-core`` rebuilt the core from synthesis on lane-g3's views, with
+the BIST expected-word copies in the RTL, the four region trees, the 30%
+placement margin, the global route's slew repair and the routing ECO. Its
+stages read, on the fitted model: after the tree setup +0.029 ns and hold
+-0.092 ns; after global route (322 and 50 slew pins repaired) setup
+-0.040 ns and hold +0.015 ns, so detailed routing started. The ECO read the
+kit's extraction of the routed core at +0.12 ns of setup and -0.06 ns of
+hold, and sized 113 drivers for slew.
+
+Its first sign-off (core-g4a, stopped after timing) showed that the flow
+timed hold at ss and ff only: hold missed by up to 0.150 ns at tt and
+0.127 ns at ss, on scan hops between flops of two region trees, such as
+``u_mask_store/u_bank1/rdata1_q[13]_reg`` (east-south tree, 2.746 ns at tt)
+to ``rdata1_q[12]_reg`` (east-north tree, 3.298 ns), and on peeler carry
+hops. The chains were stitched before the trees were split into regions,
+so those hops have no lockup latch. The ECO now reads all three corners and
+repairs hold on the extraction of each (10 buffers). It also had two
+crossings for scan_out whose launching flops had changed with the new chain
+order, and the crossing entry now names them by pattern.
+
+.. code-block:: text
+
+   SIGNOFF FAIL scd_core (not signed off): 27 passed; failed: clocks; open: slack, electrical
+   fail hold/func/ff_n40C_1v95: -0.017892 ns (at least 0), syn_data[14] to u_ingest/half_data[14]_reg/D; 6 of 5413 endpoints miss
+   fail slew/func/ss_100C_1v60: 178 pins over; worst u_peeler/wire15239/A 0.9172 ns (at most 0.5)
+   fail pending/*: nothing fails under the pending row scd_core:clocks: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - core-g2 (signoff-core-g2)
+     - core-g4 (signoff-core-g4)
+   * - setup at ss, func and bist
+     - -0.410 ns, 30 endpoints
+     - +0.151 ns
+   * - hold, worst corner
+     - +0.014 ns
+     - -0.018 ns at ff, 6 endpoints
+   * - slew pins over at ss / tt / ff
+     - 1,905 / 302 / 91
+     - 178 / 15 / 0
+   * - port skew at ss
+     - 0.590 ns, 16 registers over
+     - 0.298 ns
+   * - clock skew over all sinks at ss (clock-tree-check)
+     - 1.053 ns, platform extraction
+     - 1.301 ns, kit extraction
+   * - latest clock arrival at ss (clock-tree-check)
+     - 5.436 ns, platform extraction
+     - 6.035 ns, kit extraction
+   * - power, IR drop
+     - 91.8 mW, 0.056%
+     - 93.2 mW, 0.056%
+
+The clock figures of core-g2 came from the platform's extraction, which
+reads clock nets faster than the kit's max rules, so the two columns do not
+compare directly. The only failed check was the stale pending row for port
+skew, which now passes. The stage reports after detailed routing
+(``6_3_eco.rpt``, ``6_final.rpt``) estimate parasitics from a global route
+that the database no longer holds and read nonsense (setup +1.378 ns, hold
+-0.358 ns); only the extracted figures above count.

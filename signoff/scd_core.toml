@@ -130,7 +130,7 @@ reason = "the top three bits of every lane's mask word are tied low inside the l
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.status_copy[93]_reg", "u_reset_apb.stage2_reg"]
+from = ["u_regs.status_copy[*]_reg", "u_reset_core_apb.stage2_reg"]
 to = ["scan_out"]
 modes = ["func", "bist"]
-reason = "the last flops of core chains 0 and 1 sit in the pclk domain; scan_out is read only in shift, where test mode runs that domain on clk"
+reason = "the last flops of core chains 0 and 1 sit in the pclk domain (which ones follows from the placement that orders the chains); scan_out is read only in shift, where test mode runs that domain on clk"

@@ -14,7 +14,8 @@ core_backend_env = $(core_stage_env) CORE_LANE_LATENCY="$(CORE_LANE_LATENCY)"
 # so a stage reached through another keeps its own.
 CORE_THREADS = 12
 $(CORE_BUILD)/4_place.odb $(CORE_BUILD)/5_cts.odb $(CORE_BUILD)/6_1_grt.odb $(CORE_BUILD)/6_2_route.odb \
-  $(CORE_BUILD)/6_2_route_slow.spef $(CORE_BUILD)/6_2_route_fast.spef $(CORE_BUILD)/6_3_eco.odb \
+  $(CORE_BUILD)/6_2_route_slow.spef $(CORE_BUILD)/6_2_route_typical.spef $(CORE_BUILD)/6_2_route_fast.spef \
+  $(CORE_BUILD)/6_3_eco.odb \
   $(CORE_BUILD)/6_final.odb: private NUM_CORES = $(CORE_THREADS)
 
 .PHONY: cts-core grt-core route-core eco-core final-core gds-core
@@ -51,10 +52,11 @@ $(CORE_BUILD)/6_2_route.odb: $(CORE_KEYS)/route
 	$(call openroad_stage,$(core_backend_env) CORE_ROUTE_ITERATIONS=$(CORE_ROUTE_ITERATIONS), \
 	  $(CORE_FLOW)/route.tcl,$(CORE_LOGS)/6_2_route.log)
 
-# The routed core's parasitics at ss and ff, each from the kit's rules for
+# The routed core's parasitics at ss, tt and ff, each from the kit's rules for
 # that corner and in a session of its own, since extraction changes the
 # wires that it reads.
 CORE_EXTRACT_slow = $(SCD_EXTRACT_slow)
+CORE_EXTRACT_typical = $(SCD_EXTRACT_typical)
 CORE_EXTRACT_fast = $(SCD_EXTRACT_fast)
 
 $(CORE_KEYS)/route_spef_slow: FORCE | $(CORE_BUILD)/6_2_route.odb
@@ -63,6 +65,13 @@ $(CORE_KEYS)/route_spef_slow: FORCE | $(CORE_BUILD)/6_2_route.odb
 $(CORE_BUILD)/6_2_route_slow.spef: $(CORE_KEYS)/route_spef_slow
 	$(call openroad_stage,$(core_stage_env) CORE_EXTRACT_RULES=$(CORE_EXTRACT_slow) CORE_SPEF=$@, \
 	  $(CORE_FLOW)/extract.tcl,$(CORE_LOGS)/6_2_spef_slow.log)
+
+$(CORE_KEYS)/route_spef_typical: FORCE | $(CORE_BUILD)/6_2_route.odb
+	@$(STAMP) $@ $(CORE_KEYS)/route $(CORE_FLOW)/extract.tcl flow/common/wire_rc.tcl $(CORE_EXTRACT_typical)
+
+$(CORE_BUILD)/6_2_route_typical.spef: $(CORE_KEYS)/route_spef_typical
+	$(call openroad_stage,$(core_stage_env) CORE_EXTRACT_RULES=$(CORE_EXTRACT_typical) CORE_SPEF=$@, \
+	  $(CORE_FLOW)/extract.tcl,$(CORE_LOGS)/6_2_spef_typical.log)
 
 $(CORE_KEYS)/route_spef_fast: FORCE | $(CORE_BUILD)/6_2_route.odb
 	@$(STAMP) $@ $(CORE_KEYS)/route $(CORE_FLOW)/extract.tcl flow/common/wire_rc.tcl $(CORE_EXTRACT_fast)
@@ -74,13 +83,16 @@ $(CORE_BUILD)/6_2_route_fast.spef: $(CORE_KEYS)/route_spef_fast
 # ECO on the routed core: slew, capacitance, setup and hold repair on those
 # parasitics, with only the touched nets and those with routing violations
 # routed again.
-$(CORE_KEYS)/eco: FORCE | $(CORE_BUILD)/6_2_route_slow.spef $(CORE_BUILD)/6_2_route_fast.spef
-	@$(STAMP) $@ $(CORE_KEYS)/route_spef_slow $(CORE_KEYS)/route_spef_fast $(CORE_FLOW)/eco.tcl \
+$(CORE_KEYS)/eco: FORCE | $(CORE_BUILD)/6_2_route_slow.spef $(CORE_BUILD)/6_2_route_typical.spef \
+  $(CORE_BUILD)/6_2_route_fast.spef
+	@$(STAMP) $@ $(CORE_KEYS)/route_spef_slow $(CORE_KEYS)/route_spef_typical $(CORE_KEYS)/route_spef_fast \
+	  $(CORE_FLOW)/eco.tcl \
 	  $(CORE_BACKEND_TCL) -- $(CORE_ROUTE_ITERATIONS)
 
 $(CORE_BUILD)/6_3_eco.odb: $(CORE_KEYS)/eco
 	$(call openroad_stage,$(core_backend_env) CORE_ROUTE_ITERATIONS=$(CORE_ROUTE_ITERATIONS) \
-	  CORE_SPEF_SLOW=$(CORE_BUILD)/6_2_route_slow.spef CORE_SPEF_FAST=$(CORE_BUILD)/6_2_route_fast.spef, \
+	  CORE_SPEF_SLOW=$(CORE_BUILD)/6_2_route_slow.spef CORE_SPEF_FAST=$(CORE_BUILD)/6_2_route_fast.spef \
+	  CORE_SPEF_TYPICAL=$(CORE_BUILD)/6_2_route_typical.spef, \
 	  $(CORE_FLOW)/eco.tcl,$(CORE_LOGS)/6_3_eco.log)
 
 # Fill and the final database, with its DEF and netlist.

@@ -1,11 +1,26 @@
 source flow/scd_core/settings.tcl
 source flow/scd_core/stage_report.tcl
 source flow/scd_core/antennas.tcl
-source flow/scd_core/hold.tcl
 source flow/common/supplies.tcl
 set build $::env(CORE_BUILD)
+
+# CORNERS
+# Sign-off times hold at tt too, where core-g4 missed by up to 0.15 ns while
+# the flow timed only ss and ff, so the ECO reads all three corners. The
+# SRAMs have a typical view only, which every corner reads.
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners slow typical fast
+foreach {corner cell_label} {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95} {
+    read_liberty -corner $corner $cell_libs/sky130_fd_sc_hd__$cell_label.lib
+    read_liberty -corner $corner $::env(LANE_VIEWS)/scd_lane_$cell_label.lib
+    foreach lib [glob $::env(SRAM_VIEWS)/sky130_sram_*_TT_1p8V_25C.lib] {
+        read_liberty -corner $corner $lib
+    }
+}
 read_db $build/6_2_route.odb
-source flow/scd_core/corners.tcl
+source flow/common/wire_rc.tcl
+scd::apply_wire_rc scd_core
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set ::clock_tree_built 1
 read_sdc flow/scd_core/flow.sdc
 set_propagated_clock [all_clocks]
@@ -17,6 +32,7 @@ set block [ord::get_db_block]
 # What the route left is reported on the kit's extraction of each corner, as
 # sign-off reads it.
 read_spef -corner slow $::env(CORE_SPEF_SLOW)
+read_spef -corner typical $::env(CORE_SPEF_TYPICAL)
 read_spef -corner fast $::env(CORE_SPEF_FAST)
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
@@ -141,6 +157,19 @@ for {set round 0} {$round < 3} {incr round} {
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
+
+# HOLD
+# The kit's extraction of core-g4 read hold misses of up to 0.15 ns, where
+# the global route had read +0.015 ns at ff: scan hops between flops of two
+# regions' trees and round-buffer read selects, worst at tt, which the flow
+# had not timed. They are repaired at all three corners on the extracted
+# parasitics. The new nets have no extracted wire, which for a buffer beside
+# its load changes little. A margin of 0.03 ns left six syn_ input paths
+# 0.018 ns short at ff after the reroute (signoff-core-g4).
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.1 -verbose
+foreach corner {slow typical fast} {
+    report_checks -path_delay min -corner $corner -format end -group_path_count 3
+}
 
 set locked {}
 dict for {name master} $placed {
