@@ -326,8 +326,9 @@ registered beside each macro) reached sign-off in one pass:
 
 .. image:: core_route.png
 
-The routed core of core-g2, 2,494.12 x 2,415.36 um, met2 in blue and met3 in
-green, drawn by ``scripts/picture/layout_png.py``. The lanes and the SRAMs
+The routed core of the latest full run, now core-g5, 2,494.12 x
+2,415.36 um, met2 in blue and met3 in green, drawn by
+``scripts/picture/layout_png.py``. The lanes and the SRAMs
 are the empty boxes, and the lane channels carry only met3 across the stack.
 
 Sign-off of core-g2 (signoff-core-g2) has four open checks. Everything

@@ -460,3 +460,21 @@ tool's own lines, the cause and the fix.
      - not applicable
      - DRC, LVS, routing and antennas pass
      - 27 checks pass; 178 slew pins over at ss, 15 at tt; port skew 0.298 ns; 93.2 mW; IR drop 0.056%
+   * - core-g5
+     - scd_core
+     - core-g4's routed database, ECO again with a 0.08 ns hold margin (4 buffers)
+     - +0.153 (sign-off)
+     - 0
+     - +0.014 (sign-off, ff, shift)
+     - 0
+     - 0, no antenna net
+     - 34,953 placed cells and 317,180 um2 by sign-off's count
+   * - signoff-core-g5
+     - scd_core
+     - ``signoff run --record`` in full on core-g5
+     - +0.153 (extracted; shift +7.814)
+     - 0
+     - +0.017 (ff, func and bist), +0.014 (ff, shift)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF OPEN, 29 checks pass, electrical open: 191 slew pins at ss, 15 at tt; port skew 0.294 ns; 93.3 mW; IR drop 0.056%

@@ -124,6 +124,11 @@ slew pin before its repair. Sign-off of the final lane (signoff-lane-g3):
      - 1.92 mW
      - 1.96 mW
 
+.. image:: lane_route.png
+
+The routed lane of lane-g3, 791.2 x 535.84 um, met2 in blue and met3 in
+green, drawn by ``scripts/picture/layout_png.py``.
+
 The first run of the new lane failed DRC and LVS because ``make lane`` stops
 at the views and the GDS was still lane-eco-l40's; ``make gds-lane`` wrote
 it again and the second run passed. The tree inside the lane still takes
@@ -245,3 +250,30 @@ skew, which now passes. The stage reports after detailed routing
 (``6_3_eco.rpt``, ``6_final.rpt``) estimate parasitics from a global route
 that the database no longer holds and read nonsense (setup +1.378 ns, hold
 -0.358 ns); only the extracted figures above count.
+
+Hold margin (core-g5)
+---------------------
+
+core-g5 is core-g4's routed database with the ECO run again and a hold
+margin of 0.08 ns instead of 0.03 ns. The repair then found 86 endpoints
+under the margin and inserted 4 buffers where the setup margin allowed. Its
+sign-off:
+
+.. code-block:: text
+
+   SIGNOFF OPEN scd_core (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+   hold/func/ff_n40C_1v95 0.017486 ns (at least 0), syn_lane[1] to u_ingest/syn_ready_reg/D
+   slew/func/ss_100C_1v60: 191 pins over; worst u_peeler/wire15239/A 0.9172 ns (at most 0.5)
+
+Setup is +0.153 ns at ss in func and bist and +7.814 ns in shift, hold
++0.017 ns in func and bist and +0.014 ns in shift, port skew 0.294 ns, and
+power 93.3 mW. The project's flat timing on the hand-off of core-g5 and
+lane-g3 passes in every mode (setup +0.235 ns, hold +0.022 ns). Its clock
+check fails insertion (6.035 ns at ss, limit 6.0), skew (1.301 ns at ss)
+and clock slew at ss and ff.
+
+Slew is open on 191 pins, all on repeater nets of the peeler and mask store
+whose global routes run long, where the driver is already the largest
+buffer, so sizing cannot mend them and the ECO adds no buffer. Buffering
+them on the routed database, with the extraction in hand and a place for
+each new buffer off the blocks, is the next step.
