@@ -31,18 +31,19 @@ from commit 3fd2786 on: since then an RTL change needs a reason from a
 report, a review or a failing test.
 
 Both levels are routed to GDS and have been run through `signoff` in full,
-in all three modes, built from the scripts and RTL of commit 724709e. The flow now
-times and repairs on wire parasitics fitted to the kit's extraction at each
-corner, and every SPEF it writes comes from the kit's rules of its corner;
-the [wire parasitics record](runs/wire_rc.rst) gives the probes, the fit
-and the trials. The lane is run lane-g3; its run signoff-lane-g3 ends
+in all three modes, built from the scripts and RTL of commit 724709e. The
+flow now times and repairs on wire parasitics fitted to the kit's extraction
+at each corner, and every SPEF it writes comes from the kit's rules of its
+corner; the [wire parasitics record](runs/wire_rc.rst) gives the probes, the
+fit and the trials. The lane is run lane-g3; its run signoff-lane-g3 ends
 **SIGNOFF PASS** with 27 checks. The core is run core-g5 (core-g4's routed
 database with the ECO's hold margin at 0.08 ns); its run signoff-core-g5
 ends SIGNOFF OPEN with 29 checks passing, slack, clocks, DRC, LVS, routing,
 antennas, equivalence, gate-level simulation, crossings, power, IR drop and
-the lane's level among them, and leaves electrical (slew) open. Figures below come from those runs and from the project's own checks
-on their hand-off views, as the run column says; the [run
-table](runs/runs.rst) lists every run that decided something.
+the lane's level among them, and leaves electrical (slew) open. Figures
+below come from those runs and from the project's own checks on their
+hand-off views, as the run column says; the [run table](runs/runs.rst) lists
+every run that decided something.
 
 | target | limit | measured | run |
 |---|---|---|---|
