@@ -83,8 +83,9 @@ reason = "scan chains are stitched by location after placement"
 # STRUCTURE
 [[allow]]
 what = "latch"
-names = ["scan_lockup_0_1", "scan_lockup_1_2"]
-reason = "lockup latches where core chains 0 and 1 pass from the clk branch of the tree to the pclk branch, as the scan description lists them"
+names = ["scan_lockup_0_1", "scan_lockup_0_2", "scan_lockup_1_3", "scan_lockup_1_4", "scan_lockup_2_5", "scan_lockup_2_6",
+         "scan_lockup_2_7", "scan_lockup_3_8"]
+reason = "lockup latches where a core chain passes from one clock branch to another (between the four region trees of clk, and between clk and pclk), as the scan description lists them"
 
 [[allow]]
 what = "unread_input"
@@ -130,7 +131,7 @@ reason = "the top three bits of every lane's mask word are tied low inside the l
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.status_copy[*]_reg", "u_reset_core_apb.stage2_reg"]
+from = ["u_regs.status_copy[*]_reg"]
 to = ["scan_out"]
 modes = ["func", "bist"]
-reason = "the last flops of core chains 0 and 1 sit in the pclk domain (which ones follows from the placement that orders the chains); scan_out is read only in shift, where test mode runs that domain on clk"
+reason = "the last flop of core chain 0 sits in the pclk domain (which one follows from the placement that orders the chains); scan_out is read only in shift, where test mode runs that domain on clk"

@@ -1,5 +1,5 @@
 CORE_BACKEND_TCL = $(CORE_FLOW)/settings.tcl $(CORE_FLOW)/corners.tcl flow/common/wire_rc.tcl $(CORE_FLOW)/stage_report.tcl \
-  $(CORE_FLOW)/hold.tcl $(CORE_FLOW)/antennas.tcl flow/common/supplies.tcl $(CORE_SDC)
+  $(CORE_FLOW)/hold.tcl $(CORE_FLOW)/antennas.tcl $(CORE_FLOW)/twins.tcl flow/common/supplies.tcl $(CORE_SDC)
 
 # Clock insertion inside the lane at the slow and fast corners. Views of the
 # routed lane carry its tree in their clock arcs, so nothing is added. Views
@@ -15,14 +15,16 @@ core_backend_env = $(core_stage_env) CORE_LANE_LATENCY="$(CORE_LANE_LATENCY)"
 CORE_THREADS = 12
 $(CORE_BUILD)/4_place.odb $(CORE_BUILD)/5_cts.odb $(CORE_BUILD)/6_1_grt.odb $(CORE_BUILD)/6_2_route.odb \
   $(CORE_BUILD)/6_2_route_slow.spef $(CORE_BUILD)/6_2_route_typical.spef $(CORE_BUILD)/6_2_route_fast.spef \
-  $(CORE_BUILD)/6_3_eco.odb \
+  $(CORE_BUILD)/6_3_eco.odb $(CORE_BUILD)/6_3_eco_slow.spef $(CORE_BUILD)/6_3_eco_typical.spef \
+  $(CORE_BUILD)/6_3_eco_fast.spef $(CORE_BUILD)/6_4_eco.odb $(CORE_BUILD)/6_4_eco_slow.spef \
+  $(CORE_BUILD)/6_4_eco_typical.spef $(CORE_BUILD)/6_4_eco_fast.spef $(CORE_BUILD)/6_5_eco.odb \
   $(CORE_BUILD)/6_final.odb: private NUM_CORES = $(CORE_THREADS)
 
 .PHONY: cts-core grt-core route-core eco-core final-core gds-core
 cts-core: $(CORE_BUILD)/5_cts.odb
 grt-core: $(CORE_BUILD)/6_1_grt.odb
 route-core: $(CORE_BUILD)/6_2_route.odb
-eco-core: $(CORE_BUILD)/6_3_eco.odb
+eco-core: $(CORE_BUILD)/6_5_eco.odb
 final-core: $(CORE_BUILD)/6_final.odb
 gds-core: $(CORE_BUILD)/6_final.gds
 SIGNOFF_TARGETS += gds-core
@@ -59,45 +61,59 @@ CORE_EXTRACT_slow = $(SCD_EXTRACT_slow)
 CORE_EXTRACT_typical = $(SCD_EXTRACT_typical)
 CORE_EXTRACT_fast = $(SCD_EXTRACT_fast)
 
-$(CORE_KEYS)/route_spef_slow: FORCE | $(CORE_BUILD)/6_2_route.odb
-	@$(STAMP) $@ $(CORE_KEYS)/route $(CORE_FLOW)/extract.tcl flow/common/wire_rc.tcl $(CORE_EXTRACT_slow)
+# core_spef: extraction of stage $(1) (key $(2)) at corner $(3), key $(4).
+define core_spef
+$$(CORE_KEYS)/$(4): FORCE | $$(CORE_BUILD)/$(1).odb
+	@$$(STAMP) $$@ $$(CORE_KEYS)/$(2) $$(CORE_FLOW)/extract.tcl flow/common/wire_rc.tcl $$(CORE_EXTRACT_$(3))
 
-$(CORE_BUILD)/6_2_route_slow.spef: $(CORE_KEYS)/route_spef_slow
-	$(call openroad_stage,$(core_stage_env) CORE_EXTRACT_RULES=$(CORE_EXTRACT_slow) CORE_SPEF=$@, \
-	  $(CORE_FLOW)/extract.tcl,$(CORE_LOGS)/6_2_spef_slow.log)
+$$(CORE_BUILD)/$(1)_$(3).spef: $$(CORE_KEYS)/$(4)
+	$$(call openroad_stage,$$(core_stage_env) CORE_EXTRACT_RULES=$$(CORE_EXTRACT_$(3)) CORE_INPUT=$(1) CORE_SPEF=$$@, \
+	  $$(CORE_FLOW)/extract.tcl,$$(CORE_LOGS)/$(1)_spef_$(3).log)
+endef
+$(foreach corner,slow typical fast,$(eval $(call core_spef,6_2_route,route,$(corner),route_spef_$(corner))))
+$(foreach corner,slow typical fast,$(eval $(call core_spef,6_3_eco,eco,$(corner),eco_spef_$(corner))))
 
-$(CORE_KEYS)/route_spef_typical: FORCE | $(CORE_BUILD)/6_2_route.odb
-	@$(STAMP) $@ $(CORE_KEYS)/route $(CORE_FLOW)/extract.tcl flow/common/wire_rc.tcl $(CORE_EXTRACT_typical)
+# ECO on the routed core: slew, capacitance, setup and hold repair on the
+# kit's extraction, with only the touched nets and those with routing
+# violations routed again. Three rounds, each on the extraction of the one
+# before: 6_2_route to 6_3_eco (key eco), 6_3_eco to 6_4_eco (key eco2),
+# 6_4_eco to 6_5_eco (key eco3).
+# The ECO's detailed route runs in sessions of its own. One that stops on a
+# pin without an access point (DRT-1231) names the pin's net and ends with
+# code 3; the next session routes that net again first. Four such restarts
+# at most.
+# core_eco: round from stage $(1) (key $(2), extraction keys $(3)_*) to
+# stage $(4), key $(5).
+define core_eco
+$$(CORE_KEYS)/$(5): FORCE | $$(CORE_BUILD)/$(1)_slow.spef $$(CORE_BUILD)/$(1)_typical.spef \
+  $$(CORE_BUILD)/$(1)_fast.spef
+	@$$(STAMP) $$@ $$(CORE_KEYS)/$(3)_slow $$(CORE_KEYS)/$(3)_typical $$(CORE_KEYS)/$(3)_fast \
+	  $$(CORE_FLOW)/eco.tcl $$(CORE_FLOW)/eco_route.tcl \
+	  $$(CORE_BACKEND_TCL) -- $$(CORE_ROUTE_ITERATIONS)
 
-$(CORE_BUILD)/6_2_route_typical.spef: $(CORE_KEYS)/route_spef_typical
-	$(call openroad_stage,$(core_stage_env) CORE_EXTRACT_RULES=$(CORE_EXTRACT_typical) CORE_SPEF=$@, \
-	  $(CORE_FLOW)/extract.tcl,$(CORE_LOGS)/6_2_spef_typical.log)
-
-$(CORE_KEYS)/route_spef_fast: FORCE | $(CORE_BUILD)/6_2_route.odb
-	@$(STAMP) $@ $(CORE_KEYS)/route $(CORE_FLOW)/extract.tcl flow/common/wire_rc.tcl $(CORE_EXTRACT_fast)
-
-$(CORE_BUILD)/6_2_route_fast.spef: $(CORE_KEYS)/route_spef_fast
-	$(call openroad_stage,$(core_stage_env) CORE_EXTRACT_RULES=$(CORE_EXTRACT_fast) CORE_SPEF=$@, \
-	  $(CORE_FLOW)/extract.tcl,$(CORE_LOGS)/6_2_spef_fast.log)
-
-# ECO on the routed core: slew, capacitance, setup and hold repair on those
-# parasitics, with only the touched nets and those with routing violations
-# routed again.
-$(CORE_KEYS)/eco: FORCE | $(CORE_BUILD)/6_2_route_slow.spef $(CORE_BUILD)/6_2_route_typical.spef \
-  $(CORE_BUILD)/6_2_route_fast.spef
-	@$(STAMP) $@ $(CORE_KEYS)/route_spef_slow $(CORE_KEYS)/route_spef_typical $(CORE_KEYS)/route_spef_fast \
-	  $(CORE_FLOW)/eco.tcl \
-	  $(CORE_BACKEND_TCL) -- $(CORE_ROUTE_ITERATIONS)
-
-$(CORE_BUILD)/6_3_eco.odb: $(CORE_KEYS)/eco
-	$(call openroad_stage,$(core_backend_env) CORE_ROUTE_ITERATIONS=$(CORE_ROUTE_ITERATIONS) \
-	  CORE_SPEF_SLOW=$(CORE_BUILD)/6_2_route_slow.spef CORE_SPEF_FAST=$(CORE_BUILD)/6_2_route_fast.spef \
-	  CORE_SPEF_TYPICAL=$(CORE_BUILD)/6_2_route_typical.spef, \
-	  $(CORE_FLOW)/eco.tcl,$(CORE_LOGS)/6_3_eco.log)
+$$(CORE_BUILD)/$(4).odb: $$(CORE_KEYS)/$(5)
+	rm -f $$(CORE_BUILD)/$(4)_access.txt $$(CORE_BUILD)/$(4)_counts.tcl
+	$$(call openroad_stage,$$(core_backend_env) CORE_ROUTE_ITERATIONS=$$(CORE_ROUTE_ITERATIONS) \
+	  CORE_ECO_INPUT=$(1) CORE_ECO_OUTPUT=$(4) \
+	  CORE_SPEF_SLOW=$$(CORE_BUILD)/$(1)_slow.spef CORE_SPEF_FAST=$$(CORE_BUILD)/$(1)_fast.spef \
+	  CORE_SPEF_TYPICAL=$$(CORE_BUILD)/$(1)_typical.spef, \
+	  $$(CORE_FLOW)/eco.tcl,$$(CORE_LOGS)/$(4).log)
+	for attempt in 1 2 3 4 5; do \
+	  rc=0; $$(call openroad_stage,$$(core_backend_env) CORE_ROUTE_ITERATIONS=$$(CORE_ROUTE_ITERATIONS) \
+	    CORE_ECO_OUTPUT=$(4),$$(CORE_FLOW)/eco_route.tcl,$$(CORE_LOGS)/$(4)_route_$$$$attempt.log) || rc=$$$$?; \
+	  if [ $$$$rc -eq 0 ]; then exit 0; fi; \
+	  if [ $$$$rc -ne 3 ]; then echo "eco_route: stopped with code $$$$rc" >&2; exit $$$$rc; fi; \
+	done; \
+	echo "eco_route: the router stopped on pins without access points five times" >&2; exit 1
+endef
+$(eval $(call core_eco,6_2_route,route,route_spef,6_3_eco,eco))
+$(eval $(call core_eco,6_3_eco,eco,eco_spef,6_4_eco,eco2))
+$(foreach corner,slow typical fast,$(eval $(call core_spef,6_4_eco,eco2,$(corner),eco2_spef_$(corner))))
+$(eval $(call core_eco,6_4_eco,eco2,eco2_spef,6_5_eco,eco3))
 
 # Fill and the final database, with its DEF and netlist.
-$(CORE_KEYS)/final: FORCE | $(CORE_BUILD)/6_3_eco.odb
-	@$(STAMP) $@ $(CORE_KEYS)/eco $(CORE_FLOW)/finish.tcl $(CORE_BACKEND_TCL)
+$(CORE_KEYS)/final: FORCE | $(CORE_BUILD)/6_5_eco.odb
+	@$(STAMP) $@ $(CORE_KEYS)/eco3 $(CORE_FLOW)/finish.tcl $(CORE_BACKEND_TCL)
 
 $(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.def $(CORE_BUILD)/6_final.v &: $(CORE_KEYS)/final
 	$(call openroad_stage,$(core_backend_env),$(CORE_FLOW)/finish.tcl,$(CORE_LOGS)/6_final.log)

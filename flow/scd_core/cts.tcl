@@ -251,7 +251,32 @@ foreach inst [$block getInsts] {
 }
 set stack_x [expr {([tcl::mathfunc::min {*}$lane_xs] + [tcl::mathfunc::max {*}$lane_xs]) / 2}]
 set stack_y [expr {([tcl::mathfunc::min {*}$lane_ys] + [tcl::mathfunc::max {*}$lane_ys]) / 2}]
+# A scan lockup latch must open on the launching flop's tree, wherever it
+# was placed, so it takes that flop's quarter. Its D pin is reached through
+# any buffers that placement repair put on the scan net.
+proc launching_clock_pin {latch} {
+    set pin [get_pins [get_full_name $latch]/D]
+    for {set depth 0} {$depth < 10} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} break
+        set cell [get_cells -of_objects $driver]
+        foreach name {CLK CLK_N} {
+            set clock [get_pins -quiet [get_full_name $cell]/$name]
+            if {$clock ne ""} {
+                return $clock
+            }
+        }
+        set pin [get_pins -quiet [get_full_name $cell]/A]
+        if {$pin eq ""} break
+    }
+    error "scan lockup latch [get_full_name $latch] has no launching flop"
+}
+
 proc region_of {pin} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sky130_fd_sc_hd__dlxtn_* [get_property $cell ref_name]]} {
+        set pin [launching_clock_pin $cell]
+    }
     lassign [location $pin] x y
     return [expr {$x < $::stack_x ? "west" : "east"}]_[expr {$y < $::stack_y ? "south" : "north"}]
 }
@@ -281,7 +306,30 @@ report_cts
 
 # The tree builder leaves the wire from the head of a tree to its first
 # buffer in the middle of the flops unrepeated, up to 2 mm here. Each head
-# becomes a clkbuf_16 to drive the first span of it.
+# becomes a clkbuf_16 to drive the first span of it. Where the tree builder's
+# net repair has already put buffers on that wire, they follow the straight
+# line over the lanes and were legalized into the lane channels, 0.5 ns late
+# on core-g12, so they are taken out and the trunk is drawn instead.
+dict for {region head} $core_roots {
+    while {1} {
+        set head_net [get_nets -of_objects [get_pins $head/X]]
+        set loads [get_pins -of_objects $head_net -filter "direction == input"]
+        if {[llength $loads] != 1} break
+        set repeater [get_cells -of_objects $loads]
+        if {![string match wire* [get_name $repeater]] || [get_property $repeater ref_name] eq $tree_cell} break
+        set output [get_nets -of_objects [get_pins [get_full_name $repeater]/X]]
+        set far [get_pins -of_objects $output -filter "direction == input"]
+        foreach pin $far {
+            disconnect_pin $output $pin
+        }
+        puts "cts: [get_full_name $repeater] taken off the $region trunk"
+        delete_instance $repeater
+        delete_net $output
+        foreach pin $far {
+            connect_pin [get_full_name $head_net] $pin
+        }
+    }
+}
 dict for {region head} $core_roots {
     replace_cell [get_cells $head] $tree_cell
     [sta::sta_to_db_inst [get_cells $head]] setPlacementStatus PLACED
@@ -293,7 +341,9 @@ dict for {region head} $core_roots {
 # LEAVES
 # The tree builder leaves a few flops on a net that also feeds leaf buffers,
 # one stage early and at the end of a long wire. Each moves to the nearest
-# leaf buffer.
+# leaf buffer of its own region's tree; a lockup latch takes its launching
+# flop's region, as above (on core-g18 two latches went to the nearest leaf
+# of another region).
 proc is_tree_input {pin} {
     return [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $::tree_cell}]
 }
@@ -333,7 +383,12 @@ foreach pin [dict get [clock_sinks] core] {
     }
 }
 foreach pin $strays {
-    lassign [nearest [location $pin] [dict keys $leaves]] leaf distance
+    set region [region_of $pin]
+    set own_leaves [lsearch -all -inline [dict keys $leaves] *clk_core_${region}*]
+    if {![llength $own_leaves]} {
+        error "cts: no leaf of the $region tree for [get_full_name $pin]"
+    }
+    lassign [nearest [location $pin] $own_leaves] leaf distance
     disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
     connect_pin [get_full_name [get_nets -of_objects [get_pins $leaf/X]]] $pin
     puts [format "cts: %s moved to leaf %s, %.0f um away" [get_full_name $pin] $leaf $distance]
@@ -467,6 +522,36 @@ proc remove_stage {branch} {
     delete_net $output
     connect_pin [get_full_name $input] $load
     return [list $load $sinks $offset $stages]
+}
+
+# TWIN DRIVERS
+# The tree builder left clkbuf_16 on the upper nets of the region trees
+# with up to 270 fF (clkbuf_0_clk_core_west_south: 0.416 ns at ss on the
+# extraction of signoff-core-g18). The ECO's twins on such nets, which came
+# after the balance, made their region up to 0.4 ns early: skew 1.063 ns
+# in flat timing and port skew 0.558 ns (core-g20). So each tree clkbuf_16
+# whose loads see more than 0.30 ns at ss on the placement estimate gets its
+# twin here, before the branches are balanced, for up to three rounds. The
+# estimate read up to 0.49 ns inside the tree where the extraction read up
+# to 0.56 ns (core-g18).
+source flow/scd_core/twins.tcl
+update_placement
+for {set round 0} {$round < 3} {incr round} {
+    set split 0
+    foreach cell [get_cells -filter "ref_name == $tree_cell" *] {
+        set name [get_full_name $cell]
+        if {![string match *clk* $name]} continue
+        set worst 0.0
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $load slew_max])}]
+        }
+        if {$worst > 0.30} {
+            incr split [split_to_twin $name 5]
+        }
+    }
+    update_placement
+    puts "cts: twin round $round, $split tree nets split"
+    if {!$split} break
 }
 
 update_placement

@@ -4,6 +4,17 @@ source flow/scd_core/antennas.tcl
 source flow/common/supplies.tcl
 set build $::env(CORE_BUILD)
 
+# ROUNDS
+# The ECO runs in three rounds, each on the kit's extraction of the
+# database before it: 6_2_route to 6_3_eco, 6_3_eco to 6_4_eco and 6_4_eco
+# to 6_5_eco. A round's hold buffers and reroutes change the extracted load
+# of other nets: signoff-core-g18, after one round, read 39 pins over the
+# slew limit at ss (up to 0.562 ns) and two syn_ input paths 0.011 ns short
+# of setup, and signoff-core-g21, after two, one SRAM output 0.25 fF over
+# its capacitance limit.
+set input $::env(CORE_ECO_INPUT)
+set output $::env(CORE_ECO_OUTPUT)
+
 # CORNERS
 # Sign-off times hold at tt too, where core-g4 missed by up to 0.15 ns while
 # the flow timed only ss and ff, so the ECO reads all three corners. The
@@ -17,7 +28,7 @@ foreach {corner cell_label} {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C
         read_liberty -corner $corner $lib
     }
 }
-read_db $build/6_2_route.odb
+read_db $build/$input.odb
 source flow/common/wire_rc.tcl
 scd::apply_wire_rc scd_core
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
@@ -42,7 +53,7 @@ report_worst_slack -min
 # A net that the router left with a violation loses its wires and is routed
 # again, after the cells around it have been repaired and legalized.
 set drc_nets {}
-set report [open $build/reports/6_2_route_drc.rpt]
+set report [open $build/reports/${input}_drc.rpt]
 foreach line [split [read $report] "\n"] {
     if {![regexp {^\s*srcs:} $line]} continue
     foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
@@ -95,6 +106,11 @@ global_route -start_incremental
 # other nets stay. On core-x2 after routing, 330 pins were over, most of them
 # behind single-drive gates in the peeler, such as an xnor2_1 with 200 um of
 # wire (1.69 ns).
+# The list of violators leaves out a pin that misses its limit by less than
+# the timer's rounding: u_round_buffer/u_high/u_sram/dout0[4] read 27.81 fF
+# against 27.56 fF on core-g22 and was not listed, though sign-off failed it.
+# The verbose report of the worst pin of each kind does show it, so that pin
+# is added.
 proc limit_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -103,6 +119,17 @@ proc limit_violators {} {
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s.*VIOLATED} $line all name]} {
             lappend pins $name
+        }
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -verbose
+    set text [sta::redirect_string_end]
+    set worst ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Pin (\S+)} $line all name]} {
+            set worst $name
+        } elseif {$worst ne "" && [string match *VIOLATED* $line]} {
+            lappend pins $worst
         }
     }
     return [lsort -unique $pins]
@@ -129,8 +156,8 @@ proc larger_master {master} {
     return $best
 }
 
-set sized 0
-for {set round 0} {$round < 3} {incr round} {
+# Drivers of the nets that hold those pins, each once.
+proc violator_drivers {} {
     set drivers {}
     foreach name [limit_violators] {
         set pin [get_pins -quiet $name]
@@ -141,22 +168,69 @@ for {set round 0} {$round < 3} {incr round} {
             dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
         }
     }
+    return [dict keys $drivers]
+}
+
+set sized 0
+for {set round 0} {$round < 3} {incr round} {
+    set drivers [violator_drivers]
     set changed 0
-    foreach name [dict keys $drivers] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    foreach name $drivers {
+        # The database's names escape brackets, so the cell is found through
+        # the timer: by name, findInst missed every cell in a generate block
+        # (u_commit/g_chain[2].u_low/_207_ kept 0.763 ns on core-g21).
+        set cell [get_cells -quiet $name]
+        if {$cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] getType] ne "CORE"} continue
         set master [larger_master [$inst getMaster]]
         if {$master eq "NULL"} continue
         replace_cell [get_cells $name] [$master getName]
         incr changed
     }
     incr sized $changed
-    puts "eco: slew round $round, [llength [dict keys $drivers]] drivers, $changed sized up"
+    puts "eco: slew round $round, [llength $drivers] drivers, $changed sized up"
     if {!$changed} break
 }
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
+
+# TWIN DRIVERS
+# A clkbuf_16 that still drives its net over the slew limit on the
+# extraction gets a twin beside it (twins.tcl). The tree stage splits the
+# heavy tree nets already, before it balances the branches; a twin here
+# comes after the balance and makes its branch early, so it is the last
+# resort.
+source flow/scd_core/twins.tcl
+
+set split_drivers 0
+set seen {}
+foreach name [violator_drivers] {
+    set cell [get_cells $name]
+    if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__clkbuf_16"} continue
+    if {[string match *_twin* [get_name $cell]] || [dict exists $seen $name]} continue
+    dict set seen $name 1
+    incr split_drivers [split_to_twin $name [lindex [split $output _] 1]]
+}
+
+# Sign-off holds clock pins to 150 ps at tt, and on signoff-core-g13 two
+# flops that the tree stage had moved to a leaf 198 um away read 172 ps. A
+# leaf whose flops see more than 0.24 ns at ss, about 150 ps at tt, is split
+# the same way.
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "scd_lane"} continue
+    if {[get_property $pin slew_max] <= 0.24} continue
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__clkbuf_16"} continue
+        if {[string match *_twin* [get_name $cell]] || [dict exists $seen [get_full_name $cell]]} continue
+        dict set seen [get_full_name $cell] 1
+        incr split_drivers [split_to_twin [get_full_name $cell] [lindex [split $output _] 1]]
+    }
+}
+puts "eco: $split_drivers clkbuf_16 nets split with a twin driver"
 
 # LONG NETS
 # A driver that is already the largest of its kind can still leave its far
@@ -164,8 +238,8 @@ report_worst_slack -min
 # that the route took round the SRAMs did on core-g5, up to 0.92 ns. The
 # far loads of each such net get a buf_8 of their own, on a row halfway
 # between the driver and their middle, or as near halfway as a row allows.
-# Across the lane stack there is no row on the way, so those nets keep their
-# slew.
+# Over the lane stack the nearest row is one of the repeater rows in the
+# middle of a channel, up to 300 um north or south of the straight path.
 set dbu [$block getDbUnitsPerMicron]
 set row_boxes {}
 foreach row [$block getRows] {
@@ -174,6 +248,7 @@ foreach row [$block getRows] {
 }
 set block_boxes {}
 set halo [expr {round(($macro_halo + 2.0) * $dbu)}]
+set row_reach [expr {round(300.0 * $dbu)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
@@ -192,22 +267,33 @@ proc inside {x y boxes} {
     return 0
 }
 
-proc pin_point {pin} {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+# The middle of the nearest row above or below a point, within reach, that
+# lies away from the blocks.
+proc nearest_row {x y reach} {
+    set best ""
+    set best_distance $reach
+    foreach box $::row_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1} continue
+        set row_y [expr {($y0 + $y1) / 2}]
+        set distance [expr {abs($row_y - $y)}]
+        if {$distance <= $best_distance && ![inside $x $row_y $::block_boxes]} {
+            set best [list [expr {round($x)}] $row_y]
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 # The point on the L path from one point to another, x first, that lies on a
 # row and away from the blocks, nearest to halfway, between 30% and 70%.
+# Where no row lies on the path, the nearest row beside the halfway point.
 proc halfway_on_row {from to} {
     lassign $from x0 y0
     lassign $to x1 y1
     set dx [expr {abs($x1 - $x0)}]
     set length [expr {$dx + abs($y1 - $y0)}]
+    set points {}
     foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
         set along [expr {$length * $share}]
         set run [expr {min($along, $dx)}]
@@ -215,6 +301,13 @@ proc halfway_on_row {from to} {
         set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run)}]
         if {[inside $x $y $::row_boxes] && ![inside $x $y $::block_boxes]} {
             return [list [expr {round($x)}] [expr {round($y)}]]
+        }
+        lappend points $x $y
+    }
+    foreach {x y} $points {
+        set place [nearest_row $x $y $::row_reach]
+        if {$place ne ""} {
+            return $place
         }
     }
     return ""
@@ -230,10 +323,16 @@ foreach name $violators_cache {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq "" || [dict exists $seen [get_full_name $net]]} continue
     dict set seen [get_full_name $net] 1
-    set db_net [$block findNet [get_full_name $net]]
+
+    # A net that this step made, or one that a twin now shares, is left
+    # alone: on core-g13 the far half of a split net was split again, nine
+    # times over.
+    if {[string match eco_slew_net* [get_full_name $net]] || [string match *_twin*_net [get_full_name $net]]} continue
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue
+    if {[get_property [get_cells -of_objects $driver] ref_name] eq "sky130_fd_sc_hd__clkbuf_16"} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set far {}
     foreach load $loads {
@@ -273,6 +372,20 @@ foreach name $violators_cache {
 puts "eco: $split_nets long nets split, [llength $no_row] without a row on the way: [join $no_row {, }]"
 report_check_types -max_slew -max_capacitance -violators
 
+# SETUP
+# Hold buffers on the syn_ input paths, with the port budgets, left two of
+# them 0.011 ns short of setup at ss after the first round
+# (signoff-core-g18). Setup is repaired on the extracted parasitics before
+# hold, by sizing and buffering only: no buffer is taken out, since hold
+# buffers would go.
+# A margin of 0.03 ns left syn_lane[0] to u_ingest/syn_ready_reg 0.008 ns
+# short after the reroute (signoff-core-g21), and 0.05 ns left it 0.027 ns
+# short in flat timing (core-g22), where the port budgets count from the
+# mean arrival over the lanes' flops too, and 0.1 ns left it 0.002 ns short
+# there (core-g23).
+repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+report_worst_slack -max
+
 # HOLD
 # The kit's extraction of core-g4 read hold misses of up to 0.15 ns, where
 # the global route had read +0.015 ns at ff: scan hops between flops of two
@@ -281,6 +394,22 @@ report_check_types -max_slew -max_capacitance -violators
 # parasitics. The new nets have no extracted wire, which for a buffer beside
 # its load changes little. A margin of 0.03 ns left six syn_ input paths
 # 0.018 ns short at ff after the reroute (signoff-core-g4).
+# A delay cell of drive 1 left 0.59 ns of slew at ss on 144 um of wire to
+# three ingest gates (signoff-core-g13), and the ECO routes its hold buffers
+# after it has judged slew, so they come from cells of drive 2 and more.
+# In shift the APB registers run on clk through the test clock mux, and the
+# APB inputs count from clk's mean arrival, while the flow's constraints
+# time them on pclk alone and take them off every path to clk.
+# signoff-core-g21 and signoff-core-g22 read apb_wdata[3] to
+# u_regs/reg_lane_enable[3]_reg 0.013 ns short of hold at ff in shift. For
+# the hold repair those paths keep only their setup exception, and the shift
+# mode's minimum budget on clk is added; the flow's view then reads that
+# path at -0.01 ns, as sign-off does, and no setup path changes.
+set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+unset_path_exceptions -from $apb_inputs -to [get_clocks clk]
+set_false_path -setup -from $apb_inputs -to [get_clocks clk]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 -add_delay $apb_inputs
+set_dont_use {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.1 -verbose
 foreach corner {slow typical fast} {
     report_checks -path_delay min -corner $corner -format end -group_path_count 3
@@ -324,32 +453,10 @@ dict for {name pins} $after {
 puts "eco: $rerouted nets routed again"
 global_route -end_incremental
 
-# DETAILED ROUTE
-set reports $build/reports
-file mkdir $reports
-set route_args [list -verbose 1 -output_drc $reports/6_3_eco_drc.rpt \
-                    -droute_end_iter $::env(CORE_ROUTE_ITERATIONS)]
-detailed_route {*}$route_args
-
-# ANTENNAS
-# On a routed database the repair takes one iteration a round, and each
-# round routes again.
-for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] == 0} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas_all 1
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/6_3_eco_antennas.rpt
-
-# SUPPLIES
-global_connect
-scd_check_supplies
-
-estimate_parasitics -global_routing
-stage_report 6_3_eco [list \
-    [format "drc          %d violations after detailed routing" [drt::detailed_route_num_drvs]] \
-    [format "antennas     %d nets over the ratio" [ant::antenna_violation_count]] \
-    [format "rerouted     %d nets" $rerouted] \
-    [format "sized        %d drivers for slew" $sized]]
-
-write_db $build/6_3_eco.odb
+# The detailed route runs in a session of its own (eco_route.tcl), which
+# reads this database and these counts.
+set counts [open $build/${output}_counts.tcl w]
+puts $counts "set rerouted $rerouted"
+puts $counts "set sized $sized"
+close $counts
+write_db $build/${output}_grt.odb

@@ -1,6 +1,6 @@
 source flow/common/wire_rc.tcl
 set build $::env(CORE_BUILD)
-read_db $build/6_2_route.odb
+read_db $build/$::env(CORE_INPUT).odb
 scd::set_via_resistance
 
 # The kit's extraction rules and cut resistances for the corner.

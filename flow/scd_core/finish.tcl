@@ -2,7 +2,7 @@ source flow/scd_core/settings.tcl
 source flow/scd_core/stage_report.tcl
 source flow/common/supplies.tcl
 set build $::env(CORE_BUILD)
-read_db $build/6_3_eco.odb
+read_db $build/6_5_eco.odb
 source flow/scd_core/corners.tcl
 set ::clock_tree_built 1
 read_sdc flow/scd_core/flow.sdc

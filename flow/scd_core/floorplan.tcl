@@ -139,19 +139,42 @@ set correction_span [list [lindex $middle 1] [lindex $middle 3]]
 lappend shared_channels [lindex $channels end-3] [lindex $channels end-1]
 
 # LANE CHANNELS
-# The channels between the lanes are plain wiring channels. Rows across the
-# lane stack are cut over the lanes' width, so the placer cannot put the
-# core's cells there: their nets would run north and south over the lanes,
-# which leave no tracks on met1 to met4.
+# Rows across the lane stack are cut over the lanes' width, so the placer
+# cannot put the core's cells there: their nets would run north and south
+# over the lanes, which leave no tracks on met1 to met4. The two rows at the
+# middle of each channel between two lanes stay, under a soft blockage, for
+# repeaters only. Without them the nets that cross the stack ran up to 2.4 mm
+# unbuffered through the channels and missed the slew limit by up to 1.07 ns
+# (signoff-core-g6).
 set cut_x0 [to_dbu [expr {$lane_x - $macro_halo}]]
 set cut_x1 [to_dbu [expr {$lane_x + $lane_width + $macro_halo}]]
 set stack_top [to_dbu [expr {$core_y1 + $macro_halo}]]
 set stack_bottom [to_dbu [expr {$lane_y + $lane_pitch - $macro_halo}]]
-set cut_rows 0
+set channel_middles {}
+foreach upper [lrange $lanes 0 end-1] lower [lrange $lanes 1 end] {
+    lappend channel_middles [expr {([[$upper getBBox] yMin] + [[$lower getBBox] yMax]) / 2}]
+}
+set stack_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $stack_bottom || [$box yMin] >= $stack_top} continue
     if {[$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} continue
+    lappend stack_rows $row
+}
+set repeater_rows {}
+foreach middle $channel_middles {
+    set nearest {}
+    foreach row $stack_rows {
+        set box [$row getBBox]
+        lappend nearest [list $row [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}]]
+    }
+    foreach pair [lrange [lsort -integer -index 1 $nearest] 0 1] {
+        lappend repeater_rows [lindex $pair 0]
+    }
+}
+set cut_rows 0
+foreach row $stack_rows {
+    if {$row in $repeater_rows} continue
     set site [$row getSite]
     set site_width [$site getWidth]
     lassign [$row getOrigin] x y
@@ -170,7 +193,12 @@ foreach row [$block getRows] {
     }
     incr cut_rows
 }
-puts "lane channels: $cut_rows rows cut over the lane stack"
+foreach row $repeater_rows {
+    set box [$row getBBox]
+    create_blockage -soft -region [list [expr {$cut_x0 / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                                       [expr {$cut_x1 / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+puts "lane channels: $cut_rows rows cut over the lane stack, [llength $repeater_rows] kept for repeaters"
 
 # TAPS
 # Rows are cut with the keep-out halo around every block, and rows shorter

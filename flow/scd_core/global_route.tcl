@@ -17,8 +17,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # on met5. Met5 carries the power straps and keeps most of its tracks for
 # them.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
-set_global_routing_layer_adjustment met1-met4 0.3
 set_global_routing_layer_adjustment met5 0.7
+
+# Met1 and met3 keep the stock reserve of 0.2. The stack-crossing nets run
+# on them in the lane channels, and at 0.3, with the channels' repeater
+# rows, global route ended with 352 overflows at the channels' ends
+# (core-g11); at 0.2 it needed 11 rounds to clear.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met3 0.2
 
 # East of the lanes every north-south route runs in the 160 um spine, and at
 # 0.3 global route wanted about 120% of its met2 and met4 tracks there. Met4

@@ -45,6 +45,49 @@ place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 
 stitch_scan_chains
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
     -pad_left 1 -pad_right 1
+puts "scan: [mend_sync_hops] synchronizer hops mended"
+
+# LOCKUP LATCHES
+# A lockup latch opens on its launching flop's clock tree. Timing-driven
+# placement had pulled two of them 1,100 and 900 um from that flop toward
+# the next one (core-g18), and the tree stage then hung them on a leaf of
+# another region's tree. Each goes on its launching flop here, and
+# legalization puts it beside it.
+set moved_latches 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sky130_fd_sc_hd__dlxtn_* [[$inst getMaster] getName]]} continue
+    set flop NULL
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set flop [$iterm getInst]
+        }
+    }
+    if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
+        error "scan lockup latch [$inst getName] is not driven by a flop"
+    }
+    $inst setLocation {*}[$flop getLocation]
+    incr moved_latches
+}
+puts "scan: $moved_latches lockup latches put on their launching flops"
+
+# SRAM DATA PIN BUFFERS
+# The data pins had no buffer of their own, and on core-g13 placement
+# repair drove five of the lowest mask-store macro's data pins from buffers
+# below it, while its pins face up: the routes ran 876 um round the macro,
+# the antenna repair hung up to 68 diodes on each, and sign-off read 235
+# diode pins and up to 1.06 ns of slew on them (signoff-core-g13). Each data
+# pin now gets a buffer after the timing-driven placement, which stays as
+# it was, and the buffer goes in front of its pin with the others below.
+set data_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*" *] -filter "direction == input"] {
+    if {![regexp {/din[0-9]+\[} [get_full_name $pin]]} continue
+    set buffer [insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__buf_4 \
+                    -buffer_name sram_data_buffer -net_name sram_data_net]
+    set_dont_touch [get_nets -of_objects $pin]
+    lappend pin_buffers [sta::sta_to_db_pin $pin] [sta::sta_to_db_inst $buffer]
+    incr data_buffers
+}
+puts "SRAM data pin buffers: $data_buffers"
 
 # LANE MASK OUTPUTS
 # A lane's outputs are budgeted for a 10 fF load, and global placement left

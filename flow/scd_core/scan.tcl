@@ -163,12 +163,41 @@ proc nearest {point members} {
     return $best
 }
 
+# CLOCK BRANCHES
+# The clock tree stage splits the flops on the clk port's net into four
+# trees, one for each quarter that the lane stack's middle lines cut the core
+# into. A flop's branch is its clock net, and on the clk net its quarter too.
+proc stack_middle {} {
+    set xs {}
+    set ys {}
+    foreach lane [lane_instances] {
+        set box [$lane getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} {
+        error "scan: no lane placed, so the clock regions are unknown"
+    }
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                 [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc clock_branch {flop} {
+    set net [clock_net $flop]
+    if {$net ne [[[ord::get_db_block] findBTerm clk] getNet]} {
+        return [$net getName]
+    }
+    lassign $::stack_middle middle_x middle_y
+    lassign [center $flop] x y
+    return [$net getName]/[expr {$x < $middle_x ? "west" : "east"}]_[expr {$y < $middle_y ? "south" : "north"}]
+}
+
 # Order one chain from its scan input: clock branch by branch, each branch
 # nearest-neighbour first, so the chain changes branch as few times as it can.
 proc order_chain {start flops} {
     set groups [dict create]
     foreach flop $flops {
-        dict lappend groups [[clock_net $flop] getName] $flop
+        dict lappend groups [clock_branch $flop] $flop
     }
     set order {}
     set point $start
@@ -195,6 +224,20 @@ proc order_chain {start flops} {
     return $order
 }
 
+# The flop whose D pin a synchronizer's first stage drives.
+proc sync_second_stage {flop} {
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 proc is_sync_first_stage {flop} {
     foreach pattern $::sync_first_stage {
         if {[string match $pattern [$flop getName]]} {
@@ -205,11 +248,13 @@ proc is_sync_first_stage {flop} {
 }
 
 # The core's flops go to chains 0 to 3 in four strips of equal count from
-# west to east. A lockup latch, clocked by the launching branch, is placed
-# wherever a chain moves to another clock branch. Chain 4 + 4k + j passes
-# straight through chain j of lane k.
+# west to east. A lockup latch, clocked by the launching branch and placed on
+# its flop, is put wherever a chain moves to another clock branch, between
+# two quarters' trees too. Chain 4 + 4k + j passes straight through chain j
+# of lane k.
 proc stitch_scan_chains {} {
     set block [ord::get_db_block]
+    set ::stack_middle [stack_middle]
     set latch_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
     set flops [lsort -integer -index 0 [lmap flop [scan_flops] {list [lindex [center $flop] 0] $flop}]]
     set flops [lmap entry $flops {lindex $entry 1}]
@@ -230,18 +275,18 @@ proc stitch_scan_chains {} {
         set net [port_net scan_in\[$chain\]]
         set branch ""
         foreach flop $order {
-            set clock [clock_net $flop]
-            if {$branch ne "" && $clock ne $branch} {
+            set next_branch [clock_branch $flop]
+            if {$branch ne "" && $next_branch ne $branch} {
                 set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_[incr latches]]
                 [$latch findITerm D] connect $net
-                [$latch findITerm GATE_N] connect $branch
+                [$latch findITerm GATE_N] connect [clock_net $previous]
                 $latch setLocation {*}[center $previous]
                 $latch setPlacementStatus PLACED
                 set net [output_net $latch Q scan_lockup_net_${chain}_$latches]
             }
             [$flop findITerm SCD] connect $net
             set net [output_net $flop Q scan_net_[$flop getId]]
-            set branch $clock
+            set branch $next_branch
             set previous $flop
         }
         drive_port scan_out\[$chain\] $net
@@ -265,6 +310,43 @@ proc stitch_scan_chains {} {
     global_connect
     puts "scan: core chains of [join $lengths {, }] flops, $latches lockup latches"
     return $lengths
+}
+
+# A synchronizer's first stage must drive its second stage alone, so where
+# a chain leaves a first stage for any other element, the first stage is
+# taken out there and put in front of its second stage. It runs after the
+# timing-driven placement, which it leaves as it is. On core-g13 a chain ran
+# from u_reset_core_apb/stage1_reg into a lockup latch, and sign-off's
+# crossings check failed.
+proc mend_sync_hops {} {
+    set mended 0
+    foreach flop [scan_flops] {
+        if {![is_sync_first_stage $flop]} continue
+        set second [sync_second_stage $flop]
+        if {$second eq ""} continue
+        set output [[$flop findITerm Q] getNet]
+        set second_scan [$second findITerm SCD]
+        if {[$second_scan getNet] eq $output} continue
+        set onward {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && !([$iterm getInst] eq $second && [[$iterm getMTerm] getName] eq "D")} {
+                lappend onward $iterm
+            }
+        }
+        set scan_input [$flop findITerm SCD]
+        set before [$scan_input getNet]
+        set ahead [$second_scan getNet]
+        foreach iterm $onward {
+            $iterm disconnect
+            $iterm connect $before
+        }
+        $scan_input disconnect
+        $scan_input connect $ahead
+        $second_scan disconnect
+        $second_scan connect $output
+        incr mended
+    }
+    return $mended
 }
 
 proc lane_instances {} {

@@ -71,6 +71,11 @@ proc clock_sinks {} {
 # its clock pin. While the model is written with a fixed budget in place of
 # the lane's own tree, its arcs describe no tree, and that budget, which the
 # model's other arcs carry, is given in CORE_LANE_LATENCY instead.
+# The model's arcs carry no derate, while the core's own clock arrivals carry
+# the SDC's late derate of 5%. Balanced on the bare arcs, the core's flops
+# came 0.14 ns early against the lanes' in flat timing (core-g6), so the
+# arcs are taken with the same derate.
+set lane_late_derate 1.05
 proc lane_latency {corner} {
     if {[info exists ::env(CORE_LANE_LATENCY)] && [string trim $::env(CORE_LANE_LATENCY)] ne ""} {
         set budget [dict get $::env(CORE_LANE_LATENCY) $corner]
@@ -94,7 +99,7 @@ proc lane_latency {corner} {
     if {$early <= 0.0} {
         error "$view was written without the lane's clock tree (clock tree path $early to $late ns); give its budget in CORE_LANE_LATENCY"
     }
-    return [list $early $late]
+    return [list [expr {$early * $::lane_late_derate}] [expr {$late * $::lane_late_derate}]]
 }
 
 # CLOCK NETWORK

@@ -13,7 +13,7 @@ proc is_lockup_latch {master} {
 # 0 for a buffer, 1 for an inverter, -1 for anything else.
 proc repeater_polarity {master} {
   set name [$master getName]
-  if {[regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} $name]} {
+  if {[regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} $name]} {
     return 0
   }
   if {[regexp {__(inv|clkinv)[a-z]*_[0-9]+$} $name]} {
@@ -76,6 +76,34 @@ proc clock_net {inst} {
   return ""
 }
 
+# The clock branch of a flop or latch: the core's clk tree is split into four
+# region trees (nets named clk_core_<side>_<half>), so the branch is the
+# region whose tree its clock pin hangs on, found by walking back through
+# the tree's buffers and inverters. Elsewhere it is the net at the root.
+proc clock_branch {inst} {
+  set net NULL
+  foreach pin {CLK GATE_N} {
+    set net [output_net $inst $pin]
+    if {$net ne "NULL"} break
+  }
+  for {set depth 0} {$net ne "NULL" && $depth < 60} {incr depth} {
+    if {[regexp {clk_core_(west|east)_(south|north)} [$net getName] region]} {
+      return $region
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [repeater_polarity [$driver getMaster]] < 0} {
+      return [$net getName]
+    }
+    set net [output_net $driver A]
+  }
+  return ""
+}
+
 # TRACE
 # Walks chain from scan_in[chain] to scan_out[chain]. A negative-edge flop
 # stops the trace, because the bench counts one rising edge a stage.
@@ -112,7 +140,7 @@ proc trace_chain {chain} {
     }
     dict set seen [$object getName] 1
     if {$kind eq "latch"} {
-      if {[clock_net $object] ne $launch_clock} {
+      if {[clock_branch $object] ne $launch_clock} {
         puts "scan: chain $chain lockup latch [$object getName] is not gated by the launching branch"
       }
       incr latches
@@ -124,7 +152,7 @@ proc trace_chain {chain} {
       error "chain $chain: [$object getName] ([$master getName]) has no rising-edge clock"
     }
     lappend flops $object
-    set launch_clock [clock_net $object]
+    set launch_clock [clock_branch $object]
     set net [output_net $object Q]
     if {$net eq "NULL"} {
       set net [output_net $object Q_N]
