@@ -282,8 +282,9 @@ test.
      - Skew is the spread of the late, derated arrivals at ss over every
        flop and macro clock pin, now stated. The derate between launch and
        capture is in the setup and hold checks, which pass in every mode.
-       The tree stage balances the lanes on their view's arcs, which carry
-       no derate, so skew reads 0.802 ns on core-g6 and stays open.
+       The tree stage balanced the lanes on their view's arcs, which carry
+       no derate, so skew read 0.802 ns on core-g6; it now takes those arcs
+       with the 5% late derate, and skew reads 0.682 ns on core-g24.
      - ``make clock-tree-check``, ``signoff`` slack
    * - L11
      - An SRAM clock branch that gains stages could pass the target, which

@@ -560,13 +560,14 @@ sit in the channel in front of each read face.
   mask width runs beside any lane. The spine is 260 um wide, because the
   mask-store macros block met1 to met4 and every north-south route east of
   the lanes runs in it.
-- The plain channels between the lanes have no placement rows over the
-  lanes' width, so they carry only wires: the nets that cross the lane
-  stack, about 180 of them, most between the round-buffer column and the
-  peeler, the commit logic and the mask store. They run on met1 and met3,
-  which give a channel about 88 and 44 tracks. The global route keeps 30%
-  of each for pin access, which leaves about 92 tracks a channel against
-  about 60 nets.
+- The channels between the lanes keep only the two placement rows along
+  their middle, under a soft blockage, so the placer puts no logic there
+  and only repair buffers and repeaters stand in them. They carry the nets
+  that cross the lane stack, about 180 of them, most between the
+  round-buffer column and the peeler, the commit logic and the mask store.
+  They run on met1 and met3, which give a channel about 88 and 44 tracks.
+  The global route keeps 20% of each (the kit's default), which leaves
+  about 105 tracks a channel against about 60 nets.
 - East column: the four mask-store macros, with their write faces meeting in
   two shared channels of 80 um, which take the write data from the spine.
   The read faces of the middle two meet in a channel that holds their

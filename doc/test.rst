@@ -15,21 +15,26 @@ writes the order of each level's chains next to its placed database
 
    * - chains
      - ports of ``scd_core``
-     - flops (runs lane-g3, core-g4)
+     - flops (runs lane-g3, core-g24)
    * - core 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 613, 613, 613, 614, with two lockup latches where a chain passes from
-       the ``clk`` branch to the ``pclk`` branch
+     - 613, 613, 613, 614, with 2, 2, 3 and 1 lockup latches where a chain
+       passes from one region tree of ``clk`` to another or to the ``pclk``
+       branch
    * - lane ``k``, chain ``j``
      - ``scan_in[4 + 4k + j]``, ``scan_out[4 + 4k + j]``
      - 530, 529, 529, 529 in every lane
 
 Chains are balanced within 10% among each level's own four, none is longer
 than 1,200 flops, and no chain ends on a synchronizer's first stage. The
-core's chains also pass between the four region trees of its clock, where
-they have no lockup latch. The hops that missed hold there have a hold
-buffer each instead, which the routing ECO inserts; a latch at each such
-hop is still open. Shift
+core's clock splits into four region trees, one for each quarter that the
+middle lines of the lane stack cut the core into, and the core's chains are
+ordered region by region. Each of the eight lockup latches
+(``scan_lockup_<chain>_<n>``, ``dlxtn``) is clocked by its launching flop's
+tree and placed beside that flop; where a chain leaves a synchronizer's
+first stage, that stage is moved in front of its second stage after
+placement. Chain 0 ends on a ``pclk`` flop of the register file
+(``u_regs/status_copy[107]_reg`` on core-g24). Shift
 runs at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. In test mode the
 reset synchronizers pass their pins through and the APB domain runs on
 ``clk``, so the tester holds ``rst_n`` and ``presetn`` high and drives one

@@ -2,8 +2,9 @@ Repeater rows in the lane channels
 ==================================
 
 This record covers a trial of the core flow, runs core-g11 to core-g17, that
-was not kept. signoff-core-g6 left the core open on one class, electrical: 318 pins over
-the 0.5 ns slew limit at ss. Almost all of them sat on nets that cross the
+was not kept, and the second attempt that the flow now follows (core-g18
+on). signoff-core-g6 left the core open on one class, electrical: 318 pins
+over the 0.5 ns slew limit at ss. Almost all of them sat on nets that cross the
 lane stack, from the round-buffer column and the load channel to the
 peeler, the commit logic and the mask store::
 
@@ -168,8 +169,8 @@ violations (443, 394 of them shorts)::
     [ERROR DRT-1231] Pin u_regs/status_copy\[169\]_reg/RESET_B does not have access point
     drc          443 violations after detailed routing
 
-Outcome
--------
+Outcome of the trial
+--------------------
 
 The trial's flow is in the commit "Core flow trial of core-g11 to core-g16"
 of the project's history, and the flow was returned to the scripts that
@@ -189,3 +190,126 @@ to the next attempt:
 - An ECO route can stop on DRT-1231 on a pin whose surroundings did not
   change, and routing again in the same session leaves shorts. That needs
   a fresh session, which the stage does not have yet.
+
+Second attempt: core-g18 to core-g21
+------------------------------------
+
+The next attempt took the trial's flow back without the branch moves, and
+changed what the trial had found:
+
+- SRAM data pins. Five nets round the lowest mask-store macro had carried
+  235 diode pins on signoff-core-g13. The macro's data pins had no buffer of
+  their own, unlike its address and mask pins, and placement repair drove
+  them from buffers below the macro, while its data pins face up. Each data
+  pin of every SRAM now gets a buf_4 after the timing-driven placement, put
+  in front of its pin as the address buffers are, so the placement itself
+  stays. signoff-core-g18 found no slew pin round the mask store.
+- The ECO's detailed route runs in sessions of its own (``eco_route.tcl``).
+  A route that stops on DRT-1231 names the pin's net and ends with code 3,
+  and the make recipe starts a new session, which routes that net again
+  first. No run of this attempt met DRT-1231, so the restart has not run
+  yet.
+
+signoff-core-g18 failed on slack by 0.011 ns on two syn_ input paths
+through hold buffers, and left 39 slew pins at ss (29 on region tree nets
+up to 0.555 ns, 9 on five peeler nets, one diode)::
+
+    FAIL  slack        fail setup/func/ss_100C_1v60: -0.010509 ns (at least 0), syn_lane[1] to u_ingest/order_error[3]_reg/D; 2 of 5429 endpoints miss
+    OPEN  electrical   fail slew/func/ss_100C_1v60: 39 pins over; worst u_peeler/_7809_/A 0.5619 ns (at most 0.5)
+
+The ECO's slew and hold repair judge the extraction of the route before
+them, and its own hold buffers and reroutes changed the load of other nets.
+From core-g19 on the ECO runs twice, each round on the kit's extraction of
+the database before it, with a setup repair (sizing and buffering, no
+buffer removal) ahead of the hold repair.
+
+signoff-core-g19 then failed on hold at every corner on one scan hop in the
+round buffer, and on slew at a clock balance stage (0.879 ns at ss). The
+second round's twin of ``clkbuf_2_2_0_clk_core_west_south`` had been put
+amid the loads that it took, 570 um from the driver of the input net that
+it shares with its original, and that net's far pins had slowed. From
+core-g20 a twin stands beside its original.
+
+The flat clock check of core-g18 also showed two lockup latches hung on a
+leaf of another region's tree. Timing-driven placement had pulled them
+about 1,000 um from their launching flops towards the next flop, and the
+tree stage moved such strays to the nearest leaf of any tree. From core-g20
+each lockup latch goes onto its launching flop after placement, and a stray
+moves to the nearest leaf of its own region's tree. The scan simulation's
+tracer also learned the clkdlybuf4s cells that the hold repair uses, and
+now compares a latch's region tree with its launching flop's, not the leaf
+nets.
+
+signoff-core-g20 passed crossings and the scan simulation with all eight
+lockup latches on their launching flops' trees, but failed on slack (cor_ready
+and syn_ paths, -0.495 ns) and port skew (0.558 ns), and the flat clock
+check read 1.063 ns of skew. The first ECO round had put twins on six upper
+nets of the region trees after the branches had been balanced, which made
+those branches up to 0.4 ns early. From core-g21 the tree stage itself
+gives a twin to every tree clkbuf_16 whose loads see more than 0.30 ns at
+ss on the placement estimate, before it balances the branches; the ECO's
+twin step is the last resort.
+
+core-g21 gave 25 tree nets a twin at the tree stage, and the flat clock
+check read 0.682 ns of skew at ss and 5.657 ns of insertion; sign-off passed
+clocks and port skew. What was left came from the ECO:
+
+- The slew step looked drivers up by the timer's name in the database,
+  which escapes brackets, so it never sized a cell in a generate block:
+  ``u_commit/g_chain[2].u_low/_207_`` (nand2_1) kept 0.763 ns at ss through
+  every round. From core-g22 the cell is found through the timer, as are the
+  nets of the long-net step.
+- The flow's constraints take the APB inputs off every path to clk, though
+  in shift the APB registers run on clk, so the ECO never saw
+  ``apb_wdata[3]`` to ``u_regs/reg_lane_enable[3]_reg`` 0.013 ns short of
+  hold at ff in shift (signoff-core-g21, signoff-core-g22). From core-g23
+  the ECO keeps only the setup exception on those paths and adds the shift
+  mode's minimum budget on clk; its view then read that path at -0.01 ns,
+  as sign-off does, and repaired it.
+- The timer's list of violators leaves out a pin that misses by less than
+  its rounding: ``u_round_buffer/u_high/u_sram/dout0[4]`` at 27.81 fF
+  against 27.56 fF (signoff-core-g22). From core-g23 the verbose report's
+  worst pin is added, and the long-net step gave that net a buffer.
+- A third ECO round on the extraction of the second; on core-g23 and
+  core-g24 it found nothing left to change.
+
+signoff-core-g23 ended SIGNOFF PASS with 30 checks once the pending row for
+electrical was taken out::
+
+    PASS  electrical   28 of 28 items passed, 137 s
+    PASS  slack        66 of 66 items passed, 139 s
+    PASS  clocks       21 of 21 items passed, 268 s
+    PASS  drc          3 of 3 items passed, 1122 s
+    SIGNOFF PASS scd_core: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+but flat timing across both levels read setup -0.002 ns at ss on
+``syn_round[0]`` to ``u_ingest/syn_ready_reg``, where the port budgets count
+from the mean clock arrival over the lanes' flops as well as the core's,
+so the reference register is a lane flop 0.1 ns later than the core's own.
+That path carries hold buffers for the syn_ inputs' -0.8 ns minimum budget.
+core-g24 raised the ECO's setup margin from 0.1 to 0.15 ns, and flat timing
+then read +0.050 ns.
+
+Outcome
+-------
+
+The flow at this commit builds core-g24, whose sign-off passes and whose
+own checks pass except clock slew at ss::
+
+    PASS  slack        66 of 66 items passed
+    PASS  electrical   28 of 28 items passed
+    SIGNOFF PASS scd_core: 30 passed; not applicable: frozen, rebuilt, faults, record
+    func.slow PASS setup: func at ss_100C_1v60, WNS 0.050 ns, TNS 0.000 ns, 0 endpoints failing, worst at u_ingest/syn_ready_reg/D
+    func.slow PASS skew: func at ss_100C_1v60, 0.682 ns from 4.975 ns at u_control/ctl_status[199]_reg/CLK to 5.657 ns at u_lane1/g_row[3].odd_q[34]_reg/CLK, limit 0.800 ns
+    func.slow FAIL slew: func at ss_100C_1v60, 4698 pins over the limit, 0.902 ns at u_lane0/clkbuf_3_2_0_row_clk[1]_twin/A over 15217 pins of clk and pclk, limit 0.150 ns
+
+These points stay open or unproven:
+
+- Clock slew at ss: a clkbuf_16 reaches 150 ps at ss only below about
+  80 fF, and neither level's tree is built to that; the lanes hold the worst
+  pins (0.902 ns).
+- The ECO's detailed-route restart after DRT-1231 has not met that error
+  in these runs, so it has not run.
+- Each ECO round moves hold and setup by a few tens of ps on the syn_ and
+  APB input paths, which live between their budgets' minimum and maximum;
+  the margins (hold 0.08 ns, setup 0.15 ns) are what closed them here.

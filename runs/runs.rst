@@ -641,3 +641,129 @@ tool's own lines, the cause and the fix.
      - 443 after the ECO's retry (394 shorts); the same DRT-1231 on u_regs/status_copy[169]_reg/RESET_B, whose neighbours and net the ECO had not changed
      - stopped before sign-off; not kept
 
+   * - core-g18
+     - scd_core
+     - core-g13's flow without the branch moves (repeater rows in the lane channels, met1 and met3 at a reserve of 0.2, lockup latches between the region trees with synchronizer hops mended after placement, trunk repair buffers taken off, the lanes' view arcs derated by 5% at the tree stage), a buffer in front of every SRAM data pin, and the ECO's detailed route in sessions of its own; GDS
+     - -0.011 (sign-off)
+     - -0.016
+     - +0.018 (sign-off, ff)
+     - 0 after 14 rounds
+     - 0 after detailed route and after the ECO (no DRT-1231)
+     - 304,070 um2 of cells by sign-off's count
+   * - signoff-core-g18
+     - scd_core
+     - ``signoff run --record`` in full on core-g18
+     - -0.011 (extracted, 2 syn_ endpoints through hold buffers)
+     - -0.016
+     - +0.018 (ff)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF FAIL: slack; electrical open (39 slew pins at ss, none at tt or ff: 29 on region tree nets up to 0.555 ns, 9 on five peeler nets up to 0.562 ns, one diode); no net round the lowest mask-store macro and none across the lane stack; flat clock check: insertion 5.890 ns, skew 0.728 ns at ss; the scan simulation found two lockup latches on another region's tree and could not trace a clkdlybuf4s50 hold buffer; not kept
+   * - core-g19
+     - scd_core
+     - core-g18's route, the ECO in two rounds, each on the extraction of the database before it, with setup repair ahead of hold repair; GDS
+     - +0.272 (sign-off)
+     - 0
+     - -0.154 (sign-off, tt)
+     - 0 after 14 rounds
+     - 0 after each round
+     - not kept
+   * - signoff-core-g19
+     - scd_core
+     - ``signoff run --record`` in full on core-g19
+     - +0.272 (extracted)
+     - 0
+     - -0.154 (tt), -0.117 (ff), -0.092 (ss), one scan hop in the round buffer
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF FAIL: slack (hold on u_round_buffer/u_high/rdata0_q[1]_reg to rdata0_q[2]_reg/SCD at every corner), electrical open (6 pins at ss, 2 at tt): the second round's twin of clkbuf_2_2_0_clk_core_west_south was put 570 um from its input's driver, and that net's far pins read up to 0.879 ns at ss; not kept
+   * - core-g20
+     - scd_core
+     - core-g19's flow with each lockup latch put on its launching flop after placement, strays kept on their own region's tree, and the ECO's twins beside their original; GDS
+     - -0.495 (sign-off, cor_ready to u_peeler/cor_data[27]_reg)
+     - -9.173
+     - +0.026 (sign-off)
+     - 0 after global route
+     - 0 after each round
+     - 304,244 um2 of cells by sign-off's count
+   * - signoff-core-g20
+     - scd_core
+     - ``signoff run --record`` in full on core-g20
+     - -0.495 (extracted, 43 endpoints)
+     - -9.173
+     - +0.026
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF FAIL: slack (cor_ready and syn_ input paths), clocks (port skew 0.558 ns, u_ingest/half_valid_reg at 4.515 ns against a mean of 5.073 ns), electrical open (4 pins at ss, up to 0.530 ns on leaf inputs of the west_south tree); flat clock check: insertion 5.798 ns, skew 1.063 ns at ss; scan simulation passes with every lockup latch on its launching flop's region tree; the first ECO round's six twins on upper tree nets, after the balance, made their branches early; not kept
+   * - core-g21
+     - scd_core
+     - core-g20's placement; the tree stage gives a twin to each tree clkbuf_16 whose loads see more than 0.30 ns at ss (25 nets) before it balances the branches; GDS
+     - -0.008 (sign-off, syn_lane[0] to u_ingest/syn_ready_reg)
+     - -0.008
+     - -0.013 (sign-off, shift at ff)
+     - 0 after 18 rounds
+     - 0 after each round
+     - 303,240 um2 of cells by sign-off's count
+   * - signoff-core-g21
+     - scd_core
+     - ``signoff run --record`` in full on core-g21
+     - -0.008 (extracted, one endpoint)
+     - -0.008
+     - -0.013 (shift at ff, apb_wdata[3] to u_regs/reg_lane_enable[3]_reg)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF FAIL: slack; electrical open (2 slew pins at ss, 0.763 ns on u_commit/g_chain[2].u_low/_207_, and u_round_buffer/u_high/u_sram/dout0[4] 0.25 fF over its capacitance limit); clocks pass; flat clock check: insertion 5.657 ns, skew 0.682 ns at ss; scan simulation passes. The ECO had looked the nand2_1 up by its timer name, which the database escapes, and so never sized it; the flow's constraints time APB inputs on pclk alone; not kept
+   * - core-g22
+     - scd_core
+     - core-g21's route; the ECO sizes drivers found through the timer's names, keeps a setup margin of 0.05 ns, adds the shift mode's minimum budget on clk to the APB inputs for hold, and runs a third round; GDS
+     - +0.042 (sign-off)
+     - 0
+     - -0.013 (sign-off, shift at ff)
+     - 0 after 18 rounds
+     - 0 after each round
+     - 303,246 um2 of cells by sign-off's count
+   * - signoff-core-g22
+     - scd_core
+     - ``signoff run --record`` in full on core-g22
+     - +0.042 (extracted)
+     - 0
+     - -0.013 (shift at ff, apb_wdata[3] to u_regs/reg_lane_enable[3]_reg)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF FAIL: slack (that one hold path in shift); electrical open (u_round_buffer/u_high/u_sram/dout0[4] at 27.81 fF against 27.56 fF, no slew pin); flat timing: setup -0.027 ns at ss on u_ingest/syn_ready_reg, hold -0.001 ns in shift at ff; the flow's constraints take the APB inputs off every path to clk, so the added budget changed nothing, and the timer's list of violators left out the SRAM pin, whose miss is below its rounding; not kept
+   * - core-g23
+     - scd_core
+     - core-g21's route; the ECO also adds the pin that the timer's list of violators leaves out, keeps only the setup exception on APB inputs to clk for the hold repair, and keeps a setup margin of 0.1 ns; GDS
+     - +0.067 (sign-off)
+     - 0
+     - +0.080 (sign-off, shift at ff)
+     - 0 after 18 rounds
+     - 0 after each round
+     - 303,293 um2 of cells by sign-off's count
+   * - signoff-core-g23
+     - scd_core
+     - ``signoff run --record`` in full on core-g23, with the pending row for electrical taken out
+     - +0.067 (extracted; +7.353 in shift)
+     - 0
+     - +0.080 (ff)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF PASS, 30 checks; port skew 0.295 ns, clock pins 105.5 ps at tt, IR drop 0.056%; an earlier full run on the same database failed only on the pending row that nothing failed under, and stopped in DRC when the disk filled; flat clock check: insertion 5.657 ns, skew 0.682 ns at ss (pass), clock slew 4,698 tree pins over 150 ps at ss (fail); flat timing: setup -0.002 ns at ss on u_ingest/syn_ready_reg, hold +0.080 ns; scan simulation passes; not kept, since flat timing missed
+   * - core-g24
+     - scd_core
+     - core-g23 with the ECO's setup margin at 0.15 ns; the three rounds rerun on core-g21's route; GDS
+     - +0.120 (sign-off)
+     - 0
+     - +0.080 (sign-off, shift at ff)
+     - 0 after 18 rounds
+     - 0 after each round; the third round changed nothing
+     - 303,313 um2 of cells by sign-off's count, 19,201 of the core's own cells
+   * - signoff-core-g24
+     - scd_core
+     - ``signoff run --record`` in full on core-g24
+     - +0.120 (extracted; +7.353 in shift)
+     - 0
+     - +0.080 (ff)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF PASS, 30 checks; port skew 0.295 ns, clock pins 105.5 ps at tt, IR drop 0.056%, coverage 100% of lines and 99.7% of branches, mutants 90% and 100%; flat timing: setup +0.050 ns at ss, hold +0.080 ns at ff, in every mode; flat clock check: insertion 5.657 ns, skew 0.682 ns at ss (pass), 4,698 tree pins over 150 ps at ss (fail); scan simulation and utilization checks pass; kept

@@ -11,10 +11,11 @@ the lane hardened once and placed four times, and six OpenRAM SRAM macros.
 
 ![Routed core](runs/core_route.png)
 
-The core of run core-g6 after detailed routing, 2,494.12 x 2,415.36 um (met2
-blue, met3 green). The round buffer is on the west, the four lanes are the
-empty column in the middle, and the mask store is on the east, with the
-commit spine between the lanes and the mask store.
+The core of run core-g24 after detailed routing and its ECO, 2,494.12 x
+2,415.36 um (met2 blue, met3 green). The round buffer is on the west, the
+four lanes are the empty column in the middle, with the nets that cross
+the stack in the channels between them, and the mask store is on the east,
+with the commit spine between the lanes and the mask store.
 
 The design is defined in the [specification](doc/spec.rst), its ports and
 registers in the [interface document](doc/interface.rst), and its review in
@@ -24,63 +25,57 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 
 ## Status
 
-The design is **not signed off**. The lane signs off, and the core's only
-open sign-off class is electrical: slew at 318 pins, most of them on nets
-that cross the lane stack. The project's own clock check meets insertion at
-ss, and misses skew by 2 ps and clock slew at ss. A trial of repeater rows
-in the lane channels, lockup latches between the core's region trees and
-further tree and ECO steps (core-g11 to core-g17) took every stack-crossing
-net off the slew list, but signed off worse on slack, antennas, crossings
-and clocks, so the flow stays at the scripts that built core-g6; the
-[repeater rows record](runs/core_channels.rst) gives the runs and what
-carries over. The changed plan has had its independent review. The RTL is frozen
-from commit 3fd2786 on: since then an RTL change needs a reason from a
-report, a review or a failing test.
+Both levels end **SIGNOFF PASS**: the lane in run signoff-lane-g3 (27
+checks), the core in run signoff-core-g24 (30 checks, every mode, DRC, LVS,
+antennas, slack, electrical, clocks, crossings, IR drop and the lane's level
+among them). The design is not finished: of the project's own checks,
+clock slew at ss misses on both levels, and the lane's tree takes more than
+its 2.5 ns share of the insertion. The RTL is frozen from commit 3fd2786
+on: since then an RTL change needs a reason from a report, a review or a
+failing test; no RTL changed since.
 
-Both levels are routed to GDS and have been run through `signoff` in full,
-in all three modes. The lane was built from the scripts and RTL of commit
-724709e, the core from those of commit ded3440, which the flow at this
-commit equals. The
-flow now times and repairs on wire parasitics fitted to the kit's extraction
-at each corner, and every SPEF it writes comes from the kit's rules of its
-corner; the [wire parasitics record](runs/wire_rc.rst) gives the probes, the
-fit and the trials. The lane is run lane-g3; its run signoff-lane-g3 ends
-**SIGNOFF PASS** with 27 checks. The core is run core-g6, whose clock tree
-routes its trunks round the blocks, pads the SRAM clock pins as branches of
-their own and balances on the extracted clock wire; its run signoff-core-g6
-ends SIGNOFF OPEN with 29 checks passing, slack, clocks, DRC, LVS, routing,
-antennas, equivalence, gate-level simulation, crossings, power, IR drop and
-the lane's level among them, and leaves electrical (slew) open. The [core
-clock record](runs/core_clock.rst) gives the causes, the trials that failed
-at global route, and the runs core-g7 to core-g10 that were not
-kept. Figures
-below come from those runs and from the project's own checks on their
-hand-off views, as the run column says; the [run table](runs/runs.rst) lists
-every run that decided something.
+The lane was built from the scripts and RTL of commit 724709e (run
+lane-g3). The core was built by the flow of commit 52a1ec4 (run core-g24),
+which the flow at this commit equals, and which differs from the core-g6 flow in: two placement rows along the middle
+of each lane channel for repeaters, met1 and met3 at the kit's global-route
+reserve, a buffer in front of every SRAM data pin, lockup latches between
+the core's four region trees put beside their launching flops, synchronizer
+hops mended after placement, twin drivers on heavy tree nets before the
+branches are balanced, the lanes' view arcs taken with the 5% late derate
+when balancing, and a routing ECO in three rounds, each on the kit's
+extraction of the one before, with its detailed route in sessions of its
+own. The [repeater rows record](runs/core_channels.rst) gives the runs
+core-g11 to core-g24, their sign-off lines, causes and fixes. The flow
+times and repairs on wire parasitics fitted to the kit's extraction at each
+corner, and every SPEF it writes comes from the kit's rules of its corner;
+the [wire parasitics record](runs/wire_rc.rst) gives the probes, the fit
+and the trials. Figures below come from those runs and from the project's
+own checks on their hand-off views, as the run column says; the [run
+table](runs/runs.rst) lists every run that decided something.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | core WNS +0.074 ns in func and bist, +7.720 ns in shift; lane +0.274 ns; extracted | signoff-core-g6, signoff-lane-g3 |
-| hold at every corner | 0 ns | core +0.021 ns in func and bist, +0.015 ns in shift, both at ff; lane +0.085 ns | signoff-core-g6, signoff-lane-g3 |
-| flat timing across both levels | 0 ns | setup +0.013 ns at ss, hold +0.036 ns at ff, in every mode; kit extraction of each corner | `make flat-timing` on core-g6 |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | core WNS +0.120 ns in func and bist, +7.353 ns in shift; lane +0.274 ns; extracted | signoff-core-g24, signoff-lane-g3 |
+| hold at every corner | 0 ns | core +0.081 ns in func and bist, +0.080 ns in shift, both at ff; lane +0.085 ns | signoff-core-g24, signoff-lane-g3 |
+| flat timing across both levels | 0 ns | setup +0.050 ns at ss in func and bist, +7.293 ns in shift; hold +0.081 ns at ff in func and bist, +0.080 ns in shift; kit extraction of each corner | `make flat-timing` on core-g24 |
 | cycles per round and lane | 75 | 75 | bench workload |
 | latency, window complete to first correction | 74 cycles | 71 | bench latency |
 | memory BIST, all six macros | under 25,000 cycles | 20,508 | bench bist |
-| mutants caught | 85% of 30, 70% of 20 in control | core 90%, 100%; lane 100%, 100% | signoff-core-g6, signoff-lane-g3 |
-| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g6, signoff-lane-g3 |
+| mutants caught | 85% of 30, 70% of 20 in control | core 90%, 100%; lane 100%, 100% | signoff-core-g24, signoff-lane-g3 |
+| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g24, signoff-lane-g3 |
 | lane cells | 15,000 planned | 13,288 after routing, 14,207 synthesized, at a window of 7 | lane-g3 |
 | lane utilization | 50% at most | 40.6% with taps, tree, repair and diodes (sized for 40% by wire demand) | `make utilization-check` on lane-g3 |
-| channels between lanes | 30 um at most | 29.92 um, with no placement rows | `make utilization-check` on core-g6 |
-| core outline and aspect ratio | 1.5 at most | 2,494.12 x 2,415.36 um, 1.03 | core-g6 |
-| core's own cells | 14,000 planned | 19,201 cells by sign-off's count (buffers and ties aside); 316,576 um2 of cell area after routing | signoff-core-g6 |
-| scan chains | four per level, within 10%, 1,200 at most | lane 530, 529, 529, 529; core 613, 613, 613, 614; shifted on the final netlists | `make scan-sim` on lane-g3 and core-g6 |
-| clock insertion | 6.0 ns (2.5 ns inside a lane) | 5.781 ns at ss from clk to the latest sink; 2.34 to 3.09 ns inside the lane | `make clock-tree-check` on core-g6; lane-g3's slow view |
-| clock skew | 0.8 ns | 0.802 ns at ss, 0.267 ns at ff | `make clock-tree-check` on core-g6 |
-| port skew | 0.5 ns | core 0.243 ns at ss; lane 0.188 ns | signoff-core-g6, signoff-lane-g3 |
-| clock slew | 150 ps | clock pins at tt: lane 129.85 ps, core 74.52 ps; 4,653 tree pins over 150 ps at ss | signoff-lane-g3, signoff-core-g6, `make clock-tree-check` on core-g6 |
-| signal slew and capacitance | Liberty and 0.5 ns | core 318 slew pins over at ss, 32 at tt and 24 at ff, no capacitance pin; lane none | signoff-core-g6, signoff-lane-g3 |
-| static IR drop | 1.0% lane, 2.0% core | lane 0.012%, core 0.056% | signoff-lane-g3, signoff-core-g6 |
-| DRC, LVS, antennas | clean | clean at both levels | signoff-core-g6, signoff-lane-g3 |
+| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g24 |
+| core outline and aspect ratio | 1.5 at most | 2,494.12 x 2,415.36 um, 1.03 | core-g24 |
+| core's own cells | 14,000 planned | 19,201 cells by sign-off's count (buffers and ties aside); 303,313 um2 of cell area after routing | signoff-core-g24 |
+| scan chains | four per level, within 10%, 1,200 at most | lane 530, 529, 529, 529; core 613, 613, 613, 614 with eight lockup latches; shifted on the final netlists | `make scan-sim` on lane-g3 and core-g24 |
+| clock insertion | 6.0 ns (2.5 ns inside a lane) | 5.657 ns at ss from clk to the latest sink; 2.34 to 3.09 ns inside the lane | `make clock-tree-check` on core-g24; lane-g3's slow view |
+| clock skew | 0.8 ns | 0.682 ns at ss, 0.247 ns at ff | `make clock-tree-check` on core-g24 |
+| port skew | 0.5 ns | core 0.295 ns at ss; lane 0.188 ns | signoff-core-g24, signoff-lane-g3 |
+| clock slew | 150 ps | clock pins at tt: lane 129.85 ps, core 105.51 ps; 4,698 tree pins over 150 ps at ss | signoff-lane-g3, signoff-core-g24, `make clock-tree-check` on core-g24 |
+| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g24, signoff-lane-g3 |
+| static IR drop | 1.0% lane, 2.0% core | lane 0.012%, core 0.056% | signoff-lane-g3, signoff-core-g24 |
+| DRC, LVS, antennas | clean | clean at both levels | signoff-core-g24, signoff-lane-g3 |
 
 What is closed:
 - specification, interface, review table and reference model, with the
@@ -93,8 +88,10 @@ What is closed:
 - mutants and coverage at both levels, coverage in the landing check;
 - synthesis, floorplan, power grid, placement with scan, clock tree, global
   and detailed route, a routing ECO and GDS at both levels;
-- `signoff` in full at both levels in every mode: the lane passes, and the
-  core passes everything but slew;
+- `signoff` in full at both levels in every mode, both SIGNOFF PASS;
+- flat timing across both levels in every mode, with extracted parasitics;
+- lockup latches between the core's region trees, and clock skew within
+  0.8 ns at every corner;
 - the hand-off views of both levels, with a Liberty model and a SPEF for
   each corner;
 - the four-state reset simulation, and the scan shift simulation through the
@@ -107,13 +104,15 @@ What is closed:
   stand in the design review as rows L1 to L17.
 
 What is open is listed in the [pending list](signoff/pending) and in the
-known limitations of the specification: slew on the core's nets that cross
-the lane stack, clock skew at ss (0.802 ns), clock slew at ss on both
-levels, the lane's tree against its 2.5 ns share, lockup latches where the
-core's chains pass between its region trees, the review findings L1 (the
-lane sized for 40%, with the requirements' 50% read as an upper limit) and
-L13 (typical-only SRAM views on the half-cycle read paths), and the decode
-limitation for a data error whose partner check is misread.
+known limitations of the specification: clock slew at ss on both
+levels, the lane's tree against its 2.5 ns share, the review findings L1
+(the lane sized for 40%, with the requirements' 50% read as an upper limit)
+and L13 (typical-only SRAM views on the half-cycle read paths), and the
+decode limitation for a data error whose partner check is misread. The
+scan simulation's tracer reports a lockup latch on another clock branch
+than its launching flop as a note, not a failure; none was reported on
+core-g24. The ECO's detailed-route restart after DRT-1231 has not yet met
+that error, so it has not run.
 
 ## Use
 
