@@ -36,8 +36,9 @@ failing test; no RTL changed since.
 
 The lane was built from the scripts and RTL of commit 724709e (run
 lane-g3). The core was built by the flow of commit 52a1ec4 (run core-g24),
-which the flow at this commit equals, and which differs from the core-g6 flow in: two placement rows along the middle
-of each lane channel for repeaters, met1 and met3 at the kit's global-route
+which the flow at this commit equals, and which differs from the core-g6
+flow in: two placement rows along the middle of each lane channel for
+repeaters, met1 and met3 at the kit's global-route
 reserve, a buffer in front of every SRAM data pin, lockup latches between
 the core's four region trees put beside their launching flops, synchronizer
 hops mended after placement, twin drivers on heavy tree nets before the
