@@ -559,6 +559,42 @@ tool's own lines, the cause and the fix.
      - not run
      - not run
      - top-net slew 0.727 to 0.316 ns at ss, insertion inside the lane up to 3.059 ns (2.850); not kept
+   * - lane-t2
+     - scd_lane
+     - clock tree trial on lane-g3's placement: the tree builder's characterization slew, buffer and branching-point distances, sink clusters, repair_clock_nets
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 728 to 1,087 tree pins over 0.150 ns at ss (916 before), latest register clock at 3.339 to 5.012 ns (2.850); not kept
+   * - lane-t3
+     - scd_lane
+     - clock tree trial on lane-g3's placement: every tree net over 0.13 ns split by twins, stages and repeaters, top down
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 5 of 4,472 tree pins over 0.150 ns at ss, register clock latency 3.390 to 5.358 ns (2.850), 1,161 tree cells (352); not kept
+   * - lane-t4
+     - scd_lane
+     - clock tree trial on lane-g3's placement: upper levels of every branch rebuilt by median splits, then lane-t3's repair
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16 of 3,794 tree pins over 0.150 ns at ss, latency 3.534 to 4.158 ns; with edge_clk as built 370 over, 2.857 to 3.670 ns; not kept
+   * - lane-t5
+     - scd_lane
+     - clock tree trial on lane-g3's placement: each clock gate cloned for every quarter of the lane that holds its registers, then leaf twins or lane-t3's repair
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 403 of 3,330 tree pins over 0.150 ns at ss, latency 2.788 to 3.014 ns; with the repair 186 over, 3.051 to 3.299 ns; clock slew at ss stays open (runs record Clock slew at the slow corner); not kept
    * - core-g10
      - scd_core
      - core-g6's routed database, ECO again with the skew stages alone

@@ -30,7 +30,10 @@ checks), the core in run signoff-core-g24 (30 checks, every mode, DRC, LVS,
 antennas, slack, electrical, clocks, crossings, IR drop and the lane's level
 among them). The design is not finished: of the project's own checks,
 clock slew at ss misses on both levels, and the lane's tree takes more than
-its 2.5 ns share of the insertion. The RTL is frozen from commit 3fd2786
+its 2.5 ns share of the insertion. Five trials on the lane's tree found
+none that meets 150 ps at ss within the 6.0 ns insertion limit (the [clock
+slew record](runs/clock_slew.rst)), so that miss stays listed with its
+figure from core-g24. The RTL is frozen from commit 3fd2786
 on: since then an RTL change needs a reason from a report, a review or a
 failing test; no RTL changed since.
 
@@ -106,7 +109,8 @@ What is closed:
 
 What is open is listed in the [pending list](signoff/pending) and in the
 known limitations of the specification: clock slew at ss on both
-levels, the lane's tree against its 2.5 ns share, the review findings L1
+levels (missed after five trials), the lane's tree against its 2.5 ns
+share, the review findings L1
 (the lane sized for 40%, with the requirements' 50% read as an upper limit)
 and L13 (typical-only SRAM views on the half-cycle read paths), and the
 decode limitation for a data error whose partner check is misread. The
