@@ -18,9 +18,9 @@ writes the order of each level's chains next to its placed database
      - flops (runs lane-g3, core-g24)
    * - core 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 613, 613, 613, 614, with 2, 2, 3 and 1 lockup latches where a chain
-       passes from one region tree of ``clk`` to another or to the ``pclk``
-       branch
+     - 613, 613, 613, 614, with 2, 2, 3 and 1 lockup latches where the
+       stitch moved a chain from one region tree of ``clk`` to another or to
+       the ``pclk`` branch
    * - lane ``k``, chain ``j``
      - ``scan_in[4 + 4k + j]``, ``scan_out[4 + 4k + j]``
      - 530, 529, 529, 529 in every lane
@@ -33,8 +33,12 @@ ordered region by region. Each of the eight lockup latches
 (``scan_lockup_<chain>_<n>``, ``dlxtn``) is clocked by its launching flop's
 tree and placed beside that flop; where a chain leaves a synchronizer's
 first stage, that stage is moved in front of its second stage after
-placement. Chain 0 ends on a ``pclk`` flop of the register file
-(``u_regs/status_copy[107]_reg`` on core-g24). Shift
+placement. The chains are stitched on the first placement, and the
+timing-driven placement after it moves flops across the middle lines, so
+on core-g24 the core's chains also pass from one region tree to another 50
+times without a latch. The scan simulation's trace stops on such a pass,
+and this stays open in the pending list. Chain 0 ends on a ``pclk`` flop of
+the register file (``u_regs/status_copy[107]_reg`` on core-g24). Shift
 runs at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. In test mode the
 reset synchronizers pass their pins through and the APB domain runs on
 ``clk``, so the tester holds ``rst_n`` and ``presetn`` high and drives one

@@ -181,7 +181,9 @@ layout. These checks of our own cover what it does not measure:
      - a walking one and random bits pass through each of the lane's and the
        core's own four chains in exactly the traced number of cycles, on the
        netlists of the final databases (``SCAN_SOURCE=4_place`` takes the
-       placed ones, as CI does)
+       placed ones, as CI does); the trace fails where a core chain passes
+       from one region tree to another without a lockup latch, or where a
+       lockup latch is not clocked by its launching flop's tree
    * - floorplan and scan rules
      - ``check-floorplan``, ``check-floorplan-lane``
      - utilization, channels, keep-outs, pin sides, macro orientation,

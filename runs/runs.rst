@@ -802,4 +802,49 @@ tool's own lines, the cause and the fix.
      - +0.080 (ff)
      - not applicable
      - DRC, LVS, routing and antennas pass
-     - SIGNOFF PASS, 30 checks; port skew 0.295 ns, clock pins 105.5 ps at tt, IR drop 0.056%, coverage 100% of lines and 99.7% of branches, mutants 90% and 100%; flat timing: setup +0.050 ns at ss, hold +0.080 ns at ff, in every mode; flat clock check: insertion 5.657 ns, skew 0.682 ns at ss (pass), 4,698 tree pins over 150 ps at ss (fail); scan simulation and utilization checks pass; kept
+     - SIGNOFF PASS, 30 checks; port skew 0.295 ns, clock pins 105.5 ps at tt, IR drop 0.056%, coverage 100% of lines and 99.7% of branches, mutants 90% and 100%; flat timing: setup +0.050 ns at ss, hold +0.080 ns at ff, in every mode; flat clock check: insertion 5.657 ns, skew 0.682 ns at ss (pass), 4,698 tree pins over 150 ps at ss (fail); scan simulation and utilization checks pass; the stricter chain trace finds 50 passes between region trees without a lockup latch (runs record Lockup latches between the core's region trees); kept
+   * - core-g25
+     - scd_core
+     - core-g24 with a lockup latch added by the tree stage wherever a chain changes quarter (50), clocked by its region tree, then by its launching flop's leaf
+     - -0.180 (tree stage)
+     - -0.636
+     - -0.155 (tree stage)
+     - 282, then 293 after 100 extra iterations (GRT-0116)
+     - not run
+     - failed at global route, both times; not kept
+   * - core-g26
+     - scd_core
+     - chains stitched after the timing-driven placement, the tree stage's latches for what legalization moved (10), GDS
+     - -0.200 (global route)
+     - -0.607
+     - +0.053 (global route)
+     - 0 after 5 extra iterations
+     - 0
+     - 18 lockup latches; flat timing +0.128 ns setup at ss, +0.082 ns hold at ff; flat clock check: insertion 5.667 ns, skew 0.665 ns at ss; scan simulation passes with the stricter trace; not kept
+   * - signoff-core-g26
+     - scd_core
+     - ``signoff run --record`` in full on core-g26
+     - +0.188 (extracted; +7.353 in shift)
+     - 0
+     - +0.078 (shift at ff)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF FAIL: crossings (the entry for chain 0's pclk end matched nothing, as the chain now ends in the clk domain), electrical (three pins of a tree twin's 443 um net at 0.55 ns at ss, limit 0.5), clocks (u_mask_store/u_bank2/rdata0_q[27]_reg/CLK at 152.32 ps at tt, 0.232 ns at ss); port skew 0.429 ns, 301,552 um2 of cells, 2,208 mm of wire (2,256 on core-g24); not kept
+   * - core-g27
+     - scd_core
+     - core-g26 with the ECO's clock leaf split from 0.22 ns at ss and a clkbuf_16 on a row halfway along a tree net with one load over the slew limit
+     - not read
+     - not read
+     - not read
+     - 0 after 5 extra iterations
+     - 0
+     - flat clock check: insertion 6.380 ns, skew 1.379 ns at ss (fail), as the repeater's row lay off the path round an SRAM; not kept
+   * - signoff-core-g27
+     - scd_core
+     - ``signoff run`` on core-g27, stopped once its slack and electrical checks had failed
+     - not read
+     - not read
+     - -0.025 (func at ff, u_round_buffer/u_high/rdata1_q[20]_reg/Q to rdata1_q[17]_reg/SCD)
+     - not applicable
+     - not run
+     - FAIL: slack (that hold path at ff and tt), electrical (the twin's diodes at 0.559 ns at ss); the flow stays core-g24's (runs record Lockup latches between the core's region trees); not kept

@@ -104,6 +104,15 @@ proc clock_branch {inst} {
   return ""
 }
 
+proc is_region {branch} {
+  regexp {^clk_core_(west|east)_(south|north)$} $branch
+}
+
+# A case that changes the chains themselves is applied before the trace.
+if {[info exists ::env(SIM_TRACE_CASE)] && $::env(SIM_TRACE_CASE) ne ""} {
+  source $::env(SIM_TRACE_CASE)
+}
+
 # TRACE
 # Walks chain from scan_in[chain] to scan_out[chain]. A negative-edge flop
 # stops the trace, because the bench counts one rising edge a stage.
@@ -117,6 +126,7 @@ proc trace_chain {chain} {
   set inverted 0
   set flops {}
   set latches 0
+  set latched 0
   set launch_clock ""
   set seen [dict create]
   while {1} {
@@ -140,9 +150,11 @@ proc trace_chain {chain} {
     }
     dict set seen [$object getName] 1
     if {$kind eq "latch"} {
-      if {[clock_branch $object] ne $launch_clock} {
-        puts "scan: chain $chain lockup latch [$object getName] is not gated by the launching branch"
+      set branch [clock_branch $object]
+      if {$branch ne $launch_clock} {
+        error "chain $chain: lockup latch [$object getName] is clocked by $branch, not by $launch_clock of the flop before it"
       }
+      set latched 1
       incr latches
       set net [output_net $object Q]
       continue
@@ -151,8 +163,17 @@ proc trace_chain {chain} {
     if {[$master findMTerm CLK] eq "NULL"} {
       error "chain $chain: [$object getName] ([$master getName]) has no rising-edge clock"
     }
+    # A chain that leaves one of the core's region trees needs a lockup
+    # latch on the way, since the trees are balanced only to within the
+    # skew. The lane's gated branches all start at one cluster of gates.
+    set branch [clock_branch $object]
+    if {[llength $flops] && $branch ne $launch_clock && !$latched
+          && ([is_region $branch] || [is_region $launch_clock])} {
+      error "chain $chain passes from $launch_clock at [[lindex $flops end] getName] to $branch at [$object getName] without a lockup latch"
+    }
+    set latched 0
     lappend flops $object
-    set launch_clock [clock_branch $object]
+    set launch_clock $branch
     set net [output_net $object Q]
     if {$net eq "NULL"} {
       set net [output_net $object Q_N]

@@ -136,6 +136,28 @@ endef
 scan_case_database_scd_lane = $(LANE_BUILD)/4_place.odb
 scan_case_database_scd_core = $(CORE_BUILD)/4_place.odb
 
-scan-sim-test: $(scan_case_database_scd_lane) $(scan_case_database_scd_core)
+# A trace case edits the database before the chains are traced, and the
+# trace itself must fail. It needs the core's region trees, so it runs on the
+# core's final database, and only once the intact chains of that database
+# have traced cleanly, or a case would pass on the database's own fault.
+scan_trace_database = $(CORE_BUILD)/6_final.odb
+
+# $(call scan_trace_case,CASE,MESSAGE)
+define scan_trace_case
+rm -rf $(SCAN_TEST)/$(1) && mkdir -p $(SCAN_TEST)/$(1)
+if env SIM_DATABASE=$(scan_trace_database) SIM_NETLIST=$(SCAN_TEST)/$(1)/scd_core.v \
+    SIM_CHAINS=$(SCAN_TEST)/$(1)/scd_core_chains.txt SIM_CHAINS_TRACED=4 \
+    $(call scan_environment_scd_core,$(SCAN_TEST)/$(1)) SIM_TRACE_CASE=$(SIM_CASES)/$(1).tcl \
+    $(OPENROAD) -exit -no_init scripts/sim/scan_netlist.tcl >$(SCAN_TEST)/$(1)/trace.log 2>&1; then \
+  echo "$(SCAN_TEST)/$(1)/trace.log: the bad input passed" >&2; exit 1; fi; \
+grep -Eq '$(2)' $(SCAN_TEST)/$(1)/trace.log \
+  || { cat $(SCAN_TEST)/$(1)/trace.log; echo "$(SCAN_TEST)/$(1)/trace.log: did not fail with '$(2)'" >&2; exit 1; }; \
+echo "$(SCAN_TEST)/$(1)/trace.log: fails as it must ($(2))"
+endef
+
+scan-sim-test: $(scan_case_database_scd_lane) $(scan_case_database_scd_core) $(scan_trace_database) \
+  $(SCAN_BUILD)/scd_core.v
 	$(call scan_case,scan_open_input,scd_lane,chain 1 FAIL.*measured -1 cycles)
 	$(call scan_case,scan_skip_flop,scd_core,chain 2 FAIL)
+	$(call scan_trace_case,scan_lockup_missing,without a lockup latch)
+	$(call scan_trace_case,scan_lockup_wrong_tree,lockup latch .* is clocked by)

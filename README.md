@@ -29,8 +29,9 @@ Both levels end **SIGNOFF PASS**: the lane in run signoff-lane-g3 (27
 checks), the core in run signoff-core-g24 (30 checks, every mode, DRC, LVS,
 antennas, slack, electrical, clocks, crossings, IR drop and the lane's level
 among them). The design is not finished: of the project's own checks,
-clock slew at ss misses on both levels, and the lane's tree takes more than
-its 2.5 ns share of the insertion. Five trials on the lane's tree found
+clock slew at ss misses on both levels, the core's scan chains change
+region tree 50 times without a lockup latch, and the lane's tree takes
+more than its 2.5 ns share of the insertion. Five trials on the lane's tree found
 none that meets 150 ps at ss within the 6.0 ns insertion limit (the [clock
 slew record](runs/clock_slew.rst)), so that miss stays listed with its
 figure from core-g24. The RTL is frozen from commit 3fd2786
@@ -72,7 +73,7 @@ table](runs/runs.rst) lists every run that decided something.
 | channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g24 |
 | core outline and aspect ratio | 1.5 at most | 2,494.12 x 2,415.36 um, 1.03 | core-g24 |
 | core's own cells | 14,000 planned | 19,201 cells by sign-off's count (buffers and ties aside); 303,313 um2 of cell area after routing | signoff-core-g24 |
-| scan chains | four per level, within 10%, 1,200 at most | lane 530, 529, 529, 529; core 613, 613, 613, 614 with eight lockup latches; shifted on the final netlists | `make scan-sim` on lane-g3 and core-g24 |
+| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 613, 613, 614 with eight lockup latches, and 50 changes of region tree without one, so the core's trace fails | `make scan-sim` on lane-g3 and core-g24 |
 | clock insertion | 6.0 ns (2.5 ns inside a lane) | 5.657 ns at ss from clk to the latest sink; 2.34 to 3.09 ns inside the lane | `make clock-tree-check` on core-g24; lane-g3's slow view |
 | clock skew | 0.8 ns | 0.682 ns at ss, 0.247 ns at ff | `make clock-tree-check` on core-g24 |
 | port skew | 0.5 ns | core 0.295 ns at ss; lane 0.188 ns | signoff-core-g24, signoff-lane-g3 |
@@ -94,12 +95,11 @@ What is closed:
   and detailed route, a routing ECO and GDS at both levels;
 - `signoff` in full at both levels in every mode, both SIGNOFF PASS;
 - flat timing across both levels in every mode, with extracted parasitics;
-- lockup latches between the core's region trees, and clock skew within
-  0.8 ns at every corner;
+- clock skew within 0.8 ns at every corner;
 - the hand-off views of both levels, with a Liberty model and a SPEF for
   each corner;
 - the four-state reset simulation, and the scan shift simulation through the
-  lane's and the core's own chains on the final netlists;
+  lane's chains on the final netlist;
 - the project's own checks (flat timing across both levels, clock
   insertion, skew and slew, lane utilization and channels), each seen to
   fail on its bad input in `make checks-test`, run on the final layouts;
@@ -114,10 +114,14 @@ share, the review findings L1
 (the lane sized for 40%, with the requirements' 50% read as an upper limit)
 and L13 (typical-only SRAM views on the half-cycle read paths), and the
 decode limitation for a data error whose partner check is misread. The
-scan simulation's tracer reports a lockup latch on another clock branch
-than its launching flop as a note, not a failure; none was reported on
-core-g24. The ECO's detailed-route restart after DRT-1231 has not yet met
-that error, so it has not run.
+scan simulation's trace now stops where a core chain passes from one
+region tree to another without a lockup latch: core-g24 has 50 such
+passes, because placement moves flops after the chains are stitched, so
+the core's shift simulation does not run, while sign-off's shift timing
+passes. Stitching after the timing-driven placement fixed the chains but
+not yet the rest of that layout (the [lockup record](runs/scan_lockup.rst)).
+The ECO's detailed-route restart after DRT-1231 has not yet met that
+error, so it has not run.
 
 ## Use
 
