@@ -526,8 +526,11 @@ Scan
 Every flop is a scan flop. Each lane is stitched as four chains, the core's
 own logic as four. Chain lengths are balanced within 10% among each level's
 own four chains, and none is longer than 1,200 flops. Chains are stitched by
-location after placement, with a lockup latch wherever a chain changes clock
-branch, and no chain ends on a synchronizer's first stage. Chains 0 to 3 use
+location after the timing-driven placement, with a lockup latch wherever a
+chain changes clock branch (a region tree of ``clk`` too, see the clock
+tree below). No chain ends on a synchronizer's first stage, and no core
+chain ends on a ``pclk`` flop, since ``scan_out`` is timed against
+``clk``. Chains 0 to 3 use
 ``scan_in[3:0]`` and ``scan_out[3:0]`` of the core, and chain ``4 + 4k + j``
 is chain ``j`` of lane ``k``.
 
@@ -597,7 +600,13 @@ One buffer at the ``clk`` pin feeds every branch of the core:
 - four trees for the core's flops, one for each quarter that the lane
   stack's middle lines cut the core into. One tree over both columns put
   its upper buffers over the lanes, and one tree for each column left its
-  far end 1 ns after its near end.
+  far end 1 ns after its near end;
+- one tree more for each gap between two SRAMs stacked in a column (four:
+  one between the round-buffer macros, three between the mask-store
+  macros), which hold the read capture registers of the facing ports. Each
+  is entered by a trunk from the gap's open end. A quarter's tree reached
+  these registers round an SRAM, on up to 1 mm of wire, and they were the
+  core's latest clock pins (core-g26).
 
 Inside the lane, one buffer at the clock pin drives a trunk to the clock
 gates in the middle of the lane and to the free-running registers, and each

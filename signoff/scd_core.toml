@@ -83,9 +83,8 @@ reason = "scan chains are stitched by location after placement"
 # STRUCTURE
 [[allow]]
 what = "latch"
-names = ["scan_lockup_0_1", "scan_lockup_0_2", "scan_lockup_1_3", "scan_lockup_1_4", "scan_lockup_2_5", "scan_lockup_2_6",
-         "scan_lockup_2_7", "scan_lockup_3_8"]
-reason = "lockup latches where a core chain passes from one clock branch to another (between the four region trees of clk, and between clk and pclk), as the scan description lists them"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a core chain passes from one clock branch to another (between the region trees of clk, one for each quarter of the core and one for each gap between stacked SRAMs, and between clk and pclk), as the scan description lists them"
 
 [[allow]]
 what = "unread_input"
@@ -129,9 +128,3 @@ scheme = "static"
 from = ["u_lane*.msk_data[125]", "u_lane*.msk_data[126]", "u_lane*.msk_data[127]"]
 reason = "the top three bits of every lane's mask word are tied low inside the lane, so they have no clock"
 
-[[crossing]]
-scheme = "other"
-from = ["u_regs.status_copy[*]_reg"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "the last flop of core chain 0 sits in the pclk domain (which one follows from the placement that orders the chains); scan_out is read only in shift, where test mode runs that domain on clk"

@@ -235,24 +235,17 @@ set root [get_full_name [insert_buffer -net clk -buffer_cell $tree_cell -locatio
 # column still spread its flops over 1.05 ns at ss on the fitted wire model,
 # the far end of each column last (core-cts-x1: 4.89 to 5.95 ns), so each
 # column is split again at the middle of the stack's height, and each of the
-# four regions gets a tree of its own. The balancing below brings them to one
+# four quarters gets a tree of its own, as does each gap between two stacked
+# SRAMs (regions.tcl). The balancing below brings them to one
 # target. Only clkbuf_16 is a tree buffer, so the tree builder leaves the
 # clkbuf_8 at the head of each tree in place. The heads are fixed while the
 # trees are built, because the tree builder would otherwise move them to the
 # middle of their sinks.
-set lane_xs {}
-set lane_ys {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "scd_lane"} {
-        set box [$inst getBBox]
-        lappend lane_xs [microns [$box xMin]] [microns [$box xMax]]
-        lappend lane_ys [microns [$box yMin]] [microns [$box yMax]]
-    }
-}
-set stack_x [expr {([tcl::mathfunc::min {*}$lane_xs] + [tcl::mathfunc::max {*}$lane_xs]) / 2}]
-set stack_y [expr {([tcl::mathfunc::min {*}$lane_ys] + [tcl::mathfunc::max {*}$lane_ys]) / 2}]
+source flow/scd_core/regions.tcl
+puts "cts: [scd_region_setup] gaps between stacked SRAMs get trees of their own"
+
 # A scan lockup latch must open on the launching flop's tree, wherever it
-# was placed, so it takes that flop's quarter. Its D pin is reached through
+# was placed, so it takes that flop's region. Its D pin is reached through
 # any buffers that placement repair put on the scan net.
 proc launching_clock_pin {latch} {
     set pin [get_pins [get_full_name $latch]/D]
@@ -277,10 +270,90 @@ proc region_of {pin} {
     if {[string match sky130_fd_sc_hd__dlxtn_* [get_property $cell ref_name]]} {
         set pin [launching_clock_pin $cell]
     }
-    lassign [location $pin] x y
-    return [expr {$x < $::stack_x ? "west" : "east"}]_[expr {$y < $::stack_y ? "south" : "north"}]
+    return [scd_region_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
 }
-set regions {west_south west_north east_south east_north}
+set regions [scd_regions]
+
+# LOCKUP LATCHES AFTER PLACEMENT
+# Legalization moves some flops across the edge of a region after the
+# chains are stitched, and a chain then passes from one region's tree to
+# another without a lockup latch. Each such step gets a latch here, placed
+# on its launching flop. It joins that flop's leaf once the trees are built,
+# so that the trees stay as the tree builder made them.
+# The chain elements that a scan net feeds through repeaters: a flop by its
+# SCD pin, a lockup latch by its D pin.
+proc chain_next {net {depth 0}} {
+    if {$net eq "NULL" || $depth > 20} {
+        return {}
+    }
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" || ($pin eq "D" && [string match sky130_fd_sc_hd__dlxtn_* $master])} {
+            lappend found $iterm
+        } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend found {*}[chain_next [$output getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set root_net [[[sta::sta_to_db_inst [get_cells $root]] findITerm X] getNet]
+set latch_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
+set latch_index 0
+foreach inst [$block getInsts] {
+    if {[regexp {^scan_lockup_[0-9]+_([0-9]+)$} [$inst getName] -> index]} {
+        set latch_index [expr {max($latch_index, $index)}]
+    }
+}
+set added_latches 0
+set late_latches {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set previous NULL
+    for {set step 0} {$step < 100000} {incr step} {
+        set found [chain_next $net]
+        if {[llength $found] != 1} break
+        set iterm [lindex $found 0]
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D"} {
+            set previous NULL
+            set net [[$inst findITerm Q] getNet]
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$previous ne "NULL" && $clock ne "NULL" && [$clock getNet] eq $root_net \
+                && [[$previous findITerm CLK] getNet] eq $root_net \
+                && [scd_region_of $previous] ne [scd_region_of $inst]} {
+            set feed [$iterm getNet]
+            set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_[incr latch_index]]
+            $latch setLocation {*}[$previous getLocation]
+            $latch setPlacementStatus PLACED
+            set latched [odb::dbNet_create $block scan_lockup_net_${chain}_$latch_index]
+            [$latch findITerm D] connect $feed
+            [$latch findITerm Q] connect $latched
+            lappend late_latches [list $latch $previous]
+            $iterm disconnect
+            $iterm connect $latched
+            incr added_latches
+        }
+        set previous $inst
+        set output [$inst findITerm Q]
+        if {[$output getNet] eq "NULL"} {
+            set output [$inst findITerm Q_N]
+        }
+        set net [$output getNet]
+    }
+}
+global_connect
+puts "cts: $added_latches lockup latches added where a chain changes region"
 
 set flops [get_pins -of_objects [get_nets -of_objects [get_pins $root/X]] -filter "direction == input"]
 set region_flops [dict create]
@@ -336,6 +409,11 @@ dict for {region head} $core_roots {
     set tops [get_pins -of_objects [get_nets -of_objects [get_pins $head/X]] -filter "direction == input"]
     set tree_top [middle [lmap pin $tops { location $pin }]]
     clock_route clk_core_${region}_trunk $tops $root_point $tree_top
+}
+
+foreach pair $late_latches {
+    lassign $pair latch flop
+    [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
 }
 
 # LEAVES

@@ -216,11 +216,12 @@ foreach name [violator_drivers] {
 
 # Sign-off holds clock pins to 150 ps at tt, and on signoff-core-g13 two
 # flops that the tree stage had moved to a leaf 198 um away read 172 ps. A
-# leaf whose flops see more than 0.24 ns at ss, about 150 ps at tt, is split
-# the same way.
+# leaf whose flops see more than 0.22 ns at ss is split the same way. The
+# ratio of the two corners is about 1.5: a flop at 0.232 ns at ss read
+# 152 ps at tt on signoff-core-g26.
 foreach pin [all_registers -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "scd_lane"} continue
-    if {[get_property $pin slew_max] <= 0.24} continue
+    if {[get_property $pin slew_max] <= 0.22} continue
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set cell [get_cells -of_objects $driver]

@@ -40,11 +40,14 @@ source $build/pin_constraints.tcl
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 0.68
 
 # SCAN CHAINS
-# Chains are stitched on the first placement, so that timing-driven placement
-# and repair see the scan nets.
-stitch_scan_chains
+# Chains are stitched once the timing-driven placement has moved the flops.
+# Stitched on the first placement (up to core-g24), they were ordered by
+# quarters that the flops then left, and a chain passed from one region tree
+# to another 50 times without a lockup latch, on long scan nets through the
+# lane channels.
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
     -pad_left 1 -pad_right 1
+stitch_scan_chains
 puts "scan: [mend_sync_hops] synchronizer hops mended"
 
 # LOCKUP LATCHES

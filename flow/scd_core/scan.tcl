@@ -95,13 +95,34 @@ proc port_net {name} {
     return $net
 }
 
+# Whether a net reaches another through buffers that placement added.
+proc reaches {from to} {
+    set net $to
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        if {$net eq $from} {
+            return 1
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # Drive a scan output port from net. The port buffer that synthesis left on
 # the tied-low output is reused, and a tie cell left driving nothing is removed.
 # A lane output that the RTL already wires to its port stays as it is.
 proc drive_port {name net} {
     set block [ord::get_db_block]
     set port [port_net $name]
-    if {$net eq $port} {
+    if {[reaches $net $port]} {
         return
     }
     set buffer ""
@@ -124,11 +145,21 @@ proc drive_port {name net} {
     set input [$buffer findITerm A]
     set old [$input getNet]
     $input connect $net
-    if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
-        set tie [lindex [$old getITerms] 0]
-        $tie disconnect
-        remove_idle_tie [$tie getInst]
+
+    # What drove the port before, a tie cell and any buffers that placement
+    # put after it, now drives nothing and goes.
+    while {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+        set driver [[lindex [$old getITerms] 0] getInst]
+        set next NULL
+        if {[regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]]} {
+            set next [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+        } else {
+            [lindex [$old getITerms] 0] disconnect
+            remove_idle_tie $driver
+        }
         odb::dbNet_destroy $old
+        set old $next
     }
 }
 
@@ -164,32 +195,17 @@ proc nearest {point members} {
 }
 
 # CLOCK BRANCHES
-# The clock tree stage splits the flops on the clk port's net into four
-# trees, one for each quarter that the lane stack's middle lines cut the core
-# into. A flop's branch is its clock net, and on the clk net its quarter too.
-proc stack_middle {} {
-    set xs {}
-    set ys {}
-    foreach lane [lane_instances] {
-        set box [$lane getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    if {![llength $xs]} {
-        error "scan: no lane placed, so the clock regions are unknown"
-    }
-    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-                 [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-}
+# The clock tree stage splits the flops on the clk port's net into region
+# trees (regions.tcl). A flop's branch is its clock net, and on the clk net
+# its region too.
+source flow/scd_core/regions.tcl
 
 proc clock_branch {flop} {
     set net [clock_net $flop]
     if {$net ne [[[ord::get_db_block] findBTerm clk] getNet]} {
         return [$net getName]
     }
-    lassign $::stack_middle middle_x middle_y
-    lassign [center $flop] x y
-    return [$net getName]/[expr {$x < $middle_x ? "west" : "east"}]_[expr {$y < $middle_y ? "south" : "north"}]
+    return [$net getName]/[scd_region_of $flop]
 }
 
 # Order one chain from its scan input: clock branch by branch, each branch
@@ -250,11 +266,11 @@ proc is_sync_first_stage {flop} {
 # The core's flops go to chains 0 to 3 in four strips of equal count from
 # west to east. A lockup latch, clocked by the launching branch and placed on
 # its flop, is put wherever a chain moves to another clock branch, between
-# two quarters' trees too. Chain 4 + 4k + j passes straight through chain j
+# two regions' trees too. Chain 4 + 4k + j passes straight through chain j
 # of lane k.
 proc stitch_scan_chains {} {
     set block [ord::get_db_block]
-    set ::stack_middle [stack_middle]
+    scd_region_setup
     set latch_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
     set flops [lsort -integer -index 0 [lmap flop [scan_flops] {list [lindex [center $flop] 0] $flop}]]
     set flops [lmap entry $flops {lindex $entry 1}]
@@ -266,11 +282,23 @@ proc stitch_scan_chains {} {
         set last [expr {($chain + 1) * $total / $::scan_chains - 1}]
         set order [order_chain [center [$block findBTerm scan_in\[$chain\]]] [lrange $flops $first $last]]
 
-        # A chain must not end on a synchronizer's first stage.
-        set index [llength $order]
-        while {[is_sync_first_stage [lindex $order end]] && [incr index -1] > 0} {
-            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        # A chain must not end on a synchronizer's first stage, nor on a flop
+        # of another clock than clk: scan_out is timed against clk, so in
+        # functional mode such an end is a crossing. On core-g26 chain 0
+        # ended in the register file. The last flop that may end it moves to
+        # the end.
+        set end_index -1
+        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+            set flop [lindex $order $index]
+            if {![is_sync_first_stage $flop] && [clock_net $flop] eq [[$block findBTerm clk] getNet]} {
+                set end_index $index
+                break
+            }
         }
+        if {$end_index < 0} {
+            error "scan: chain $chain has no flop on clk that may end it"
+        }
+        set order [concat [lreplace $order $end_index $end_index] [list [lindex $order $end_index]]]
 
         set net [port_net scan_in\[$chain\]]
         set branch ""
@@ -301,7 +329,7 @@ proc stitch_scan_chains {} {
         for {set bit 0} {$bit < 4} {incr bit} {
             set chain [expr {4 + 4 * $index + $bit}]
             set input [[$lane findITerm scan_in\[$bit\]] getNet]
-            if {$input ne [port_net scan_in\[$chain\]]} {
+            if {![reaches [port_net scan_in\[$chain\]] $input]} {
                 error "scan_in\[$chain\] does not reach [$lane getName]/scan_in\[$bit\]"
             }
             drive_port scan_out\[$chain\] [output_net $lane scan_out\[$bit\] lane_scan_out_$chain]

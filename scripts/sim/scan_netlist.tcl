@@ -76,8 +76,9 @@ proc clock_net {inst} {
   return ""
 }
 
-# The clock branch of a flop or latch: the core's clk tree is split into four
-# region trees (nets named clk_core_<side>_<half>), so the branch is the
+# The clock branch of a flop or latch: the core's clk tree is split into
+# region trees, one for each quarter (nets named clk_core_<side>_<half>) and
+# one for each gap between stacked SRAMs (clk_core_gap_<letter>), so the branch is the
 # region whose tree its clock pin hangs on, found by walking back through
 # the tree's buffers and inverters. Elsewhere it is the net at the root.
 proc clock_branch {inst} {
@@ -87,7 +88,7 @@ proc clock_branch {inst} {
     if {$net ne "NULL"} break
   }
   for {set depth 0} {$net ne "NULL" && $depth < 60} {incr depth} {
-    if {[regexp {clk_core_(west|east)_(south|north)} [$net getName] region]} {
+    if {[regexp {clk_core_((west|east)_(south|north)|gap_[a-z])} [$net getName] region]} {
       return $region
     }
     set driver NULL
@@ -105,7 +106,7 @@ proc clock_branch {inst} {
 }
 
 proc is_region {branch} {
-  regexp {^clk_core_(west|east)_(south|north)$} $branch
+  regexp {^clk_core_((west|east)_(south|north)|gap_[a-z])$} $branch
 }
 
 # A case that changes the chains themselves is applied before the trace.
