@@ -15,34 +15,34 @@ writes the order of each level's chains next to its placed database
 
    * - chains
      - ports of ``scd_core``
-     - flops (runs lane-g3, core-g24)
+     - flops (runs lane-g3, core-g28)
    * - core 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 613, 613, 613, 614, with 2, 2, 3 and 1 lockup latches where the
-       stitch moved a chain from one region tree of ``clk`` to another or to
-       the ``pclk`` branch
+     - 613, 613, 613, 614, with 4, 3, 3 and 4 lockup latches where a chain
+       passes from one region tree of ``clk`` to another or to the ``pclk``
+       branch
    * - lane ``k``, chain ``j``
      - ``scan_in[4 + 4k + j]``, ``scan_out[4 + 4k + j]``
      - 530, 529, 529, 529 in every lane
 
 Chains are balanced within 10% among each level's own four, none is longer
 than 1,200 flops, and no chain ends on a synchronizer's first stage. The
-core's clock splits into four region trees, one for each quarter that the
-middle lines of the lane stack cut the core into, and the core's chains are
-ordered region by region. Each of the eight lockup latches
-(``scan_lockup_<chain>_<n>``, ``dlxtn``) is clocked by its launching flop's
-tree and placed beside that flop; where a chain leaves a synchronizer's
-first stage, that stage is moved in front of its second stage after
-placement. The chains are stitched on the first placement, and the
-timing-driven placement after it moves flops across the middle lines, so
-on core-g24 the core's chains also pass from one region tree to another 50
-times without a latch. The scan simulation's trace stops on such a pass,
-and this stays open in the pending list. Chain 0 ends on a ``pclk`` flop of
-the register file (``u_regs/status_copy[107]_reg`` on core-g24). Shift
-runs at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. In test mode the
-reset synchronizers pass their pins through and the APB domain runs on
-``clk``, so the tester holds ``rst_n`` and ``presetn`` high and drives one
-clock. Capture uses ``scan_en`` = 0 with ``test_mode`` still 1.
+core's clock splits into eight region trees, one for each quarter that the
+middle lines of the lane stack cut the core into and one for each gap
+between two stacked SRAMs, and the core's chains are ordered region by
+region. The chains are stitched after the timing-driven placement. Each
+lockup latch (``scan_lockup_<chain>_<n>``, ``dlxtn``) is clocked by its
+launching flop's tree and placed beside that flop. The stitch puts in 13
+of them on core-g28, and the tree stage one more where legalization moved
+a flop into another region. Where a chain leaves a synchronizer's first
+stage, that stage is moved in front of its second stage after placement.
+Every core chain ends on a ``clk`` flop, because ``scan_out`` is timed
+against ``clk``.
+
+Shift runs at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. In test
+mode the reset synchronizers pass their pins through and the APB domain
+runs on ``clk``, so the tester holds ``rst_n`` and ``presetn`` high and
+drives one clock. Capture uses ``scan_en`` = 0 with ``test_mode`` still 1.
 
 Memory BIST
 -----------

@@ -52,7 +52,7 @@ branch at most that far apart.
 Trials
 ------
 
-Four kinds of change were tried on lane-g3's placement, at the tree stage
+Five kinds of change were tried on lane-g3's placement, at the tree stage
 alone, with the lane's own tree script up to and including its branch
 balancing. The figures are the estimate at ss (placement parasitics), for
 the 2,854 or more tree pins of the lane and for the register clock pins'
@@ -86,6 +86,20 @@ about 1.2 times the estimated slew on the top nets.
   quarter's gates hang on a buffer of their own behind a buffer at the
   middle. The tree builder then builds a tree for each quarter, and
   lane-g3's leaf twins, or lane-t3's repair, end it.
+- lane-t6: the clones of lane-t5 with a tree built for slew below each.
+  The lane is cut into eighths (four by two) and each gate gets a clone in
+  every eighth that holds its registers. Each clone drives exactly one
+  clkbuf_16 beside it, and under that buffer our own script builds
+  clkbuf_16 levels where no buffer drives more than 75 fF (pins, and the
+  wire estimated from the span of its loads plus 10 um for each clkbuf_16
+  load) and no segment is longer than 250 um. The ungated part from the
+  clock pin to the clones is a shortest-path tree with buffers added from
+  the far end up to the same budget. The lane's balancing then evens out
+  the branches. The tree builder is not used. Twelve variants were run.
+  With quarters in place of eighths the edge and defect clocks needed
+  three to four levels below their buffer, and the latest register came
+  0.5 to 0.9 ns later. A budget of 80 fF left 12 pins over for no gain in
+  latency.
 
 .. list-table:: lane-g3's placement at ss, tree stage estimate
    :header-rows: 1
@@ -130,14 +144,23 @@ about 1.2 times the estimated slew on the top nets.
      - 186 of 3,638
      - 3.051 to 3.299
      - 698
+   * - lane-t6, gates cloned per eighth, each clone on one buffer
+     - 0 of 4,286
+     - 3.080 to 3.294
+     - 980 and 89 gate clones
 
 The trees that leave fewer than 20 pins over add 1.3 to 2.5 ns to the
-lane's latest register. The clones come closest: they take the worst pin
-from 0.727 to 0.500 ns and the count from 916 to 403 for 0.16 ns, and with
-the repair to 186 for 0.45 ns, where the gates' own edge and the buffers
-between the middle and the quarters stay over. The core's share, about
-2.6 ns from the clock port to the lane's clock pin on core-g24, has 498 pins
-over as well, and its trunks cross up to 2 mm of the core.
+lane's latest register, except lane-t6, which meets 150 ps at every one of
+its pins (worst 0.143 ns) for 0.44 ns over lane-g3's latest register. Its
+latest register passes the root buffer, three ungated stages, balancing
+stages, the gate (0.33 ns), the gate's buffer and one level, at 0.27 to
+0.33 ns a clkbuf_16 stage with the 5% late derate. lane-t5's clones take
+the worst pin from 0.727 to 0.500 ns and the count from 916 to 403 for
+0.16 ns, and with the repair to 186 for 0.45 ns, where the gates' own edge
+and the buffers between the middle and the quarters stay over. The core's
+share, about 2.6 ns from the clock port to the lane's clock pin on
+core-g24, has 498 pins over as well, and its trunks cross up to 2 mm of
+the core.
 
 Why the two limits collide
 --------------------------
@@ -148,19 +171,24 @@ the lane's clock pin, 400 um to the gates in the middle of the lane and
 0.25 to 0.32 ns a clkbuf_16 stage at ss, that is about 12 stages, 3.6 ns,
 before the clock gate (0.35 to 0.40 ns), the fan-out levels of the gated
 trees and the balancing stages that bring the fifteen branches of a lane
-and the four region trees of the core to one latency. The trees of core-g24
+and the region trees of the core to one latency. The trees of core-g24
 reach 5.657 ns with fewer, slower stages. None of the trials found a lane
-tree that meets 150 ps at ss without taking the flat insertion over 6.0 ns,
-so the flow keeps lane-g3's tree and core-g24's, and the clock slew at ss
-stays open with its figure from core-g24.
+tree that meets 150 ps at ss and leaves the flat insertion within 6.0 ns
+by our estimate, so the flow keeps lane-g3's tree, and the clock slew at
+ss stays open. core-g28, whose core trees differ from core-g24's only in
+the four SRAM gaps, reads 4,674 tree pins over at ss and the same 5.657 ns.
 
 Open
 ----
 
-- The clones of lane-t5 with a tree built for slew below each of them, and
-  a gate that drives only one buffer, are the most promising next step.
-  They change the lane's netlist (sign-off's equivalence proves clock gates
-  as enables) and need the review that such changes get, and the core's
-  trees need the same work for their 498 pins.
-- The trials ran at the tree stage only. Their repair and rebuild scripts
-  were not taken into the flow and are not kept, and no trial was routed.
+- lane-t6 meets the limit inside the lane at the tree stage. Added to
+  core-g28's 5.657 ns, its 0.44 ns would take the flat insertion to about
+  6.1 ns, over the 6.0 ns limit; that sum mixes estimated and extracted
+  parasitics and was not measured. To take it up, the core's share (about
+  2.6 ns to the lane's clock pin) must give back about 0.1 ns, and the
+  core's own trees need the same work for their 498 pins (4,674 tree pins
+  of both levels over 150 ps at ss on core-g28). Its clones change the
+  lane's netlist (sign-off's equivalence proves clock gates as enables).
+- The trials ran at the tree stage only, at ss alone. Their repair and
+  rebuild scripts were not taken into the flow and are not kept, and no
+  trial was routed or timed for setup and hold.

@@ -595,6 +595,15 @@ tool's own lines, the cause and the fix.
      - not run
      - not run
      - 403 of 3,330 tree pins over 0.150 ns at ss, latency 2.788 to 3.014 ns; with the repair 186 over, 3.051 to 3.299 ns; clock slew at ss stays open (runs record Clock slew at the slow corner); not kept
+   * - lane-t6
+     - scd_lane
+     - clock tree trial on lane-g3's placement: each clock gate cloned for every eighth of the lane that holds its registers, each clone driving one clkbuf_16, and a tree built below it to 75 fF and 250 um a stage; twelve variants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 of 4,286 tree pins over 0.150 ns at ss (worst 0.143 ns), latency 3.080 to 3.294 ns, 0.44 ns over lane-g3's tree; not taken into the flow, since the flat insertion would come to about 6.1 ns by estimate (runs record Clock slew at the slow corner); not kept
    * - core-g10
      - scd_core
      - core-g6's routed database, ECO again with the skew stages alone
@@ -848,3 +857,21 @@ tool's own lines, the cause and the fix.
      - not applicable
      - not run
      - FAIL: slack (that hold path at ff and tt), electrical (the twin's diodes at 0.559 ns at ss); the flow stays core-g24's (runs record Lockup latches between the core's region trees); not kept
+   * - core-g28
+     - scd_core
+     - core-g26's stitch after the timing-driven placement, with a region tree of its own for each gap between stacked SRAMs, no core chain ending on a pclk flop, and the ECO's clock leaf split from 0.22 ns at ss; GDS
+     - +0.336 (sign-off)
+     - 0
+     - +0.049 (sign-off, shift at ff)
+     - 0 after 9 extra iterations
+     - 0 after each round
+     - 301,240 um2 of cells by sign-off's count, 19,201 of the core's own cells; 14 lockup latches
+   * - signoff-core-g28
+     - scd_core
+     - ``signoff run --record`` in full on core-g28
+     - +0.336 (extracted; +7.408 in shift)
+     - 0
+     - +0.049 (shift at ff; +0.051 in func and bist)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF PASS, 30 checks; port skew 0.217 ns, clock pins 114.87 ps at tt, IR drop 0.056%, coverage 100% of lines and 99.7% of branches, mutants 90% and 100%, 2,207 mm of wire; flat timing: setup +0.252 ns at ss, hold +0.061 ns at ff; flat clock check: insertion 5.657 ns, skew 0.680 ns at ss (pass), 4,674 tree pins over 150 ps at ss (fail); scan trace and shift simulation pass with 14 lockup latches; kept

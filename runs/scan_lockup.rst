@@ -96,13 +96,72 @@ Runs
      - 0
      - 5 extra iterations
      - FAIL: slew, hold; insertion 6.380 ns
+   * - core-g28
+     - 14 (4, 3, 3, 4)
+     - 0
+     - 5 extra iterations
+     - SIGNOFF PASS
 
-Outcome
--------
+Fix
+---
 
-The flow stays core-g24's, which signs off, and the missing lockup latches
-stay open in the pending list. core-g26's stitch after the timing-driven
-placement is the fix to take up again, once the tree stage puts a twin on
-the far side of an SRAM from its original where its loads are, or the ECO
-can repeat a clock net along its route. The changes of core-g26 and
-core-g27 are not in the repository.
+Both misses of core-g26 came from the gaps between SRAMs stacked in one
+column. Each gap holds the read capture registers of the two facing ports,
+and the middle lines of the lane stack cut two of the four gaps. A quarter's
+tree reached its registers there from buffers on the far side of an SRAM:
+the twin of core-g26 fed the registers above the upper round-buffer SRAM
+from below it, on about 1 mm of wire round the SRAM, and those registers
+were the core's latest clock pins (5.667 ns at ss). The registers of the
+mask-store gap on the line were the ones at 152 ps at tt.
+
+core-g28 gives each gap its own region tree, entered by a trunk from the
+gap's open end, so the core's clock has eight region trees: 896, 252, 637
+and 274 flops in the quarters and 32, 54, 73 and 36 in the gaps on
+core-g28. The stitch and the tree stage take the regions from one
+script, so a chain that enters a gap gets a latch too. On top of core-g26's
+stitch, the last flop of each core chain is one on ``clk`` that is no
+synchronizer's first stage, so chain 0 no longer ends in the register file
+and the crossing entry for that end is gone. The ECO's leaf threshold of
+core-g27 (0.22 ns at ss) stays.
+
+On core-g26's placement, the gap trees changed the global-route figures
+as follows (ss, global-route parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - core-g26
+     - gap trees
+   * - core flops' clock arrival
+     - 5.465 to 6.149 ns
+     - 5.548 to 5.888 ns
+   * - skew over every sink
+     - 0.923 ns
+     - 0.623 ns
+   * - worst slew at a flop or SRAM clock pin
+     - 0.305 ns
+     - 0.182 ns
+   * - worst slew inside the tree
+     - 0.533 ns
+     - 0.451 ns
+
+core-g28, built in full from the flow of this change, signs off (30
+checks). The stitch put in 13 latches and the tree stage one more, the
+trace finds no region-tree change without a latch, and the shift
+simulation passes on every chain::
+
+    chain 0 pass: 613 flops, 4 lockup latches, measured 613 cycles, 0 of 1263 bits wrong
+    chain 3 pass: 614 flops, 4 lockup latches, measured 614 cycles, 0 of 1262 bits wrong
+    SIGNOFF PASS scd_core: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Sign-off reads setup +0.336 ns at ss, hold +0.049 ns at ff (an input port
+path, ``syn_round[4]`` to ``u_ingest/order_error[3]_reg``), clock pins at
+most 114.87 ps at tt and port skew 0.217 ns at ss. Flat timing reads setup
++0.252 ns at ss and hold +0.061 ns at ff, and the flat clock check 5.657 ns
+of insertion and 0.680 ns of skew at ss. The clock slew at ss stays open
+(runs record Clock slew at the slow corner).
+
+Both failing trace cases of ``scan-sim-test`` fail as they must on
+core-g28's final database. The ECO's one-load repeater of core-g27 is not
+in the flow.

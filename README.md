@@ -11,7 +11,7 @@ the lane hardened once and placed four times, and six OpenRAM SRAM macros.
 
 ![Routed core](runs/core_route.png)
 
-The core of run core-g24 after detailed routing and its ECO, 2,494.12 x
+The core of run core-g28 after detailed routing and its ECO, 2,494.12 x
 2,415.36 um (met2 blue, met3 green). The round buffer is on the west, the
 four lanes are the empty column in the middle, with the nets that cross
 the stack in the channels between them, and the mask store is on the east,
@@ -26,31 +26,33 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 ## Status
 
 Both levels end **SIGNOFF PASS**: the lane in run signoff-lane-g3 (27
-checks), the core in run signoff-core-g24 (30 checks, every mode, DRC, LVS,
+checks), the core in run signoff-core-g28 (30 checks, every mode, DRC, LVS,
 antennas, slack, electrical, clocks, crossings, IR drop and the lane's level
 among them). The design is not finished: of the project's own checks,
-clock slew at ss misses on both levels, the core's scan chains change
-region tree 50 times without a lockup latch, and the lane's tree takes
-more than its 2.5 ns share of the insertion. Five trials on the lane's tree found
-none that meets 150 ps at ss within the 6.0 ns insertion limit (the [clock
-slew record](runs/clock_slew.rst)), so that miss stays listed with its
-figure from core-g24. The RTL is frozen from commit 3fd2786
+clock slew at ss misses on both levels, and the lane's tree takes more than
+its 2.5 ns share of the insertion. Six trials on the lane's tree found none
+that meets 150 ps at ss within the 6.0 ns insertion limit by our estimate
+(the [clock slew record](runs/clock_slew.rst)), so that miss stays listed
+with its figure from core-g28. The RTL is frozen from commit 3fd2786
 on: since then an RTL change needs a reason from a report, a review or a
 failing test; no RTL changed since.
 
 The lane was built from the scripts and RTL of commit 724709e (run
-lane-g3). The core was built by the flow of commit 52a1ec4 (run core-g24),
+lane-g3). The core was built by the flow of commit 822c84d (run core-g28),
 which the flow at this commit equals, and which differs from the core-g6
 flow in: two placement rows along the middle of each lane channel for
 repeaters, met1 and met3 at the kit's global-route
-reserve, a buffer in front of every SRAM data pin, lockup latches between
-the core's four region trees put beside their launching flops, synchronizer
+reserve, a buffer in front of every SRAM data pin, chains stitched after
+the timing-driven placement with lockup latches between the core's region
+trees put beside their launching flops, a region tree for each gap between
+stacked SRAMs besides the four quarters' trees, synchronizer
 hops mended after placement, twin drivers on heavy tree nets before the
 branches are balanced, the lanes' view arcs taken with the 5% late derate
 when balancing, and a routing ECO in three rounds, each on the kit's
 extraction of the one before, with its detailed route in sessions of its
 own. The [repeater rows record](runs/core_channels.rst) gives the runs
-core-g11 to core-g24, their sign-off lines, causes and fixes. The flow
+core-g11 to core-g24, their sign-off lines, causes and fixes, and the
+[lockup record](runs/scan_lockup.rst) the runs core-g25 to core-g28. The flow
 times and repairs on wire parasitics fitted to the kit's extraction at each
 corner, and every SPEF it writes comes from the kit's rules of its corner;
 the [wire parasitics record](runs/wire_rc.rst) gives the probes, the fit
@@ -60,27 +62,27 @@ table](runs/runs.rst) lists every run that decided something.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | core WNS +0.120 ns in func and bist, +7.353 ns in shift; lane +0.274 ns; extracted | signoff-core-g24, signoff-lane-g3 |
-| hold at every corner | 0 ns | core +0.081 ns in func and bist, +0.080 ns in shift, both at ff; lane +0.085 ns | signoff-core-g24, signoff-lane-g3 |
-| flat timing across both levels | 0 ns | setup +0.050 ns at ss in func and bist, +7.293 ns in shift; hold +0.081 ns at ff in func and bist, +0.080 ns in shift; kit extraction of each corner | `make flat-timing` on core-g24 |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | core WNS +0.336 ns in func and bist, +7.408 ns in shift; lane +0.274 ns; extracted | signoff-core-g28, signoff-lane-g3 |
+| hold at every corner | 0 ns | core +0.051 ns in func and bist, +0.049 ns in shift, both at ff; lane +0.085 ns | signoff-core-g28, signoff-lane-g3 |
+| flat timing across both levels | 0 ns | setup +0.252 ns at ss in func and bist, +7.329 ns in shift; hold +0.061 ns at ff in func and bist, +0.060 ns in shift; kit extraction of each corner | `make flat-timing` on core-g28 |
 | cycles per round and lane | 75 | 75 | bench workload |
 | latency, window complete to first correction | 74 cycles | 71 | bench latency |
 | memory BIST, all six macros | under 25,000 cycles | 20,508 | bench bist |
-| mutants caught | 85% of 30, 70% of 20 in control | core 90%, 100%; lane 100%, 100% | signoff-core-g24, signoff-lane-g3 |
-| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g24, signoff-lane-g3 |
+| mutants caught | 85% of 30, 70% of 20 in control | core 90%, 100%; lane 100%, 100% | signoff-core-g28, signoff-lane-g3 |
+| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g28, signoff-lane-g3 |
 | lane cells | 15,000 planned | 13,288 after routing, 14,207 synthesized, at a window of 7 | lane-g3 |
 | lane utilization | 50% at most | 40.6% with taps, tree, repair and diodes (sized for 40% by wire demand) | `make utilization-check` on lane-g3 |
-| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g24 |
-| core outline and aspect ratio | 1.5 at most | 2,494.12 x 2,415.36 um, 1.03 | core-g24 |
-| core's own cells | 14,000 planned | 19,201 cells by sign-off's count (buffers and ties aside); 303,313 um2 of cell area after routing | signoff-core-g24 |
-| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 613, 613, 614 with eight lockup latches, and 50 changes of region tree without one, so the core's trace fails | `make scan-sim` on lane-g3 and core-g24 |
-| clock insertion | 6.0 ns (2.5 ns inside a lane) | 5.657 ns at ss from clk to the latest sink; 2.34 to 3.09 ns inside the lane | `make clock-tree-check` on core-g24; lane-g3's slow view |
-| clock skew | 0.8 ns | 0.682 ns at ss, 0.247 ns at ff | `make clock-tree-check` on core-g24 |
-| port skew | 0.5 ns | core 0.295 ns at ss; lane 0.188 ns | signoff-core-g24, signoff-lane-g3 |
-| clock slew | 150 ps | clock pins at tt: lane 129.85 ps, core 105.51 ps; 4,698 tree pins over 150 ps at ss | signoff-lane-g3, signoff-core-g24, `make clock-tree-check` on core-g24 |
-| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g24, signoff-lane-g3 |
-| static IR drop | 1.0% lane, 2.0% core | lane 0.012%, core 0.056% | signoff-lane-g3, signoff-core-g24 |
-| DRC, LVS, antennas | clean | clean at both levels | signoff-core-g24, signoff-lane-g3 |
+| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g28 |
+| core outline and aspect ratio | 1.5 at most | 2,494.12 x 2,415.36 um, 1.03 | core-g28 |
+| core's own cells | 14,000 planned | 19,201 cells by sign-off's count (buffers and ties aside); 301,240 um2 of cell area after routing | signoff-core-g28 |
+| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 613, 613, 614 with 4, 3, 3 and 4 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g3 and core-g28 |
+| clock insertion | 6.0 ns (2.5 ns inside a lane) | 5.657 ns at ss from clk to the latest sink; 2.34 to 3.09 ns inside the lane | `make clock-tree-check` on core-g28; lane-g3's slow view |
+| clock skew | 0.8 ns | 0.680 ns at ss, 0.223 ns at ff | `make clock-tree-check` on core-g28 |
+| port skew | 0.5 ns | core 0.217 ns at ss; lane 0.188 ns | signoff-core-g28, signoff-lane-g3 |
+| clock slew | 150 ps | clock pins at tt: lane 129.85 ps, core 114.87 ps; 4,674 tree pins over 150 ps at ss | signoff-lane-g3, signoff-core-g28, `make clock-tree-check` on core-g28 |
+| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g28, signoff-lane-g3 |
+| static IR drop | 1.0% lane, 2.0% core | lane 0.012%, core 0.056% | signoff-lane-g3, signoff-core-g28 |
+| DRC, LVS, antennas | clean | clean at both levels | signoff-core-g28, signoff-lane-g3 |
 
 What is closed:
 - specification, interface, review table and reference model, with the
@@ -98,8 +100,9 @@ What is closed:
 - clock skew within 0.8 ns at every corner;
 - the hand-off views of both levels, with a Liberty model and a SPEF for
   each corner;
-- the four-state reset simulation, and the scan shift simulation through the
-  lane's chains on the final netlist;
+- the four-state reset simulation, and the scan shift simulation through
+  every chain of both levels on the final netlists, with a lockup latch
+  wherever a core chain changes region tree;
 - the project's own checks (flat timing across both levels, clock
   insertion, skew and slew, lane utilization and channels), each seen to
   fail on its bad input in `make checks-test`, run on the final layouts;
@@ -109,18 +112,12 @@ What is closed:
 
 What is open is listed in the [pending list](signoff/pending) and in the
 known limitations of the specification: clock slew at ss on both
-levels (missed after five trials), the lane's tree against its 2.5 ns
+levels (missed after six trials), the lane's tree against its 2.5 ns
 share, the review findings L1
 (the lane sized for 40%, with the requirements' 50% read as an upper limit)
 and L13 (typical-only SRAM views on the half-cycle read paths), and the
 decode limitation for a data error whose partner check is misread. The
-scan simulation's trace now stops where a core chain passes from one
-region tree to another without a lockup latch: core-g24 has 50 such
-passes, because placement moves flops after the chains are stitched, so
-the core's shift simulation does not run, while sign-off's shift timing
-passes. Stitching after the timing-driven placement fixed the chains but
-not yet the rest of that layout (the [lockup record](runs/scan_lockup.rst)).
-The ECO's detailed-route restart after DRT-1231 has not yet met that
+ECO's detailed-route restart after DRT-1231 has not yet met that
 error, so it has not run.
 
 ## Use
