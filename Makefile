@@ -214,13 +214,15 @@ SIGNOFF_TARGETS ?=
 -include $(wildcard scripts/checks/checks.mk)
 
 # Full rebuild through every level, in order, then the sign-off runs.
-# The project's own checks read the hand-off views and the final databases.
+# The project's own checks read the hand-off views and the final databases,
+# the floorplan and scan rules the placed ones.
 # Run make -k signoff to see every result past the first failure.
 .PHONY: signoff-runs signoff-checks
 signoff: lane $(CORE_TARGETS) $(SIGNOFF_TARGETS) signoff-runs signoff-checks
 
 signoff-checks: handoff
-	$(MAKE) --no-print-directory -k utilization-check clock-tree-check flat-timing
+	$(MAKE) --no-print-directory -k utilization-check clock-tree-check flat-timing \
+	  check-floorplan check-floorplan-lane scan-sim reset-sim
 
 signoff-runs: lane $(CORE_TARGETS)
 	signoff run signoff/scd_lane.toml --out $(SIGNOFF_OUT)/scd_lane
