@@ -2,19 +2,19 @@ name,figure,value
 scd_core,bench_bist_cycles,20508
 scd_core,bench_cycles_per_round,75
 scd_core,bench_latency_cycles,71
-scd_core,cell_area_um2,301240
+scd_core,cell_area_um2,301075
 scd_core,core_area_um2,5.92148e+06
 scd_core,die_area_um2,6.0242e+06
 scd_core,excepted_endpoints,728
 scd_core,exceptions,16
-scd_core,hold_slack_ns,0.049447
+scd_core,hold_slack_ns,0.081563
 scd_core,max_delays_ns,13.333
 scd_core,period_ns,13.333
-scd_core,power_mw,93.1899
-scd_core,setup_slack_ns,0.336348
+scd_core,power_mw,93.0602
+scd_core,setup_slack_ns,0.227221
 scd_core,synth_cells,21741
-scd_core,timed_endpoints,21263
-scd_core,wire_length_um,2.20673e+06
+scd_core,timed_endpoints,21266
+scd_core,wire_length_um,2.211e+06
 scd_lane,bench_cycles_per_round,75
 scd_lane,bench_latency_cycles,71
 scd_lane,cell_area_um2,159676

@@ -286,20 +286,80 @@ proc nearest_row {x y reach} {
     return $best
 }
 
-# The point on the L path from one point to another, x first, that lies on a
-# row and away from the blocks, nearest to halfway, between 30% and 70%.
-# Where no row lies on the path, the nearest row beside the halfway point.
-proc halfway_on_row {from to} {
+# Whether a straight run between two points keeps off the blocks, tested
+# every 10 um.
+proc keeps_off_blocks {from to} {
     lassign $from x0 y0
     lassign $to x1 y1
-    set dx [expr {abs($x1 - $x0)}]
-    set length [expr {$dx + abs($y1 - $y0)}]
+    set steps [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / (10.0 * $::dbu)))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        if {[inside [expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}] $::block_boxes]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The corners of a path between two points that keeps off the blocks: an L,
+# or else the shortest Z through a clear column or row. Between two lane
+# channels the L path crosses a lane, and on core-g31 the buffer put halfway
+# along it stood in a channel beside its driver: the router took the net
+# round the lane, and its far pin read 1.05 ns at ss.
+proc route_corners {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+        if {[keeps_off_blocks $from $corner] && [keeps_off_blocks $corner $to]} {
+            return [list $corner]
+        }
+    }
+    set best [list [list $x1 $y0]]
+    set best_length inf
+    set die [[ord::get_db_block] getDieArea]
+    set pitch [expr {round(10.0 * $::dbu)}]
+    for {set x [$die xMin]} {$x <= [$die xMax]} {incr x $pitch} {
+        set corners [list [list $x $y0] [list $x $y1]]
+        set length [expr {abs($x - $x0) + abs($y1 - $y0) + abs($x1 - $x)}]
+        if {$length < $best_length && [keeps_off_blocks $from [lindex $corners 0]]
+                && [keeps_off_blocks {*}$corners] && [keeps_off_blocks [lindex $corners 1] $to]} {
+            set best $corners
+            set best_length $length
+        }
+    }
+    for {set y [$die yMin]} {$y <= [$die yMax]} {incr y $pitch} {
+        set corners [list [list $x0 $y] [list $x1 $y]]
+        set length [expr {abs($y - $y0) + abs($x1 - $x0) + abs($y1 - $y)}]
+        if {$length < $best_length && [keeps_off_blocks $from [lindex $corners 0]]
+                && [keeps_off_blocks {*}$corners] && [keeps_off_blocks [lindex $corners 1] $to]} {
+            set best $corners
+            set best_length $length
+        }
+    }
+    return $best
+}
+
+# The point on that path that lies on a row and away from the blocks,
+# nearest to halfway, between 30% and 70%. Where no row lies on the path,
+# the nearest row beside the halfway point.
+proc halfway_on_row {from to} {
+    set path [concat [list $from] [route_corners $from $to] [list $to]]
+    set length 0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {$length + [distance $a $b]}]
+    }
     set points {}
     foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
         set along [expr {$length * $share}]
-        set run [expr {min($along, $dx)}]
-        set x [expr {$x0 + ($x1 >= $x0 ? $run : -$run)}]
-        set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run)}]
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+            set leg [distance $a $b]
+            if {$along <= $leg} break
+            set along [expr {$along - $leg}]
+        }
+        lassign $a ax ay
+        lassign $b bx by
+        set fraction [expr {$leg > 0 ? double($along) / $leg : 0.0}]
+        set x [expr {$ax + ($bx - $ax) * $fraction}]
+        set y [expr {$ay + ($by - $ay) * $fraction}]
         if {[inside $x $y $::row_boxes] && ![inside $x $y $::block_boxes]} {
             return [list [expr {round($x)}] [expr {round($y)}]]
         }
@@ -333,7 +393,10 @@ foreach name $violators_cache {
     if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue
-    if {[get_property [get_cells -of_objects $driver] ref_name] eq "sky130_fd_sc_hd__clkbuf_16"} continue
+    # Placement repair also drives signal nets with clkbuf_16, such as
+    # u_commit/wire10998 on core-g29, 725 um from its load across a lane
+    # (0.70 ns at ss), so only clock nets are left to the twins.
+    if {[sta::is_clock $driver]} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set far {}
     foreach load $loads {

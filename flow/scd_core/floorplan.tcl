@@ -226,17 +226,24 @@ set pin_regions [dict create \
     right "right:[join $correction_span -]" \
     bottom "bottom:*"]
 # Placement places the pins again once the cells are placed, from the same
-# constraints.
+# constraints. The clk pin goes under the channel in front of the lanes'
+# clock pins, where the lane trunk runs north. Placed among the other south
+# pins it stood 700 um west of there, and the lanes' clock pins came 0.42 ns
+# later at ss on the global route of core-g28's placement.
+set clock_pin_x [expr {$lane_x - $macro_halo - 10.0}]
 set constraints [open $build/pin_constraints.tcl w]
 dict for {side patterns} $pin_sides {
     set names {}
     foreach pattern $patterns {
         foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
+            if {[get_full_name $port] ne "clk"} {
+                lappend names [get_full_name $port]
+            }
         }
     }
     puts $constraints [list set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $side]]
 }
+puts $constraints [list set_io_pin_constraint -pin_names clk -region bottom:[expr {$clock_pin_x - 5.0}]-[expr {$clock_pin_x + 5.0}]]
 close $constraints
 source $build/pin_constraints.tcl
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 0.68
