@@ -11,9 +11,11 @@ Placement and neighbours
 The core is a rectangle of 2,494.12 x 2,415.36 um (aspect ratio 1.03). The
 syndrome pins are on the west edge, where the link receiver abuts, and the
 correction pins on the east edge, where the transmitter abuts. Clock, reset,
-APB and test pins are on the south edge. The core routes on met1 to met5 and
-its power grid uses met5 straps, so nothing of the chip may route over it on
-met5.
+APB and test pins are on the south edge. The ``clk`` pin stands 913 to
+923 um from the south-west corner, below the channel that feeds the lanes'
+clock pins, and the chip's clock should reach it there. The core routes on
+met1 to met5 and its power grid uses met5 straps, so nothing of the chip
+may route over it on met5.
 
 - The link receiver and the transmitter must keep their clock arrival within
   0.8 ns of the core's. The core's port constraints already allow for that

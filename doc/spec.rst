@@ -578,7 +578,10 @@ sit in the channel in front of each read face.
   in the spine beside that channel. The outer read faces have 40 um
   channels.
 - South strip: ``scd_regs``, the synchronizers, ``scd_mbist`` and the clock,
-  APB and test pins.
+  APB and test pins. The ``clk`` pin is placed below the channel in front of
+  the lanes' clock pins, where the lane trunk starts. Among the other pins
+  it stood 700 um further west, and the latest sink came 0.33 ns later at
+  ss in the flat clock check (core-g28 against core-g29).
 
 Lanes route on met1 to met4 with their power pins on met4. The core routes on
 met1 to met5 and uses met5 mainly for its power grid, which joins the lanes'

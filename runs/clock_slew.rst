@@ -162,6 +162,55 @@ share, about 2.6 ns from the clock port to the lane's clock pin on
 core-g24, has 498 pins over as well, and its trunks cross up to 2 mm of
 the core.
 
+The core's trees
+----------------
+
+Four trials on core-g28's placement with the ``clk`` pin moved under the
+lane channel (as core-g29 places it) ran the core's tree stage alone, with
+the tree-stage estimate at ss. The baseline has 496 of its 3,500 tree pins
+over 150 ps: 265 leaf buffer inputs, 105 upper buffer pins, 56 on the
+trunks and 41 clock pins.
+
+.. list-table:: core tree stage at ss, core-g28's placement, ``clk`` moved
+   :header-rows: 1
+
+   * - tree
+     - pins over 0.150 ns
+     - latest sink (ns)
+     - lane clock pins (ns)
+   * - core-t0, the flow's tree
+     - 496 of 3,500
+     - 5.219
+     - 2.128
+   * - core-t1, twins from 0.15 ns, up to six rounds
+     - 214 of 3,680
+     - 5.136
+     - 2.044
+   * - core-t2, sink clusters of 10 within 50 um, a buffer every 250 um on the tree builder's segments
+     - 550 of 3,664
+     - 5.218
+     - 2.128
+   * - core-t3, core-t1 with trunk repeaters every 300 um
+     - 183 of 3,684
+     - 5.728
+     - 2.637
+   * - core-t4, core-t3 with twins from 0.12 ns, up to eight rounds
+     - 184 of 3,924
+     - 5.826
+     - 2.735
+
+Twins from 0.15 ns take the count to 214 for no latency, since the lane
+trunk's own stages get twins as well. Built in full as core-g30, they
+spread the core's flops from 5.097 to 5.602 ns at ss on the global route
+(5.084 to 5.438 ns on core-g29), and the skew over every sink came to
+0.804 ns against the 0.8 ns limit, so that run was stopped in detailed
+routing and the twins stay at 0.30 ns. Trunk repeaters every 300 um clear
+the trunks but add 0.59 ns to the lane clock pins. What remains after
+core-t1 are upper and leaf buffer inputs on nets that run round an SRAM,
+such as ``clkbuf_leaf_30_clk_core_west_north``, west of the round-buffer
+SRAMs and fed from about 1.2 mm away round the upper one (0.398 ns), and
+the trunks' 700 um spans.
+
 Why the two limits collide
 --------------------------
 
@@ -177,18 +226,31 @@ tree that meets 150 ps at ss and leaves the flat insertion within 6.0 ns
 by our estimate, so the flow keeps lane-g3's tree, and the clock slew at
 ss stays open. core-g28, whose core trees differ from core-g24's only in
 the four SRAM gaps, reads 4,674 tree pins over at ss and the same 5.657 ns.
+core-g32 moves the ``clk`` pin 700 um east, under the channel that feeds
+the lanes' clock pins, and reads 4,683 pins over and 5.324 ns.
 
 Open
 ----
 
 - lane-t6 meets the limit inside the lane at the tree stage. Added to
   core-g28's 5.657 ns, its 0.44 ns would take the flat insertion to about
-  6.1 ns, over the 6.0 ns limit; that sum mixes estimated and extracted
-  parasitics and was not measured. To take it up, the core's share (about
-  2.6 ns to the lane's clock pin) must give back about 0.1 ns, and the
-  core's own trees need the same work for their 498 pins (4,674 tree pins
-  of both levels over 150 ps at ss on core-g28). Its clones change the
+  6.1 ns, over the 6.0 ns limit. core-g32 places the ``clk`` pin under the
+  channel that feeds the lanes and reads 5.324 ns, so lane-t6 would come
+  to about 5.7 to 5.8 ns. Both sums mix estimated and extracted parasitics
+  and were not measured. The core's own trees need the same work. On core-g28, with sign-off's
+  extraction at ss, 473 of the core's 3,536 tree pins are over (4,674 of
+  both levels), most of them leaf buffer inputs on the upper nets of the
+  region trees, worst 0.435 ns at ``clkbuf_leaf_30_clk_core_west_north``. Its clones change the
   lane's netlist (sign-off's equivalence proves clock gates as enables).
-- The trials ran at the tree stage only, at ss alone. Their repair and
+- lane-t6's tree, written into the lane's tree stage and taken to global
+  route on lane-g3's placement, left 339 of 4,327 tree pins over 150 ps at
+  ss on the global route's parasitics (lane-g3: 1,068 of 2,904, worst
+  0.898 ns), worst 0.189 ns, on 32 nets whose routed capacitance came 1.28
+  times the placement estimate. The latest register came 0.369 ns after
+  lane-g3's, setup +0.129 ns and hold +0.064 ns, no overflow, 42.9%
+  utilization. A load budget near 60 fF, or a wire model scaled to the
+  routed capacitance, is the next step there. That script is not in the
+  repository.
+- The other trials ran at the tree stage only, at ss alone. Their repair and
   rebuild scripts were not taken into the flow and are not kept, and no
   trial was routed or timed for setup and hold.

@@ -875,3 +875,66 @@ tool's own lines, the cause and the fix.
      - not applicable
      - DRC, LVS, routing and antennas pass
      - SIGNOFF PASS, 30 checks; port skew 0.217 ns, clock pins 114.87 ps at tt, IR drop 0.056%, coverage 100% of lines and 99.7% of branches, mutants 90% and 100%, 2,207 mm of wire; flat timing: setup +0.252 ns at ss, hold +0.061 ns at ff; flat clock check: insertion 5.657 ns, skew 0.680 ns at ss (pass), 4,674 tree pins over 150 ps at ss (fail); scan trace and shift simulation pass with 14 lockup latches; kept
+   * - core-g29
+     - scd_core
+     - core-g28 with the ``clk`` pin under the channel in front of the lanes' clock pins (x 912.88 to 922.88 um on the south edge, from 204.4 um); GDS
+     - +0.216 (sign-off)
+     - 0
+     - +0.082 (sign-off, shift at ff)
+     - 0 after 6 extra iterations
+     - 0 after each round
+     - 301,032 um2 of cells by sign-off's count; 15 lockup latches; flat timing +0.100 ns setup at ss, +0.080 ns hold at ff; flat clock check: insertion 5.324 ns, skew 0.721 ns at ss (pass), 4,683 tree pins over 150 ps at ss (fail); scan trace and shift simulation pass; not kept
+   * - signoff-core-g29
+     - scd_core
+     - ``signoff run`` in full on core-g29
+     - +0.216 (extracted)
+     - 0
+     - +0.082 (shift at ff)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF FAIL: electrical (u_commit/wire10997/A 0.6985 ns and a diode on its net at ss, limit 0.5), a clkbuf_16 repair buffer in the channel between lanes 1 and 2 driving a buf_6 725 um away across lane 2, which the ECO's long-net split passed over because it left every clkbuf_16 to the twins; port skew 0.183 ns, clock pins 105.17 ps at tt; not kept
+   * - core-g30
+     - scd_core
+     - core-g29 with the tree stage's twins from 0.15 ns at ss in up to six rounds (core-t1)
+     - -0.046 (global route)
+     - -0.064
+     - +0.050 (global route)
+     - 0
+     - not run
+     - skew over every sink 0.804 ns at ss on the global route (0.703 ns on core-g29), the core's flops 5.097 to 5.602 ns; stopped in detailed routing; not kept
+   * - core-g31
+     - scd_core
+     - core-g29's route with the ECO's long-net split taken to signal nets that a clkbuf_16 repair buffer drives
+     - not read
+     - not read
+     - not read
+     - 0 after 6 extra iterations
+     - not read
+     - u_commit/wire10997/A went from 0.70 to 0.86 to 1.05 ns at ss over the ECO's rounds, since the split's buffer, put halfway along an L path that crossed lane 2, landed in a lane channel beside its driver; sign-off not run; not kept
+   * - core-g32
+     - scd_core
+     - core-g29's route with the ECO's long-net split on every signal net, its buffer halfway along an L or Z path that keeps off the blocks; GDS
+     - +0.227 (sign-off)
+     - 0
+     - +0.082 (sign-off, shift at ff)
+     - 0 after 6 extra iterations
+     - 0 after each round
+     - 301,075 um2 of cells by sign-off's count, 19,201 of the core's own cells; 15 lockup latches; the ECO's third round found no slew miss
+   * - signoff-core-g32
+     - scd_core
+     - ``signoff run --record`` in full on core-g32
+     - +0.227 (extracted; +7.451 in shift)
+     - 0
+     - +0.082 (shift at ff; +0.082 in func and bist)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF PASS, 30 checks; port skew 0.183 ns, clock pins 105.17 ps at tt, IR drop 0.056%, coverage 100% of lines and 99.7% of branches, mutants 90% and 100%, 2,211 mm of wire; flat timing: setup +0.111 ns at ss, hold +0.080 ns at ff; flat clock check: insertion 5.324 ns, skew 0.721 ns at ss (pass), 4,683 tree pins over 150 ps at ss (fail); scan trace and shift simulation pass with 15 lockup latches, floorplan and scan rules clean; kept
+   * - rebuild-ca72320
+     - both
+     - ``make -k signoff`` from a clean clone of commit ca72320 (lane-g3's and core-g28's flow) in an empty build folder
+     - +0.274 lane, +0.336 core (sign-off)
+     - 0
+     - +0.085 lane, +0.049 core
+     - as lane-g3 and core-g28
+     - DRC, LVS, routing and antennas pass at both levels
+     - SIGNOFF PASS at both levels, and sign-off's record check found every recorded figure of lane-g3 (16) and core-g28 (18) again; the project's checks as on core-g28 (only the clock slew at ss fails); 118 minutes on this machine

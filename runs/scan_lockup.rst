@@ -163,5 +163,7 @@ of insertion and 0.680 ns of skew at ss. The clock slew at ss stays open
 (runs record Clock slew at the slow corner).
 
 Both failing trace cases of ``scan-sim-test`` fail as they must on
-core-g28's final database. The ECO's one-load repeater of core-g27 is not
+core-g28's final database. core-g32, with the ``clk`` pin moved, has 15
+latches (3, 5, 3 and 4), 13 from the stitch and two from the tree stage,
+and its trace, shift simulation and trace cases pass as well. The ECO's one-load repeater of core-g27 is not
 in the flow.

@@ -11,7 +11,7 @@ the lane hardened once and placed four times, and six OpenRAM SRAM macros.
 
 ![Routed core](runs/core_route.png)
 
-The core of run core-g28 after detailed routing and its ECO, 2,494.12 x
+The core of run core-g32 after detailed routing and its ECO, 2,494.12 x
 2,415.36 um (met2 blue, met3 green). The round buffer is on the west, the
 four lanes are the empty column in the middle, with the nets that cross
 the stack in the channels between them, and the mask store is on the east,
@@ -26,33 +26,36 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 ## Status
 
 Both levels end **SIGNOFF PASS**: the lane in run signoff-lane-g3 (27
-checks), the core in run signoff-core-g28 (30 checks, every mode, DRC, LVS,
+checks), the core in run signoff-core-g32 (30 checks, every mode, DRC, LVS,
 antennas, slack, electrical, clocks, crossings, IR drop and the lane's level
 among them). The design is not finished: of the project's own checks,
 clock slew at ss misses on both levels, and the lane's tree takes more than
 its 2.5 ns share of the insertion. Six trials on the lane's tree found none
 that meets 150 ps at ss within the 6.0 ns insertion limit by our estimate
 (the [clock slew record](runs/clock_slew.rst)), so that miss stays listed
-with its figure from core-g28. The RTL is frozen from commit 3fd2786
+with its figure from core-g32. The RTL is frozen from commit 3fd2786
 on: since then an RTL change needs a reason from a report, a review or a
 failing test; no RTL changed since.
 
 The lane was built from the scripts and RTL of commit 724709e (run
-lane-g3). The core was built by the flow of commit 822c84d (run core-g28),
+lane-g3). The core was built by the flow of commit de52c58 (run core-g32),
 which the flow at this commit equals, and which differs from the core-g6
 flow in: two placement rows along the middle of each lane channel for
 repeaters, met1 and met3 at the kit's global-route
 reserve, a buffer in front of every SRAM data pin, chains stitched after
 the timing-driven placement with lockup latches between the core's region
 trees put beside their launching flops, a region tree for each gap between
-stacked SRAMs besides the four quarters' trees, synchronizer
+stacked SRAMs besides the four quarters' trees, the `clk` pin under the
+channel that feeds the lanes' clock pins, synchronizer
 hops mended after placement, twin drivers on heavy tree nets before the
 branches are balanced, the lanes' view arcs taken with the 5% late derate
 when balancing, and a routing ECO in three rounds, each on the kit's
-extraction of the one before, with its detailed route in sessions of its
+extraction of the one before, that splits long nets halfway along a path
+that keeps off the blocks, with its detailed route in sessions of its
 own. The [repeater rows record](runs/core_channels.rst) gives the runs
 core-g11 to core-g24, their sign-off lines, causes and fixes, and the
-[lockup record](runs/scan_lockup.rst) the runs core-g25 to core-g28. The flow
+[lockup record](runs/scan_lockup.rst) the runs core-g25 to core-g28; the
+[run table](runs/runs.rst) has core-g29 to core-g32. The flow
 times and repairs on wire parasitics fitted to the kit's extraction at each
 corner, and every SPEF it writes comes from the kit's rules of its corner;
 the [wire parasitics record](runs/wire_rc.rst) gives the probes, the fit
@@ -62,27 +65,27 @@ table](runs/runs.rst) lists every run that decided something.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | core WNS +0.336 ns in func and bist, +7.408 ns in shift; lane +0.274 ns; extracted | signoff-core-g28, signoff-lane-g3 |
-| hold at every corner | 0 ns | core +0.051 ns in func and bist, +0.049 ns in shift, both at ff; lane +0.085 ns | signoff-core-g28, signoff-lane-g3 |
-| flat timing across both levels | 0 ns | setup +0.252 ns at ss in func and bist, +7.329 ns in shift; hold +0.061 ns at ff in func and bist, +0.060 ns in shift; kit extraction of each corner | `make flat-timing` on core-g28 |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | core WNS +0.227 ns in func and bist, +7.451 ns in shift; lane +0.274 ns; extracted | signoff-core-g32, signoff-lane-g3 |
+| hold at every corner | 0 ns | core +0.082 ns in func and bist, +0.082 ns in shift, both at ff; lane +0.085 ns | signoff-core-g32, signoff-lane-g3 |
+| flat timing across both levels | 0 ns | setup +0.111 ns at ss in func and bist, +7.349 ns in shift; hold +0.080 ns at ff in func and bist, +0.081 ns in shift; kit extraction of each corner | `make flat-timing` on core-g32 |
 | cycles per round and lane | 75 | 75 | bench workload |
 | latency, window complete to first correction | 74 cycles | 71 | bench latency |
 | memory BIST, all six macros | under 25,000 cycles | 20,508 | bench bist |
-| mutants caught | 85% of 30, 70% of 20 in control | core 90%, 100%; lane 100%, 100% | signoff-core-g28, signoff-lane-g3 |
-| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g28, signoff-lane-g3 |
+| mutants caught | 85% of 30, 70% of 20 in control | core 90%, 100%; lane 100%, 100% | signoff-core-g32, signoff-lane-g3 |
+| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g32, signoff-lane-g3 |
 | lane cells | 15,000 planned | 13,288 after routing, 14,207 synthesized, at a window of 7 | lane-g3 |
 | lane utilization | 50% at most | 40.6% with taps, tree, repair and diodes (sized for 40% by wire demand) | `make utilization-check` on lane-g3 |
-| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g28 |
-| core outline and aspect ratio | 1.5 at most | 2,494.12 x 2,415.36 um, 1.03 | core-g28 |
-| core's own cells | 14,000 planned | 19,201 cells by sign-off's count (buffers and ties aside); 301,240 um2 of cell area after routing | signoff-core-g28 |
-| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 613, 613, 614 with 4, 3, 3 and 4 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g3 and core-g28 |
-| clock insertion | 6.0 ns (2.5 ns inside a lane) | 5.657 ns at ss from clk to the latest sink; 2.34 to 3.09 ns inside the lane | `make clock-tree-check` on core-g28; lane-g3's slow view |
-| clock skew | 0.8 ns | 0.680 ns at ss, 0.223 ns at ff | `make clock-tree-check` on core-g28 |
-| port skew | 0.5 ns | core 0.217 ns at ss; lane 0.188 ns | signoff-core-g28, signoff-lane-g3 |
-| clock slew | 150 ps | clock pins at tt: lane 129.85 ps, core 114.87 ps; 4,674 tree pins over 150 ps at ss | signoff-lane-g3, signoff-core-g28, `make clock-tree-check` on core-g28 |
-| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g28, signoff-lane-g3 |
-| static IR drop | 1.0% lane, 2.0% core | lane 0.012%, core 0.056% | signoff-lane-g3, signoff-core-g28 |
-| DRC, LVS, antennas | clean | clean at both levels | signoff-core-g28, signoff-lane-g3 |
+| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g32 |
+| core outline and aspect ratio | 1.5 at most | 2,494.12 x 2,415.36 um, 1.03 | core-g32 |
+| core's own cells | 14,000 planned | 19,201 cells by sign-off's count (buffers and ties aside); 301,075 um2 of cell area after routing | signoff-core-g32 |
+| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 613, 613, 614 with 3, 5, 3 and 4 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g3 and core-g32 |
+| clock insertion | 6.0 ns (2.5 ns inside a lane) | 5.324 ns at ss from clk to the latest sink; 2.34 to 3.09 ns inside the lane | `make clock-tree-check` on core-g32; lane-g3's slow view |
+| clock skew | 0.8 ns | 0.721 ns at ss, 0.226 ns at ff | `make clock-tree-check` on core-g32 |
+| port skew | 0.5 ns | core 0.183 ns at ss; lane 0.188 ns | signoff-core-g32, signoff-lane-g3 |
+| clock slew | 150 ps | clock pins at tt: lane 129.85 ps, core 105.17 ps; 4,683 tree pins over 150 ps at ss | signoff-lane-g3, signoff-core-g32, `make clock-tree-check` on core-g32 |
+| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g32, signoff-lane-g3 |
+| static IR drop | 1.0% lane, 2.0% core | lane 0.012%, core 0.056% | signoff-lane-g3, signoff-core-g32 |
+| DRC, LVS, antennas | clean | clean at both levels | signoff-core-g32, signoff-lane-g3 |
 
 What is closed:
 - specification, interface, review table and reference model, with the
@@ -96,6 +99,10 @@ What is closed:
 - synthesis, floorplan, power grid, placement with scan, clock tree, global
   and detailed route, a routing ECO and GDS at both levels;
 - `signoff` in full at both levels in every mode, both SIGNOFF PASS;
+- a full `make -k signoff` from a clean clone of commit ca72320, the flow
+  of core-g28, in 118 minutes: both levels SIGNOFF PASS with every
+  recorded figure found again, and the project's checks as on core-g28
+  (run rebuild-ca72320); the flow of core-g32 was not yet rebuilt that way;
 - flat timing across both levels in every mode, with extracted parasitics;
 - clock skew within 0.8 ns at every corner;
 - the hand-off views of both levels, with a Liberty model and a SPEF for
