@@ -249,8 +249,8 @@ Open
   times the placement estimate. The latest register came 0.369 ns after
   lane-g3's, setup +0.129 ns and hold +0.064 ns, no overflow, 42.9%
   utilization. A load budget near 60 fF, or a wire model scaled to the
-  routed capacitance, is the next step there. That script is not in the
-  repository.
+  routed capacitance, is the next step there. Neither that script nor
+  lane-t6's trial script is in the repository.
 - The other trials ran at the tree stage only, at ss alone. Their repair and
   rebuild scripts were not taken into the flow and are not kept, and no
   trial was routed or timed for setup and hold.
