@@ -248,8 +248,14 @@ Open
   0.898 ns), worst 0.189 ns, on 32 nets whose routed capacitance came 1.28
   times the placement estimate. The latest register came 0.369 ns after
   lane-g3's, setup +0.129 ns and hold +0.064 ns, no overflow, 42.9%
-  utilization. A load budget near 60 fF, or a wire model scaled to the
-  routed capacitance, is the next step there. Neither that script nor
+  utilization. At the tree stage, lane-t6's trial script with a 60 fF
+  budget took the registers to 3.634 to 4.454 ns (1.16 ns more at the
+  latest, 1,456 tree cells) and left six balancing pins over, so a tighter
+  budget alone costs more than the insertion margin. A wire model scaled
+  to the routed capacitance would act the same way. What the tree can
+  spend is the margin that core-g32's pin move opened (0.676 ns), so the
+  routed misses have to be mended net by net, as the core's ECO does
+  for slew, rather than by a tighter budget everywhere. Neither that script nor
   lane-t6's trial script is in the repository.
 - The other trials ran at the tree stage only, at ss alone. Their repair and
   rebuild scripts were not taken into the flow and are not kept, and no
