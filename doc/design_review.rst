@@ -336,3 +336,58 @@ test.
      - Each SRAM wrapper captures port 0 read data for the BIST (192
        registers in all), now stated.
      - BIST run in the testbench
+
+Review of the clock and scan changes
+------------------------------------
+
+Three later changes went to a third reviewer with the requirements and the
+specification's clock tree, scan and floorplan sections: a region tree for
+each gap between stacked SRAMs, the ``clk`` pin under the lane feed, and
+chains stitched after the timing-driven placement with their ends kept on
+``clk``. Rows L18 to L21 are the findings. The reviewer also suggested
+checking the skew inside each gap tree, since each is fed from one end; the
+flat clock check covers it within the 0.721 ns over every sink of core-g32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L18
+     - Read as written, only two of the four gaps hold read capture
+       registers, so the trees of the two write channels would serve about
+       33 commit bits for two 2 mm trunks.
+     - low
+     - The write channels also hold the port 0 read data registers of the
+       macro that faces them (32 and 34 flops on core-g32, with 47 and 72
+       in the two read channels). The specification now names the ports.
+     - run core-g32, tree stage log
+   * - L19
+     - The scan notes count latches where a chain passes into another
+       branch, not where it comes back, and a chain that enters the
+       ``pclk`` branch must leave it, since no core chain ends there.
+     - low
+     - The stitch puts a latch at every change of branch in either
+       direction, and the notes now say so.
+     - chain trace of ``scan-sim``, which fails on a change without a latch
+   * - L20
+     - A synchronizer's first stage moved after the stitch could take its
+       latch with it and leave a change of branch without one.
+     - low
+     - The chain trace runs on the final database, after the move, and
+       fails on any change of branch without a latch clocked by the
+       launching branch.
+     - ``scan-sim`` trace and its two failing cases in ``scan-sim-test``
+   * - L21
+     - Across all 20 chains the balance is 16% (614 against 529), and the
+       plan reads the 10% per level without saying why.
+     - low
+     - The requirements stitch each partition as its own four chains and
+       the top as four. The core's 2,453 flops need at least 614 a chain,
+       and a lane's 2,117 allow at most 530, so the balance holds within
+       each level's own four. The scan notes now say so.
+     - ``check-floorplan`` chain balance

@@ -606,7 +606,8 @@ One buffer at the ``clk`` pin feeds every branch of the core:
   far end 1 ns after its near end;
 - one tree more for each gap between two SRAMs stacked in a column (four:
   one between the round-buffer macros, three between the mask-store
-  macros), which hold the read capture registers of the facing ports. Each
+  macros), which hold the read data registers of the facing ports (port 1
+  in the read channels, port 0 in the mask store's write channels). Each
   is entered by a trunk from the gap's open end. A quarter's tree reached
   these registers round an SRAM, on up to 1 mm of wire, and they were the
   core's latest clock pins (core-g26).

@@ -19,13 +19,15 @@ writes the order of each level's chains next to its placed database
    * - core 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - 613, 613, 613, 614, with 3, 5, 3 and 4 lockup latches where a chain
-       passes from one region tree of ``clk`` to another or to the ``pclk``
-       branch
+       changes clock branch, in either direction: between region trees of
+       ``clk``, or into or out of the ``pclk`` branch
    * - lane ``k``, chain ``j``
      - ``scan_in[4 + 4k + j]``, ``scan_out[4 + 4k + j]``
      - 530, 529, 529, 529 in every lane
 
-Chains are balanced within 10% among each level's own four, none is longer
+Chains are balanced within 10% among each level's own four, since each
+level is stitched as its own four chains (the core's 2,453 flops need at
+least 614 a chain, and a lane's 2,117 allow at most 530). None is longer
 than 1,200 flops, and no chain ends on a synchronizer's first stage. The
 core's clock splits into eight region trees, one for each quarter that the
 middle lines of the lane stack cut the core into and one for each gap
