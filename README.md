@@ -115,7 +115,9 @@ What is closed:
   fail on its bad input in `make checks-test`, run on the final layouts;
 - the independent review of the changed plan (lane outline, spine, write
   channels, core outline, region clock trees), whose findings and fixes
-  stand in the design review as rows L1 to L17.
+  stand in the design review as rows L1 to L17, and the review of the
+  later clock and scan changes (gap trees, `clk` pin, stitch order), rows
+  L18 to L21.
 
 What is open is listed in the [pending list](signoff/pending) and in the
 known limitations of the specification: clock slew at ss on both
