@@ -345,8 +345,10 @@ specification's clock tree, scan and floorplan sections: a region tree for
 each gap between stacked SRAMs, the ``clk`` pin under the lane feed, and
 chains stitched after the timing-driven placement with their ends kept on
 ``clk``. Rows L18 to L21 are the findings. The reviewer also suggested
-checking the skew inside each gap tree, since each is fed from one end; the
-flat clock check covers it within the 0.721 ns over every sink of core-g32.
+checking the skew inside each gap tree, since each is fed from one end. On
+sign-off's extraction of core-g32 at ss, each gap tree spreads its flops
+over 0.013 to 0.175 ns and each quarter's over 0.144 to 0.404 ns, and the
+flat clock check reads 0.721 ns over every sink.
 
 .. list-table::
    :header-rows: 1
