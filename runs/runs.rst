@@ -938,3 +938,12 @@ tool's own lines, the cause and the fix.
      - as lane-g3 and core-g28
      - DRC, LVS, routing and antennas pass at both levels
      - SIGNOFF PASS at both levels, and sign-off's record check found every recorded figure of lane-g3 (16) and core-g28 (18) again; the project's checks as on core-g28 (only the clock slew at ss fails); 118 minutes on this machine
+   * - rebuild-7b8a5b9
+     - both
+     - ``make -k signoff`` from a clean clone of commit 7b8a5b9 (lane-g3's and core-g32's flow) in an empty build folder
+     - +0.274 lane, +0.227 core (sign-off)
+     - 0
+     - +0.085 lane, +0.082 core
+     - as lane-g3 and core-g32
+     - DRC, LVS, routing and antennas pass at both levels
+     - SIGNOFF PASS at both levels, with every recorded figure of lane-g3 (16) and core-g32 (18) found again; the final netlists of both levels and the core's final DEF are identical to those of lane-g3 and core-g32, so core-g32's stage-by-stage reruns equal a clean build; the project's checks as on core-g32 (only the clock slew at ss fails); 120 minutes on this machine

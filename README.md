@@ -99,10 +99,12 @@ What is closed:
 - synthesis, floorplan, power grid, placement with scan, clock tree, global
   and detailed route, a routing ECO and GDS at both levels;
 - `signoff` in full at both levels in every mode, both SIGNOFF PASS;
-- a full `make -k signoff` from a clean clone of commit ca72320, the flow
-  of core-g28, in 118 minutes: both levels SIGNOFF PASS with every
-  recorded figure found again, and the project's checks as on core-g28
-  (run rebuild-ca72320); the flow of core-g32 was not yet rebuilt that way;
+- a full `make -k signoff` from a clean clone, of commit ca72320 (the flow
+  of core-g28, 118 minutes) and of commit 7b8a5b9 (the flow of core-g32,
+  120 minutes):
+  both levels SIGNOFF PASS each time with every recorded figure found
+  again, and core-g32's final netlists and DEF came out identical (runs
+  rebuild-ca72320 and rebuild-7b8a5b9);
 - flat timing across both levels in every mode, with extracted parasitics;
 - clock skew within 0.8 ns at every corner;
 - the hand-off views of both levels, with a Liberty model and a SPEF for
