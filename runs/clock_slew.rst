@@ -229,34 +229,142 @@ the four SRAM gaps, reads 4,674 tree pins over at ss and the same 5.657 ns.
 core-g32 moves the ``clk`` pin 700 um east, under the channel that feeds
 the lanes' clock pins, and reads 4,683 pins over and 5.324 ns.
 
+The slew tree in the flow (lane-t7 and lane-t8)
+-----------------------------------------------
+
+lane-t6's tree is now in the flow as the slew tree (``make LANE_TREE=slew
+lane``, ``flow/scd_lane/slew_tree.tcl``): gate clones for every eighth of
+the lane, one clkbuf_16 behind each clone, the slew-bound levels below it,
+the shortest-path ungated tree with repeaters, and the lane's own
+balancing. A repair (``clock_slew.tcl``) then gives a twin to every
+clkbuf_16 net of four loads or more that is over 0.125 ns at ss on the
+placement estimate, from the top down, for up to six rounds before the
+balancing and three after it. The default stays the tool's tree of lane-g3
+(``LANE_TREE=tool``). The variants below ran from lane-g3's placement
+through the tree stage and global route, with figures at ss on the global
+route's parasitics (tree pins over 150 ps, and the latest and earliest
+register clock pins from the lane's clock pin).
+
+.. list-table:: slew tree variants, global route at ss
+   :header-rows: 1
+
+   * - variant
+     - tree pins over 0.150 ns
+     - register clock latency (ns)
+     - what decided
+   * - lane-t6 in the flow, no repair
+     - 339
+     - 2.924 to 3.667
+     - 32 nets at 1.28 times the estimated capacitance
+   * - repair after global route, incremental route
+     - not finished
+     - 
+     - the twins' new nets read up to 0.307 ns, then ``EST-0104`` (inconsistent parasitics state) at the next repair
+   * - repair after global route, full route again each round
+     - not finished
+     - 
+     - ``EST-0026`` missing routes to moved pins, then ``EST-0104``
+   * - lane-t7c, repair at 0.125 ns in the tree stage, twins of two loads or more beside the original
+     - 69 (13 nets)
+     - 2.898 to 3.701
+     - nets of 80 to 103 fF, up to 1.5 times the estimate (``clknet_tree_285``: 93 fF)
+   * - repair at 0.110 ns
+     - not routed
+     - 
+     - the twins of the gates' own buffers put 19 clock gate outputs over, which nothing can repair
+   * - lane-t7e, as lane-t7c, a net waits while its driver's input is over
+     - 59
+     - 2.920 to 3.944
+     - ``clkbuf_tree_498_twinc1_56_twinc3_93``, a trunk twin beside its original, reached its one load 277 um away with 264 fF and 0.406 ns; skew 1.024 ns; hold -0.024 ns stopped the detailed route
+   * - lane-t7f, twins amid their loads
+     - 125
+     - 3.047 to 3.913
+     - the nets above the twins grew; clock gate outputs up to 0.211 ns
+   * - lane-t7g, twins beside, nets of four loads or more (the flow)
+     - 73 (14 nets)
+     - 2.911 to 3.777
+     - trunk nets of two to four loads at 83 to 92 fF, which the repair leaves, and one balancing stage (clkbuf_2, 20.8 fF, 0.186 ns)
+
+lane-t8 took lane-t7g's tree through detailed routing. On the kit's
+extraction of the routed lane at ss, 42 of its 4,519 tree pins are over
+150 ps (worst 0.170 ns, ``clknet_tree_497``, three loads at 94 fF), where
+lane-g3's routed lane has 1,050 of 2,947 over (worst 0.902 ns,
+``clknet_0_row_clk[1]``, 583 fF). The price is latency: on the same
+extraction the lane's register clock pins lie 3.154 to 3.600 ns from its
+clock pin, against 2.640 to 3.148 ns for lane-g3, 0.452 ns more at the
+latest. Added to core-g32's 5.324 ns, that estimate comes to about 5.78 ns,
+under the 6.0 ns limit, but no core was built on this lane. At global
+route setup was +0.147 ns and hold +0.068 ns, with 43.5% utilization.
+
+The lane's back end did not close on lane-t8 in the time this record
+covers:
+
+- the detailed route left one short, a balancing stage's net against VDD
+  on met1 (``g_row_gate[6].u_gate/clk_balance_net1136``), which twenty
+  iterations did not move, and so no antenna repair ran (55 nets over the
+  ratio). The ECO now moves the smallest cell of such a net four rows and
+  routes it again, which left no violation after four iterations (moving it
+  ten sites along its row, the cell was legalized back onto its site);
+- the ECO's repair with 10% margins split the scan enable's 101-pin net
+  and 23 others, although no pin was over a limit on the extraction, and
+  the detailed route began with 5,635 violations and had 1,435 left after
+  six iterations (with four clock twins as well, 6,813 and 1,609 after
+  eight). With the margins at zero nothing was split, but the second round
+  of antenna repair began the detailed route again with 7,912 violations
+  and had 1,612 left after four iterations, when the run was stopped. The
+  flow keeps the 10% margins of lane-g3's ECO;
+- twins added by the ECO on the extraction were dropped, since the route
+  above never finished with them.
+
+The slew tree is therefore not signed off, and lane-g3's tree stays the
+lane's tree. ``make lane`` with the default tree was run again at this
+commit (run lane-g3r) to confirm that the new stage scripts leave lane-g3
+as it was.
+
+Inverter pairs (a clkinv_8 driving a clkinv_16) were tried as the stronger
+driver: at ss, with 0.12 ns at the input, a pair takes 0.262 ns into
+100 fF with 0.119 ns of slew, where a clkbuf_16 takes 0.339 ns with
+0.181 ns, but its input has 21.6 fF to the clkbuf_16's 7.9 fF (figures from
+the ss Liberty in OpenSTA, one cell into a fixed load). At the lane's tree
+stage, pairs for the whole ungated tree (95 fF, 350 um), for its repeaters
+alone, or for single-load clkbuf_16 in the mend each left more nets over
+0.125 ns (57 to 61 against 37) and the latest register 0.12 to 0.23 ns
+later, because the pairs' inputs loaded the nets above them. In the core
+(core-t5, core-g32's placement, tree stage estimate), pairs every 450 um in
+place of the trunks' clkbuf_16 every 700 um took the core's tree pins over
+150 ps from 474 of 3,503 to 428 of 3,663, all of them off the trunks, but
+the lanes' clock pins came 0.15 ns later (2.207 against 2.064 ns) and every
+sink with them (4.790 to 5.306 against 4.647 to 5.156 ns). That trial is not
+in the flow.
+
+A second core trial (core-t6, the same placement) lowered the tree stage's
+twin threshold from 0.30 to 0.20 ns and allowed six rounds in place of
+three (53 nets split). On the global route it left 506 of the core's 3,564
+tree pins over 150 ps at ss, against 520 of 3,508 for core-g32, with the
+worst pins unchanged (``clkbuf_leaf_25_clk_core_west_north``, 0.495 ns),
+while the core's flops spread from 4.987 to 5.514 ns (core-g32: 5.084 to
+5.438 ns), skew over every sink 0.830 ns and setup -1.150 ns. Twins on
+some nets of a region tree and not on their neighbours make those
+sub-trees early, which the balancing by region cannot see. That trial is
+not in the flow either.
+
 Open
 ----
 
-- lane-t6 meets the limit inside the lane at the tree stage. Added to
-  core-g28's 5.657 ns, its 0.44 ns would take the flat insertion to about
-  6.1 ns, over the 6.0 ns limit. core-g32 places the ``clk`` pin under the
-  channel that feeds the lanes and reads 5.324 ns, so lane-t6 would come
-  to about 5.7 to 5.8 ns. Both sums mix estimated and extracted parasitics
-  and were not measured. The core's own trees need the same work. On core-g28, with sign-off's
-  extraction at ss, 473 of the core's 3,536 tree pins are over (4,674 of
-  both levels), most of them leaf buffer inputs on the upper nets of the
-  region trees, worst 0.435 ns at ``clkbuf_leaf_30_clk_core_west_north``. Its clones change the
-  lane's netlist (sign-off's equivalence proves clock gates as enables).
-- lane-t6's tree, written into the lane's tree stage and taken to global
-  route on lane-g3's placement, left 339 of 4,327 tree pins over 150 ps at
-  ss on the global route's parasitics (lane-g3: 1,068 of 2,904, worst
-  0.898 ns), worst 0.189 ns, on 32 nets whose routed capacitance came 1.28
-  times the placement estimate. The latest register came 0.369 ns after
-  lane-g3's, setup +0.129 ns and hold +0.064 ns, no overflow, 42.9%
-  utilization. At the tree stage, lane-t6's trial script with a 60 fF
-  budget took the registers to 3.634 to 4.454 ns (1.16 ns more at the
-  latest, 1,456 tree cells) and left six balancing pins over, so a tighter
-  budget alone costs more than the insertion margin. A wire model scaled
-  to the routed capacitance would act the same way. What the tree can
-  spend is the margin that core-g32's pin move opened (0.676 ns), so the
-  routed misses have to be mended net by net, as the core's ECO does
-  for slew, rather than by a tighter budget everywhere. Neither that script nor
-  lane-t6's trial script is in the repository.
-- The other trials ran at the tree stage only, at ss alone. Their repair and
-  rebuild scripts were not taken into the flow and are not kept, and no
-  trial was routed or timed for setup and hold.
+- The slew tree (``LANE_TREE=slew``) takes the lane's tree pins over 150 ps
+  at ss on the routed extraction from 1,050 to 42, for 0.452 ns more at the
+  latest register. Before it can replace the tool's tree, the lane's ECO
+  must close with it (the repair's margins and the second antenna round
+  above), its last 42 pins need a fix (trunk nets of two to four loads at
+  83 to 94 fF, which a twin does not help, and nets waiting behind them),
+  and a core must be built on it, with the flat insertion (about 5.78 ns by
+  estimate) and skew measured and sign-off run at both levels. Sign-off's
+  equivalence has not been run on the gate clones.
+- The core's own trees have 520 of their 3,508 tree pins over at ss on
+  core-g32's global route (473 of 3,536 on core-g28's extraction), most of
+  them on the upper nets of the region trees that the tool built, worst
+  0.495 ns at ``clkbuf_leaf_25_clk_core_west_north``. Neither inverter
+  pairs on the trunks (core-t5) nor more twins (core-t6) gave a usable
+  step, so the region trees need a rebuild of the kind that the lane got.
+- The tree-stage trials ran at ss alone; the scripts of lane-t1 to lane-t5 and of
+  core-t0 to core-t6 are not kept.

@@ -604,6 +604,51 @@ tool's own lines, the cause and the fix.
      - not run
      - not run
      - 0 of 4,286 tree pins over 0.150 ns at ss (worst 0.143 ns), latency 3.080 to 3.294 ns, 0.44 ns over lane-g3's tree; not taken into the flow, since the flat insertion would come to about 6.1 ns by estimate (runs record Clock slew at the slow corner); not kept
+   * - lane-t7c
+     - scd_lane
+     - lane-t6's tree in the tree stage with the clock slew repair at 0.125 ns (twins of two loads or more beside their original); global route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 69 tree pins over 0.150 ns at ss on 13 nets, latency 2.898 to 3.701 ns on the global route; not kept
+   * - lane-t7e
+     - scd_lane
+     - as lane-t7c, a net waiting while its driver's input is over; global route
+     - +0.151 (global route)
+     - 0
+     - -0.024 (global route, ff)
+     - 0
+     - not run
+     - 59 tree pins over, skew 1.024 ns inside the lane, a trunk twin at 264 fF and 0.406 ns; the route stage refused the hold miss; not kept
+   * - lane-t7f
+     - scd_lane
+     - as lane-t7e, twins amid their loads; global route
+     - +0.186 (global route)
+     - 0
+     - +0.071 (global route, ff)
+     - 0
+     - not run
+     - 125 tree pins over, clock gate outputs up to 0.211 ns, latency 3.047 to 3.913 ns; not kept
+   * - lane-t7g
+     - scd_lane
+     - as lane-t7e, twins only on nets of four loads or more (the slew tree, LANE_TREE=slew); global route
+     - +0.147 (global route)
+     - 0
+     - +0.066 (global route, ff)
+     - 0
+     - not run
+     - 73 tree pins over on 14 nets, latency 2.911 to 3.777 ns, skew 0.867 ns, 43.5% utilization
+   * - lane-t8
+     - scd_lane
+     - lane-t7g through detailed route and the routing ECO
+     - +0.49 (extraction before the ECO)
+     - 0
+     - +0.07 (extraction before the ECO, ff)
+     - 0
+     - 1 short after detailed routing, 0 after the ECO moved its cell; the second antenna round stopped at 1,612
+     - 42 of 4,519 tree pins over 0.150 ns at ss on the extraction (lane-g3: 1,050 of 2,947), latency 3.154 to 3.600 ns (lane-g3: 2.640 to 3.148 ns); ECO with 10% margins split the scan enable net (5,635 violations at the first iteration), so not closed; sign-off not run; the tree, route and extraction kept outside the repository
    * - core-g10
      - scd_core
      - core-g6's routed database, ECO again with the skew stages alone
@@ -902,6 +947,24 @@ tool's own lines, the cause and the fix.
      - 0
      - not run
      - skew over every sink 0.804 ns at ss on the global route (0.703 ns on core-g29), the core's flops 5.097 to 5.602 ns; stopped in detailed routing; not kept
+   * - core-t5
+     - scd_core
+     - tree stage trial on core-g32's placement: inverter pairs (clkinv_8 and clkinv_16) every 450 um on the trunks in place of clkbuf_16 every 700 um
+     - -0.623 (tree stage)
+     - -3.247
+     - +0.044 (tree stage, ff)
+     - not run
+     - not run
+     - 428 of 3,663 core tree pins over 0.150 ns at ss on the placement estimate (core-g32: 474 of 3,503), none on the trunks; every sink 0.14 to 0.15 ns later; not kept
+   * - core-t6
+     - scd_core
+     - core-g32's placement with the tree stage's twins from 0.20 ns in up to six rounds; global route
+     - -1.150 (global route)
+     - -6.885
+     - +0.055 (global route, ff)
+     - not read
+     - not run
+     - 506 of 3,564 core tree pins over at ss on the global route (core-g32: 520 of 3,508), the core's flops 4.987 to 5.514 ns, skew 0.830 ns over every sink; not kept
    * - core-g31
      - scd_core
      - core-g29's route with the ECO's long-net split taken to signal nets that a clkbuf_16 repair buffer drives
@@ -938,6 +1001,15 @@ tool's own lines, the cause and the fix.
      - as lane-g3 and core-g28
      - DRC, LVS, routing and antennas pass at both levels
      - SIGNOFF PASS at both levels, and sign-off's record check found every recorded figure of lane-g3 (16) and core-g28 (18) again; the project's checks as on core-g28 (only the clock slew at ss fails); 118 minutes on this machine
+   * - lane-g3r
+     - scd_lane
+     - ``make lane gds-lane`` with the default tree (``LANE_TREE=tool``) on the stage scripts that add the slew tree option, from lane-g3's placement
+     - +0.195 (global route)
+     - 0
+     - +0.097 (global route, ff)
+     - 0
+     - 0 after the ECO
+     - the final netlist and DEF, the views for the core and the ECO database identical to lane-g3's, the GDS identical apart from its timestamps; the ECO counted 1,050 tree pins over 150 ps at ss on the extraction; 41 minutes of stages; kept
    * - rebuild-7b8a5b9
      - both
      - ``make -k signoff`` from a clean clone of commit 7b8a5b9 (lane-g3's and core-g32's flow) in an empty build folder

@@ -17,16 +17,22 @@ gds-lane: $(LANE_BUILD)/6_final.gds
 SIGNOFF_TARGETS += gds-lane
 
 # Clock tree, then timing repair against the built tree.
+# LANE_TREE=slew builds the slew tree in place of the tool's tree.
+LANE_TREE ?= tool
+
 $(LANE_KEYS)/cts: FORCE | $(LANE_BUILD)/4_place.odb
-	@$(STAMP) $@ $(LANE_KEYS)/place flow/scd_lane/cts.tcl flow/common/scan.tcl $(LANE_BACKEND_TCL)
+	@$(STAMP) $@ $(LANE_KEYS)/place flow/scd_lane/cts.tcl flow/scd_lane/$(LANE_TREE)_tree.tcl \
+	  flow/scd_lane/clock_slew.tcl flow/common/scan.tcl $(LANE_BACKEND_TCL) -- $(LANE_TREE)
 
 $(LANE_BUILD)/5_cts.odb: $(LANE_KEYS)/cts
-	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/4_place.odb) \
+	$(call openroad_stage,$(lane_stage_env) SCD_LANE_TREE=$(LANE_TREE) \
+	  SCD_INPUT=$(abspath $(LANE_BUILD)/4_place.odb) \
 	  SCD_OUTPUT=$(abspath $@),flow/scd_lane/cts.tcl,$(LANE_LOGS)/5_cts.log)
 
 # Global route, repair on its parasitics, and antenna diodes.
 $(LANE_KEYS)/grt: FORCE | $(LANE_BUILD)/5_cts.odb
-	@$(STAMP) $@ $(LANE_KEYS)/cts flow/scd_lane/global_route.tcl $(LANE_BACKEND_TCL)
+	@$(STAMP) $@ $(LANE_KEYS)/cts flow/scd_lane/global_route.tcl \
+	  flow/scd_lane/clock_slew.tcl $(LANE_BACKEND_TCL)
 
 $(LANE_BUILD)/6_1_grt.odb: $(LANE_KEYS)/grt
 	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/5_cts.odb) \
@@ -64,7 +70,7 @@ $(foreach corner,$(LANE_ECO_CORNERS),$(eval $(call lane_route_spef,$(corner))))
 
 $(LANE_KEYS)/eco: FORCE | $(foreach corner,$(LANE_ECO_CORNERS),$(LANE_BUILD)/6_2_route_$(corner).spef)
 	@$(STAMP) $@ $(foreach corner,$(LANE_ECO_CORNERS),$(LANE_KEYS)/route_spef_$(corner)) \
-	  flow/scd_lane/eco.tcl $(LANE_BACKEND_TCL) -- $(LANE_ROUTE_ITERATIONS)
+	  flow/scd_lane/eco.tcl flow/scd_lane/clock_slew.tcl $(LANE_BACKEND_TCL) -- $(LANE_ROUTE_ITERATIONS)
 
 $(LANE_BUILD)/6_3_eco.odb: $(LANE_KEYS)/eco
 	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/6_2_route.odb) \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] ../common/session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 set ::clock_tree_built 1
 scd::open_stage {slow fast}
@@ -42,8 +43,49 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# CLOCK SLEW
+# The tree pins that the extraction puts over 150 ps at ss are counted only.
+set clock_misses [scd::clock_slew_misses 0.150]
+puts "eco: [llength $clock_misses] tree pins over 0.150 ns at ss"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
+
+# SHORTS TO THE SUPPLIES
+# The route of lane-t8 left one short, a balancing stage's net against VDD
+# on met1, which twenty iterations and a new route of the net did not move.
+# The smallest cell on such a net moves four rows up, and the legalization
+# and the reroute below take it from there. Moved ten sites along its row,
+# the cell was legalized back onto its own site.
+set drc_report $::env(SCD_BUILD)/reports/6_2_route_drc.rpt
+if {[file exists $drc_report]} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {srcs: net:(\S+) net:(\S+)} $line -> first second]} continue
+    foreach name [list $first $second] other [list $second $first] {
+      if {$other ni {VDD VSS} || $name in {VDD VSS}} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      set smallest NULL
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+        if {$smallest eq "NULL" || $area < $smallest_area} {
+          set smallest $inst
+          set smallest_area $area
+        }
+      }
+      if {$smallest eq "NULL"} continue
+      lassign [$smallest getLocation] x y
+      $smallest setLocation $x [expr {$y + 4 * $row_height}]
+      dict unset placed [$smallest getName]
+      puts "eco: [$smallest getName] moved off its short to $other on $name"
+    }
+  }
+  close $handle
+}
 
 set locked {}
 dict for {name master} $placed {

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] ../common/session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 set ::clock_tree_built 1
 scd::open_stage {slow fast}
@@ -64,11 +65,13 @@ global_route -end_incremental -congestion_report_file $congestion_report
 check_antennas
 
 estimate_parasitics -global_routing
+set clock_misses [llength [scd::clock_slew_misses 0.150]]
 report_clock_latency -scenes slow
 report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 scd::stage_report 6_1_grt [list [format "antennas     %d nets over the ratio after repair" \
-  [ant::antenna_violation_count]]]
+  [ant::antenna_violation_count]] \
+  [format "clock slew   %d tree pins over 0.150 ns at ss" $clock_misses]]
 
 scd::write_stage

@@ -30,15 +30,19 @@ checks), the core in run signoff-core-g32 (30 checks, every mode, DRC, LVS,
 antennas, slack, electrical, clocks, crossings, IR drop and the lane's level
 among them). The design is not finished: of the project's own checks,
 clock slew at ss misses on both levels, and the lane's tree takes more than
-its 2.5 ns share of the insertion. Six trials on the lane's tree found none
-that meets 150 ps at ss within the 6.0 ns insertion limit by our estimate
-(the [clock slew record](runs/clock_slew.rst)), so that miss stays listed
-with its figure from core-g32. The RTL is frozen from commit 3fd2786
+its 2.5 ns share of the insertion. A lane tree built for slew (`make
+LANE_TREE=slew lane`, run lane-t8) takes the routed lane from 1,050 tree
+pins over 150 ps at ss to 42, for 0.452 ns more latency, but its routing
+ECO did not close and no core was built on it, so the tool's tree stays the
+default and the miss stays listed with its figure from core-g32 (the
+[clock slew record](runs/clock_slew.rst)). The RTL is frozen from commit 3fd2786
 on: since then an RTL change needs a reason from a report, a review or a
 failing test; no RTL changed since.
 
 The lane was built from the scripts and RTL of commit 724709e (run
-lane-g3). The core was built by the flow of commit de52c58 (run core-g32),
+lane-g3). The lane's scripts at this commit, with the default tree, built
+it again (run lane-g3r): its final netlist and DEF, its views for the core
+and its GDS apart from the timestamps are identical to lane-g3's. The core was built by the flow of commit de52c58 (run core-g32),
 which the flow at this commit equals, and which differs from the core-g6
 flow in: two placement rows along the middle of each lane channel for
 repeaters, met1 and met3 at the kit's global-route
@@ -123,7 +127,8 @@ What is closed:
 
 What is open is listed in the [pending list](signoff/pending) and in the
 known limitations of the specification: clock slew at ss on both
-levels (missed after six trials), the lane's tree against its 2.5 ns
+levels (the lane's slew tree is not closed through its ECO, and the core's
+region trees need a rebuild), the lane's tree against its 2.5 ns
 share, the review findings L1
 (the lane sized for 40%, with the requirements' 50% read as an upper limit)
 and L13 (typical-only SRAM views on the half-cycle read paths), and the
@@ -140,7 +145,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts at
 | command | what it does |
 |---|---|
 | `make ci` | the landing check: model test, `signoff --only lock,design,bench,mutants,coverage`, the lane through placement, `signoff --early` on both levels, the floorplan and scan rules check and its failing cases, the failing cases of the post-layout checks |
-| `make lane` | the lane from RTL through its detailed route and routing ECO, and its views for the core from the routed lane (`LANE_VIEW_SOURCE=4_place` writes them from the placed lane, as CI does); `make gds-lane` writes its GDS |
+| `make lane` | the lane from RTL through its detailed route and routing ECO, and its views for the core from the routed lane (`LANE_VIEW_SOURCE=4_place` writes them from the placed lane, as CI does; `LANE_TREE=slew` builds the slew tree, which is not signed off); `make gds-lane` writes its GDS |
 | `make place-core` | the core through placement, using the lane's views |
 | `make gds-core` | the core through clock tree, global and detailed route, its routing ECO and GDS |
 | `make signoff` | every level from the RTL to GDS, both `signoff` runs, the hand-off views and the project's own checks (hours; `make -k signoff` shows every result) |
