@@ -595,35 +595,54 @@ the lanes too, is at most 6.0 ns in every mode, with skew within 0.8 ns. We
 split it as up to 3.5 ns from the port to a lane's clock pin and up to
 2.5 ns inside a lane.
 
-One buffer at the ``clk`` pin feeds every branch of the core:
+Every net of both trees is built to 150 ps of slew at ss. At that corner a
+clkbuf_16 reaches 150 ps at about 80 fF, so the trees are built by our own
+scripts to a load budget and a wire limit, and the tool's tree builder is
+not used. A clkbuf_16 net takes at most 65 to 75 fF on the estimate (pins
+and a spanning tree of its wire) and reaches no load more than 250 um away.
+Long wires are driven by inverter pairs (a clkinv_8 driving a clkinv_16),
+which cover about 0.7 ns/mm at that slew, where clkbuf_16 stages cover
+about 1.1 ns/mm.
 
-- a repeated trunk to the middle of the lanes' clock pins on their west
-  faces, and from there a tree of equal arms to each lane;
-- the test clock mux, which drives the register file's tree;
-- four trees for the core's flops, one for each quarter that the lane
-  stack's middle lines cut the core into. One tree over both columns put
-  its upper buffers over the lanes, and one tree for each column left its
-  far end 1 ns after its near end;
-- one tree more for each gap between two SRAMs stacked in a column (four:
-  one between the round-buffer macros, three between the mask-store
-  macros), which hold the read data registers of the facing ports (port 1
-  in the read channels, port 0 in the mask store's write channels). Each
-  is entered by a trunk from the gap's open end. A quarter's tree reached
-  these registers round an SRAM, on up to 1 mm of wire, and they were the
-  core's latest clock pins (core-g26).
+One buffer at the ``clk`` pin drives two loads:
 
-Inside the lane, one buffer at the clock pin drives a trunk to the clock
-gates in the middle of the lane and to the free-running registers, and each
-leaf whose registers spread too far for a sharp edge is split between two
-buffers on the same input, so that no register gains a stage.
+- a pair at the head of the lane feed, a tree of pairs that runs up the
+  channel in front of the lanes' clock pins on their west faces to one
+  clkbuf_16 in front of each lane pin;
+- a clkbuf_16 that drives, through clkbuf_16 of two loads each, a trunk of
+  pairs to each region tree and to the test clock mux.
+
+The core's flops hang on one tree for each quarter that the lane stack's
+middle lines cut the core into, and one more for each gap between two SRAMs
+stacked in a column (four: one between the round-buffer macros, three
+between the mask-store macros), which hold the read data registers of the
+facing ports. A region tree has its head at the middle of its flops and
+levels of clkbuf_16 below it, with every flop the same number of levels
+down. Its buffers stay off the blocks. The test clock mux drives a
+clkbuf_16 beside it, and that buffer the register file's tree, built the
+same way.
+
+Inside the lane, each clock gate gets a copy for every eighth of the lane
+(four columns, two rows) that holds its registers, placed amid them, with
+one clkbuf_16 behind each copy and slew-bound levels below it. The
+free-running registers get one such tree for each eighth. A tree of
+clkbuf_16 with the shortest path to every copy joins them to a buffer at
+the lane's clock pin. A clkbuf_16 net of four loads or more that reads
+over 0.125 ns on the estimate gets a twin beside its driver on the same
+input, which takes the far half of its loads. The trunk's nets that feed
+only clkbuf_16, the farthest over 150 um away, route at twice the spacing.
+The worst of them came to 81 to 82 fF on the routed lane-g4, where such
+nets reached 94 fF without it (lane-t8).
 
 Each branch is brought to the latest one at ss by single buffer stages at
 its head, and a lane's branch counts with the insertion inside the lane, so
-the lanes' flops are balanced with the core's own and not the lane pins. The
+the lanes' flops are balanced with the core's own and not the lane pins.
+In the core, each buffer below a region tree's head is a branch of its
+own, and in the lane each gate copy and each free-running tree. The
 SRAM clock pins hang from the tree next to the flops around them, with one
 buffer for each 150 um between the two, and each is a branch of its own that
 gains stages only while it is earlier than the target, and never sets it.
-Trunks and arms follow paths that cross no block. The branches are balanced
+Trunks follow paths that cross no block. The branches are balanced
 on a clock wire of 0.18 fF/um at ss, which is what the extraction gives the
 trunks and upper tree nets, because the fitted mean of met3 and met4 over
 all nets overstates it.

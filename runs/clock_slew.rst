@@ -348,23 +348,198 @@ some nets of a region tree and not on their neighbours make those
 sub-trees early, which the balancing by region cannot see. That trial is
 not in the flow either.
 
+Slew trees at both levels (lane-g4, core-g33, core-g34)
+-------------------------------------------------------
+
+The slew tree became the lane's tree (``LANE_TREE ?= slew``), and the core's
+region trees, trunks and lane feed were rebuilt for the same limit. On the
+final layouts the flat clock check now reads::
+
+    FAIL slew: func at ss_100C_1v60, 72 pins over the limit, 0.161 ns at u_lane3/rnd_ready_reg/CLK over 22475 pins of clk and pclk, limit 0.150 ns
+    PASS insertion: func at ss_100C_1v60, 5.441 ns at u_lane0/round_q[1]_reg/CLK, limit 6.000 ns
+    PASS skew: func at ss_100C_1v60, 0.514 ns from 4.927 ns at u_lane3/grown_temporal[125]_reg/CLK to 5.441 ns at u_lane0/round_q[1]_reg/CLK, limit 0.800 ns
+
+The 72 pins are the lane's own 18, four times over. The core's own 4,321
+tree pins (the lanes' clock pins included, the lanes' insides not) read
+none over 150 ps at ss on the core's extraction, and the fast corner passes
+at every pin (0.072 ns at most, against 977 pins over on core-g32).
+
+The lane (lane-g4)
+~~~~~~~~~~~~~~~~~~
+
+lane-t8's tree with one change: the trunk nets that feed only clkbuf_16,
+the farthest over 150 um from the driver (8 nets), route at twice the
+spacing. On lane-t8 the trunk nets of two to four loads had come out of the
+route at up to 1.25 times the estimate, and about 40% of their wire
+capacitance in the kit's extraction was coupling.
+
+- Two other fixes were tried first. A trunk budget of 62 fF in place of
+  75 fF (lane-s1) gave 11 trunk buffers for 8 and moved the balancing
+  target from 3.231 to 3.683 ns at the tree stage, so it was stopped
+  there. The double spacing on all 157 tree nets that feed only buffers and
+  gates (lane-s2) needed 47 extra global-route iterations, and the
+  incremental route after its first repair had not ended after 20 minutes
+  (``GRT-0273``, the router taking the rule off 17 nets), so it was
+  stopped.
+- A clone split for gates with more than 60 registers in an eighth
+  (lane-c1, tree stage only) gave the edge and mask gates one level below
+  their buffer, but 25 groups and 11 buffers in the ungated tree for 18
+  and 8, and the balancing target went from 3.231 to 3.617 ns. Not kept.
+
+lane-g4's route took about 70 minutes (three antenna rounds, each starting
+the detailed route again at 5,000 to 15,000 violations), and its ECO about
+35 (17 nets rerouted, then one antenna round). On the ECO's extraction 13
+tree pins were over 150 ps at ss, and on the final extraction 18 of 4,539
+(worst 0.161 ns), on four nets:
+
+.. list-table:: lane-g4, tree nets over 150 ps at ss, final extraction
+   :header-rows: 1
+
+   * - net
+     - loads
+     - capacitance (fF)
+     - worst (ns)
+   * - ``clknet_tree_464`` (free-running, three registers 136 um away)
+     - 3
+     - 87.8
+     - 0.161
+   * - ``clknet_tree_169`` (gated level, four registers)
+     - 4
+     - 84.4
+     - 0.155
+   * - ``clknet_tree_492`` (trunk, double spacing)
+     - 4
+     - 81.1
+     - 0.152
+   * - ``clknet_tree_495`` (trunk, double spacing)
+     - 3
+     - 81.7
+     - 0.152
+
+The register clock pins lie 3.137 to 3.547 ns from the lane's clock pin at
+ss (lane-g3: 2.640 to 3.148 ns). Sign-off (signoff-lane-g4) passes with
+setup +0.239 ns at ss and hold +0.072 ns at ff, clock pin slew 100.8 ps at
+tt (lane-g3: 129.85), and equivalence on the gate clones passes. The price
+is power and area: 4.61 mW in the bench's workload against 1.96 mW, 3.61 mW
+of it in the clock tree, and 172,639 um2 of cells against 159,676 (43.7%
+utilization against 40.6%).
+
+The core (core-g33 and core-g34)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder is no longer used at the core either. Five trials ran the
+tree stage and global route on core-g32's placement with lane-g3's views
+(figures at ss on the global route):
+
+.. list-table:: core trials, global route at ss
+   :header-rows: 1
+
+   * - trial
+     - change
+     - tree pins over 150 ps
+     - lane clock pins (ns)
+     - setup (ns)
+   * - core-g32
+     - the flow as it was
+     - 520 of 3,508
+     - 2.241 to 2.276
+     - -0.027
+   * - core-s1
+     - region trees of slew-bound clkbuf_16 levels under a head at the
+       middle of their flops, trunks and lane feed of inverter pairs
+       every 450 um on the old equal-arm tree
+     - not counted (root net 209 fF, 0.328 ns; taps 163 fF)
+     - 2.563 to 2.587
+     - -0.797
+   * - core-s3
+     - the lane feed as a budgeted tree of pairs from a pair at the root,
+       a clkbuf_16 in front of each lane pin, region and test trunks
+       behind a fan-out at the root, each trunk's first pair at its start
+     - 15 of 3,785
+     - 2.010 to 2.075
+     - -0.512
+   * - core-s4
+     - core-s3 with a buffer at the pclk pin, the SRAM chains starting at
+       the buffer whose net they join, fan-outs of two, and each buffer
+       below a region head balanced as its own branch
+     - 5 of 4,060 (0.1505 ns at most)
+     - 1.985 to 2.061
+     - +0.153
+   * - core-s5
+     - core-s4 with the level budget at 65 fF for 70
+     - none (0.141 ns at most, stage report)
+     - 1.991 to 2.065
+     - -1.222
+
+The pairs on the equal-arm tree were slower than core-g32's clkbuf_16,
+because the root net carried the first span of every trunk and each tap
+drove both arms' first spans. A chain of each kind with its wire as a fixed
+load, timed in OpenSTA at ss, gives the pair (clkinv_8 into clkinv_16)
+0.25 to 0.30 ns a stage into 70 to 100 fF of wire with at most 0.14 ns of
+slew, 0.64 to 0.80 ns/mm, where a clkbuf_16 at the same slew takes
+1.1 ns/mm and a buf_16 1.14 ns/mm. The feed was therefore rebuilt as a
+budgeted tree of pairs with no shared first spans (core-s3), which reaches
+the lanes 0.2 ns earlier than core-g32 and within the slew limit.
+
+Setup at global route moved between -1.222 and +0.153 ns over the same
+syn_ input paths to ``u_ingest`` (``syn_round[6]`` through a chain of 13
+clkbuf_1 that placement's repair put on one long net), depending on
+whether the repair removed those buffers (18 removed on core-s4, 11 on
+core-s5); it does not follow the tree. core-s5's settings went into the
+flow.
+
+core-g33 is the core built on lane-g4 with these trees, from synthesis on.
+Its global route read setup -0.474 ns on the same input paths and hold
++0.056 ns. After the routing ECO, sign-off (signoff-core-g33) read setup
++0.141 ns and failed on one hold endpoint::
+
+    fail hold/shift/ff_n40C_1v95: -0.006584 ns (at least 0), syn_round[6] to u_ingest/syn_ready_reg/D; 1 of 7887 endpoints miss, by 0.006584 ns in all
+
+The same path read +0.0002 ns in func, and flat timing read -0.045 ns on
+four endpoints there in every mode, because the lanes' flops, which count
+in the flat mean arrival that the port budgets start from, are clocked
+before the core's (on the global route's estimate at ss, 5.060 to
+5.546 ns against 5.333 to 5.670 ns). The ECO's
+hold repair had given up on it (``RSZ-0064``). core-g34 is core-g33's
+routed database through the ECO again, which now gives such leftovers a
+buf_1 on their short path up to 0.10 ns of hold, as the tree stage does.
+
+core-g34 signs off (signoff-core-g34: setup +0.131 ns at ss, hold
++0.097 ns at ff, shift +7.293 / +0.101 ns), and flat timing reads setup
++0.084 ns and hold +0.072 ns in every mode::
+
+    SIGNOFF PASS scd_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS scd_core: 30 passed; not applicable: frozen, rebuilt, faults, record
+    func.fast PASS hold: func at ff_n40C_1v95, WNS 0.072 ns, TNS 0.000 ns, 0 endpoints failing, worst at u_lane3/round_q[33]_reg/SCD
+    func.slow PASS setup: func at ss_100C_1v60, WNS 0.084 ns, TNS 0.000 ns, 0 endpoints failing, worst at u_lane0/rnd_ready_reg/D
+
+Both sign-off runs were made with ``--record``, so their figures stand in
+``runs/signoff.csv``. Its clock figures are
+core-g33's, since the ECO touched no clock net: 72 tree pins over 150 ps at
+ss, all inside the lanes, insertion 5.441 ns against 6.0 ns and skew
+0.514 ns against 0.8 ns. The core's own cells grew from 301,075 to
+306,920 um2, and sign-off's power in the bench's workload from 93.06 to
+108.41 mW, 15.36 mW of it in the clock network.
+
 Open
 ----
 
-- The slew tree (``LANE_TREE=slew``) takes the lane's tree pins over 150 ps
-  at ss on the routed extraction from 1,050 to 42, for 0.452 ns more at the
-  latest register. Before it can replace the tool's tree, the lane's ECO
-  must close with it (the repair's margins and the second antenna round
-  above), its last 42 pins need a fix (trunk nets of two to four loads at
-  83 to 94 fF, which a twin does not help, and nets waiting behind them),
-  and a core must be built on it, with the flat insertion (about 5.78 ns by
-  estimate) and skew measured and sign-off run at both levels. Sign-off's
-  equivalence has not been run on the gate clones.
-- The core's own trees have 520 of their 3,508 tree pins over at ss on
-  core-g32's global route (473 of 3,536 on core-g28's extraction), most of
-  them on the upper nets of the region trees that the tool built, worst
-  0.495 ns at ``clkbuf_leaf_25_clk_core_west_north``. Neither inverter
-  pairs on the trunks (core-t5) nor more twins (core-t6) gave a usable
-  step, so the region trees need a rebuild of the kind that the lane got.
-- The tree-stage trials ran at ss alone; the scripts of lane-t1 to lane-t5 and of
-  core-t0 to core-t6 are not kept.
+- The lane's last 18 tree pins over 150 ps at ss (72 in the flat check),
+  on two trunk nets of three and four clkbuf_16 loads at 81 to 82 fF that
+  already route at twice the spacing, a free-running leaf of three
+  registers at 87.8 fF and a gated leaf of four at 84.4 fF, worst
+  0.161 ns. A lower trunk budget costs a trunk stage and 0.45 ns of
+  latency (lane-s1). Not tried: a twin in the ECO for these four nets, or a
+  budget of about 65 fF for leaf nets alone.
+- The lane's tree takes 3.14 to 3.55 ns of the 6.0 ns, against the plan's
+  2.5 ns share, while the core's share fell to about 2.0 ns at the lane
+  pins. The total meets the limit.
+- The slew trees quadruple the lane's clock power (3.61 of 4.61 mW in the
+  lane's workload) and add 13,000 um2 of cells to each lane.
+- The core's level procedures (``flow/scd_core/slew_levels.tcl``) repeat
+  the lane's (``flow/scd_lane/slew_tree.tcl``) with block avoidance and
+  pairs added. They are not merged, since that changes the lane's tree
+  stage and needs the lane and the core rebuilt.
+- The tree-stage trials ran at ss alone; the scripts of lane-t1 to lane-t5,
+  of core-t0 to core-t6, of lane-s1, lane-s2, lane-c1 and of core-s1 to
+  core-s5 are not kept apart from what went into the flow.

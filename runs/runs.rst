@@ -1019,3 +1019,120 @@ tool's own lines, the cause and the fix.
      - as lane-g3 and core-g32
      - DRC, LVS, routing and antennas pass at both levels
      - SIGNOFF PASS at both levels, with every recorded figure of lane-g3 (16) and core-g32 (18) found again; the final netlists of both levels and the core's final DEF are identical to those of lane-g3 and core-g32, so core-g32's stage-by-stage reruns equal a clean build; the project's checks as on core-g32 (only the clock slew at ss fails); 120 minutes on this machine
+   * - lane-s1
+     - scd_lane
+     - tree stage, lane-t8's tree with a 62 fF trunk budget
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 11 trunk buffers for 8, balancing target 3.683 ns for 3.231 (estimate); stopped
+   * - lane-s2
+     - scd_lane
+     - global route, lane-t8's tree with double spacing on the 157 nets that feed only buffers and gates
+     - not reached
+     - not reached
+     - not reached
+     - 0 after 47 extra iterations
+     - not run
+     - the incremental route after the first repair had not ended after 20 minutes (``GRT-0273`` on 17 nets); stopped
+   * - lane-c1
+     - scd_lane
+     - tree stage, two gate clones where a gate has more than 60 registers in an eighth
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 98 clones, 25 ungated groups and 11 trunk buffers (18 and 8), balancing target 3.617 ns for 3.231; not kept
+   * - lane-g4
+     - scd_lane
+     - ``make LANE_TREE=slew gds-lane`` and ``make lane``, lane-t8's tree with double spacing on the 8 trunk nets that feed only clkbuf_16 over 150 um
+     - +0.150 (global route)
+     - 0
+     - +0.057 (global route, ff)
+     - 0
+     - 0 after the route (three antenna rounds, about 70 minutes) and after the ECO (17 nets, one antenna round, about 35 minutes)
+     - 18 of 4,539 tree pins over 150 ps at ss on the final extraction, worst 0.161 ns (lane-t8: 42); register clock pins 3.137 to 3.547 ns from the lane pin; 172,639 um2, 43.7%; kept
+   * - signoff-lane-g4
+     - scd_lane
+     - ``signoff run`` in full on lane-g4, modes func, bist, shift
+     - +0.239
+     - 0
+     - +0.072 (ff)
+     - not applicable
+     - DRC and LVS pass, equivalence on the gate clones passes
+     - SIGNOFF PASS once recorded (the first run failed only its record check against lane-g3's area, power and wire length); clock pin slew 100.8 ps at tt, 4.61 mW (3.61 mW in the clock tree)
+   * - core-s1
+     - scd_core
+     - tree stage and global route on core-g32's placement: slew-bound region trees, pair trunks and the equal-arm lane feed of pairs
+     - -0.797 (global route)
+     - -4.589
+     - +0.061 (ff)
+     - 0
+     - not run
+     - lane clock pins 2.563 to 2.587 ns (core-g32: 2.241 to 2.276); root net 209 fF at 0.328 ns, taps 163 fF; not kept
+   * - core-s3
+     - scd_core
+     - as core-s1 with the lane feed as a budgeted tree of pairs and a fan-out at the root
+     - -0.512 (global route)
+     - -3.045
+     - +0.051 (ff)
+     - 0
+     - not run
+     - 15 of 3,785 core tree pins over 150 ps at ss; lane clock pins 2.010 to 2.075 ns
+   * - core-s4
+     - scd_core
+     - as core-s3 with a pclk pin buffer, SRAM chains from their joining buffer, fan-outs of two and each buffer below a region head as a branch
+     - +0.153 (global route)
+     - 0
+     - +0.066 (ff)
+     - 0
+     - not run
+     - 5 of 4,060 core tree pins over 150 ps at ss (0.1505 ns at most); lane clock pins 1.985 to 2.061 ns
+   * - core-s5
+     - scd_core
+     - as core-s4 with a 65 fF level budget (the flow)
+     - -1.222 (global route)
+     - -6.964
+     - +0.059 (ff)
+     - 0
+     - not run
+     - no core tree pin over 150 ps (0.141 ns at most); setup on the syn_ input paths to u_ingest, where the repair removed 11 of the 13 clkbuf_1 that core-s4's removed 18
+   * - core-g33
+     - scd_core
+     - ``make gds-core`` on lane-g4's views, from synthesis, with core-s5's trees
+     - -0.474 (global route)
+     - -3.576
+     - +0.056 (global route, ff)
+     - 0
+     - 0
+     - flat clock check: 72 tree pins over 150 ps at ss (the lanes' 18 each), insertion 5.441 ns, skew 0.514 ns; flat hold -0.045 ns at u_ingest/syn_ready_reg in every mode
+   * - signoff-core-g33
+     - scd_core
+     - ``signoff run`` in full on core-g33
+     - +0.141
+     - 0
+     - -0.007 (shift, ff)
+     - not applicable
+     - DRC and LVS pass
+     - SIGNOFF FAIL on slack only: hold/shift/ff_n40C_1v95 -0.006584 ns, syn_round[6] to u_ingest/syn_ready_reg/D, one endpoint
+   * - core-g34
+     - scd_core
+     - core-g33's route through the ECO again, with hold leftovers mended up to 0.10 ns by buf_1 on their short path
+     - not measured by the flow
+     - not measured by the flow
+     - not measured by the flow
+     - 0
+     - 0
+     - flat timing setup +0.084 ns, hold +0.072 ns in every mode; flat clock check as core-g33; scan shift through all chains and the reset simulation pass; kept
+   * - signoff-core-g34
+     - scd_core
+     - ``signoff run --record`` in full on core-g34, on signoff-lane-g4
+     - +0.131
+     - 0
+     - +0.097 (ff); shift +7.293 / +0.101
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF PASS; clock latency 4.924 ns, skew 0.515 ns, port skew 0.231 ns, clock pin slew 84.0 ps at tt; 306,920 um2 of own cells, 108.41 mW (core-g32: 93.06 mW)

@@ -18,14 +18,12 @@ proc microns {value} {
 }
 
 # Buffered wire from one point to another along a path that crosses no
-# block, with a repeater at most every repeater_span um and a buffer at the
-# far end that drives the loads. The loads sit on the net that feeds the
-# wire. Returns the input pin of the first repeater. At ss a clkbuf_16 takes
-# 0.3 to 0.45 ns and its wire adds little, so the spans are long. A 700 um
-# span gives about 0.25 ns of slew at the next repeater. A given number of
-# stages overrides the span, and with lead set every buffer sits at the
-# start of its span instead, so the net that feeds the wire gets none of it.
-set repeater_span 700.0
+# block, with a repeater at most every pair_span um and one at the far end
+# that drives the loads. The loads sit on the net that feeds the wire.
+# Returns the input pin of the first repeater. A given number of stages
+# overrides the span and uses clkbuf_16, and with lead set every repeater
+# sits at the start of its span instead, so the net that feeds the wire gets
+# none of it.
 set block_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -128,17 +126,58 @@ proc point_along {points distance} {
     return $point
 }
 
+# A repeated wire whose span is not given is built of inverter pairs, a
+# clkinv_8 driving a clkinv_16 beside it. At ss, with 0.12 ns at its input,
+# a pair takes 0.262 ns into 100 fF with 0.119 ns of slew, where a
+# clkbuf_16 takes 0.339 ns with 0.181 ns. The clkbuf_16 repeaters every
+# 700 um of core-g32 gave the trunks up to 0.25 ns of slew at ss. 420 um of
+# clock wire and the next pair's 21.6 fF come to about 110 fF on the fitted
+# clock wire, and to about 95 fF on the 0.170 fF/um that the trunks had in
+# the extraction of core-g5.
+set pair_span 420.0
+proc insert_pair {loads point name} {
+    set block [ord::get_db_block]
+    set input [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+    set first [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8] ${name}_a]
+    set second [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16] ${name}_b]
+    set middle [odb::dbNet_create $block ${name}_mid]
+    set output [odb::dbNet_create $block ${name}_net]
+    $middle setSigType CLOCK
+    $output setSigType CLOCK
+    foreach load $loads {
+        set iterm [sta::sta_to_db_pin $load]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$first findITerm A] connect $input
+    [$first findITerm Y] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm Y] connect $output
+    set x [expr {round([lindex $point 0] * $::dbu)}]
+    set y [expr {round([lindex $point 1] * $::dbu)}]
+    $first setLocation $x $y
+    $second setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+    $first setPlacementStatus PLACED
+    $second setPlacementStatus PLACED
+    return [get_pins ${name}_a/A]
+}
+
 proc clock_route {prefix loads from to {stages 0} {lead 0}} {
     set points [concat [list $from] [clear_corners $from $to] [list $to]]
     set length 0.0
     foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
         set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
     }
-    if {!$stages} {
-        set stages [expr {max(1, int(ceil($length / $::repeater_span)))}]
+    set pairs [expr {!$stages}]
+    if {$pairs} {
+        set stages [expr {max(1, int(ceil($length / $::pair_span)))}]
     }
     for {set stage $stages} {$stage >= 1} {incr stage -1} {
         set point [point_along $points [expr {$length * ($stage - $lead) / $stages}]]
+        if {$pairs} {
+            set loads [insert_pair $loads $point ${prefix}_$stage]
+            continue
+        }
         set buffer [insert_buffer -load_pins $loads -buffer_cell $::tree_cell -location $point \
                         -buffer_name ${prefix}_$stage -net_name ${prefix}_${stage}_net]
         set loads [get_pins [get_full_name $buffer]/A]
@@ -147,9 +186,14 @@ proc clock_route {prefix loads from to {stages 0} {lead 0}} {
 }
 
 # Input pin of the buffer that drives the net of a pin.
+# A pair counts as one buffer, so its clkinv_8 gives the input.
 proc driver_input {pin} {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    return [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    set input [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    if {[get_property [get_cells -of_objects $driver] ref_name] eq "sky130_fd_sc_hd__clkinv_16"} {
+        return [driver_input $input]
+    }
+    return $input
 }
 
 proc location {pin} {
@@ -360,56 +404,36 @@ set region_flops [dict create]
 foreach pin $flops {
     dict lappend region_flops [region_of $pin] $pin
 }
-set core_roots {}
-set tree_nets {}
-foreach region $regions {
-    set head [get_full_name [insert_buffer -load_pins [dict get $region_flops $region] \
-                                 -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location $root_point \
-                                 -buffer_name clk_core_${region}_root -net_name clk_core_$region]]
-    [sta::sta_to_db_inst [get_cells $head]] setPlacementStatus FIRM
-    dict set core_roots $region $head
-    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $head/X]]]
-    puts [format "cts: %s tree over %d flops" $region [llength [dict get $region_flops $region]]]
-}
-clock_tree_synthesis -clk_nets [concat $tree_nets [list [get_full_name $test_clock_net]]] \
-    -root_buf $tree_cell -buf_list $tree_cell -sink_clustering_enable -repair_clock_nets \
-    -no_insertion_delay -dont_use_dummy_load -apply_ndr none
-set_propagated_clock [all_clocks]
-report_cts
 
-# The tree builder leaves the wire from the head of a tree to its first
-# buffer in the middle of the flops unrepeated, up to 2 mm here. Each head
-# becomes a clkbuf_16 to drive the first span of it. Where the tree builder's
-# net repair has already put buffers on that wire, they follow the straight
-# line over the lanes and were legalized into the lane channels, 0.5 ns late
-# on core-g12, so they are taken out and the trunk is drawn instead.
-dict for {region head} $core_roots {
-    while {1} {
-        set head_net [get_nets -of_objects [get_pins $head/X]]
-        set loads [get_pins -of_objects $head_net -filter "direction == input"]
-        if {[llength $loads] != 1} break
-        set repeater [get_cells -of_objects $loads]
-        if {![string match wire* [get_name $repeater]] || [get_property $repeater ref_name] eq $tree_cell} break
-        set output [get_nets -of_objects [get_pins [get_full_name $repeater]/X]]
-        set far [get_pins -of_objects $output -filter "direction == input"]
-        foreach pin $far {
-            disconnect_pin $output $pin
-        }
-        puts "cts: [get_full_name $repeater] taken off the $region trunk"
-        delete_instance $repeater
-        delete_net $output
-        foreach pin $far {
-            connect_pin [get_full_name $head_net] $pin
-        }
-    }
+# Each region's tree hangs below a clkbuf_16 at the middle of its flops,
+# which a trunk from the root reaches round the blocks.
+source flow/scd_core/slew_levels.tcl
+set core_roots {}
+foreach region $regions {
+    set pins [dict get $region_flops $region]
+    set sinks [lmap pin $pins { level_sink [sta::sta_to_db_pin $pin] }]
+    set top [level_clear_point {*}[level_centroid $sinks]]
+    set head [get_full_name [insert_buffer -load_pins $pins -buffer_cell $tree_cell -location $top \
+                                 -buffer_name clk_core_${region}_root -net_name clk_core_$region]]
+    dict set core_roots $region $head
+    set levels [slew_levels core_$region $sinks {*}$top [sta::sta_to_db_net [get_nets -of_objects [get_pins $head/X]]]]
+    puts [format "cts: %s tree over %d flops, %d levels" $region [llength $pins] $levels]
+    clock_route clk_core_${region}_trunk [list [get_pins $head/A]] $root_point $top 0 1
 }
-dict for {region head} $core_roots {
-    replace_cell [get_cells $head] $tree_cell
-    [sta::sta_to_db_inst [get_cells $head]] setPlacementStatus PLACED
-    set tops [get_pins -of_objects [get_nets -of_objects [get_pins $head/X]] -filter "direction == input"]
-    set tree_top [middle [lmap pin $tops { location $pin }]]
-    clock_route clk_core_${region}_trunk $tops $root_point $tree_top
-}
+
+# The test clock mux drives a clkbuf_16 beside it, and that buffer the APB
+# flops' tree.
+set mux_cell [get_cells -of_objects $mux_pin]
+set mux_location [location [get_pins [get_full_name $mux_cell]/X]]
+set test_pins [get_pins -of_objects $test_clock_net -filter "direction == input"]
+set test_sinks [lmap pin $test_pins { level_sink [sta::sta_to_db_pin $pin] }]
+set test_head [get_full_name [insert_buffer -load_pins $test_pins -buffer_cell $tree_cell \
+                                  -location $mux_location -buffer_name clk_test_root -net_name clk_test_tree]]
+set levels [slew_levels test $test_sinks {*}$mux_location [sta::sta_to_db_net [get_nets -of_objects [get_pins $test_head/X]]]]
+puts [format "cts: test clock tree over %d flops, %d levels" [llength $test_pins] $levels]
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
 
 foreach pair $late_latches {
     lassign $pair latch flop
@@ -476,9 +500,9 @@ foreach pin $strays {
 # Each SRAM clock pin gets a chain of buffers from the tree above the
 # nearest leaf buffer, one level and one buffer for every sram_span um
 # between the two, so the pin sees as many buffers as the flops near it.
-# The chain starts beside the leaf and every buffer leads its span, so the
-# net that it joins carries no long wire. Only leaves with a path to the pin
-# that crosses no block are taken.
+# The chain starts beside the buffer whose input net it joins, and every
+# buffer leads its span, so that net carries no long wire. Only leaves with
+# a path to the pin that crosses no block are taken.
 set sram_span 150.0
 set sram_heads [dict create]
 foreach pin $sram_pins {
@@ -491,57 +515,67 @@ foreach pin $sram_pins {
     }
     connect_pin [get_full_name [get_nets -of_objects $head]] $pin
     dict set sram_heads [get_full_name $pin] \
-        [clock_route clk_[string map {/ _} [get_full_name $pin]] [list $pin] [location [get_pins $leaf/A]] $point $stages 1]
+        [clock_route clk_[string map {/ _} [get_full_name $pin]] [list $pin] [location $head] $point $stages 1]
     puts [format "cts: %s from %s, %.0f um, %d buffers" [get_full_name $pin] \
               [get_full_name [get_nets -of_objects $head]] $distance $stages]
 }
 
 # LANE FEED
-# A repeated trunk from the root runs east along the south edge and north up
-# the channel in front of the lanes' clock pins to the middle of their span,
-# and a tree of equal arms splits it from there to every lane pin. The
-# procedure returns the input pins at the head of the part that it builds.
-proc lane_feed {from points} {
-    if {[llength $points] == 1} {
-        lassign [lindex $points 0] x y pin
-        set lane [get_full_name [get_cells -of_objects $pin]]
-        return [clock_route clk_${lane}_arm [list $pin] $from [list $x $y]]
-    }
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]
-                    >= [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 1 : 0}]
-    set points [lsort -real -index $axis $points]
-    set half [expr {[llength $points] / 2}]
-    set heads {}
-    foreach group [list [lrange $points 0 $half-1] [lrange $points $half end]] {
-        if {[llength $group] == 1} {
-            lappend heads [lane_feed $from $group]
-            continue
-        }
-        set tap [middle $group]
-        set loads [lane_feed $tap $group]
-        incr ::lane_branch
-        lappend heads [clock_route clk_lane_branch_$::lane_branch $loads $from $tap]
-    }
-    return $heads
-}
-
+# Each lane clock pin gets a clkbuf_16 of its own in front of it, which the
+# balancing pads. A pair beside the root heads the feed, and below it a
+# budgeted tree of pairs (slew_levels.tcl) runs up the channel in front of
+# the lanes' clock pins to those buffers. With clkbuf_16 every 700 um on an
+# equal-arm tree the feed read up to 0.25 ns of slew at ss (core-g32). Pairs
+# on the same tree read 0.18 ns at its taps and reached the lanes 0.3 ns
+# later, and this feed about 0.2 ns earlier (core-s1 and core-s4).
 set trunk [get_full_name [get_nets -of_objects [get_pins $root/X]]]
 foreach pin $lane_pins {
     connect_pin $trunk $pin
 }
-set lane_branch 0
-set points [lmap pin $lane_pins { concat [outside_pin [sta::sta_to_db_pin $pin]] [list $pin] }]
-set lane_tap [middle $points]
-clock_route clk_lane_trunk [lane_feed $lane_tap $points] $root_point $lane_tap
+set lane_head [insert_pair $lane_pins $root_point clk_lane_head]
+set feed_sinks {}
+foreach pin $lane_pins {
+    set point [outside_pin [sta::sta_to_db_pin $pin]]
+    set lane [get_full_name [get_cells -of_objects $pin]]
+    set driver [get_full_name [insert_buffer -load_pins [list $pin] -buffer_cell $tree_cell -location $point \
+                                   -buffer_name clk_${lane}_feed -net_name clk_${lane}_feed_net]]
+    set input [get_pins $driver/A]
+    lappend feed_sinks [list $input {*}$point [level_pin_cap [sta::sta_to_db_pin $input]]]
+}
+feed_tree $feed_sinks {*}$root_point
+puts "cts: lane feed of $feed_count pairs"
 
 # TEST CLOCK MUX
 # In test mode clk reaches the APB flops through the mux and their own tree,
-# so the mux gets a branch of its own that is padded below.
+# so the mux gets a branch of its own that is padded below. The pclk port's
+# driver reached the mux with 0.227 ns of slew at ss, so a clkbuf_16 at the
+# pin takes the wire.
+set pclk_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+insert_buffer -net pclk -buffer_cell $tree_cell -buffer_name clk_pclk_root -net_name clk_pclk_trunk \
+    -location [list [microns [expr {([$pclk_box xMin] + [$pclk_box xMax]) / 2}]] \
+                   [microns [expr {max([$pclk_box yMin], [$core yMin])}]]]
 set mux_box [[sta::sta_to_db_inst [get_cells -of_objects $mux_pin]] getBBox]
+set mux_point [list [microns [$mux_box xMin]] [microns [$mux_box yMin]]]
 connect_pin $trunk $mux_pin
-clock_route clk_test [list $mux_pin] $root_point [list [microns [$mux_box xMin]] [microns [$mux_box yMin]]]
+set mux_head [get_full_name [insert_buffer -load_pins [list $mux_pin] -buffer_cell $tree_cell -location $mux_point \
+                                 -buffer_name clk_test_head -net_name clk_test_head_net]]
+clock_route clk_test [list [get_pins $mux_head/A]] $root_point $mux_point 0 1
+
+# ROOT FAN-OUT
+# The root drives the lane feed's head and one clkbuf_16 beside it, which
+# drives the heads of the region and test trunks through clkbuf_16 of at
+# most two pairs each. With three, those nets read 0.153 ns at ss on the
+# global route of core-s3.
+set trunk_heads [lsearch -all -inline -not -exact [lmap pin [get_pins -of_objects [get_nets $trunk] -filter "direction == input"] { get_full_name $pin }] [get_full_name $lane_head]]
+set region_root [get_full_name [insert_buffer -load_pins $trunk_heads -buffer_cell $tree_cell -location $root_point \
+                                    -buffer_name clk_region_root -net_name clk_region_trunk]]
+set fanouts 0
+for {set first 0} {$first < [llength $trunk_heads]} {incr first 2} {
+    insert_buffer -load_pins [lrange $trunk_heads $first [expr {$first + 1}]] -buffer_cell $tree_cell \
+        -location $root_point -buffer_name clk_region_fanout -net_name clk_region_fanout_net
+    incr fanouts
+}
+puts "cts: [llength $trunk_heads] trunk heads on $fanouts clkbuf_16 behind the region root"
 
 # CLOCK WIRE
 # The fitted clock wire is the mean of met3 and met4 over every routed net,
@@ -640,8 +674,35 @@ foreach pin [dict get $sinks core] {
     dict lappend region_sinks [region_of $pin] $pin
 }
 set branches [dict create test [list [driver_input $mux_pin] [dict get $sinks test] 0.0 {}]]
+# Each buffer below a region's head is a branch of its own, since the wire
+# below it differs from its neighbours' (on the global route of core-s3 one
+# of the four below the west-north head clocked its flops 0.1 to 0.45 ns
+# before the others).
+proc head_child {pin head} {
+    set child {}
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set cell [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+        if {$cell eq $head} {
+            return $child
+        }
+        set child $cell
+        set pin [get_pins $cell/A]
+    }
+    return {}
+}
+
 dict for {region head} $core_roots {
-    dict set branches core_$region [list [get_pins $head/A] [dict get $region_sinks $region] 0.0 {}]
+    set children [dict create]
+    foreach pin [dict get $region_sinks $region] {
+        dict lappend children [head_child $pin $head] $pin
+    }
+    if {[dict size $children] < 2 || [dict exists $children {}]} {
+        dict set branches core_$region [list [get_pins $head/A] [dict get $region_sinks $region] 0.0 {}]
+        continue
+    }
+    dict for {child pins} $children {
+        dict set branches core_${region}_[string map {clkbuf_core_ {} _twin t} $child] [list [get_pins $child/A] $pins 0.0 {}]
+    }
 }
 dict for {name head} $sram_heads {
     dict set branches sram_$name [list $head [list [get_pins $name]] 0.0 {}]

@@ -1,6 +1,7 @@
 source flow/scd_core/settings.tcl
 source flow/scd_core/stage_report.tcl
 source flow/scd_core/antennas.tcl
+source flow/scd_core/hold.tcl
 source flow/common/supplies.tcl
 set build $::env(CORE_BUILD)
 
@@ -475,6 +476,18 @@ set_false_path -setup -from $apb_inputs -to [get_clocks clk]
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 -add_delay $apb_inputs
 set_dont_use {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.1 -verbose
+
+# Input port paths whose short and long paths share their last gates keep a
+# few misses (RSZ-0064). signoff-core-g33 read syn_round[6] to
+# u_ingest/syn_ready_reg at +0.0002 ns in func and -0.007 ns in shift at
+# ff, where the mean clock arrival that the port budgets count from lies a
+# little earlier, and flat timing read -0.045 ns, since the lanes' flops,
+# which count in its mean, are clocked before the core's. Such leftovers get
+# a buf_1 on their short path up to 0.10 ns, as in the tree stage.
+set left [repair_hold_leftovers 0.10 {}]
+if {[llength $left]} {
+    puts "hold: no setup slack to mend [join $left {, }]"
+}
 foreach corner {slow typical fast} {
     report_checks -path_delay min -corner $corner -format end -group_path_count 3
 }

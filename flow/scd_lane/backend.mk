@@ -17,8 +17,8 @@ gds-lane: $(LANE_BUILD)/6_final.gds
 SIGNOFF_TARGETS += gds-lane
 
 # Clock tree, then timing repair against the built tree.
-# LANE_TREE=slew builds the slew tree in place of the tool's tree.
-LANE_TREE ?= tool
+# LANE_TREE=tool builds the tool's tree in place of the slew tree.
+LANE_TREE ?= slew
 
 $(LANE_KEYS)/cts: FORCE | $(LANE_BUILD)/4_place.odb
 	@$(STAMP) $@ $(LANE_KEYS)/place flow/scd_lane/cts.tcl flow/scd_lane/$(LANE_TREE)_tree.tcl \

@@ -11,7 +11,7 @@ the lane hardened once and placed four times, and six OpenRAM SRAM macros.
 
 ![Routed core](runs/core_route.png)
 
-The core of run core-g32 after detailed routing and its ECO, 2,494.12 x
+The core of run core-g34 after detailed routing and its ECO, 2,494.12 x
 2,415.36 um (met2 blue, met3 green). The round buffer is on the west, the
 four lanes are the empty column in the middle, with the nets that cross
 the stack in the channels between them, and the mask store is on the east,
@@ -25,71 +25,66 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 
 ## Status
 
-Both levels end **SIGNOFF PASS**: the lane in run signoff-lane-g3 (27
-checks), the core in run signoff-core-g32 (30 checks, every mode, DRC, LVS,
+Both levels end **SIGNOFF PASS**: the lane in run signoff-lane-g4 (27
+checks), the core in run signoff-core-g34 (30 checks, every mode, DRC, LVS,
 antennas, slack, electrical, clocks, crossings, IR drop and the lane's level
-among them). The design is not finished: of the project's own checks,
-clock slew at ss misses on both levels, and the lane's tree takes more than
-its 2.5 ns share of the insertion. A lane tree built for slew (`make
-LANE_TREE=slew lane`, run lane-t8) takes the routed lane from 1,050 tree
-pins over 150 ps at ss to 42, for 0.452 ns more latency, but its routing
-ECO did not close and no core was built on it, so the tool's tree stays the
-default and the miss stays listed with its figure from core-g32 (the
-[clock slew record](runs/clock_slew.rst)). The RTL is frozen from commit 3fd2786
-on: since then an RTL change needs a reason from a report, a review or a
-failing test; no RTL changed since.
+among them). The design is not finished: of the project's own checks, the
+clock slew at ss misses on 72 of the 22,475 tree pins in the flat check
+(0.161 ns at worst), all of them inside the lanes, 18 in each, and the
+lane's tree takes more than its 2.5 ns share of the insertion, although the
+total is 5.441 ns against 6.0 ns. Both levels' trees are now built for
+150 ps at ss by our own scripts (the [clock slew
+record](runs/clock_slew.rst)), which took the misses from 4,683 pins on
+core-g32 to 72. The RTL is frozen from commit 3fd2786 on: since then an RTL
+change needs a reason from a report, a review or a failing test; no RTL
+changed since.
 
-The lane was built from the scripts and RTL of commit 724709e (run
-lane-g3). The lane's scripts at this commit, with the default tree, built
-it again (run lane-g3r): its final netlist and DEF, its views for the core
-and its GDS apart from the timestamps are identical to lane-g3's. The core was built by the flow of commit de52c58 (run core-g32),
-which the flow at this commit equals, and which differs from the core-g6
-flow in: two placement rows along the middle of each lane channel for
-repeaters, met1 and met3 at the kit's global-route
-reserve, a buffer in front of every SRAM data pin, chains stitched after
-the timing-driven placement with lockup latches between the core's region
-trees put beside their launching flops, a region tree for each gap between
-stacked SRAMs besides the four quarters' trees, the `clk` pin under the
-channel that feeds the lanes' clock pins, synchronizer
-hops mended after placement, twin drivers on heavy tree nets before the
-branches are balanced, the lanes' view arcs taken with the 5% late derate
-when balancing, and a routing ECO in three rounds, each on the kit's
-extraction of the one before, that splits long nets halfway along a path
-that keeps off the blocks, with its detailed route in sessions of its
-own. The [repeater rows record](runs/core_channels.rst) gives the runs
-core-g11 to core-g24, their sign-off lines, causes and fixes, and the
-[lockup record](runs/scan_lockup.rst) the runs core-g25 to core-g28; the
-[run table](runs/runs.rst) has core-g29 to core-g32. The flow
-times and repairs on wire parasitics fitted to the kit's extraction at each
-corner, and every SPEF it writes comes from the kit's rules of its corner;
-the [wire parasitics record](runs/wire_rc.rst) gives the probes, the fit
-and the trials. Figures below come from those runs and from the project's
-own checks on their hand-off views, as the run column says; the [run
-table](runs/runs.rst) lists every run that decided something.
+The figures below come from runs lane-g4 and core-g34, built by the scripts
+and RTL of this commit: `make lane gds-lane` (the slew tree is now the
+lane's default, `LANE_TREE=tool` builds the tool's tree of lane-g3) and
+`make gds-core`, which for core-g34 reran the routing ECO on core-g33's
+route after the ECO's hold step changed. Against core-g32 the core flow
+builds its region trees, trunks and lane feed without the tool's tree
+builder: slew-bound clkbuf_16 levels under a head at the middle of each
+region's flops, inverter pairs on every long wire, a budgeted tree of pairs
+to a clkbuf_16 in front of each lane pin, each buffer below a region head
+balanced as its own branch, and a buf_1 on the short path of hold
+leftovers in the ECO. The earlier flow changes (repeater rows in the lane
+channels, SRAM data pin buffers, chains stitched after timing-driven
+placement with lockup latches between region trees, gap trees, the `clk`
+pin under the lane channel, and the three-round routing ECO on the kit's
+extraction) are as in core-g32; the [repeater rows
+record](runs/core_channels.rst), the [lockup record](runs/scan_lockup.rst)
+and the [run table](runs/runs.rst) give their runs. The flow times and
+repairs on wire parasitics fitted to the kit's extraction at each corner,
+and every SPEF it writes comes from the kit's rules of its corner; the
+[wire parasitics record](runs/wire_rc.rst) gives the probes, the fit and
+the trials. A full `make -k signoff` from a clean clone has not been run
+on this commit; the last one was of commit 7b8a5b9 (run rebuild-7b8a5b9).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | core WNS +0.227 ns in func and bist, +7.451 ns in shift; lane +0.274 ns; extracted | signoff-core-g32, signoff-lane-g3 |
-| hold at every corner | 0 ns | core +0.082 ns in func and bist, +0.082 ns in shift, both at ff; lane +0.085 ns | signoff-core-g32, signoff-lane-g3 |
-| flat timing across both levels | 0 ns | setup +0.111 ns at ss in func and bist, +7.349 ns in shift; hold +0.080 ns at ff in func and bist, +0.081 ns in shift; kit extraction of each corner | `make flat-timing` on core-g32 |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | core WNS +0.131 ns in func and bist, +7.293 ns in shift; lane +0.239 ns; extracted | signoff-core-g34, signoff-lane-g4 |
+| hold at every corner | 0 ns | core +0.097 ns in func and bist, +0.101 ns in shift, both at ff; lane +0.072 ns | signoff-core-g34, signoff-lane-g4 |
+| flat timing across both levels | 0 ns | setup +0.084 ns at ss in func and bist, +7.337 ns in shift; hold +0.072 ns at ff in every mode; kit extraction of each corner | `make flat-timing` on core-g34 |
 | cycles per round and lane | 75 | 75 | bench workload |
 | latency, window complete to first correction | 74 cycles | 71 | bench latency |
 | memory BIST, all six macros | under 25,000 cycles | 20,508 | bench bist |
-| mutants caught | 85% of 30, 70% of 20 in control | core 90%, 100%; lane 100%, 100% | signoff-core-g32, signoff-lane-g3 |
-| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g32, signoff-lane-g3 |
-| lane cells | 15,000 planned | 13,288 after routing, 14,207 synthesized, at a window of 7 | lane-g3 |
-| lane utilization | 50% at most | 40.6% with taps, tree, repair and diodes (sized for 40% by wire demand) | `make utilization-check` on lane-g3 |
-| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g32 |
-| core outline and aspect ratio | 1.5 at most | 2,494.12 x 2,415.36 um, 1.03 | core-g32 |
-| core's own cells | 14,000 planned | 19,201 cells by sign-off's count (buffers and ties aside); 301,075 um2 of cell area after routing | signoff-core-g32 |
-| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 613, 613, 614 with 3, 5, 3 and 4 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g3 and core-g32 |
-| clock insertion | 6.0 ns (2.5 ns inside a lane) | 5.324 ns at ss from clk to the latest sink; 2.34 to 3.09 ns inside the lane | `make clock-tree-check` on core-g32; lane-g3's slow view |
-| clock skew | 0.8 ns | 0.721 ns at ss, 0.226 ns at ff | `make clock-tree-check` on core-g32 |
-| port skew | 0.5 ns | core 0.183 ns at ss; lane 0.188 ns | signoff-core-g32, signoff-lane-g3 |
-| clock slew | 150 ps | clock pins at tt: lane 129.85 ps, core 105.17 ps; 4,683 tree pins over 150 ps at ss | signoff-lane-g3, signoff-core-g32, `make clock-tree-check` on core-g32 |
-| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g32, signoff-lane-g3 |
-| static IR drop | 1.0% lane, 2.0% core | lane 0.012%, core 0.056% | signoff-lane-g3, signoff-core-g32 |
-| DRC, LVS, antennas | clean | clean at both levels | signoff-core-g32, signoff-lane-g3 |
+| mutants caught | 85% of 30, 70% of 20 in control | core 90%, 100%; lane 100%, 100% | signoff-core-g34, signoff-lane-g4 |
+| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g34, signoff-lane-g4 |
+| lane cells | 15,000 planned | 13,376 after routing, 14,207 synthesized, at a window of 7 | lane-g4 |
+| lane utilization | 50% at most | 43.7% with taps, tree, repair and diodes (sized for 40% by wire demand, with the tool's tree) | `make utilization-check` on lane-g4 |
+| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g34 |
+| core outline and aspect ratio | 1.5 at most | 2,494.12 x 2,415.36 um, 1.03 | core-g34 |
+| core's own cells | 14,000 planned | 19,201 cells by sign-off's count (buffers and ties aside); 306,923 um2 of cell area after routing | signoff-core-g34 |
+| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 613, 613, 614 with 3, 4, 3 and 6 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g4 and core-g34 |
+| clock insertion | 6.0 ns (2.5 ns inside a lane) | 5.441 ns at ss from clk to the latest sink; 3.14 to 3.55 ns inside the lane | `make clock-tree-check` on core-g34; lane-g4's final extraction |
+| clock skew | 0.8 ns | 0.514 ns at ss, 0.262 ns at ff | `make clock-tree-check` on core-g34 |
+| port skew | 0.5 ns | core 0.231 ns at ss; lane 0.271 ns | signoff-core-g34, signoff-lane-g4 |
+| clock slew | 150 ps | clock pins at tt: lane 100.8 ps, core 84.0 ps; at ss 72 of 22,475 tree pins over 150 ps (the lanes' 18 each, worst 0.161 ns), none at ff | signoff-lane-g4, signoff-core-g34, `make clock-tree-check` on core-g34 |
+| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g34, signoff-lane-g4 |
+| static IR drop | 1.0% lane, 2.0% core | lane 0.007%, core 0.056% | signoff-lane-g4, signoff-core-g34 |
+| DRC, LVS, antennas | clean | clean at both levels | signoff-core-g34, signoff-lane-g4 |
 
 What is closed:
 - specification, interface, review table and reference model, with the
@@ -110,7 +105,10 @@ What is closed:
   again, and core-g32's final netlists and DEF came out identical (runs
   rebuild-ca72320 and rebuild-7b8a5b9);
 - flat timing across both levels in every mode, with extracted parasitics;
-- clock skew within 0.8 ns at every corner;
+- clock skew within 0.8 ns at every corner, and clock insertion within
+  6.0 ns;
+- clock trees at both levels built for 150 ps of slew at ss, with every
+  tree pin of the core's own trees and every pin at ff within the limit;
 - the hand-off views of both levels, with a Liberty model and a SPEF for
   each corner;
 - the four-state reset simulation, and the scan shift simulation through
@@ -126,15 +124,18 @@ What is closed:
   L18 to L21.
 
 What is open is listed in the [pending list](signoff/pending) and in the
-known limitations of the specification: clock slew at ss on both
-levels (the lane's slew tree is not closed through its ECO, and the core's
-region trees need a rebuild), the lane's tree against its 2.5 ns
-share, the review findings L1
-(the lane sized for 40%, with the requirements' 50% read as an upper limit)
-and L13 (typical-only SRAM views on the half-cycle read paths), and the
-decode limitation for a data error whose partner check is misread. The
-ECO's detailed-route restart after DRT-1231 has not yet met that
-error, so it has not run.
+known limitations of the specification: the clock slew at ss on 18 tree
+pins of each lane (four nets of three or four loads at 81 to 88 fF), the
+lane's tree against its 2.5 ns share of the insertion, the design review of
+the new clock trees, which has not been held, the review findings L1 (the
+lane sized for 40%, with the requirements' 50% read as an upper limit) and
+L13 (typical-only SRAM views on the half-cycle read paths), and the decode
+limitation for a data error whose partner check is misread. The slew trees
+cost power: sign-off reads 4.61 mW for a lane in its workload (1.96 mW with
+the tool's tree) and 108.41 mW for the core (93.06 mW). The core's tree
+procedures repeat parts of the lane's and are not merged yet. The ECO's
+detailed-route restart after DRT-1231 has not yet met that error, so it
+has not run.
 
 ## Use
 
@@ -145,7 +146,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts at
 | command | what it does |
 |---|---|
 | `make ci` | the landing check: model test, `signoff --only lock,design,bench,mutants,coverage`, the lane through placement, `signoff --early` on both levels, the floorplan and scan rules check and its failing cases, the failing cases of the post-layout checks |
-| `make lane` | the lane from RTL through its detailed route and routing ECO, and its views for the core from the routed lane (`LANE_VIEW_SOURCE=4_place` writes them from the placed lane, as CI does; `LANE_TREE=slew` builds the slew tree, which is not signed off); `make gds-lane` writes its GDS |
+| `make lane` | the lane from RTL through its detailed route and routing ECO, and its views for the core from the routed lane (`LANE_VIEW_SOURCE=4_place` writes them from the placed lane, as CI does; `LANE_TREE=tool` builds the tool's tree of lane-g3 in place of the slew tree); `make gds-lane` writes its GDS |
 | `make place-core` | the core through placement, using the lane's views |
 | `make gds-core` | the core through clock tree, global and detailed route, its routing ECO and GDS |
 | `make signoff` | every level from the RTL to GDS, both `signoff` runs, the hand-off views and the project's own checks (hours; `make -k signoff` shows every result) |
