@@ -393,3 +393,74 @@ flat clock check reads 0.721 ns over every sink.
        and a lane's 2,117 allow at most 530, so the balance holds within
        each level's own four. The scan notes now say so.
      - ``check-floorplan`` chain balance
+
+Review of the slew trees
+------------------------
+
+The clock trees built for 150 ps of slew at ss (lane-g4, core-g34) went to a
+fourth reviewer with the requirements, the specification's clock tree and
+floorplan sections, the tree scripts and the clock slew record. The
+reviewer read the flat check and flat timing logs of core-g34 and the ss
+Liberty, and ran no flow. Rows L22 to L25 are the findings. None has been
+fixed yet, since each fix needs the lane and the core built again. The
+reviewer found no fault in the insertion and skew in every mode, the core's
+port budgets and port skew, hold at ff between the core and the lanes, the
+duty cycle through clkbuf_16 stages and inverter pairs, the gate copies'
+enable timing, or the core's lockup latches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L22
+     - A clkbuf_16 reaches 150 ps at ss at about 78 fF, and the lane builds
+       its nets to 75 fF on the estimate, while routed nets came out up to
+       1.25 times the estimate. Four nets of lane-g4 at 81 to 88 fF read
+       0.152 to 0.161 ns, 72 pins in the flat check, and two of them have
+       three loads, which the twin rule (four loads or more) skips.
+     - high
+     - Open. Proposed: the core's 65 fF budget for the lane's leaf nets,
+       and twins for nets of two loads or more. ``clknet_tree_464`` also
+       clocks the flat check's worst setup endpoint
+       (``u_lane0/rnd_ready_reg``, +0.084 ns), so a twin there must be
+       timed.
+     - ``make clock-tree-check``, ``make flat-timing``
+   * - L23
+     - The plan splits the insertion as 3.5 ns to a lane's clock pin and
+       2.5 ns inside it. The lane takes up to 3.547 ns, so a core built to
+       its own share would reach 7.05 ns. The total is 5.441 ns only
+       because the core reaches the lane pins in about 2.0 ns, and neither
+       level checks its share.
+     - medium
+     - Open (pending row insertion_delay). Proposed: a split of about 2.2
+       and 3.8 ns, checked at each level, and one clkbuf_16 less at each
+       lane pin, where the core's ``clk_u_laneN_feed`` and the lane's
+       ``clk_root`` stand in series (about 0.25 ns).
+     - ``make clock-tree-check`` with the arrival at each lane pin
+   * - L24
+     - By the reviewer's reading of the flat setup report, the core's path
+       from ``u_commit/lane_idle[0]_reg`` reaches lane 0's input 8.5 ns
+       after lane 0's latest register clock, through 29 repeaters, more
+       than the core's side of the lane's input budget. Flat timing passes
+       only because the lane uses little of its own side.
+     - medium
+     - Open. Proposed: the ``lane_idle`` registers placed near the lane
+       pins that they drive, and a core check of each lane input against
+       the lane's budget.
+     - ``make flat-timing``; the proposed check
+   * - L25
+     - A lane chain passes between gate copies and free-running trees with
+       no lockup latch. The flat design's worst hold path in every mode is
+       such a step, ``u_lane3/g_row[3].boundary_q[33]_reg`` to
+       ``u_lane3/round_q[33]_reg/SCD``, with 0.20 ns of skew after
+       pessimism removal and +0.072 ns of slack at ff.
+     - low
+     - None. The plan asks for lockup latches at the core, and the lanes'
+       steps are timed as ordinary hold paths in the shift mode, which
+       passes at both levels and in flat timing.
+     - ``make flat-timing`` shift at ff; ``make scan-sim``

@@ -121,13 +121,16 @@ What is closed:
   channels, core outline, region clock trees), whose findings and fixes
   stand in the design review as rows L1 to L17, and the review of the
   later clock and scan changes (gap trees, `clk` pin, stitch order), rows
-  L18 to L21.
+  L18 to L21, and the review of the slew trees, rows L22 to L25 (their
+  findings are open).
 
 What is open is listed in the [pending list](signoff/pending) and in the
 known limitations of the specification: the clock slew at ss on 18 tree
 pins of each lane (four nets of three or four loads at 81 to 88 fF), the
-lane's tree against its 2.5 ns share of the insertion, the design review of
-the new clock trees, which has not been held, the review findings L1 (the
+lane's tree against its 2.5 ns share of the insertion, the findings of the
+review of the slew trees (rows L22 to L25: the lane's load budget, the
+insertion split, the core's side of the lane's input budget, and no lockup
+latch between the lane's branches), the review findings L1 (the
 lane sized for 40%, with the requirements' 50% read as an upper limit) and
 L13 (typical-only SRAM views on the half-cycle read paths), and the decode
 limitation for a data error whose partner check is misread. The slew trees
