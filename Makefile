@@ -63,6 +63,10 @@ views-lane: $(LANE_VIEWS)/scd_lane.lef \
 lane: views-lane report-lane
 
 # Synthesis: ORFS, in a work area of its own that is rebuilt from scratch.
+# The ORFS make runs one job at a time (-j1): its rule for 1_2_yosys.v and
+# 1_2_yosys.sdc names two targets without grouping them, so under a parallel
+# make it starts two Yosys runs in the same results folder, which then write
+# mem.json at the same time (seen in a CI run as a JSON error in mem_dump.py).
 $(LANE_KEYS)/synth: FORCE
 	@[ -n "$(LANE_RTL_FILES)" ] || { echo "no scd_lane under $(LANE_RTL_DIR)" >&2; exit 1; }
 	@$(STAMP) $@ $(LANE_RTL_FILES) $(LANE_SDC) flow/scd_lane/config.mk \
@@ -72,7 +76,7 @@ $(LANE_KEYS)/synth: FORCE
 $(LANE_BUILD)/1_synth.odb: $(LANE_KEYS)/synth
 	rm -rf $(LANE_ORFS)
 	mkdir -p $(LANE_LOGS)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/scd_lane/config.mk) \
 	  WORK_HOME=$(abspath $(LANE_ORFS)) FLOW_HOME=$(FLOW_HOME) \
 	  LANE_RTL_FILES="$(abspath $(LANE_RTL_FILES))" \

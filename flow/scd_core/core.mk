@@ -40,6 +40,10 @@ place-core: $(CORE_BUILD)/4_place.odb $(CORE_BUILD)/reports/4_place.rpt
 CORE_TARGETS += place-core check-floorplan
 
 # Synthesis: ORFS in a work area of its own, rebuilt from scratch.
+# The ORFS make runs one job at a time (-j1): its rule for 1_2_yosys.v and
+# 1_2_yosys.sdc names two targets without grouping them, so under a parallel
+# make it starts two Yosys runs in the same results folder, which then write
+# mem.json at the same time (seen in a CI run as a JSON error in mem_dump.py).
 $(CORE_KEYS)/synth: FORCE | $(SRAM_VIEW_FILES) $(LANE_VIEW_FILES)
 	@[ -n "$(CORE_RTL_FILES)" ] || { echo "no scd_core under $(CORE_RTL_DIR)" >&2; exit 1; }
 	@$(STAMP) $@ $(CORE_RTL_FILES) $(CORE_SDC) $(CORE_FLOW)/config.mk $(CORE_FLOW)/canonicalize.tcl flow/common/platform.mk \
@@ -49,7 +53,7 @@ $(CORE_KEYS)/synth: FORCE | $(SRAM_VIEW_FILES) $(LANE_VIEW_FILES)
 $(CORE_BUILD)/1_synth.odb: $(CORE_KEYS)/synth
 	rm -rf $(CORE_ORFS)
 	mkdir -p $(CORE_LOGS)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath $(CORE_FLOW)/config.mk) \
 	  WORK_HOME=$(abspath $(CORE_ORFS)) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	  CORE_RTL_FILES="$(abspath $(CORE_RTL_FILES))" \
