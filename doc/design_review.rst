@@ -428,7 +428,12 @@ enable timing, or the core's lockup latches.
        and twins for nets of two loads or more. ``clknet_tree_464`` also
        clocks the flat check's worst setup endpoint
        (``u_lane0/rnd_ready_reg``, +0.084 ns), so a twin there must be
-       timed.
+       timed. Tried in run lane-g5 (the clock slew record, "Trunk pairs and
+       load cuts"): a trunk of inverter pairs to 100 fF, the best cut of
+       the loads for nets of any size, and cuts in the ECO on the
+       extraction left 6 pins over per lane, worst 0.170 ns on a leaf whose
+       route is 1.76 times its spanning tree; not kept, since the lane's
+       sign-off failed on a buffer of the ECO's repair.
      - ``make clock-tree-check``, ``make flat-timing``
    * - L23
      - The plan splits the insertion as 3.5 ns to a lane's clock pin and
@@ -449,9 +454,16 @@ enable timing, or the core's lockup latches.
        than the core's side of the lane's input budget. Flat timing passes
        only because the lane uses little of its own side.
      - medium
-     - Open. Proposed: the ``lane_idle`` registers placed near the lane
-       pins that they drive, and a core check of each lane input against
-       the lane's budget.
+     - Open. Read again on core-g34's flat setup report (func, ss): the
+       data leaves ``u_commit/lane_idle[0]_reg/Q`` at 6.31 ns, passes
+       ``u_commit``'s gates and 29 buf_6 and buf_12 repeaters (7.92 to
+       13.95 ns) and reaches ``u_lane0/input46`` (``rnd_valid``) at
+       14.18 ns, about 8.7 ns after lane 0's latest register clock
+       (5.44 ns), where the lane's budget allows 6.0 ns from its mean
+       clock arrival; the lane's own path takes 2.93 ns of its 6.9 ns.
+       Proposed: the ``lane_idle`` registers and their gates placed near
+       the lane pins that they drive, and a core check of each lane input
+       against the lane's budget.
      - ``make flat-timing``; the proposed check
    * - L25
      - A lane chain passes between gate copies and free-running trees with

@@ -482,7 +482,7 @@ budgeted tree of pairs with no shared first spans (core-s3), which reaches
 the lanes 0.2 ns earlier than core-g32 and within the slew limit.
 
 Setup at global route moved between -1.222 and +0.153 ns over the same
-syn_ input paths to ``u_ingest`` (``syn_round[6]`` through a chain of 13
+``syn_`` input paths to ``u_ingest`` (``syn_round[6]`` through a chain of 13
 clkbuf_1 that placement's repair put on one long net), depending on
 whether the repair removed those buffers (18 removed on core-s4, 11 on
 core-s5); it does not follow the tree. core-s5's settings went into the
@@ -521,6 +521,99 @@ ss, all inside the lanes, insertion 5.441 ns against 6.0 ns and skew
 306,920 um2, and sign-off's power in the bench's workload from 93.06 to
 108.41 mW, 15.36 mW of it in the clock network.
 
+Trunk pairs and load cuts (lane-p1, lane-g5), not kept
+------------------------------------------------------
+
+Three changes to lane-g4's tree were tried together on lane-g4's placement.
+The change to the flow scripts is kept as ``runs/trials/lane_g5.patch``
+(``git apply`` on this commit); the flow itself stays at lane-g4's.
+
+- The ungated trunk is built of inverter pairs (a clkinv_8 into a
+  clkinv_16) on lane-g4's Steiner arborescence, to 100 fF and 400 um a net
+  on the estimate, while the clock root's net keeps the clkbuf_16 budget of
+  75 fF. In the ss Liberty a clkinv_16 reaches 150 ps at about 128 fF
+  (0.087 ns at 49 fF and 0.231 ns at 229 fF, rise), a clkbuf_16 at about
+  78 fF; the budget counts the pair's 20.4 fF input. An earlier trial of
+  pairs for the whole ungated tree (above) had loaded the nets above them;
+  here only the trunk has them. The trunk's nets whose farthest load is
+  over 150 um away route at twice the spacing (6 nets).
+- The tree stage's twin rule takes the cut of the loads along x or y that
+  leaves the larger part the least load, for any number of loads, and
+  cuts a net of fewer than four loads only where that takes at least 15%
+  off its load.
+- The ECO cuts in the same way each clkbuf_16 net that the route's
+  extraction puts over 140 ps at ss, where the larger part's load is
+  predicted under 72 fF (the net's extracted wire per um of its spanning
+  tree) and the net above stays under 140 ps with the twin's 7.45 fF input
+  (1.40 ps per fF on a clkbuf_16 at ss).
+
+.. list-table:: lane-g4 and the trial, tree pins at ss
+   :header-rows: 1
+
+   * - step
+     - lane-g4
+     - lane-p1 / lane-g5
+   * - tree stage, estimate: pins over 125 ps after balancing
+     - 71, worst 0.143 ns
+     - 47, worst 0.140 ns
+   * - tree stage: balancing target; register clock pins
+     - 3.231 ns; 2.790 to 3.552 ns
+     - 2.964 ns; 2.562 to 3.140 ns
+   * - global route: pins over 150 ps (stage report)
+     - 57
+     - 48
+   * - global route: register clock pins; setup; hold
+     - 2.920 to 3.775 ns; +0.150 ns; +0.057 ns
+     - 2.677 to 3.338 ns; +0.100 ns; +0.094 ns
+   * - route extraction: pins over 150 ps
+     - 13
+     - 21; the ECO cut three nets
+   * - final extraction: pins over 150 ps
+     - 18 of 4,539, worst 0.161 ns
+     - 6 of 4,431, worst 0.170 ns
+   * - final extraction: register clock pins from the lane pin
+     - 3.137 to 3.547 ns
+     - 2.822 to 3.142 ns
+
+lane-p1 is the tree stage and global route run apart from the flow (four
+threads); lane-g5 is ``make lane`` with the patch, whose tree stage and
+global route gave the same figures. The route took about 95 minutes (three
+antenna rounds) and the ECO about 53 (23 nets routed again, one antenna
+round), with no DRC or antenna violation left.
+
+On the final extraction two nets are over:
+
+- ``clknet_tree_441``, a free-running leaf of two registers and a diode at
+  93.8 fF, 0.170 ns. Its loads lie on one side of the driver, so the best
+  cut left 85 fF in its larger part and the ECO left it whole. Its route
+  is 389 um long for a spanning tree of 221 um, and its extracted wire
+  comes to 0.40 fF/um against the 0.227 fF/um that the tree is built on.
+- ``clk_balance_net1172``, a clkbuf_2 balancing stage that drives the next
+  stage 49 um away, 16.9 fF, 0.155 ns. The ECO cuts only clkbuf_16 nets
+  and sizes nothing.
+
+The trunk pairs' nets read 0.139 and 0.147 ns on the route's extraction
+(``clknet_trunk_4``, 121 fF; ``clknet_trunk_1``, 132 fF, of which two
+loads are twins that the tree stage added after the trunk was built).
+
+Sign-off of lane-g5 (signoff-lane-g5) failed on one net and passed every
+other item (setup +0.470 ns at ss, hold +0.099 ns at ff, 4.479 mW in the
+bench's workload, 173,180 um2 of cells)::
+
+    fail slew/func/ss_100C_1v60: 4 pins over; worst _2980_/B 2.071 ns (at most 1.5), ANTENNA_330/DIODE 2.071 ns (at most 1.5)
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst load_slew1697/X 113.2 fF (at most 81.49)
+
+``load_slew1697`` is the one buffer that the ECO's repair inserted
+(``RSZ-0038``), a clkbuf_1 on the net ``active[74]``, chosen on the route's
+extraction; the ECO's detailed route gave its new net 501 um of wire. The same detailed route also lengthens clock nets
+whose pins do not change: on lane-g4, ``clknet_tree_169`` read 42.5 fF on
+the route's extraction and 77.5 fF on the final one, its wire going from
+185 to 366 um.
+
+The trial is not kept: the lane does not sign off, and the fix (the ECO's
+repair kept off clkbuf_1, or resized on the extraction) needs the lane's
+ECO again (about 53 minutes) and the core from synthesis on the new views.
+
 Open
 ----
 
@@ -529,8 +622,17 @@ Open
   already route at twice the spacing, a free-running leaf of three
   registers at 87.8 fF and a gated leaf of four at 84.4 fF, worst
   0.161 ns. A lower trunk budget costs a trunk stage and 0.45 ns of
-  latency (lane-s1). Not tried: a twin in the ECO for these four nets, or a
-  budget of about 65 fF for leaf nets alone.
+  latency (lane-s1). The trial with trunk pairs and load cuts (lane-g5,
+  ``runs/trials/lane_g5.patch``) left 6 pins over and the register clock
+  pins 0.3 to 0.4 ns earlier, but failed the lane's sign-off on one net of
+  the ECO's repair. Next: that patch with the ECO's repair kept off
+  clkbuf_1, the ECO sizing clock buffers below clkbuf_16 as the tree stage
+  does, and a remedy for leaves whose route runs far longer than their
+  spanning tree (``clknet_tree_441``); then the lane and the core rebuilt.
+  Not tried: a budget of about 65 fF for leaf nets alone.
+- The ECO's detailed route lengthens nets whose pins it does not change
+  (lane-g4's ``clknet_tree_169``, 185 to 366 um), so the route's
+  extraction does not bound the final one.
 - The lane's tree takes 3.14 to 3.55 ns of the 6.0 ns, against the plan's
   2.5 ns share, while the core's share fell to about 2.0 ns at the lane
   pins. The total meets the limit.
@@ -542,4 +644,5 @@ Open
   stage and needs the lane and the core rebuilt.
 - The tree-stage trials ran at ss alone; the scripts of lane-t1 to lane-t5,
   of core-t0 to core-t6, of lane-s1, lane-s2, lane-c1 and of core-s1 to
-  core-s5 are not kept apart from what went into the flow.
+  core-s5 are not kept apart from what went into the flow (lane-g5's is,
+  as a patch).

@@ -148,7 +148,7 @@ rounds as before. Its ECO failed in other ways::
 
 - The branch moves shift the register nearest the mean clock arrival, from
   which the port budgets count. Set again after the moves, the budgets took
-  0.7 ns from the syn_ input paths, and the ECO repairs no setup. One port
+  0.7 ns from the ``syn_`` input paths, and the ECO repairs no setup. One port
   register also left the port skew window. core-g17 left the branch moves
   out.
 - The retry after DRT-1231 routed again in the same session and ended with
@@ -210,7 +210,7 @@ changed what the trial had found:
   first. No run of this attempt met DRT-1231, so the restart has not run
   yet.
 
-signoff-core-g18 failed on slack by 0.011 ns on two syn_ input paths
+signoff-core-g18 failed on slack by 0.011 ns on two ``syn_`` input paths
 through hold buffers, and left 39 slew pins at ss (29 on region tree nets
 up to 0.555 ns, 9 on five peeler nets, one diode)::
 
@@ -242,7 +242,7 @@ nets.
 
 signoff-core-g20 passed crossings and the scan simulation with all eight
 lockup latches on their launching flops' trees, but failed on slack (cor_ready
-and syn_ paths, -0.495 ns) and port skew (0.558 ns), and the flat clock
+and ``syn_`` paths, -0.495 ns) and port skew (0.558 ns), and the flat clock
 check read 1.063 ns of skew. The first ECO round had put twins on six upper
 nets of the region trees after the branches had been balanced, which made
 those branches up to 0.4 ns early. From core-g21 the tree stage itself
@@ -286,7 +286,7 @@ but flat timing across both levels read setup -0.002 ns at ss on
 ``syn_round[0]`` to ``u_ingest/syn_ready_reg``, where the port budgets count
 from the mean clock arrival over the lanes' flops as well as the core's,
 so the reference register is a lane flop 0.1 ns later than the core's own.
-That path carries hold buffers for the syn_ inputs' -0.8 ns minimum budget.
+That path carries hold buffers for the ``syn_`` inputs' -0.8 ns minimum budget.
 core-g24 raised the ECO's setup margin from 0.1 to 0.15 ns, and flat timing
 then read +0.050 ns.
 
@@ -310,6 +310,6 @@ These points stay open or unproven:
   pins (0.902 ns).
 - The ECO's detailed-route restart after DRT-1231 has not met that error
   in these runs, so it has not run.
-- Each ECO round moves hold and setup by a few tens of ps on the syn_ and
+- Each ECO round moves hold and setup by a few tens of ps on the ``syn_`` and
   APB input paths, which live between their budgets' minimum and maximum;
   the margins (hold 0.08 ns, setup 0.15 ns) are what closed them here.

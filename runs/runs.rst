@@ -690,7 +690,7 @@ tool's own lines, the cause and the fix.
      - ``signoff run --record`` in full on core-g13
      - +0.307 (extracted)
      - 0
-     - -0.056 (ff, 18 syn_ endpoints)
+     - -0.056 (ff, 18 ``syn_`` endpoints)
      - not applicable
      - DRC, LVS, routing and antennas pass
      - SIGNOFF FAIL: crossings (a reset synchronizer's first stage feeds a lockup latch), slack (hold), clocks (two clock pins at 172 ps at tt), electrical open (307 slew pins at ss, none on a stack-crossing net); flat clock check: insertion 5.857 ns, skew 0.814 ns at ss; not kept
@@ -743,7 +743,7 @@ tool's own lines, the cause and the fix.
    * - signoff-core-g18
      - scd_core
      - ``signoff run --record`` in full on core-g18
-     - -0.011 (extracted, 2 syn_ endpoints through hold buffers)
+     - -0.011 (extracted, 2 ``syn_`` endpoints through hold buffers)
      - -0.016
      - +0.018 (ff)
      - not applicable
@@ -784,7 +784,7 @@ tool's own lines, the cause and the fix.
      - +0.026
      - not applicable
      - DRC, LVS, routing and antennas pass
-     - SIGNOFF FAIL: slack (cor_ready and syn_ input paths), clocks (port skew 0.558 ns, u_ingest/half_valid_reg at 4.515 ns against a mean of 5.073 ns), electrical open (4 pins at ss, up to 0.530 ns on leaf inputs of the west_south tree); flat clock check: insertion 5.798 ns, skew 1.063 ns at ss; scan simulation passes with every lockup latch on its launching flop's region tree; the first ECO round's six twins on upper tree nets, after the balance, made their branches early; not kept
+     - SIGNOFF FAIL: slack (cor_ready and ``syn_`` input paths), clocks (port skew 0.558 ns, u_ingest/half_valid_reg at 4.515 ns against a mean of 5.073 ns), electrical open (4 pins at ss, up to 0.530 ns on leaf inputs of the west_south tree); flat clock check: insertion 5.798 ns, skew 1.063 ns at ss; scan simulation passes with every lockup latch on its launching flop's region tree; the first ECO round's six twins on upper tree nets, after the balance, made their branches early; not kept
    * - core-g21
      - scd_core
      - core-g20's placement; the tree stage gives a twin to each tree clkbuf_16 whose loads see more than 0.30 ns at ss (25 nets) before it balances the branches; GDS
@@ -1099,7 +1099,7 @@ tool's own lines, the cause and the fix.
      - +0.059 (ff)
      - 0
      - not run
-     - no core tree pin over 150 ps (0.141 ns at most); setup on the syn_ input paths to u_ingest, where the repair removed 11 of the 13 clkbuf_1 that core-s4's removed 18
+     - no core tree pin over 150 ps (0.141 ns at most); setup on the ``syn_`` input paths to u_ingest, where the repair removed 11 of the 13 clkbuf_1 that core-s4's removed 18
    * - core-g33
      - scd_core
      - ``make gds-core`` on lane-g4's views, from synthesis, with core-s5's trees
@@ -1136,3 +1136,30 @@ tool's own lines, the cause and the fix.
      - not applicable
      - DRC, LVS, routing and antennas pass
      - SIGNOFF PASS; clock latency 4.924 ns, skew 0.515 ns, port skew 0.231 ns, clock pin slew 84.0 ps at tt; 306,920 um2 of own cells, 108.41 mW (core-g32: 93.06 mW)
+   * - lane-p1
+     - scd_lane
+     - tree stage and global route apart from the flow (four threads), lane-g4's placement, with the trial patch of lane-g5 (trunk pairs, the twin rule's best cut)
+     - +0.100 (global route)
+     - 0
+     - +0.094 (global route, ff)
+     - 0
+     - not run
+     - balancing target 2.964 ns (lane-g4: 3.231); 47 tree pins over 125 ps after balancing on the estimate (71), 48 over 150 ps at global route (57); register clock pins 2.677 to 3.338 ns at global route (2.920 to 3.775)
+   * - lane-g5
+     - scd_lane
+     - ``make lane gds-lane`` with ``runs/trials/lane_g5.patch`` applied, from lane-g4's placement
+     - +0.100 (global route)
+     - 0
+     - +0.094 (global route, ff)
+     - 0
+     - 0 after the route (three antenna rounds, about 95 minutes) and after the ECO (23 nets, 3 clock nets cut, one antenna round, about 53 minutes)
+     - 6 of 4,431 tree pins over 150 ps at ss on the final extraction, worst 0.170 ns (lane-g4: 18, 0.161); register clock pins 2.822 to 3.142 ns from the lane pin (3.137 to 3.547); not kept
+   * - signoff-lane-g5
+     - scd_lane
+     - ``signoff run --record`` in full on lane-g5; the recorded rows were put back to lane-g4's afterwards
+     - +0.470
+     - 0
+     - +0.099 (ff)
+     - not applicable
+     - DRC, LVS, routing and antennas pass
+     - SIGNOFF FAIL on electrical alone: the ECO's clkbuf_1 ``load_slew1697`` drives 113.2 fF (limit 81.49) and 2.071 ns reach ``_2980_/B`` (limit 1.5); 4.479 mW, 173,180 um2 of cells; every other item passes

@@ -157,7 +157,7 @@ the full run.
    * - core-x2
      - four region trees on core-x1's placement
      - after the tree: sinks 5.05 to 5.75 ns, skew 0.700 ns; setup
-       -0.951 ns on syn_ input paths into ingest. After global route with
+       -0.951 ns on ``syn_`` input paths into ingest. After global route with
        two slew rounds (306 and 49 pins, 344 buffers): setup -1.121 ns,
        hold -0.045 ns. Routed past the start condition, the kit's
        extraction read -0.65 ns (a lane load pin, ingest inputs) and 330

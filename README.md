@@ -35,9 +35,13 @@ lane's tree takes more than its 2.5 ns share of the insertion, although the
 total is 5.441 ns against 6.0 ns. Both levels' trees are now built for
 150 ps at ss by our own scripts (the [clock slew
 record](runs/clock_slew.rst)), which took the misses from 4,683 pins on
-core-g32 to 72. The RTL is frozen from commit 3fd2786 on: since then an RTL
-change needs a reason from a report, a review or a failing test; no RTL
-changed since.
+core-g32 to 72. A trial that builds the lane's trunk of inverter pairs and
+cuts overloaded nets in the tree stage and the ECO (run lane-g5) left 6
+pins over in a lane and brought its registers 0.3 to 0.4 ns earlier, but
+the lane's sign-off failed on one buffer of its ECO, so it is kept only as
+a patch (`runs/trials/lane_g5.patch`) and the flow stays at lane-g4's. The
+RTL is frozen from commit 3fd2786 on: since then an RTL change needs a
+reason from a report, a review or a failing test; no RTL changed since.
 
 The figures below come from runs lane-g4 and core-g34, built by the scripts
 and RTL of this commit: `make lane gds-lane` (the slew tree is now the
@@ -59,8 +63,12 @@ and the [run table](runs/runs.rst) give their runs. The flow times and
 repairs on wire parasitics fitted to the kit's extraction at each corner,
 and every SPEF it writes comes from the kit's rules of its corner; the
 [wire parasitics record](runs/wire_rc.rst) gives the probes, the fit and
-the trials. A full `make -k signoff` from a clean clone has not been run
-on this commit; the last one was of commit 7b8a5b9 (run rebuild-7b8a5b9).
+the trials. The ORFS synthesis make runs one job at a time at both levels
+(commit dbb5aa7): under the landing check's parallel make its two-target
+Yosys rule had started two Yosys runs in one folder. The builds of lane-g4
+and core-g34 ran that make serially, so their results stand. A full
+`make -k signoff` from a clean clone has not been run on this commit; the
+last one was of commit 7b8a5b9 (run rebuild-7b8a5b9).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -138,7 +146,9 @@ cost power: sign-off reads 4.61 mW for a lane in its workload (1.96 mW with
 the tool's tree) and 108.41 mW for the core (93.06 mW). The core's tree
 procedures repeat parts of the lane's and are not merged yet. The ECO's
 detailed-route restart after DRT-1231 has not yet met that error, so it
-has not run.
+has not run. The ECO's detailed route lengthens nets whose pins it does
+not change (a lane clock leaf went from 185 to 366 um on lane-g4), so the
+route's extraction does not bound the final one.
 
 ## Use
 
