@@ -431,9 +431,11 @@ enable timing, or the core's lockup latches.
        timed. Tried in run lane-g5 (the clock slew record, "Trunk pairs and
        load cuts"): a trunk of inverter pairs to 100 fF, the best cut of
        the loads for nets of any size, and cuts in the ECO on the
-       extraction left 6 pins over per lane, worst 0.170 ns on a leaf whose
-       route is 1.76 times its spanning tree; not kept, since the lane's
-       sign-off failed on a buffer of the ECO's repair.
+       extraction left 6 pins over per lane, and 4 with the ECO sizing
+       smaller clock buffers (lane-g5b), all on a leaf whose route is 1.76
+       times its spanning tree (0.170 ns); not kept, since neither lane
+       signed off (a buffer of the ECO's repair; then a short and two
+       antenna nets left by the ECO's route).
      - ``make clock-tree-check``, ``make flat-timing``
    * - L23
      - The plan splits the insertion as 3.5 ns to a lane's clock pin and

@@ -525,8 +525,9 @@ Trunk pairs and load cuts (lane-p1, lane-g5), not kept
 ------------------------------------------------------
 
 Three changes to lane-g4's tree were tried together on lane-g4's placement.
-The change to the flow scripts is kept as ``runs/trials/lane_g5.patch``
-(``git apply`` on this commit); the flow itself stays at lane-g4's.
+The change to the flow scripts, with the two ECO additions of lane-g5b
+below, is kept as ``runs/trials/lane_g5.patch`` (``git apply`` on this
+commit); the flow itself stays at lane-g4's.
 
 - The ungated trunk is built of inverter pairs (a clkinv_8 into a
   clkinv_16) on lane-g4's Steiner arborescence, to 100 fF and 400 um a net
@@ -610,9 +611,27 @@ whose pins do not change: on lane-g4, ``clknet_tree_169`` read 42.5 fF on
 the route's extraction and 77.5 fF on the final one, its wire going from
 185 to 366 um.
 
-The trial is not kept: the lane does not sign off, and the fix (the ECO's
-repair kept off clkbuf_1, or resized on the extraction) needs the lane's
-ECO again (about 53 minutes) and the core from synthesis on the new views.
+lane-g5b is lane-g5's route through the ECO again, in a separate work tree,
+with two additions: the ECO's repair uses no clkbuf_1 or buf_1, and a
+clock buffer smaller than a clkbuf_16 on a net over 140 ps is sized up one
+step, as the tree stage's mend does. The ECO (28 minutes) sized
+``clk_balance1176`` to a clkbuf_4 and cut the same three nets. On the
+final extraction 4 of 4,429 tree pins are over 150 ps at ss, all on
+``clknet_tree_441`` (0.170 ns), with the register clock pins 2.828 to
+3.146 ns from the lane pin. Its sign-off run (signoff-lane-g5b) passed
+electrical, slack (setup +0.471 ns, hold +0.099 ns), power (4.481 mW) and
+the bench, but the ECO's detailed route stopped at its iteration limit
+with one short on met1 (``select_down[3]`` to ``u_wave/net984``), so no
+antenna round ran and two nets stayed over the antenna ratio
+(``active[201]``, 505.27 for 400; ``round_q[21]``, 405.23). Its DRC and
+LVS items failed on a GDS that KLayout wrote with placeholder cells,
+because the technology file copied into the work tree's build folder
+named the LEF by a relative path that did not resolve there; the GDS step
+did not fail on it. Those two items were not read further.
+
+Neither trial is kept: neither lane signs off. A next run needs the ECO's
+route to end clean (more iterations, or fewer nets rerouted), a remedy for
+``clknet_tree_441``, and then the core from synthesis on the new views.
 
 Open
 ----
@@ -622,14 +641,15 @@ Open
   already route at twice the spacing, a free-running leaf of three
   registers at 87.8 fF and a gated leaf of four at 84.4 fF, worst
   0.161 ns. A lower trunk budget costs a trunk stage and 0.45 ns of
-  latency (lane-s1). The trial with trunk pairs and load cuts (lane-g5,
-  ``runs/trials/lane_g5.patch``) left 6 pins over and the register clock
-  pins 0.3 to 0.4 ns earlier, but failed the lane's sign-off on one net of
-  the ECO's repair. Next: that patch with the ECO's repair kept off
-  clkbuf_1, the ECO sizing clock buffers below clkbuf_16 as the tree stage
-  does, and a remedy for leaves whose route runs far longer than their
-  spanning tree (``clknet_tree_441``); then the lane and the core rebuilt.
-  Not tried: a budget of about 65 fF for leaf nets alone.
+  latency (lane-s1). The trials with trunk pairs and load cuts (lane-g5
+  and lane-g5b, ``runs/trials/lane_g5.patch``) left 6 and then 4 pins
+  over, all of the 4 on one leaf whose route is 1.76 times its spanning
+  tree (``clknet_tree_441``), with the register clock pins 0.3 to 0.4 ns
+  earlier, but neither lane signed off (an ECO buffer on a rerouted net;
+  then a short and two antenna nets left by the ECO's route). Next: that
+  patch with the ECO's route ending clean and a remedy for that leaf;
+  then the lane and the core rebuilt. Not tried: a budget of about 65 fF
+  for leaf nets alone.
 - The ECO's detailed route lengthens nets whose pins it does not change
   (lane-g4's ``clknet_tree_169``, 185 to 366 um), so the route's
   extraction does not bound the final one.

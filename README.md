@@ -35,11 +35,13 @@ lane's tree takes more than its 2.5 ns share of the insertion, although the
 total is 5.441 ns against 6.0 ns. Both levels' trees are now built for
 150 ps at ss by our own scripts (the [clock slew
 record](runs/clock_slew.rst)), which took the misses from 4,683 pins on
-core-g32 to 72. A trial that builds the lane's trunk of inverter pairs and
-cuts overloaded nets in the tree stage and the ECO (run lane-g5) left 6
-pins over in a lane and brought its registers 0.3 to 0.4 ns earlier, but
-the lane's sign-off failed on one buffer of its ECO, so it is kept only as
-a patch (`runs/trials/lane_g5.patch`) and the flow stays at lane-g4's. The
+core-g32 to 72. Trials that build the lane's trunk of inverter pairs and
+cut overloaded nets in the tree stage and the ECO (runs lane-g5 and
+lane-g5b) left 6 and then 4 pins over in a lane and brought its registers
+0.3 to 0.4 ns earlier, but neither lane signed off (a buffer of the ECO on
+a rerouted net; then a short and two antenna nets left by the ECO's
+route), so the change is kept only as a patch
+(`runs/trials/lane_g5.patch`) and the flow stays at lane-g4's. The
 RTL is frozen from commit 3fd2786 on: since then an RTL change needs a
 reason from a report, a review or a failing test; no RTL changed since.
 
@@ -148,7 +150,10 @@ procedures repeat parts of the lane's and are not merged yet. The ECO's
 detailed-route restart after DRT-1231 has not yet met that error, so it
 has not run. The ECO's detailed route lengthens nets whose pins it does
 not change (a lane clock leaf went from 185 to 366 um on lane-g4), so the
-route's extraction does not bound the final one.
+route's extraction does not bound the final one. The GDS step does not
+fail when KLayout cannot read the cell LEF: in a copied build folder
+(lane-g5b) it wrote placeholder cells, which only sign-off's DRC and LVS
+caught.
 
 ## Use
 
