@@ -627,7 +627,9 @@ antenna round ran and two nets stayed over the antenna ratio
 LVS items failed on a GDS that KLayout wrote with placeholder cells,
 because the technology file copied into the work tree's build folder
 named the LEF by a relative path that did not resolve there; the GDS step
-did not fail on it. Those two items were not read further.
+did not fail on it then. It now stops when KLayout reports a placeholder
+cell (``creating dummy macro``): on that technology file it failed, and
+with the file made again it wrote the GDS.
 
 Neither trial is kept: neither lane signs off. A next run needs the ECO's
 route to end clean (more iterations, or fewer nets rerouted), a remedy for

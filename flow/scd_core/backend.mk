@@ -141,4 +141,6 @@ $(CORE_BUILD)/6_final.gds: $(CORE_BUILD)/6_final.def $(CORE_LYT) $(CORE_LANE_GDS
 	  -rd in_files="$(CORE_GDS_FILES)" -rd seal_file= \
 	  -rd out_file=$(CORE_BUILD)/6_final.tmp.gds -rd tech_file=$$(realpath $(CORE_LYT)) \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CORE_LOGS)/6_gds.log
+	@! grep -q "creating dummy macro" $(CORE_LOGS)/6_gds.log || { \
+	  echo "6_final.gds: KLayout did not find some cells in the LEF and wrote placeholders (see $(CORE_LOGS)/6_gds.log)" >&2; exit 1; }
 	mv $(CORE_BUILD)/6_final.tmp.gds $@

@@ -105,4 +105,6 @@ $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.def $(LANE_LYT)
 	  -rd in_files="$(SCD_PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds" -rd seal_file= \
 	  -rd out_file=$(LANE_BUILD)/6_final.tmp.gds -rd tech_file=$$(realpath $(LANE_LYT)) \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE_LOGS)/6_gds.log
+	@! grep -q "creating dummy macro" $(LANE_LOGS)/6_gds.log || { \
+	  echo "6_final.gds: KLayout did not find some cells in the LEF and wrote placeholders (see $(LANE_LOGS)/6_gds.log)" >&2; exit 1; }
 	mv $(LANE_BUILD)/6_final.tmp.gds $@

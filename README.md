@@ -150,10 +150,10 @@ procedures repeat parts of the lane's and are not merged yet. The ECO's
 detailed-route restart after DRT-1231 has not yet met that error, so it
 has not run. The ECO's detailed route lengthens nets whose pins it does
 not change (a lane clock leaf went from 185 to 366 um on lane-g4), so the
-route's extraction does not bound the final one. The GDS step does not
-fail when KLayout cannot read the cell LEF: in a copied build folder
-(lane-g5b) it wrote placeholder cells, which only sign-off's DRC and LVS
-caught.
+route's extraction does not bound the final one. The technology file for
+KLayout names the LEF by a path relative to the build folder, so a build
+folder copied to another depth writes placeholder cells (lane-g5b); the
+GDS step now stops on that.
 
 ## Use
 
