@@ -629,7 +629,8 @@ because the technology file copied into the work tree's build folder
 named the LEF by a relative path that did not resolve there; the GDS step
 did not fail on it then. It now stops when KLayout reports a placeholder
 cell (``creating dummy macro``): on that technology file it failed, and
-with the file made again it wrote the GDS.
+with the file made again it wrote the GDS, on which sign-off's DRC passes
+and its LVS fails on the short alone.
 
 Neither trial is kept: neither lane signs off. A next run needs the ECO's
 route to end clean (more iterations, or fewer nets rerouted), a remedy for
