@@ -463,9 +463,12 @@ enable timing, or the core's lockup latches.
        14.18 ns, about 8.7 ns after lane 0's latest register clock
        (5.44 ns), where the lane's budget allows 6.0 ns from its mean
        clock arrival; the lane's own path takes 2.93 ns of its 6.9 ns.
-       Proposed: the ``lane_idle`` registers and their gates placed near
-       the lane pins that they drive, and a core check of each lane input
-       against the lane's budget.
+       With the trial lane tree of run lane-g5b, whose registers come
+       0.3 to 0.4 ns earlier, this path fails flat setup by 0.274 ns
+       (core-g35b), so the fix comes before that tree. Proposed: the
+       ``lane_idle`` registers and their gates placed near the lane pins
+       that they drive, and a core check of each lane input against the
+       lane's budget.
      - ``make flat-timing``; the proposed check
    * - L25
      - A lane chain passes between gate copies and free-running trees with

@@ -632,7 +632,20 @@ cell (``creating dummy macro``): on that technology file it failed, and
 with the file made again it wrote the GDS, on which sign-off's DRC passes
 and its LVS fails on the short alone.
 
-Neither trial is kept: neither lane signs off. A next run needs the ECO's
+The core was built from synthesis on lane-g5b's views in the same work
+tree (core-g35b, no sign-off run). The flat clock check at ss reads 5.041 ns
+of insertion (core-g34: 5.441 ns), 0.426 ns of skew (0.514 ns) and 16 tree
+pins over 150 ps (72), the lanes' 4 each; at ff every pin passes. The lanes'
+registers now come 0.3 to 0.4 ns earlier against the core's, and flat
+setup in func fails by 0.274 ns on two endpoints of the path of review
+row L24, ``u_commit/lane_idle[0]_reg`` through 29 repeaters to lane 0's
+``rnd_valid`` and on to ``u_lane0/sts_busy_reg``::
+
+    func.slow FAIL setup: func at ss_100C_1v60, WNS -0.274 ns, TNS -0.337 ns, 2 endpoints failing, worst at u_lane0/sts_busy_reg/D
+    func.slow FAIL slew: func at ss_100C_1v60, 16 pins over the limit, 0.170 ns at u_lane3/u_wave/prior_odd[32]_reg/CLK over 21969 pins of clk and pclk, limit 0.150 ns
+
+So row L24 has to be fixed before this tree can be taken. Neither trial is
+kept: neither lane signs off. A next run needs the ECO's
 route to end clean (more iterations, or fewer nets rerouted), a remedy for
 ``clknet_tree_441``, and then the core from synthesis on the new views.
 
@@ -649,9 +662,11 @@ Open
   over, all of the 4 on one leaf whose route is 1.76 times its spanning
   tree (``clknet_tree_441``), with the register clock pins 0.3 to 0.4 ns
   earlier, but neither lane signed off (an ECO buffer on a rerouted net;
-  then a short and two antenna nets left by the ECO's route). Next: that
-  patch with the ECO's route ending clean and a remedy for that leaf;
-  then the lane and the core rebuilt. Not tried: a budget of about 65 fF
+  then a short and two antenna nets left by the ECO's route), and with the
+  earlier lane registers the flat setup fails by 0.274 ns on the path of
+  review row L24 (core-g35b). Next: that patch with the ECO's route ending
+  clean, a remedy for that leaf and for row L24; then the lane and the
+  core rebuilt. Not tried: a budget of about 65 fF
   for leaf nets alone.
 - The ECO's detailed route lengthens nets whose pins it does not change
   (lane-g4's ``clknet_tree_169``, 185 to 366 um), so the route's

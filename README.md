@@ -40,7 +40,8 @@ cut overloaded nets in the tree stage and the ECO (runs lane-g5 and
 lane-g5b) left 6 and then 4 pins over in a lane and brought its registers
 0.3 to 0.4 ns earlier, but neither lane signed off (a buffer of the ECO on
 a rerouted net; then a short and two antenna nets left by the ECO's
-route), so the change is kept only as a patch
+route), and a core built on it (core-g35b) failed flat setup by 0.274 ns
+on the path of review row L24, so the change is kept only as a patch
 (`runs/trials/lane_g5.patch`) and the flow stays at lane-g4's. The
 RTL is frozen from commit 3fd2786 on: since then an RTL change needs a
 reason from a report, a review or a failing test; no RTL changed since.
