@@ -67,7 +67,7 @@ repairs on wire parasitics fitted to the kit's extraction at each corner,
 and every SPEF it writes comes from the kit's rules of its corner; the
 [wire parasitics record](runs/wire_rc.rst) gives the probes, the fit and
 the trials. The ORFS synthesis make runs one job at a time at both levels
-(commit dbb5aa7): under the landing check's parallel make its two-target
+(commit 28f20a6): under the landing check's parallel make its two-target
 Yosys rule had started two Yosys runs in one folder. The builds of lane-g4
 and core-g34 ran that make serially, so their results stand. A full
 `make -k signoff` from a clean clone has not been run on this commit; the
