@@ -401,8 +401,8 @@ The clock trees built for 150 ps of slew at ss (lane-g4, core-g34) went to a
 fourth reviewer with the requirements, the specification's clock tree and
 floorplan sections, the tree scripts and the clock slew record. The
 reviewer read the flat check and flat timing logs of core-g34 and the ss
-Liberty, and ran no flow. Rows L22 to L25 are the findings. None has been
-fixed yet, since each fix needs the lane and the core built again. The
+Liberty, and ran no flow. Rows L22 to L25 are the findings. L22 and L24
+are fixed in lane-g6 and core-g36, L23 is open and L25 has no fix. The
 reviewer found no fault in the insertion and skew in every mode, the core's
 port budgets and port skew, hold at ff between the core and the lanes, the
 duty cycle through clkbuf_16 stages and inverter pairs, the gate copies'
@@ -424,18 +424,16 @@ enable timing, or the core's lockup latches.
        0.152 to 0.161 ns, 72 pins in the flat check, and two of them have
        three loads, which the twin rule (four loads or more) skips.
      - high
-     - Open. Proposed: the core's 65 fF budget for the lane's leaf nets,
-       and twins for nets of two loads or more. ``clknet_tree_464`` also
-       clocks the flat check's worst setup endpoint
-       (``u_lane0/rnd_ready_reg``, +0.084 ns), so a twin there must be
-       timed. Tried in run lane-g5 (the clock slew record, "Trunk pairs and
-       load cuts"): a trunk of inverter pairs to 100 fF, the best cut of
-       the loads for nets of any size, and cuts in the ECO on the
-       extraction left 6 pins over per lane, and 4 with the ECO sizing
-       smaller clock buffers (lane-g5b), all on a leaf whose route is 1.76
-       times its spanning tree (0.170 ns); not kept, since neither lane
-       signed off (a buffer of the ECO's repair; then a short and two
-       antenna nets left by the ECO's route).
+     - Fixed in lane-g6 (the clock slew record, "Trunk pairs and load
+       cuts" and "Inverter pairs on leaves and a second ECO round"): a
+       trunk of inverter pairs to 100 fF, the best cut of the loads for
+       nets of any size in the tree stage and in the ECO on the extraction,
+       smaller clock buffers sized up, and an inverter pair in place of a
+       leaf's clkbuf_16 where no cut serves (``clknet_tree_441``, whose
+       route is 1.76 times its spanning tree). No tree pin of the lane is
+       over 150 ps at ss on its final extraction (worst 0.144 ns), and the
+       lane signs off. The earlier trials lane-g5 and lane-g5b left 6 and
+       4 pins over and did not sign off.
      - ``make clock-tree-check``, ``make flat-timing``
    * - L23
      - The plan splits the insertion as 3.5 ns to a lane's clock pin and
@@ -456,7 +454,14 @@ enable timing, or the core's lockup latches.
        than the core's side of the lane's input budget. Flat timing passes
        only because the lane uses little of its own side.
      - medium
-     - Open. Read again on core-g34's flat setup report (func, ss): the
+     - Fixed in core-g36 (the lane load path record): the register that
+       each lane's ``rnd_ready`` sets is placed on the gate that drives its
+       ``rnd_valid``, and the placement's buf_6 chain on that net is
+       replaced by a buf_16 every 300 um. Lane 0's ``rnd_valid`` now
+       arrives at 10.16 ns (13.76 ns on core-g35b), about 5.1 ns after the
+       lane's latest register clock, and flat setup in func passes at
+       +0.270 ns on lane-g6's earlier registers. Before the fix, read on
+       core-g34's flat setup report (func, ss): the
        data leaves ``u_commit/lane_idle[0]_reg/Q`` at 6.31 ns, passes
        ``u_commit``'s gates and 29 buf_6 and buf_12 repeaters (7.92 to
        13.95 ns) and reaches ``u_lane0/input46`` (``rnd_valid``) at
@@ -465,11 +470,9 @@ enable timing, or the core's lockup latches.
        clock arrival; the lane's own path takes 2.93 ns of its 6.9 ns.
        With the trial lane tree of run lane-g5b, whose registers come
        0.3 to 0.4 ns earlier, this path fails flat setup by 0.274 ns
-       (core-g35b), so the fix comes before that tree. Proposed: the
-       ``lane_idle`` registers and their gates placed near the lane pins
-       that they drive, and a core check of each lane input against the
-       lane's budget.
-     - ``make flat-timing``; the proposed check
+       (core-g35b). A core check of each lane input against the lane's
+       budget was proposed and is not written.
+     - ``make flat-timing``
    * - L25
      - A lane chain passes between gate copies and free-running trees with
        no lockup latch. The flat design's worst hold path in every mode is

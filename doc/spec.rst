@@ -627,12 +627,17 @@ Inside the lane, each clock gate gets a copy for every eighth of the lane
 one clkbuf_16 behind each copy and slew-bound levels below it. The
 free-running registers get one such tree for each eighth. A tree of
 clkbuf_16 with the shortest path to every copy joins them to a buffer at
-the lane's clock pin. A clkbuf_16 net of four loads or more that reads
-over 0.125 ns on the estimate gets a twin beside its driver on the same
-input, which takes the far half of its loads. The trunk's nets that feed
-only clkbuf_16, the farthest over 150 um away, route at twice the spacing.
-The worst of them came to 81 to 82 fF on the routed lane-g4, where such
-nets reached 94 fF without it (lane-t8).
+the lane's clock pin. The ungated part of that tree is built of inverter
+pairs (a clkinv_8 into a clkinv_16) to 100 fF a net, and its nets whose
+farthest load is over 150 um away route at twice the spacing. A clkbuf_16
+net that reads over 0.125 ns on the estimate gets a twin beside its driver
+on the same input, which takes one part of its loads, cut along x or y
+where the larger part keeps the least load (a net of fewer than four loads
+only where that saves 15%). The routing ECO does the same on the kit's
+extraction above 0.140 ns, sizes smaller clock buffers up, and puts an
+inverter pair in place of a clkbuf_16 whose loads no cut divides well. On
+the routed lane-g6 no tree pin is over 0.150 ns at ss (0.144 ns at
+worst).
 
 Each branch is brought to the latest one at ss by single buffer stages at
 its head, and a lane's branch counts with the insertion inside the lane, so

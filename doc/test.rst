@@ -15,10 +15,10 @@ writes the order of each level's chains next to its placed database
 
    * - chains
      - ports of ``scd_core``
-     - flops (runs lane-g4, core-g34)
+     - flops (runs lane-g6, core-g36)
    * - core 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 613, 613, 613, 614, with 3, 4, 3 and 6 lockup latches where a chain
+     - 613, 613, 613, 614, with 3, 5, 8 and 4 lockup latches where a chain
        changes clock branch, in either direction: between region trees of
        ``clk``, or into or out of the ``pclk`` branch
    * - lane ``k``, chain ``j``
@@ -35,7 +35,7 @@ between two stacked SRAMs, and the core's chains are ordered region by
 region. The chains are stitched after the timing-driven placement. Each
 lockup latch (``scan_lockup_<chain>_<n>``, ``dlxtn``) is clocked by its
 launching flop's tree and placed beside that flop. The stitch puts in 13
-of them on core-g34, and the tree stage three more where legalization moved
+of them on core-g36, and the tree stage seven more where legalization moved
 a flop into another region. Where a chain leaves a synchronizer's first
 stage, that stage is moved in front of its second stage after placement.
 Every core chain ends on a ``clk`` flop, because ``scan_out`` is timed

@@ -521,13 +521,12 @@ ss, all inside the lanes, insertion 5.441 ns against 6.0 ns and skew
 306,920 um2, and sign-off's power in the bench's workload from 93.06 to
 108.41 mW, 15.36 mW of it in the clock network.
 
-Trunk pairs and load cuts (lane-p1, lane-g5), not kept
-------------------------------------------------------
+Trunk pairs and load cuts (lane-p1, lane-g5)
+--------------------------------------------
 
 Three changes to lane-g4's tree were tried together on lane-g4's placement.
-The change to the flow scripts, with the two ECO additions of lane-g5b
-below, is kept as ``runs/trials/lane_g5.patch`` (``git apply`` on this
-commit); the flow itself stays at lane-g4's.
+They were kept apart from the flow as a patch until lane-g6 (below), which
+took them in with the two ECO additions of lane-g5b.
 
 - The ungated trunk is built of inverter pairs (a clkinv_8 into a
   clkinv_16) on lane-g4's Steiner arborescence, to 100 fF and 400 um a net
@@ -649,38 +648,110 @@ kept: neither lane signs off. A next run needs the ECO's
 route to end clean (more iterations, or fewer nets rerouted), a remedy for
 ``clknet_tree_441``, and then the core from synthesis on the new views.
 
+Inverter pairs on leaves and a second ECO round (lane-g6), kept
+----------------------------------------------------------------
+
+lane-g6 takes the change of lane-g5b into the flow, with three additions
+to the ECO. Its tree stage, global route and route are lane-g5's (the
+stage keys matched, so they were not run again).
+
+- A clkbuf_16 net over 140 ps that no cut takes under 72 fF gets an
+  inverter pair in place of its driver, a clkinv_8 into a clkinv_16 as on
+  the trunk, where the net stays under 110 fF and the net above stays
+  under 140 ps with the pair's 20.4 fF input. On ``clknet_tree_441``
+  (94.0 fF) the net above, ``clknet_tree_440``, was predicted at 0.119 ns.
+- The ECO's detailed route runs up to 64 iterations, the router's
+  default. The first round's route ended clean after 13, and one antenna
+  round (15 diodes on 3 nets) followed.
+- A second ECO round runs the same script on the first round's
+  extraction, with the DRC report and the report names of its own stage.
+
+On the first round's final extraction no tree pin is over 150 ps at ss
+(0 of 4,433, worst 0.147 ns on ``clknet_trunk_1``), with the register clock
+pins 2.830 to 3.147 ns from the lane pin. Its sign-off run
+(signoff-lane-g6a) failed electrical alone, on one net that the ECO had
+not touched::
+
+    fail slew/func/ss_100C_1v60: 3 pins over; worst u_defect_gate/u_cell_region7/GATE 1.51 ns (at most 1.5), ANTENNA_1077/DIODE 1.51 ns (at most 1.5)
+
+The net, ``net870``, is a clock gate enable of 83 pins across the lane,
+driven by a buf_16 of the route's repair. The ECO's detailed route gave it
+new wire: 652 fF and 1.31 ns on the route's extraction, 702 fF and
+1.51 ns on the final one, with the same pins. This is the same effect as
+lane-g4's clock leaf above, on a data net. The second round repaired it
+(3 nets buffered), sized two balancing clkbuf_2 over 140 ps up to
+clkbuf_4 and cut one more clkbuf_16 net (73.1 fF). Its detailed route
+(15 nets) and one antenna round (12 diodes on 3 nets) took 90 minutes, and
+its sign-off run (signoff-lane-g6b) failed electrical again, on a buffer
+that the round itself had added::
+
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_grow/load_slew1699/X 287.4 fF (at most 181.3)
+    fail slew/func/ss_100C_1v60: 7 pins over; worst u_grow/_09841_/A2 2.38 ns (at most 1.5), u_grow/_05200_/B 2.361 ns (at most 1.5)
+
+``load_slew1699`` is a clkbuf_2 whose net of six loads the round's route
+gave a long detour. A third stage (``flow/scd_lane/size.tcl``) now reads
+the second round's extraction, replaces each buffer that drives a pin
+over its slew or capacitance limit by the smallest buf_N whose limit at ss
+is 1.5 times its load, and routes only its two nets again. It made
+``load_slew1699`` a buf_6 (7 minutes, no DRC or antenna violation).
+
+.. list-table:: lane-g4 against lane-g6, at ss on the final extraction
+   :header-rows: 1
+
+   * - figure
+     - lane-g4
+     - lane-g6
+   * - tree pins over 150 ps
+     - 18 of 4,539
+     - 0 of 4,435
+   * - worst tree pin
+     - 0.161 ns
+     - 0.144 ns (``clknet_trunk_1``)
+   * - register clock pins from the lane pin
+     - 3.137 to 3.547 ns
+     - 2.832 to 3.175 ns
+   * - sign-off setup, hold
+     - +0.239 ns, +0.072 ns
+     - +0.494 ns, +0.100 ns
+   * - sign-off port skew (ss), clock pin slew (tt)
+     - 0.271 ns, 100.8 ps
+     - 0.170 ns, 84.6 ps
+   * - power in the bench workload, cell area
+     - 4.614 mW, 172,639 um2
+     - 4.487 mW, 173,285 um2
+
+Sign-off of lane-g6 (signoff-lane-g6) gives SIGNOFF PASS with 27 checks.
+The ECO rounds now take most of the lane's back end (42, 90 and 7
+minutes), because the detailed route of each round starts from thousands
+of violations around a few rerouted nets. The figures of the first round
+come from ``flow/scd_lane/eco.tcl`` before its report names were taken
+from the stage; that change leaves the first round's commands as they
+were, so the first round was not run again.
+
+
 Open
 ----
 
-- The lane's last 18 tree pins over 150 ps at ss (72 in the flat check),
-  on two trunk nets of three and four clkbuf_16 loads at 81 to 82 fF that
-  already route at twice the spacing, a free-running leaf of three
-  registers at 87.8 fF and a gated leaf of four at 84.4 fF, worst
-  0.161 ns. A lower trunk budget costs a trunk stage and 0.45 ns of
-  latency (lane-s1). The trials with trunk pairs and load cuts (lane-g5
-  and lane-g5b, ``runs/trials/lane_g5.patch``) left 6 and then 4 pins
-  over, all of the 4 on one leaf whose route is 1.76 times its spanning
-  tree (``clknet_tree_441``), with the register clock pins 0.3 to 0.4 ns
-  earlier, but neither lane signed off (an ECO buffer on a rerouted net;
-  then a short and two antenna nets left by the ECO's route), and with the
-  earlier lane registers the flat setup fails by 0.274 ns on the path of
-  review row L24 (core-g35b). Next: that patch with the ECO's route ending
-  clean, a remedy for that leaf and for row L24; then the lane and the
-  core rebuilt. Not tried: a budget of about 65 fF
-  for leaf nets alone.
-- The ECO's detailed route lengthens nets whose pins it does not change
-  (lane-g4's ``clknet_tree_169``, 185 to 366 um), so the route's
-  extraction does not bound the final one.
-- The lane's tree takes 3.14 to 3.55 ns of the 6.0 ns, against the plan's
-  2.5 ns share, while the core's share fell to about 2.0 ns at the lane
-  pins. The total meets the limit.
-- The slew trees quadruple the lane's clock power (3.61 of 4.61 mW in the
-  lane's workload) and add 13,000 um2 of cells to each lane.
+- The tree pins within 10 ps of the limit on lane-g6's final extraction:
+  ``clknet_trunk_1`` (0.144 ns, a clkinv_16 of six loads at 130 fF) and
+  ``mask_clk`` (0.142 ns, the mask store's clock gate). Not tried: a
+  budget of about 65 fF for leaf nets alone.
+- The ECO's detailed route gives new wire to nets that it does not touch
+  (lane-g4's ``clknet_tree_169``, 185 to 366 um; lane-g6's ``net870``, 652
+  to 702 fF) and long detours to new ones (``load_slew1697`` of lane-g5,
+  ``load_slew1699`` of lane-g6), so the route's extraction does not bound
+  the final one. The second round and the sizing stage catch what remains,
+  at the cost of 97 minutes; the cause of the wide rerouting is not known.
+- The lane's tree takes 2.83 to 3.17 ns of the 6.0 ns, against the plan's
+  2.5 ns share, while the core's share is about 2.0 ns at the lane pins.
+  The total meets the limit.
+- The slew trees triple the lane's clock power (4.49 mW in the lane's
+  workload, 1.96 mW with the tool's tree) and add 13,000 um2 of cells to
+  each lane.
 - The core's level procedures (``flow/scd_core/slew_levels.tcl``) repeat
   the lane's (``flow/scd_lane/slew_tree.tcl``) with block avoidance and
   pairs added. They are not merged, since that changes the lane's tree
   stage and needs the lane and the core rebuilt.
 - The tree-stage trials ran at ss alone; the scripts of lane-t1 to lane-t5,
   of core-t0 to core-t6, of lane-s1, lane-s2, lane-c1 and of core-s1 to
-  core-s5 are not kept apart from what went into the flow (lane-g5's is,
-  as a patch).
+  core-s5 are not kept apart from what went into the flow.

@@ -39,6 +39,68 @@ global_placement -skip_io -routability_driven -density $place_density -pad_left 
 source $build/pin_constraints.tcl
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 0.68
 
+# LANE IDLE REGISTERS
+# The register that a lane's rnd_ready sets is read by the round load gates
+# beside the ingest register, which drive the lane's rnd_valid. Placement
+# had put lane 0's beside lane 0, so its path ran down to those gates and
+# back, 2.5 mm through 29 repeaters, and reached the lane 8.7 ns after the
+# lane's latest register clock, where the lane's input budget leaves the
+# core 6.0 ns (core-g34). Each goes on the driver of its lane's rnd_valid
+# after the first placement, and stays there through the timing-driven
+# placement, whose buffers would otherwise keep its nets where it was. The
+# rnd_valid net is followed back through buffers and inverters, and the cone
+# of rnd_ready forward through up to eight cells.
+set idle_registers {}
+foreach lane [get_cells -filter "ref_name == scd_lane" *] {
+    set lane_inst [sta::sta_to_db_inst $lane]
+    set driver NULL
+    set net [[$lane_inst findITerm rnd_valid] getNet]
+    while {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+    }
+    set registers {}
+    set nets [list [[$lane_inst findITerm rnd_ready] getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {$inst eq $lane_inst || ![$iterm isInputSignal]} continue
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    lappend registers $inst
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    set registers [lsort -unique $registers]
+    if {$driver eq "NULL" || [llength $registers] != 1} {
+        error "lane idle: [$lane_inst getName] rnd_valid driver $driver, [llength $registers] registers behind rnd_ready"
+    }
+    set register [lindex $registers 0]
+    $register setLocation {*}[$driver getLocation]
+    $register setPlacementStatus LOCKED
+    lappend idle_registers $register
+}
+puts "lane idle: [llength $idle_registers] registers put on their rnd_valid drivers"
+
 # SCAN CHAINS
 # Chains are stitched once the timing-driven placement has moved the flops.
 # Stitched on the first placement (up to core-g24), they were ordered by
@@ -47,6 +109,10 @@ place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 
 # lane channels.
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
     -pad_left 1 -pad_right 1
+foreach register $idle_registers {
+    $register setPlacementStatus PLACED
+}
+
 stitch_scan_chains
 puts "scan: [mend_sync_hops] synchronizer hops mended"
 
@@ -164,6 +230,7 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -slew_margin 30 -cap_margin 20
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
 repair_timing -setup
 
 # LEGALIZATION
@@ -172,6 +239,72 @@ repair_timing -setup
 # nets of the cells that it moves that far are long again, and sign-off of
 # the routed core found drivers of 1 to 3.5 ns of slew on them
 # (signoff-core-g1), so the repair runs once more on the legal placement.
+detailed_placement -max_displacement {1000 200}
+
+# LANE LOAD NETS
+# The slew repair buffers the 1.5 mm from the round load gates to lane 0's
+# rnd_valid with a buf_6 or clkbuf_2 every 50 um, 6 ns in all (core-g35b),
+# and the timing repair does not undo it. The buffers between each lane's
+# rnd_valid pin and its driving gate are taken out, and a buf_16 goes every
+# 300 um along the way, the first beside the gate, which keeps its local
+# loads. At ss a buf_16 takes about 0.2 ns with 300 um of wire.
+set block [ord::get_db_block]
+set load_buffers 0
+set load_repeaters 0
+set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set repeater_pitch [expr {round(300.0 * $dbu)}]
+foreach lane [get_cells -filter "ref_name == scd_lane" *] {
+    set lane_inst [sta::sta_to_db_inst $lane]
+    set pin [$lane_inst findITerm rnd_valid]
+    set net [$pin getNet]
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]]} break
+        set input [[$driver findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $driver} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr load_buffers
+        set net $input
+    }
+    lassign [$driver getLocation] from_x from_y
+    lassign [$pin getAvgXY] found to_x to_y
+    set rise [expr {abs($to_y - $from_y)}]
+    set length [expr {$rise + abs($to_x - $from_x)}]
+    set count [expr {max(1, int(ceil(double($length) / $repeater_pitch)))}]
+    $pin disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set along [expr {$index * $length / $count}]
+        if {$along <= $rise} {
+            set x $from_x
+            set y [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]
+        } else {
+            set x [expr {$from_x + ($to_x > $from_x ? $along - $rise : $rise - $along)}]
+            set y $to_y
+        }
+        set name [$lane_inst getName]_rnd_valid_repeater_$index
+        set repeater [odb::dbInst_create $block $repeater_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $output
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        set net $output
+        incr load_repeaters
+    }
+    $pin connect $net
+}
+puts "lane load nets: $load_buffers buffers replaced by $load_repeaters buf_16 repeaters"
 detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20

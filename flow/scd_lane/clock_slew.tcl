@@ -1,11 +1,15 @@
 # CLOCK SLEW REPAIR
-# A clkbuf_16 whose net is over the limit and has four loads or more gets a
-# twin beside it on the same input, which takes the loads beyond the median
-# of their longer side. A smaller clock buffer is sized up one step. A twin
+# A clkbuf_16 whose net is over the limit gets a twin beside it on the same
+# input, which takes one part of the loads: the cut along x or y that leaves
+# the larger part the least load (scd::best_split, clock_split.tcl). A net
+# of fewer than four loads is cut only where that takes at least 15% off
+# its load, since on a trunk net whose loads lie in a row a twin only drives
+# the same long wire. A smaller clock buffer is sized up one step. A twin
 # beside its driver keeps the net above it short, and one placed amid its
-# loads lengthened that net. Nets of fewer loads, mostly the ungated
-# trunk's, are left alone, since a twin there only drives the same long
-# wire.
+# loads lengthened that net. On lane-g4 the median cut of the longer side,
+# for four loads or more, left a free-running leaf of three registers in two
+# directions from its driver at 88 fF on the final extraction.
+source [file join [file dirname [info script]] clock_split.tcl]
 set scd::clock_keep {}
 
 # Every pin of the clock trees, from the clock sources through buffers,
@@ -59,18 +63,16 @@ proc scd::clock_pin_point {pin} {
 
 set scd::clock_twins 0
 proc scd::clock_twin {cell tag} {
-  set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-  set loads [get_pins -of_objects $output -filter "direction == input"]
-  if {[llength $loads] < 4} {
+  set driver [get_pins -of_objects $cell -filter "direction == output"]
+  set output [get_nets -of_objects $driver]
+  set split [scd::best_split $output $driver]
+  if {![llength $split]} {
     return 0
   }
-  set points [lmap load $loads { concat [scd::clock_pin_point $load] [list $load] }]
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set points [lsort -integer -index $axis $points]
-  set far [lrange $points [expr {[llength $points] / 2}] end]
+  lassign $split larger kept far whole
+  if {[llength $kept] + [llength $far] < 4 && $larger > 0.85 * $whole} {
+    return 0
+  }
 
   set block [ord::get_db_block]
   set original [sta::sta_to_db_inst $cell]
@@ -80,8 +82,8 @@ proc scd::clock_twin {cell tag} {
   $net setSigType CLOCK
   [$twin findITerm A] connect [[$original findITerm A] getNet]
   [$twin findITerm X] connect $net
-  foreach point $far {
-    set load [sta::sta_to_db_pin [lindex $point 2]]
+  foreach pin $far {
+    set load [sta::sta_to_db_pin $pin]
     $load disconnect
     $load connect $net
   }
@@ -94,7 +96,8 @@ proc scd::clock_twin {cell tag} {
 # down: a net whose driver sees more than the limit at its input waits for
 # the net above it. Returns {twins sized waiting unmended}. Unmended counts
 # nets driven by a gate, an inverter, the port, more than one driver, a
-# buffer kept in scd::clock_keep, or a clkbuf_16 with fewer than four loads.
+# buffer kept in scd::clock_keep, or a clkbuf_16 whose loads the split rule
+# leaves whole.
 proc scd::mend_clock_slew {limit tag} {
   set largest sky130_fd_sc_hd__clkbuf_16
   set larger {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2

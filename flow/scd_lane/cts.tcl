@@ -129,16 +129,16 @@ if {$::env(SCD_LANE_TREE) eq "slew"} {
 # On the route of lane-t8 the slew tree's trunk nets of two to four loads
 # over 200 um came out at up to 1.25 times the estimate (clknet_tree_497,
 # 94 fF for 75, 0.170 ns at ss), and about 40% of their wire capacitance was
-# coupling to neighbouring wires. Nets that feed only clkbuf_16 loads, the
-# farthest over 150 um from the driver, are routed at twice the spacing.
-# With the rule on every net that feeds only buffers and gates (157 nets)
-# the global router needed 47 extra iterations and its repair did not end
-# in 20 minutes.
+# coupling to neighbouring wires. The trunk's nets, the root's and those of
+# the pairs' clkinv_16, route at twice the spacing where their farthest load
+# is over 150 um from the driver. With the rule on every net that feeds only
+# buffers and gates (157 nets) the global router needed 47 extra iterations
+# and its repair did not end in 20 minutes.
 if {$::env(SCD_LANE_TREE) eq "slew"} {
   create_ndr -name clock_spacing -spacing {*2}
   set spacing [$block findNonDefaultRule clock_spacing]
   set spaced 0
-  foreach net [$block getNets] {
+  foreach net [concat [list $trunk] $trunk_nets] {
     set driver NULL
     set loads {}
     foreach iterm [$net getITerms] {
@@ -148,19 +148,14 @@ if {$::env(SCD_LANE_TREE) eq "slew"} {
         lappend loads [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || [[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16" || ![llength $loads]} continue
+    if {$driver eq "NULL" || ![llength $loads]} continue
     lassign [scd::center $driver] x y
     set far 0
-    set buffers 1
     foreach load $loads {
-      if {[[$load getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
-        set buffers 0
-        break
-      }
       lassign [scd::center $load] load_x load_y
       set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
     }
-    if {$buffers && $far > 150 * $dbu} {
+    if {$far > 150 * $dbu} {
       $net setNonDefaultRule $spacing
       incr spaced
     }

@@ -45,10 +45,110 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # CLOCK SLEW
-# The tree pins that the extraction puts over 150 ps at ss are counted only.
+# The tree pins that the extraction puts over 150 ps at ss are counted, and
+# the clkbuf_16 nets with a pin over 140 ps are split (clock_split.tcl). On
+# lane-g4 a leaf net of four registers read 0.130 ns on the route's
+# extraction and 0.155 ns on the final one, its wire rerouted by the ECO's
+# detailed route from 185 to 366 um; the 10 ps under the limit are kept for
+# such changes.
 set clock_misses [scd::clock_slew_misses 0.150]
 puts "eco: [llength $clock_misses] tree pins over 0.150 ns at ss"
+# A smaller clock buffer over 140 ps, such as a balancing stage (clkbuf_2)
+# that drives the next stage across a gap, is sized up one step, as the
+# tree stage's mend does (lane-g5: clk_balance_net1172, 0.155 ns).
+set larger {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set sized {}
+foreach miss [scd::clock_slew_misses 0.140] {
+  set net [get_nets -quiet -of_objects [lindex $miss 2]]
+  if {$net eq ""} continue
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set cell [get_cells -of_objects $drivers]
+  set master [get_property $cell ref_name]
+  if {[dict exists $larger $master] && [get_full_name $cell] ni $sized} {
+    replace_cell $cell [dict get $larger $master]
+    lappend sized [get_full_name $cell]
+    puts "eco: [get_full_name $cell] sized from $master to [dict get $larger $master]"
+  }
+}
+set whole_nets {}
+foreach miss [scd::clock_slew_misses 0.140] {
+  set net [get_nets -quiet -of_objects [lindex $miss 2]]
+  if {$net ne ""} {
+    dict set whole_nets [get_full_name $net] [llength [get_pins -of_objects $net]]
+  }
+}
+set clock_splits [expr {[llength $sized] + [scd::split_clock_nets 0.140]}]
 
+# A clkbuf_16 net that no cut takes under split_load gets an inverter pair
+# in place of its driver, as the trunk is built: a clkinv_8 into a
+# clkinv_16, which reaches 150 ps at about 128 fF at ss. On lane-g5b such a
+# leaf, two registers on one side of the driver, routed 389 um for a 221 um
+# spanning tree (clknet_tree_441, 94 fF, 0.170 ns), and its best cut left
+# 85 fF. The net must stay under pair_load, and the pair's larger input
+# must leave the net above under split_upper_limit.
+set pair_load 0.110
+set pair_first [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+set pair_second [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set pair_input [get_property [lindex [get_lib_pins */sky130_fd_sc_hd__clkinv_8/A] 0] capacitance]
+set pairs 0
+# Nets that a cut has changed are left to the final extraction. The nets
+# are listed first, since a replaced driver takes its pins with it.
+set pair_nets {}
+foreach miss [scd::clock_slew_misses 0.140] {
+  set net [get_nets -quiet -of_objects [lindex $miss 2]]
+  if {$net eq "" || ![dict exists $whole_nets [get_full_name $net]]} continue
+  if {[dict get $whole_nets [get_full_name $net]] == [llength [get_pins -of_objects $net]]} {
+    dict set pair_nets [get_full_name $net] $net
+  }
+}
+dict for {net_name net} $pair_nets {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set cell [get_cells -of_objects $drivers]
+  if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__clkbuf_16"} continue
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set upper [get_nets -of_objects $input]
+  set load [expr {[$net capacitance [sta::find_scene slow] max] * 1e12}]
+  set upper_after [expr {[scd::net_worst_slew $upper] + $scd::split_slope * ($pair_input - [scd::split_pin_cap $input])}]
+  set note [format "%s: %.1f fF, net above %s to %.3f ns" [get_full_name $net] [expr {$load * 1e3}] \
+    [get_full_name $upper] $upper_after]
+  if {$load > $pair_load || $upper_after > $scd::split_upper_limit} {
+    puts "eco: $note, left"
+    continue
+  }
+  set original [sta::sta_to_db_inst $cell]
+  set name clkinv_trunk_leaf_[incr pairs]
+  set first [odb::dbInst_create $block $pair_first ${name}_a]
+  set second [odb::dbInst_create $block $pair_second ${name}_b]
+  set middle [odb::dbNet_create $block clknet_trunk_leaf_${pairs}_mid]
+  $middle setSigType CLOCK
+  set above [[$original findITerm A] getNet]
+  set below [[$original findITerm X] getNet]
+  lassign [$original getLocation] x y
+  odb::dbInst_destroy $original
+  [$first findITerm A] connect $above
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $below
+  $first setLocation $x $y
+  $second setLocation [expr {$x + [$pair_first getWidth]}] $y
+  $first setPlacementStatus PLACED
+  $second setPlacementStatus PLACED
+  puts "eco: $note, driver replaced by ${name}_a and ${name}_b"
+}
+incr clock_splits $pairs
+puts "eco: $clock_splits clock nets split, sized or paired"
+
+# The ECO's repair chooses its buffers on the route's extraction, and the
+# detailed route below gives their nets new wire. On lane-g5 its one buffer,
+# a clkbuf_1, came to drive 501 um of rerouted wire (113 fF for 81 fF, and
+# 2.07 ns of slew at its load), so the repair here uses no cell of the
+# smallest drive.
+set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
 
@@ -58,7 +158,7 @@ repair_timing -setup -repair_tns 100 -verbose
 # The smallest cell on such a net moves four rows up, and the legalization
 # and the reroute below take it from there. Moved ten sites along its row,
 # the cell was legalized back onto its own site.
-set drc_report $::env(SCD_BUILD)/reports/6_2_route_drc.rpt
+set drc_report $::env(SCD_BUILD)/reports/[file rootname [file tail $::env(SCD_INPUT)]]_drc.rpt
 if {[file exists $drc_report]} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set handle [open $drc_report]
@@ -116,9 +216,10 @@ puts "eco: $rerouted nets routed again"
 global_route -end_incremental
 
 # DETAILED ROUTE
+set stage [file rootname [file tail $::env(SCD_OUTPUT)]]
 set reports $::env(SCD_BUILD)/reports
 file mkdir $reports
-set route_args [list -verbose 1 -output_drc $reports/6_3_eco_drc.rpt \
+set route_args [list -verbose 1 -output_drc $reports/${stage}_drc.rpt \
   -droute_end_iter $::env(SCD_ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
 
@@ -128,12 +229,13 @@ for {set round 0} {$round < 2 && [drt::detailed_route_num_drvs] == 0} {incr roun
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   detailed_route {*}$route_args
 }
-check_antennas -report_file $reports/6_3_eco_antennas.rpt
+check_antennas -report_file $reports/${stage}_antennas.rpt
 
 estimate_parasitics -global_routing
-scd::stage_report 6_3_eco [list \
+scd::stage_report $stage [list \
   [format "drc          %d violations after detailed routing" [drt::detailed_route_num_drvs]] \
   [format "antennas     %d nets over the ratio" [ant::antenna_violation_count]] \
-  [format "rerouted     %d nets" $rerouted]]
+  [format "rerouted     %d nets" $rerouted] \
+  [format "clock splits %d nets split or sized" $clock_splits]]
 
 scd::write_stage

@@ -232,9 +232,60 @@ proc scd::along {from to length} {
   return [list $x $y]
 }
 
+# TRUNK PAIRS
+# The ungated trunk is built of inverter pairs, a clkinv_8 into a clkinv_16
+# beside it. At ss the clkinv_16 reaches 150 ps at about 128 fF (0.087 ns at
+# 49 fF and 0.231 ns at 229 fF, rise, the kit's Liberty), a clkbuf_16 at
+# about 78 fF. On lane-g4's route the trunk nets of clkbuf_16 came out at
+# 0.146 to 0.152 ns at ss, at 79 to 82 fF for their 75 fF budget, although
+# they route at twice the spacing. A pair's input, the clkinv_8, is 20.4 fF.
+# A trunk net's budget is trunk_budget, its wire trunk_wire_limit; the net
+# of the clock root, a clkbuf_16, keeps the buffers' budget.
+set trunk_budget 0.100
+set trunk_wire_limit 400.0
+set pair_first [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+set pair_second [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set pair_count 0
+set trunk_nets {}
+
+# A pair centred on {x y}; returns its clkinv_8 and its output net.
+proc scd::add_pair {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name clkinv_trunk_[incr ::pair_count]
+  set first [odb::dbInst_create $block $::pair_first ${name}_a]
+  set second [odb::dbInst_create $block $::pair_second ${name}_b]
+  set middle [odb::dbNet_create $block clknet_trunk_${::pair_count}_mid]
+  set output [odb::dbNet_create $block clknet_trunk_$::pair_count]
+  $middle setSigType CLOCK
+  $output setSigType CLOCK
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $output
+  set width [expr {[$::pair_first getWidth] + [$::pair_second getWidth]}]
+  set left [expr {round($x * $dbu) - $width / 2}]
+  set bottom [expr {round($y * $dbu) - [$::pair_first getHeight] / 2}]
+  $first setLocation $left $bottom
+  $second setLocation [expr {$left + [$::pair_first getWidth]}] $bottom
+  $first setPlacementStatus PLACED
+  $second setPlacementStatus PLACED
+  lappend ::trunk_nets $output
+  return [list $first $output]
+}
+
+# Moves the pending sinks below a new pair at {x y}; returns the pair's
+# input as the one pending sink.
+proc scd::trunk_stage {pending x y} {
+  lassign [scd::add_pair $x $y] first output
+  scd::move_sinks $pending $output
+  incr ::trunk_buffers
+  set input [$first findITerm A]
+  return [list [list $input $x $y [scd::pin_cap $input]]]
+}
+
 # Rectilinear Steiner arborescence from the driver at {x y}: the pair whose
 # meeting point lies farthest from the driver merges first, so every path
-# from the driver is a shortest one. Buffers then go in bottom up wherever
+# from the driver is a shortest one. Pairs then go in bottom up wherever
 # the load below a point reaches the budget or its wire the wire limit.
 proc scd::trunk_tree {sinks x y net} {
   set ::trunk_nodes {}
@@ -269,7 +320,7 @@ proc scd::trunk_tree {sinks x y net} {
   }
   set ::trunk_buffers 0
   set top [scd::trunk_buffering [lindex $active 0]]
-  lassign [scd::trunk_edge $top [list $x $y]] cap path pending
+  lassign [scd::trunk_edge $top [list $x $y] $::load_budget $::wire_limit] cap path pending
   scd::move_sinks $pending $net
   return $::trunk_buffers
 }
@@ -280,20 +331,19 @@ proc scd::meet {a b origin} {
 }
 
 # Carries a branch {cap path pending x y} up its edge to the point {x y},
-# with a buffer wherever the budget runs out on the way.
-proc scd::trunk_edge {branch point} {
+# with a pair wherever the budget runs out on the way.
+proc scd::trunk_edge {branch point {budget {}} {limit {}}} {
+  if {$budget eq ""} { set budget $::trunk_budget }
+  if {$limit eq ""} { set limit $::trunk_wire_limit }
   lassign $branch cap path pending bx by
   set left [expr {abs([lindex $point 0] - $bx) + abs([lindex $point 1] - $by)}]
   set here [list $bx $by]
-  while {$cap + $::wire_cap * $left > $::load_budget || $path + $left > $::wire_limit} {
-    set step [expr {min(($::load_budget - $cap) / $::wire_cap, $::wire_limit - $path)}]
+  while {$cap + $::wire_cap * $left > $budget || $path + $left > $limit} {
+    set step [expr {min(($budget - $cap) / $::wire_cap, $limit - $path)}]
     set step [expr {max(0.0, min($step, $left))}]
     set here [scd::along $here $point $step]
-    set buffer [scd::add_buffer {*}$here]
-    scd::move_sinks $pending [[$buffer findITerm X] getNet]
-    incr ::trunk_buffers
-    set pending [list [list [$buffer findITerm A] {*}$here [scd::pin_cap [$buffer findITerm A]]]]
-    set cap [scd::pin_cap [$buffer findITerm A]]
+    set pending [scd::trunk_stage $pending {*}$here]
+    set cap [lindex $pending 0 3]
     set path 0.0
     set left [expr {$left - $step}]
   }
@@ -313,14 +363,11 @@ proc scd::trunk_buffering {id} {
       set cap [expr {$cap + [lindex $branch 0]}]
       set path [expr {max($path, [lindex $branch 1])}]
     }
-    if {$cap <= $::load_budget && $path <= $::wire_limit} break
+    if {$cap <= $::trunk_budget && $path <= $::trunk_wire_limit} break
     set branches [lsort -real -decreasing -index 0 $branches]
     set branch [lindex $branches 0]
     if {[llength [lindex $branch 2]] == 1 && [lindex $branch 1] == 0.0} { error "trunk branch cannot be buffered" }
-    set buffer [scd::add_buffer $x $y]
-    scd::move_sinks [lindex $branch 2] [[$buffer findITerm X] getNet]
-    incr ::trunk_buffers
-    set input [list [$buffer findITerm A] $x $y [scd::pin_cap [$buffer findITerm A]]]
+    set input [lindex [scd::trunk_stage [lindex $branch 2] $x $y] 0]
     lset branches 0 [list [lindex $input 3] 0.0 [list $input] $x $y]
   }
   return [list $cap $path [concat {*}[lmap branch $branches { lindex $branch 2 }]] $x $y]
@@ -386,7 +433,7 @@ foreach group $groups {
   lappend parents [list [$buffer findITerm A] $gx $gy [scd::pin_cap [$buffer findITerm A]]]
 }
 set buffers [scd::trunk_tree $parents $root_x $root_y $trunk]
-puts "cts: [llength $sinks] ungated loads in [llength $groups] groups, $buffers trunk buffers"
+puts "cts: [llength $sinks] ungated loads in [llength $groups] groups, $buffers trunk pairs"
 puts "cts: $buffer_count tree buffers below the root"
 global_connect
 detailed_placement

@@ -9,7 +9,7 @@ proc scd::instance_group {inst} {
   if {[string match *tapvpwrvgnd* [$master getName]]} { return taps }
   if {[string match *__fill_* [$master getName]] || [string match *__decap_* [$master getName]]} { return fill }
   if {[string match *__diode_* [$master getName]]} { return diodes }
-  if {[regexp {(^|/)(clkbuf_|clkload|clk_root|clk_free|clk_balance|delaybuf_)} $name]} { return tree }
+  if {[regexp {(^|/)(clkbuf_|clkinv_trunk|clkload|clk_root|clk_free|clk_balance|delaybuf_)} $name]} { return tree }
   if {[regexp {(^|/)(hold|rebuffer|split|wire|max_length|input|output|place|load_slew|fanout|gate_clone|clone)[0-9]+$} $name]} {
     return repair
   }
