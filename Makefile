@@ -43,11 +43,11 @@ LANE_SDC = flow/scd_lane/flow.sdc constraints/scd_lane/interface.sdc
 LANE_COMMON_TCL = flow/common/session.tcl flow/common/wire_rc.tcl
 
 # Clock insertion inside the lane for the views, until the lane has a tree:
-# 2.5 of the 6.0 ns budget at ss. Four clkbuf_8 stages into 50 fF each take
-# 1.36 ns at ss, 0.78 at tt and 0.54 at ff, which scales the rest.
-LANE_CLOCK_BUDGET_slow = 2.5
-LANE_CLOCK_BUDGET_typical = 1.4
-LANE_CLOCK_BUDGET_fast = 1.0
+# the lane's 3.5 of the 6.0 ns budget at ss. Four clkbuf_8 stages into 50 fF
+# each take 1.36 ns at ss, 0.78 at tt and 0.54 at ff, which scales the rest.
+LANE_CLOCK_BUDGET_slow = 3.5
+LANE_CLOCK_BUDGET_typical = 2.0
+LANE_CLOCK_BUDGET_fast = 1.4
 
 lane_stage_env = SCD_DESIGN=scd_lane SCD_SDC=$(abspath flow/scd_lane/flow.sdc) \
   SCD_BUILD=$(abspath $(LANE_BUILD))

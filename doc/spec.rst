@@ -592,8 +592,14 @@ Clock tree
 
 Insertion from the ``clk`` port to every flop and macro clock pin, inside
 the lanes too, is at most 6.0 ns in every mode, with skew within 0.8 ns. We
-split it as up to 3.5 ns from the port to a lane's clock pin and up to
-2.5 ns inside a lane.
+split it as up to 2.5 ns from the port to a lane's clock pin and up to
+3.5 ns inside a lane. The first split, 3.5 ns to the pin and 2.5 ns inside,
+was set before either tree existed. The built trees reach the lane pins in
+1.81 to 1.91 ns and take 3.14 ns inside the lane at ss (core-g36 on
+lane-g6, func), because the slew tree of the lane needs more levels than
+the core's feed to four pins, so the split now follows the trees and the
+total stays 6.0 ns. ``make clock-tree-check`` measures both parts and the
+total at ss and ff in every mode.
 
 Every net of both trees is built to 150 ps of slew at ss. At that corner a
 clkbuf_16 reaches 150 ps at about 80 fF, so the trees are built by our own
@@ -695,8 +701,8 @@ Sizes and margins
        10 um margin all round; aspect ratio 1.03 against the limit of 1.5
 
 The clock insertion limit of 6.0 ns from the ``clk`` pin to every flop and
-macro clock pin is split as up to 3.5 ns from the pin to a lane's clock pin
-and up to 2.5 ns inside the lane. The core's own flops and the SRAM clock
+macro clock pin is split as up to 2.5 ns from the pin to a lane's clock pin
+and up to 3.5 ns inside the lane. The core's own flops and the SRAM clock
 pins are balanced to the lanes' flops. The test clock mux and the clock gates
 each cost a stage inside this budget, and skew stays within 0.8 ns. Both are
 held on the late arrival at ss with the 5% late derate, on extracted

@@ -41,19 +41,6 @@ name = "shift"
 sdc = ["constraints/scd_core/shift.sdc"]
 
 # PORTS
-# The ready signals run against their streams, so they get budgets of their
-# own: syn_ready leaves 6.0 ns to the link receiver, cor_ready arrives like
-# the syndrome inputs.
-[[timing.port]]
-name = "syn_ready"
-modes = ["func", "bist"]
-output_ns = [0.0, 6.0]
-
-[[timing.port]]
-name = "cor_ready"
-modes = ["func", "bist"]
-input_ns = [0.0, 5.3]
-
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 5.3]

@@ -77,7 +77,7 @@ report_cts
 # number of stages, so the split moves no branch in the balancing below.
 # Splitting the nets above the leaves too took 438 of the 1,009 tree pins
 # under 0.15 ns at ss, but the twins' load added 0.3 ns of insertion, which
-# the lane's 2.5 ns share does not have.
+# the lane's share of the insertion (then 2.5 ns) did not have.
 set twin_slew 0.18
 set twin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set twins 0

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] verdict.tcl]
 source [file join [file dirname [info script]] ../../flow/common/session.tcl]
 source [file join [file dirname [info script]] ../../flow/scd_lane/stage_report.tcl]
-read_limits {partition_utilization_max lane_channel_max}
+read_limits {partition_utilization_min partition_utilization_max lane_channel_max}
 
 # INPUTS
 set database [input_files CHECK_DB]
@@ -58,8 +58,9 @@ if {$level eq "scd_lane"} {
     }
     set used [expr {$area(cells) + $area(taps) + $area(tree) + $area(repair) + $area(diodes)}]
     set utilization [expr {100.0 * $used / $core}]
-    set text [format "%.1f%% of %.0f um2 core area, limit %.1f%%" $utilization $core $partition_utilization_max]
-    if {$utilization > $partition_utilization_max} {
+    set text [format "%.1f%% of %.0f um2 core area, band %.1f%% to %.1f%%" $utilization $core \
+                  $partition_utilization_min $partition_utilization_max]
+    if {$utilization < $partition_utilization_min || $utilization > $partition_utilization_max} {
         fail utilization $text
     } else {
         pass utilization $text

@@ -1,6 +1,6 @@
 set check "clock tree"
 source [file join [file dirname [info script]] flat_session.tcl]
-read_limits {clock_insertion_max clock_skew_max clock_slew_max}
+read_limits {clock_insertion_max clock_lane_pin_max clock_lane_tree_max clock_skew_max clock_slew_max}
 
 # SINKS
 # Every register clock pin and every SRAM clock pin, in the lanes too. Clock
@@ -99,6 +99,59 @@ foreach item [lrange $measured 0 4] {
     puts [format "  %7.3f  %s" [lindex $item 1] [lindex $item 0]]
 }
 puts ""
+
+# INSERTION SPLIT
+# The core's tree reaches each lane's clock pin, and the lane's own tree
+# takes it from there to the lane's sinks. The pin's arrival is read at the
+# cell inputs on the lane's clock net.
+set pin_worst ""
+set tree_worst ""
+foreach lane $lane_names {
+    set arrival ""
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $lane/clk]] {
+        if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+        set time [latency $pin]
+        if {$time ne "" && ($arrival eq "" || $time > $arrival)} {
+            set arrival $time
+        }
+    }
+    if {$arrival eq ""} {
+        stop split "clk reaches no cell on the clock net of $lane"
+    }
+    set latest_inside ""
+    foreach item $measured {
+        lassign $item name time
+        if {[lindex [split $name /] 0] eq $lane} {
+            set latest_inside $time
+        }
+    }
+    if {$latest_inside eq ""} {
+        stop split "clk reaches no sink inside $lane"
+    }
+    set inside [expr {$latest_inside - $arrival}]
+    puts [format "%-10s clock pin %7.3f ns, inside the lane %7.3f ns" $lane $arrival $inside]
+    if {$pin_worst eq "" || $arrival > [lindex $pin_worst 1]} {
+        set pin_worst [list $lane $arrival]
+    }
+    if {$tree_worst eq "" || $inside > [lindex $tree_worst 1]} {
+        set tree_worst [list $lane $inside]
+    }
+}
+puts ""
+lassign $pin_worst lane time
+set text [format "%.3f ns at the clock pin of %s, limit %.3f ns" $time $lane $clock_lane_pin_max]
+if {$time > $clock_lane_pin_max} {
+    fail "lane pin" "$mode at $label, $text"
+} else {
+    pass "lane pin" "$mode at $label, $text"
+}
+lassign $tree_worst lane time
+set text [format "%.3f ns inside %s, limit %.3f ns" $time $lane $clock_lane_tree_max]
+if {$time > $clock_lane_tree_max} {
+    fail "lane tree" "$mode at $label, $text"
+} else {
+    pass "lane tree" "$mode at $label, $text"
+}
 
 set text [format "%.3f ns at %s, limit %.3f ns" $latest $latest_pin $clock_insertion_max]
 if {$latest > $clock_insertion_max} {

@@ -32,6 +32,8 @@ netlist_absent flat_timing {FLAT_LANE_NETLIST absent.v} {
 # CLOCK TREE
 tree_clean clock_tree {} {
     {PASS sinks: clk reaches 9 sinks}
+    {PASS lane pin: func at ss_100C_1v60}
+    {PASS lane tree: func at ss_100C_1v60}
     {PASS insertion: func at ss_100C_1v60}
     {PASS skew: func at ss_100C_1v60}
     {PASS slew: func at ss_100C_1v60}
@@ -39,6 +41,14 @@ tree_clean clock_tree {} {
 insertion_over clock_tree {CHECK_LIMITS limits_insertion.tcl} {
     {FAIL insertion: func at ss_100C_1v60, 0.}
     {PASS skew: func at ss_100C_1v60}
+}
+lane_pin_late clock_tree {CHECK_LIMITS limits_lane_pin.tcl} {
+    {FAIL lane pin: func at ss_100C_1v60, 0.}
+    {PASS lane tree: func at ss_100C_1v60}
+}
+lane_tree_late clock_tree {CHECK_LIMITS limits_lane_tree.tcl} {
+    {PASS lane pin: func at ss_100C_1v60}
+    {FAIL lane tree: func at ss_100C_1v60, 0.}
 }
 skew_over clock_tree {CHECK_LIMITS limits_skew.tcl} {
     {PASS insertion: func at ss_100C_1v60}
@@ -51,11 +61,14 @@ slew_over clock_tree {FLAT_CORE_SPEF core_heavy_clock.spef} {
 }
 
 # UTILIZATION AND CHANNELS
+lane_in_band utilization {CHECK_LEVEL scd_lane CHECK_DB lane_band.def} {
+    {PASS utilization: 50.6% of 200 um2 core area, band 49.0% to 51.0%}
+}
 lane_sparse utilization {CHECK_LEVEL scd_lane CHECK_DB lane_sparse.def} {
-    {PASS utilization: 27.5% of 200 um2 core area, limit 50.0%}
+    {FAIL utilization: 27.5% of 200 um2 core area, band 49.0% to 51.0%}
 }
 lane_dense utilization {CHECK_LEVEL scd_lane CHECK_DB lane_dense.def} {
-    {FAIL utilization: 72.5% of 200 um2 core area, limit 50.0%}
+    {FAIL utilization: 72.5% of 200 um2 core area, band 49.0% to 51.0%}
 }
 lanes_stacked utilization {CHECK_LEVEL scd_core CHECK_DB lanes_stacked.def} {
     {PASS channel: three channels of 30.00, 30.00, 30.00 um, limit 30.00 um}
