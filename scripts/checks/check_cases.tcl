@@ -7,6 +7,7 @@ file mkdir $work
 set commands {
     flat_timing {sta -no_splash -exit scripts/timing/flat_timing.tcl}
     clock_tree {sta -no_splash -exit scripts/timing/clock_tree.tcl}
+    lane_budget {sta -no_splash -exit scripts/timing/lane_budget.tcl}
     utilization {openroad -no_splash -no_init -exit scripts/checks/utilization.tcl}
 }
 set timing_defaults [list FLAT_MODE func FLAT_CORNER slow FLAT_MACRO_LIBS "" \
@@ -15,6 +16,8 @@ set timing_defaults [list FLAT_MODE func FLAT_CORNER slow FLAT_MACRO_LIBS "" \
 set defaults [dict create \
     flat_timing $timing_defaults \
     clock_tree $timing_defaults \
+    lane_budget {FLAT_MODE func FLAT_CORNER slow FLAT_MACRO_LIBS "" FLAT_CORE_NETLIST core_lanes.v \
+        FLAT_CORE_SPEF core_lanes.spef FLAT_SDC core_lanes.sdc LANE_MODEL lane_model.lib LANE_SDC ""} \
     utilization {CHECK_LIMITS "" CHECK_LEFS lane_outline.lef}]
 
 set channel [open $cases/cases.tcl r]

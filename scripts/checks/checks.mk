@@ -17,6 +17,7 @@ CORE_FINAL_ODB ?= $(BUILD)/scd_core/6_final.odb
 FLAT_MACRO_LIBS ?= $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 FLAT_MODES ?= func bist shift
+LANE_BUDGET_MODEL ?= $(BUILD)/handoff/scd_lane/scd_lane_%.lib
 
 flat_env = FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) FLAT_CORE_SPEF=$(FLAT_CORE_SPEF) \
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
@@ -30,7 +31,7 @@ flat_logs = $(foreach mode,$(FLAT_MODES),$(1)/$(mode).slow.log $(1)/$(mode).fast
 # run, and the summary then fails the target.
 check_session = env $(2) $(TIME) $(1) > $(3) 2>&1 || echo "exit status $$?" >> $(3)
 
-.PHONY: flat-timing clock-tree-check utilization-check checks-test
+.PHONY: flat-timing clock-tree-check lane-budget-check utilization-check checks-test
 
 # FLAT TIMING
 # Setup at the slow corner and hold at the fast one, in every mode.
@@ -53,6 +54,17 @@ clock-tree-check:
 	    $(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner,$(CHECKS_BUILD)/clock_tree/$$mode.$$corner.log); \
 	done; done
 	tclsh scripts/checks/summary.tcl $(CHECKS_BUILD)/clock_tree.txt $(call flat_logs,$(CHECKS_BUILD)/clock_tree)
+
+# LANE BUDGET
+# The core's side of every lane port budget, on the lanes' timing models.
+lane-budget-check:
+	rm -rf $(CHECKS_BUILD)/lane_budget
+	mkdir -p $(CHECKS_BUILD)/lane_budget
+	for mode in $(FLAT_MODES); do for corner in slow fast; do \
+	  $(call check_session,$(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/timing/lane_budget.tcl, \
+	    $(flat_env) LANE_MODEL=$(LANE_BUDGET_MODEL) FLAT_MODE=$$mode FLAT_CORNER=$$corner,$(CHECKS_BUILD)/lane_budget/$$mode.$$corner.log); \
+	done; done
+	tclsh scripts/checks/summary.tcl $(CHECKS_BUILD)/lane_budget.txt $(call flat_logs,$(CHECKS_BUILD)/lane_budget)
 
 # UTILIZATION AND CHANNELS
 utilization_session = $(OPENROAD) -no_splash -no_init -threads $(CHECK_THREADS) -exit scripts/checks/utilization.tcl

@@ -50,6 +50,39 @@ slew_over clock_tree {FLAT_CORE_SPEF core_heavy_clock.spef} {
     {at u_core_reg/CLK}
 }
 
+# LANE BUDGET
+budget_setup_clean lane_budget {} {
+    {PASS budget: constraints/scd_lane/func.sdc}
+    {PASS link: scd_core with u_lane0, u_lane1, u_lane2, u_lane3 as instances of the model}
+    {PASS rnd_ inputs: func at ss_100C_1v60, setup margin 4.}
+    {PASS rnd_ outputs: func at ss_100C_1v60, setup margin 6.}
+}
+budget_hold_clean lane_budget {FLAT_CORNER fast} {
+    {PASS rnd_ inputs: func at ff_n40C_1v95, hold margin 0.}
+    {PASS rnd_ outputs: func at ff_n40C_1v95, hold margin 0.}
+}
+budget_tight lane_budget {LANE_SDC lane_tight.sdc} {
+    {FAIL rnd_ inputs: func at ss_100C_1v60, u_lane0/rnd_valid uses 1.}
+    {FAIL rnd_ inputs: func at ss_100C_1v60, u_lane3/rnd_valid uses 1.}
+    {FAIL rnd_ outputs: func at ss_100C_1v60, u_lane0/rnd_ready uses 0.}
+}
+budget_slow_net lane_budget {FLAT_CORE_SPEF core_lanes_slow_net.spef} {
+    {FAIL rnd_ inputs: func at ss_100C_1v60, u_lane0/rnd_valid uses 8.}
+    {PASS rnd_ outputs: func at ss_100C_1v60, setup margin 6.}
+}
+budget_hold_rule lane_budget {FLAT_CORNER fast LANE_SDC lane_hold.sdc} {
+    {FAIL rnd_ inputs: func at ff_n40C_1v95, u_lane0/rnd_valid changes 2.}
+}
+budget_unbudgeted lane_budget {LANE_SDC lane_unbudgeted.sdc} {
+    {FAIL rnd_ outputs: u_lane0/rnd_ready has no output delay (max) in tests/cases/checks/lane_unbudgeted.sdc}
+}
+budget_other_lane lane_budget {FLAT_CORE_NETLIST core.v} {
+    {FAIL link: link_design: Warning 201: tests/cases/checks/core.v line 12, instance u_lane0 port d not found.}
+}
+budget_model_absent lane_budget {LANE_MODEL absent.lib} {
+    {FAIL input: LANE_MODEL names tests/cases/checks/absent.lib, which is not readable}
+}
+
 # UTILIZATION AND CHANNELS
 lane_sparse utilization {CHECK_LEVEL scd_lane CHECK_DB lane_sparse.def} {
     {PASS utilization: 27.5% of 200 um2 core area, limit 50.0%}
