@@ -1,26 +1,6 @@
 # Lane clock and port budgets, shared by every mode. The mode file sets
-# lane_period and its case analysis before sourcing this file.
-#
-# Budgets, from the core floorplan (lane stack in the middle, ingest at the
-# west edge, commit spine and mask store to the east, settings, status and
-# test pins in the south strip). T is 13.333 ns less 0.4 ns of setup
-# uncertainty, 12.93 ns in all.
-#
-#   inputs from core registers (rnd_, msk_ready, cfg_, rst_n, scan_in)
-#     core clock to output                          0.6
-#     up to 1,700 um of repeated wire, 4 lanes      2.6
-#     skew allowed between core and lane trees      0.8
-#     margin                                        2.0
-#     outside                                       6.0   lane keeps 6.9
-#   outputs to core registers (rnd_ready, msk_, sts_, scan_out)
-#     lane face to core register, up to 2,000 um    3.0
-#     AND-OR commit chain or handshake logic        1.4
-#     setup and skew at the core register           1.0
-#     margin                                        1.6
-#     outside                                       7.0   lane keeps 5.9
-#
-# Hold is the top's to close against the flat clock tree, so the minimum
-# delays are zero.
+# lane_period and its case analysis before sourcing this file. The delays
+# are derived in the lane port budget document (Derivation, Hold).
 
 set clock_port [get_ports clk]
 

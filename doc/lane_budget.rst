@@ -1,0 +1,240 @@
+Lane port budget
+================
+
+The lane ``scd_lane`` is hardened once and placed four times in the middle
+of the core, so it is signed off alone, against port budgets that stand for
+the core around it. A lane loads its rounds from ingest on its west face,
+sends its commit to the spine on its east face, and gets its settings,
+reset, clock and test pins through the lane channels from the south strip.
+The budgets below follow from that floorplan. They are the values of the
+lane's interface constraints, which every mode of the lane reads, and the
+core's check of each lane port reads them from there.
+
+Clock and reference
+-------------------
+
+The lane has one clock, ``clk``, at 13.333 ns in ``func`` and ``bist`` and
+40 ns in ``shift``. Setup uncertainty is 0.4 ns and hold uncertainty 50 ps in
+every mode, with 5% early and late derates. In the lane's own sign-off the
+clock pin is driven by a clkbuf_8.
+
+Every budget counts from the mean clock arrival at the lane's registers at
+the corner being timed, not from the lane's clock pin. The lane's
+constraints place each port delay on the register nearest that mean, so the
+budgets hold wherever the core's tree delivers the clock, as long as the
+core's own registers are balanced to the lane's.
+
+Clock insertion
+---------------
+
+The insertion limit of 6.0 ns from the core's ``clk`` pin to every flop and
+macro clock pin is split between the levels:
+
+- up to 2.5 ns from the core's ``clk`` pin to a lane's clock pin;
+- up to 3.5 ns from the lane's clock pin to its flops.
+
+Both are held on the late, derated arrival at ss. The first split, before
+any tree existed, was 3.5 ns to the lane pin and 2.5 ns inside. The trees
+that were then built reach the lane pins in 1.64 to 1.91 ns at ss (early
+and late arrival at the four pins of core-g36, read by
+``make lane-budget-check``) and take 2.83 to 3.17 ns inside the lane
+(lane-g6, kit extraction at ss), so the split now follows them. The lane's
+slow timing model of lane-g6 gives 2.64 to 2.97 ns from its clock pin to its
+registers.
+
+Port budgets
+------------
+
+Inputs are budgeted with an input delay and outputs with an output delay,
+both against ``clk``. The delay is the core's share of the 12.93 ns that
+remain of the cycle after the setup uncertainty, and the lane keeps the
+rest. The table gives both in ``func``.
+
+Every input except ``clk`` is driven by a buf_4 and every output drives
+10 fF in the lane's own sign-off. The lane's timing models are written
+without the driving cells, so that the core does not count them twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - direction
+     - core's share (ns)
+     - lane keeps (ns)
+   * - round load
+     - ``rnd_valid``, ``rnd_data[39:0]``
+     - input
+     - 6.0
+     - 6.93
+   * -
+     - ``rnd_ready``
+     - output
+     - 7.0
+     - 5.93
+   * - commit
+     - ``msk_valid``, ``msk_data[127:0]``
+     - output
+     - 7.0
+     - 5.93
+   * -
+     - ``msk_ready``
+     - input
+     - 6.0
+     - 6.93
+   * - settings
+     - ``cfg_enable``, ``cfg_max_steps[2:0]``
+     - input
+     - 6.0
+     - 6.93
+   * - status
+     - ``sts_busy``
+     - output
+     - 7.0
+     - 5.93
+   * - reset
+     - ``rst_n``
+     - input
+     - 6.0
+     - 6.93
+   * - test
+     - ``scan_in[3:0]``, ``scan_en``, ``test_mode``
+     - input
+     - 6.0
+     - 6.93
+   * -
+     - ``scan_out[3:0]``
+     - output
+     - 7.0
+     - 5.93
+
+In ``shift`` the same delays apply to the 40 ns clock, so the lane keeps
+33.6 ns after an input and 32.6 ns before an output. The reset is timed like
+any input, for recovery and removal at the lane's flops, because the core's
+synchronizer releases it on ``clk``. The top three bits of ``msk_data`` are
+tied low inside the lane and have no timing arc.
+
+Derivation
+----------
+
+The core's share of an input is the path from a core register across the
+lane stack:
+
+- 0.6 ns clock to output at the core register;
+- 2.6 ns for up to 1,700 um of repeated wire, which reaches any of the four
+  lanes;
+- 0.8 ns of skew between the core's tree and the lane's;
+- 2.0 ns of margin.
+
+That is 6.0 ns, and the lane keeps 12.93 - 6.0 = 6.93 ns.
+
+The core's share of an output is the path from the lane face to a core
+register:
+
+- 3.0 ns for up to 2,000 um of wire;
+- 1.4 ns for the AND-OR commit chain on the spine or the handshake logic;
+- 1.0 ns of setup and skew at the core register;
+- 1.6 ns of margin.
+
+That is 7.0 ns, and the lane keeps 5.93 ns.
+
+Hold
+----
+
+The minimum input and output delays are zero. The lane is signed off on the
+assumption that an input changes no earlier than the lane's reference
+clock, and it keeps its outputs until that clock plus the hold uncertainty.
+Hold between the levels is closed at the core against the flat clock tree.
+The core's side of the rule is:
+
+- every lane input must change no earlier than the lane's reference at ff;
+- every core register fed by a lane output must meet hold at ff with that
+  output changing at the lane's reference plus 50 ps.
+
+The core's side
+---------------
+
+``make lane-budget-check`` times the routed core in OpenSTA with the kit's
+extraction of each corner and the lane's timing model of that corner, in
+every mode, with setup at ss and hold at ff. It is part of
+``make signoff``. It reads the budgets from the lane's mode constraints, and
+for each lane it takes the reference as the mean of the early and late
+clock at the lane's clock pin plus the mean of the model's shortest and
+longest clock path inside the lane. Then, for every port of each of the
+four lanes:
+
+- an input must arrive, counted from the launching clock edge, no later
+  than the reference plus the input delay at ss, and no earlier than the
+  reference plus the minimum delay at ff;
+- for an output, the lane may drive it until the reference plus the period,
+  less the setup uncertainty and the output delay, and the core's path from
+  the pin to its capturing register (or to a core output, with that port's
+  own budget) must meet setup from that time at ss; at ff it must meet hold
+  from the reference plus the hold uncertainty, less the minimum delay.
+
+A pin held constant by case analysis in a mode, and an output without an
+arc in the model, is counted and named but not timed. A lane port without a
+budget, a pin that no timed path reaches, or a path that starts or ends on
+a clock other than ``clk``, fails. The check gives the worst margin of each
+port group and names every failing lane pin.
+
+Results on core-g36
+-------------------
+
+The check was run on the routed core of core-g36 with the views of lane-g6.
+Each margin is the worst of the three modes, in ns, with its pin where the
+core uses more than its share. ``func`` and ``bist`` give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at ss
+     - hold at ff
+   * - round load inputs
+     - -2.226 (``u_lane0/rnd_data[17]``), 116 of 164 pins over
+     - +0.570
+   * - round load output
+     - +5.024
+     - +0.093
+   * - commit outputs
+     - -0.113 (``u_lane3/msk_data[123]``), 2 of 504 pins over
+     - +0.154
+   * - commit input
+     - +0.216
+     - +0.787
+   * - settings
+     - +1.921
+     - +0.356
+   * - status
+     - +3.778
+     - +0.194
+   * - reset
+     - +1.734 (constant in ``shift``)
+     - +0.396
+   * - test inputs
+     - -2.312 (``u_lane0/scan_in[3]``), all 16 pins over in ``func``;
+       -4.652 (``u_lane0/scan_en``), all 20 pins over in ``shift``
+     - +0.157
+   * - test outputs
+     - -1.275 (``u_lane0/scan_out[1]``), 12 of 16 pins over
+     - +0.098
+
+The core uses more than its share on three groups. Flat timing on the
+same runs passes (+0.270 ns at ss in ``func``, ``make flat-timing`` on
+core-g36), because the lanes use much less than they keep:
+
+- The round data of every lane is selected in ``u_commit`` by
+  ``read3_valid_reg`` (114 of the 116 failing pins). Its buffer tree takes
+  about 4.7 ns from the register to the load multiplexers, and the data
+  needs up to 2.5 ns more to cross the stack, so it arrives up to 8.2 ns
+  after the lane's reference, where the budget allows 6.0 ns.
+  ``rnd_valid`` itself passes since core-g36.
+- The test pins of the lanes come straight from and go straight to the
+  core's own test pins in the south strip, which have 5.3 ns in and 6.0 ns
+  out of their own. The derivation above assumes a core register at the
+  far end, so it does not hold for them.
+- Two commit bits reach the peeler's sweep registers 6.3 to 6.5 ns after
+  the lane face.
+
+Hold meets the rule on every pin in every mode.
