@@ -715,6 +715,17 @@ macro's read data to its capture register has half a cycle (6.67 ns less the
 macro's read delay and the uncertainty). The BIST compares in the same capture
 registers, so it adds no cycle and no logic to that path.
 
+The SRAMs have a typical view only, so every figure on their read capture
+paths and input pins is an estimate, and so is their part of the power. On
+core-g36 the worst read capture path has an estimated +2.806 ns of setup
+slack at ss with the 10% SRAM derate (``dout0[10]`` of the first mask-store
+macro) and +6.968 ns of hold slack at ff. The typical view gives that macro
+0.36 ns from clock to read data, so the path would fail at ss only if the
+macro took about 3.2 ns. The macros' input pins have an estimated +3.935 ns
+of setup slack at ss and +0.317 ns of hold slack at ff. These figures come
+from OpenSTA on the routed netlist of core-g36 with the kit's extraction of
+each corner and the lanes' timing models, in ``func`` and ``bist``.
+
 Lane port budgets
 -----------------
 

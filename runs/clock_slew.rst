@@ -519,7 +519,8 @@ core-g33's, since the ECO touched no clock net: 72 tree pins over 150 ps at
 ss, all inside the lanes, insertion 5.441 ns against 6.0 ns and skew
 0.514 ns against 0.8 ns. The core's own cells grew from 301,075 to
 306,920 um2, and sign-off's power in the bench's workload from 93.06 to
-108.41 mW, 15.36 mW of it in the clock network.
+108.41 mW, 15.36 mW of it in the clock network. Both power figures are
+estimates, since the SRAMs' part rests on their typical view.
 
 Trunk pairs and load cuts (lane-p1, lane-g5)
 --------------------------------------------

@@ -237,8 +237,9 @@ First sign-off of the core
 
 Run signoff-core-g1 read the routed core of core-g1 without an ECO. Of the
 checks that had no verdict before, gatesim, equivalence, rtl, placement,
-macros, grid, power (93.3 mW), IR drop (0.056% against the core's 2.0%),
-DRC, corners, parasitics, sdc, constrained and exceptions passed. The
+macros, grid, power (93.3 mW, an estimate on the SRAMs' typical view), IR
+drop (0.056% against the core's 2.0%), DRC, corners, parasitics, sdc,
+constrained and exceptions passed. The
 misses, in the tool's words:
 
 .. code-block:: text
@@ -368,7 +369,7 @@ do routing, LVS, antennas, structure and crossings:
    * - routing, LVS, antennas
      - 1 short, 15 antenna nets
      - pass
-   * - power, IR drop
+   * - power (estimate, SRAMs' typical view), IR drop
      - 93.3 mW, 0.056%
      - 91.8 mW, 0.056%
 

@@ -239,7 +239,7 @@ order, and the crossing entry now names them by pattern.
    * - latest clock arrival at ss (clock-tree-check)
      - 5.436 ns, platform extraction
      - 6.035 ns, kit extraction
-   * - power, IR drop
+   * - power (estimate, SRAMs' typical view), IR drop
      - 91.8 mW, 0.056%
      - 93.2 mW, 0.056%
 
@@ -267,10 +267,10 @@ sign-off:
 
 Setup is +0.153 ns at ss in func and bist and +7.814 ns in shift, hold
 +0.017 ns in func and bist and +0.014 ns in shift, port skew 0.294 ns, and
-power 93.3 mW. The project's flat timing on the hand-off of core-g5 and
-lane-g3 passes in every mode (setup +0.235 ns, hold +0.022 ns). Its clock
-check fails insertion (6.035 ns at ss, limit 6.0), skew (1.301 ns at ss)
-and clock slew at ss and ff.
+power 93.3 mW (an estimate on the SRAMs' typical view). The project's flat
+timing on the hand-off of core-g5 and lane-g3 passes in every mode (setup
++0.235 ns, hold +0.022 ns). Its clock check fails insertion (6.035 ns at
+ss, limit 6.0), skew (1.301 ns at ss) and clock slew at ss and ff.
 
 Slew is open on 191 pins, all on repeater nets of the peeler and mask store
 whose global routes run long, where the driver is already the largest
