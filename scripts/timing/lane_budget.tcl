@@ -85,11 +85,11 @@ $reader eval {
         set ::[string range $side 1 end]_uncertainty $value
     }
 
-    # {kind side value clock add patterns}, in the order given
+    # {kind side value clock patterns}, in the order given. A later delay
+    # on a port replaces an earlier one, as for one clock edge in the timer.
     proc record_delay {kind arguments} {
         set clock ""
         set side ""
-        set add 0
         set words [lrange $arguments 0 end-2]
         lassign [lrange $arguments end-1 end] value objects
         while {[llength $words]} {
@@ -98,7 +98,7 @@ $reader eval {
                 -clock { set words [lassign $words clock] }
                 -reference_pin { set words [lrange $words 1 end] }
                 -max - -min { set side [string range $word 1 end] }
-                -add_delay { set add 1 }
+                -add_delay {}
                 default { error "$kind: option $word is not read" }
             }
         }
@@ -106,7 +106,7 @@ $reader eval {
             error "$kind: '$arguments' is not read"
         }
         foreach one [expr {$side eq "" ? {max min} : [list $side]}] {
-            lappend ::delays [list $kind $one $value $clock $add [lindex $objects 1]]
+            lappend ::delays [list $kind $one $value $clock [lindex $objects 1]]
         }
     }
     proc set_input_delay {args} { record_delay input $args }
@@ -141,7 +141,7 @@ pass budget [format "%s, %d port delays, lane clock %.3f ns with %.3f ns setup a
 proc port_budget {port side} {
     set found {}
     foreach delay $::lane_delays {
-        lassign $delay kind one value clock add patterns
+        lassign $delay kind one value clock patterns
         if {$one ne $side} continue
         foreach pattern $patterns {
             if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
@@ -157,8 +157,8 @@ proc port_budget {port side} {
 
 # LANE CLOCK
 # The budgets count from the mean clock arrival at the lane's registers. The
-# model carries the earliest and latest insertion inside the lane, and we
-# take their mean.
+# model carries the earliest and latest insertion inside the lane, and the
+# reference takes their mean.
 set channel [open $lane_model r]
 set text [read $channel]
 close $channel
@@ -300,6 +300,9 @@ proc worst_path {side transition pin direction} {
         if {[get_full_name [get_property $point pin]] eq $name} {
             set at_pin [get_property $point arrival]
         }
+    }
+    if {$at_pin eq ""} {
+        stop path "the worst path through $name does not list the pin"
     }
     set at_end [get_property [lindex $points end] arrival]
     set slack [get_property $path slack]
