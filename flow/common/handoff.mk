@@ -153,3 +153,25 @@ $(HANDOFF_CORE)/scd_core_$(1).sdc: $(CORE_KEYS)/handoff_sdc $(CORE_HANDOFF_SPEFS
 	  flow/common/views.tcl,$$(CORE_LOGS)/handoff_$(1)_sdc.log)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call core_handoff_sdc,$(mode))))
+
+# MODEL CHECK
+# The core's timing model of each corner against flat timing of the routed
+# core and lanes, each corner in a session of its own, on the hand-off views
+# as they stand, as flat-timing reads them. The sessions also write every
+# output's earliest and latest arrival.
+MODEL_CHECK_BUILD = $(CHECKS_BUILD)/model_check
+MODEL_CORNERS = slow typical fast
+model_env = $(flat_env) MODEL_LIB=$(HANDOFF_CORE)/scd_core_%.lib \
+  SCD_TYPICAL_LIBS="$(SCD_TYPICAL_LIBS)" SCD_LABEL_typical=$(SCD_LABEL_typical)
+
+.PHONY: model-check
+model-check:
+	rm -rf $(MODEL_CHECK_BUILD)
+	mkdir -p $(MODEL_CHECK_BUILD)
+	for corner in $(MODEL_CORNERS); do \
+	  $(call check_session,$(STA) -no_splash -threads 1 -exit scripts/timing/model_check.tcl, \
+	    $(model_env) MODEL_CORNER=$$corner MODEL_ARRIVALS=$(MODEL_CHECK_BUILD)/$$corner.arrivals, \
+	    $(MODEL_CHECK_BUILD)/$$corner.log) & \
+	done; wait
+	tclsh scripts/checks/summary.tcl $(CHECKS_BUILD)/model_check.txt \
+	  $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECK_BUILD)/$(corner).log)

@@ -8,6 +8,7 @@ set commands {
     flat_timing {sta -no_splash -exit scripts/timing/flat_timing.tcl}
     clock_tree {sta -no_splash -exit scripts/timing/clock_tree.tcl}
     utilization {openroad -no_splash -no_init -exit scripts/checks/utilization.tcl}
+    model_check {sta -no_splash -exit scripts/timing/model_check.tcl}
 }
 set timing_defaults [list FLAT_MODE func FLAT_CORNER slow FLAT_MACRO_LIBS "" \
     FLAT_CORE_NETLIST core.v FLAT_LANE_NETLIST lane.v \
@@ -15,7 +16,9 @@ set timing_defaults [list FLAT_MODE func FLAT_CORNER slow FLAT_MACRO_LIBS "" \
 set defaults [dict create \
     flat_timing $timing_defaults \
     clock_tree $timing_defaults \
-    utilization {CHECK_LIMITS "" CHECK_LEFS lane_outline.lef}]
+    utilization {CHECK_LIMITS "" CHECK_LEFS lane_outline.lef} \
+    model_check [concat $timing_defaults {MODEL_CORNER slow MODEL_LIB core_model.lib MODEL_SDC clock.sdc \
+        MODEL_PORTS "data_in data_out" MODEL_ARRIVALS ""}]]
 
 set channel [open $cases/cases.tcl r]
 set table [regsub -all -line {^\s*#.*$} [read $channel] {}]

@@ -66,3 +66,19 @@ lanes_wide utilization {CHECK_LEVEL scd_core CHECK_DB lanes_wide.def} {
 database_swapped utilization {CHECK_LEVEL scd_lane CHECK_DB lanes_stacked.def} {
     {FAIL input: tests/cases/checks/lanes_stacked.def holds scd_core, not scd_lane}
 }
+
+# TIMING MODEL
+# The models are written by core_model.tcl in this folder.
+model_clean model_check {} {
+    {PASS model: tests/cases/checks/core_model.lib read and timed on its own}
+    {PASS model: setup, hold and clock to output within}
+}
+model_setup_shifted model_check {MODEL_LIB core_model_setup_shifted.lib} {
+    {FAIL setup: data_in rise at the rise edge of clk: model -0.236 ns, flat -0.136 ns, -0.100 ns optimistic}
+}
+model_arc_missing model_check {MODEL_LIB core_model_arc_missing.lib} {
+    {FAIL latest: data_out rise at the rise edge of clk: no arc in the model}
+}
+model_absent model_check {MODEL_LIB absent.lib} {
+    {FAIL input: MODEL_LIB names tests/cases/checks/absent.lib, which is not readable}
+}
