@@ -128,3 +128,15 @@ scheme = "static"
 from = ["u_lane*.msk_data[125]", "u_lane*.msk_data[126]", "u_lane*.msk_data[127]"]
 reason = "the top three bits of every lane's mask word are tied low inside the lane, so they have no clock"
 
+
+# HAND-OFF VIEWS
+# The abstract and the timing models that are handed off are committed from
+# the final layout by make views, with a first line that names the target,
+# and must equal the copies that the rebuild writes with the same line.
+[[rebuilt]]
+committed = "views/scd_core.lef"
+built = "build/handoff/views/scd_core.lef"
+
+[[rebuilt]]
+committed = "views/scd_core_*.lib"
+built = "build/handoff/views/scd_core_*.lib"

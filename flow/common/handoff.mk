@@ -154,6 +154,31 @@ $(HANDOFF_CORE)/scd_core_$(1).sdc: $(CORE_KEYS)/handoff_sdc $(CORE_HANDOFF_SPEFS
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call core_handoff_sdc,$(mode))))
 
+# COMMITTED VIEWS
+# The core's abstract and timing models are committed under views/, each
+# with a first line naming the make target that wrote it. Sign-off compares
+# them with copies that carry the same line, rebuilt from the final layout.
+HANDOFF_VIEWS = $(HANDOFF)/views
+COMMITTED_VIEWS = views
+CORE_VIEW_FILES = scd_core.lef $(foreach corner,$(SCD_CORNERS),scd_core_$(SCD_LABEL_$(corner)).lib)
+
+.PHONY: handoff-views views
+handoff-views: $(addprefix $(HANDOFF_VIEWS)/,$(CORE_VIEW_FILES))
+
+$(HANDOFF_VIEWS)/%.lef: $(HANDOFF_CORE)/%.lef
+	mkdir -p $(dir $@)
+	{ echo "# Written by make views from the hand-off abstract $(notdir $<)"; cat $<; } > $@
+
+$(HANDOFF_VIEWS)/%.lib: $(HANDOFF_CORE)/%.lib
+	mkdir -p $(dir $@)
+	{ echo "/* Written by make views from the hand-off timing model $(notdir $<) */"; cat $<; } > $@
+
+views: handoff-views
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(HANDOFF_VIEWS)/,$(CORE_VIEW_FILES)) $(COMMITTED_VIEWS)/
+
+signoff-runs: handoff-views
+
 # MODEL CHECK
 # The core's timing model of each corner against flat timing of the routed
 # core and lanes, each corner in a session of its own, on the hand-off views
