@@ -64,7 +64,24 @@ the abstract LEF with antenna gate areas on its inputs, one Liberty model and
 one SPEF for each corner, the netlist with and without supplies, and the SDC
 of each mode. Each SPEF comes from the kit's extraction rules of its corner
 (maximum at ss, nominal at tt, minimum at ff), and each Liberty model is
-written from the SPEF of its corner in a session of its own. Clock-to-output
-arcs carry the latest arrival only, so they read optimistic for hold, and
-the project's flat timing across both levels covers that. The constraints of
-the three modes are in ``constraints/scd_core/``.
+written from the SPEF of its corner in a session of its own. The constraints
+of the three modes are in ``constraints/scd_core/``.
+
+Output arrivals for hold
+------------------------
+
+The models' clock-to-output arcs carry the latest arrival only, so they read
+optimistic for hold, and ``write_timing_model`` has no option for the
+earliest. The earliest arrival of every output at each corner is therefore
+listed in the `output arrival table <output_arrivals.rst>`_, which ``make
+model-check`` and ``make output-arrivals`` write from flat timing of the
+routed core and lanes, so that the chip's hold can be closed without the flat
+netlist. Its figures are those of run core-g36, and it is written again with
+the views of the closing run.
+
+The models' arcs include the core's clock insertion, so the chip must time
+them with a propagated clock. With an ideal clock the timer takes the
+insertion out of every arc (4.72 ns from ``cor_valid`` at ss in core-g36's
+model, timed in OpenSTA). The models carry no derate either: at ss the core's own 5%
+derates move its flat setup and hold figures by up to 0.76 ns, and the chip
+must cover that at the core's ports.

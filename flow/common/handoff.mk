@@ -189,7 +189,7 @@ MODEL_CORNERS = slow typical fast
 model_env = $(flat_env) MODEL_LIB=$(HANDOFF_CORE)/scd_core_%.lib \
   SCD_TYPICAL_LIBS="$(SCD_TYPICAL_LIBS)" SCD_LABEL_typical=$(SCD_LABEL_typical)
 
-.PHONY: model-check
+.PHONY: model-check output-arrivals
 model-check:
 	rm -rf $(MODEL_CHECK_BUILD)
 	mkdir -p $(MODEL_CHECK_BUILD)
@@ -200,3 +200,10 @@ model-check:
 	done; wait
 	tclsh scripts/checks/summary.tcl $(CHECKS_BUILD)/model_check.txt \
 	  $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECK_BUILD)/$(corner).log)
+
+# The table in the integration notes, from the last model check. Give the
+# run's name: make output-arrivals ARRIVALS_RUN=core-g36
+output-arrivals:
+	@[ -n "$(ARRIVALS_RUN)" ] || { echo "output-arrivals: give the run's name in ARRIVALS_RUN" >&2; exit 1; }
+	tclsh scripts/timing/arrivals_table.tcl doc/output_arrivals.rst $(ARRIVALS_RUN) \
+	  $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECK_BUILD)/$(corner).arrivals)
