@@ -1,8 +1,7 @@
-#!/usr/bin/env sta
-# Usage: sta -exit tests/cases/checks/core_model.tcl (from the project's root)
+# Usage: sta -no_splash -exit tests/cases/checks/core_model.tcl, from the project's root with PDK_ROOT set
 
 set cases tests/cases/checks
-set written [file join $cases core_model.written]
+close [file tempfile written .lib]
 read_liberty $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_verilog $cases/core.v
 read_verilog $cases/lane.v
