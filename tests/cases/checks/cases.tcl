@@ -79,6 +79,9 @@ model_setup_shifted model_check {MODEL_LIB core_model_setup_shifted.lib} {
 model_arc_missing model_check {MODEL_LIB core_model_arc_missing.lib} {
     {FAIL latest: data_out rise at the rise edge of clk: no arc in the model}
 }
+model_wrong_corner model_check {MODEL_CORNER fast} {
+    {FAIL latest: data_out rise at the rise edge of clk: model 1.}
+}
 model_absent model_check {MODEL_LIB absent.lib} {
     {FAIL input: MODEL_LIB names tests/cases/checks/absent.lib, which is not readable}
 }
