@@ -83,5 +83,5 @@ The models' arcs include the core's clock insertion, so the chip must time
 them with a propagated clock. With an ideal clock the timer takes the
 insertion out of every arc (4.72 ns from ``cor_valid`` at ss in core-g36's
 model, timed in OpenSTA). The models carry no derate either: at ss the core's own 5%
-derates move its flat setup and hold figures by up to 0.76 ns, and the chip
-must cover that at the core's ports.
+derates move its flat setup and hold figures by up to 0.76 ns (run
+model-g36), and the chip must cover that at the core's ports.
