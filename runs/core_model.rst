@@ -25,8 +25,8 @@ violation in the chip, so it may differ from flat by 25 ps, half the 50 ps
 hold uncertainty, which leaves the other half to the chip. A pessimistic
 model only costs the chip slack, so it may read up to 100 ps late, a quarter
 of the 0.4 ns setup uncertainty. The failing cases (a setup arc 0.1 ns
-short, a missing clock-to-output arc, a missing file) fail in ``make
-checks-test``.
+short, a missing clock-to-output arc, the slow model at the fast corner, a
+missing file) fail in ``make checks-test``.
 
 Results
 -------
