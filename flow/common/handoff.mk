@@ -153,3 +153,57 @@ $(HANDOFF_CORE)/scd_core_$(1).sdc: $(CORE_KEYS)/handoff_sdc $(CORE_HANDOFF_SPEFS
 	  flow/common/views.tcl,$$(CORE_LOGS)/handoff_$(1)_sdc.log)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call core_handoff_sdc,$(mode))))
+
+# COMMITTED VIEWS
+# The core's abstract and timing models are committed under views/, each
+# with a first line naming the make target that wrote it. Sign-off compares
+# them with copies that carry the same line, rebuilt from the final layout.
+HANDOFF_VIEWS = $(HANDOFF)/views
+COMMITTED_VIEWS = views
+CORE_VIEW_FILES = scd_core.lef $(foreach corner,$(SCD_CORNERS),scd_core_$(SCD_LABEL_$(corner)).lib)
+
+.PHONY: handoff-views views
+handoff-views: $(addprefix $(HANDOFF_VIEWS)/,$(CORE_VIEW_FILES))
+
+$(HANDOFF_VIEWS)/%.lef: $(HANDOFF_CORE)/%.lef
+	mkdir -p $(dir $@)
+	{ echo "# Written by make views from the hand-off abstract $(notdir $<)"; cat $<; } > $@
+
+$(HANDOFF_VIEWS)/%.lib: $(HANDOFF_CORE)/%.lib
+	mkdir -p $(dir $@)
+	{ echo "/* Written by make views from the hand-off timing model $(notdir $<) */"; cat $<; } > $@
+
+views: handoff-views
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(HANDOFF_VIEWS)/,$(CORE_VIEW_FILES)) $(COMMITTED_VIEWS)/
+
+signoff-runs: handoff-views
+
+# MODEL CHECK
+# The core's timing model of each corner against flat timing of the routed
+# core and lanes, each corner in a session of its own, on the hand-off views
+# as they stand, as flat-timing reads them. The sessions also write every
+# output's earliest and latest arrival.
+MODEL_CHECK_BUILD = $(CHECKS_BUILD)/model_check
+MODEL_CORNERS = slow typical fast
+model_env = $(flat_env) MODEL_LIB=$(HANDOFF_CORE)/scd_core_%.lib \
+  SCD_TYPICAL_LIBS="$(SCD_TYPICAL_LIBS)" SCD_LABEL_typical=$(SCD_LABEL_typical)
+
+.PHONY: model-check output-arrivals
+model-check:
+	rm -rf $(MODEL_CHECK_BUILD)
+	mkdir -p $(MODEL_CHECK_BUILD)
+	for corner in $(MODEL_CORNERS); do \
+	  $(call check_session,$(STA) -no_splash -threads 1 -exit scripts/timing/model_check.tcl, \
+	    $(model_env) MODEL_CORNER=$$corner MODEL_ARRIVALS=$(MODEL_CHECK_BUILD)/$$corner.arrivals, \
+	    $(MODEL_CHECK_BUILD)/$$corner.log) & \
+	done; wait
+	tclsh scripts/checks/summary.tcl $(CHECKS_BUILD)/model_check.txt \
+	  $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECK_BUILD)/$(corner).log)
+
+# The table in the integration notes, from the last model check. Give the
+# run's name: make output-arrivals ARRIVALS_RUN=core-g36
+output-arrivals:
+	@[ -n "$(ARRIVALS_RUN)" ] || { echo "output-arrivals: give the run's name in ARRIVALS_RUN" >&2; exit 1; }
+	tclsh scripts/timing/arrivals_table.tcl doc/output_arrivals.rst $(ARRIVALS_RUN) \
+	  $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECK_BUILD)/$(corner).arrivals)
