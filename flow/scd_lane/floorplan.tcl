@@ -6,19 +6,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# Wire demand, not cell area, sets the lane's size. With the lattice
-# placement, global routing left overflow with the outline sized for a final
-# 50% (1,029 after 30 iterations) and 45% (121 after 100), and none for 40%,
-# so the lane is sized for 40% at the end. Taps, the tree and repair add 7 to
-# 10 points of utilization on sky130hd, so the scan netlist starts at 31%.
-# The 700 x 470 um aspect of the lane stack's slots is kept.
-set final_utilization 0.40
-set growth 0.09
+# The lane is held at a final utilization of 50%: logic, taps, the clock
+# tree, repair buffers and antenna diodes over the core area. What the back
+# end adds to the synthesized and scan cells was measured on lane-g6: 52,954
+# um2, 41.6% of their area (tree 17,735, repair 18,738, taps 6,832, diodes
+# 3,801, sizing 5,848).
+set final_utilization 0.50
+set growth 0.416
 set aspect [expr {470.0 / 700.0}]
 
 set synth_area [scd::cell_area]
 set scan_area [scd::scan_area_increase]
-set core_area [expr {($synth_area + $scan_area) / ($final_utilization - $growth)}]
+set core_area [expr {($synth_area + $scan_area) * (1.0 + $growth) / $final_utilization}]
 
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite unithd]

@@ -75,9 +75,9 @@ proc scd::snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
 
-# Stacks registers upward from a point, one per row.
+# Stacks registers upward from a point, one every stack_rows rows.
 proc scd::place_stack {insts x y} {
-  global dbu core_x core_y site_width row_height held
+  global dbu core_x core_y site_width row_height held stack_rows
   set y [expr {$core_y + [scd::snap [expr {$y - $core_y}] $row_height]}]
   foreach inst $insts {
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
@@ -85,21 +85,28 @@ proc scd::place_stack {insts x y} {
     $inst setLocation [expr {round($left * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     lappend held $inst
-    set y [expr {$y + $row_height}]
+    set y [expr {$y + $stack_rows * $row_height}]
   }
 }
+
+# STACK SPACING
+# Stacked on every row, the registers of one lattice column formed a wall
+# about 19 um high across the whole lane, 96% full, and global routing ran
+# out of vertical tracks along each wall. One register every third row
+# spreads a site's registers over about 57 um of the 98 um column pitch.
+set stack_rows 3
 
 set held {}
 dict for {site_key insts} $stacks {
   lassign $site_key round row column
   set x [expr {$core_x + ($rounds - 1 - $round) * $round_width + ($row + 0.5) * $row_pitch}]
-  set y [expr {$core_y + ($column + 0.5) * $column_pitch - [llength $insts] * $row_height / 2}]
+  set y [expr {$core_y + ($column + 0.5) * $column_pitch - [llength $insts] * $stack_rows * $row_height / 2}]
   scd::place_stack $insts $x $y
 }
 dict for {position insts} $wave_stacks {
   lassign $position round column
   set x [expr {$core_x + ($rounds - 0.5 - $round) * $round_width + 4.0}]
-  set y [expr {$core_y + ($column + 0.5) * $column_pitch - [llength $insts] * $row_height / 2}]
+  set y [expr {$core_y + ($column + 0.5) * $column_pitch - [llength $insts] * $stack_rows * $row_height / 2}]
   scd::place_stack $insts $x $y
 }
 puts [format "lattice: %d registers held at %d sites and %d wave columns, blocks of %.1f x %.1f um" \
