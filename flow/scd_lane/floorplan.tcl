@@ -7,12 +7,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
 # The lane is held at a final utilization of 50%: logic, taps, the clock
-# tree, repair buffers and antenna diodes over the core area. What the back
-# end adds to the synthesized and scan cells was measured on lane-g6: 52,954
-# um2, 41.6% of their area (tree 17,735, repair 18,738, taps 6,832, diodes
-# 3,801, sizing 5,848).
+# tree, repair buffers and antenna diodes over the core area. The back end
+# adds 38.3% to the area of the synthesized and scan cells: the trial t50b
+# held 165,950 um2 after its clock tree stage, and lane-g6 added 9,850 um2
+# from global route to the end.
 set final_utilization 0.50
-set growth 0.416
+set growth 0.383
 set aspect [expr {470.0 / 700.0}]
 
 set synth_area [scd::cell_area]
