@@ -577,11 +577,27 @@ sit in the channel in front of each read face.
   capture registers and the way out for the ``cor_`` pins. The peeler sits
   in the spine beside that channel. The outer read faces have 40 um
   channels.
-- South strip: ``scd_regs``, the synchronizers, ``scd_mbist`` and the clock,
-  APB and test pins. The ``clk`` pin is placed below the channel in front of
-  the lanes' clock pins, where the lane trunk starts. Among the other pins
-  it stood 700 um further west, and the latest sink came 0.33 ns later at
-  ss in the flat clock check (core-g28 against core-g29).
+- South strip: the clock, APB and test pins, 60 um high. The ``clk`` pin is
+  placed below the channel in front of the lanes' clock pins, where the
+  lane trunk starts. Among the other pins it stood 700 um further west, and
+  the latest sink came 0.33 ns later at ss in the flat clock check (core-g28
+  against core-g29). ``scd_regs``, the synchronizers and ``scd_mbist`` are
+  left to the placer. On core-g36 the strip was 160 um high and held only
+  14,346 um2 of cells (3.6% of its area), no net ran under the lane stack
+  through it, and the register file's cells already sat in the empty part
+  of the west column below the round buffer (mean position 697, 232 um).
+  The strip is therefore cut to what the pins need, which takes about
+  0.24 mm2 off the core, and the register file keeps the west column's
+  empty area above and below the round buffer.
+
+Inside the lane the lattice registers are placed before the logic, in the
+shape of the lattice. Each round gets a block a seventh of the lane wide,
+newest at the west face, with the 8 lattice rows west to east and the 5
+columns south to north, so a column's 8 sites lie within one block width.
+A site's registers stand at its point of that grid, one every third
+placement row. Stacked on every row, the registers of one lattice column
+formed a wall across the lane, 70% flops, and global routing ran out of
+vertical tracks along the five walls (the lane at 50% record).
 
 Lanes route on met1 to met4 with their power pins on met4. The core routes on
 met1 to met5 and uses met5 mainly for its power grid, which joins the lanes'
@@ -674,16 +690,14 @@ Sizes and margins
      - 479.78 x 397.5
      - kit LEF
    * - lane
-     - 791.2 x 535.8
-     - 14,207 cells at a window of 7; its core area (782.0 x 525.0 um) is
-       sized for a final utilization of 40%, because the lattice's wiring
-       needs more of met1 to met4 than an outline sized for 50% holds: in
-       global route the 50% outline left 1,029 overflows after 30 rounds,
-       the 45% outline 121 after 100, and the 40% outline none. The
-       requirements' 50% is held as an upper limit
+     - 733.2 x 497.8
+     - 14,207 cells at a window of 7; its core area (724.0 x 486.9 um) is
+       sized for a final utilization of 50%: the synthesized and scan cells
+       (127,163 um2) and the 38.3% that taps, the clock tree, repair and
+       diodes add to them, over 0.50, at the aspect ratio of 470 to 700
    * - lane stack
-     - 791 x 2,233
-     - 4 x 535.8 + 3 x 29.92, the lane pitch rounded down to the met3
+     - 733 x 2,081
+     - 4 x 497.8 + 3 x 29.88, the lane pitch rounded down to the met3
        pitch
    * - round-buffer column
      - 683 x 973
@@ -694,11 +708,12 @@ Sizes and margins
      - 479.78 wide, 4 x 397.5 + 2 x 80 + 60 + 2 x 40 high; the side
        clearances lie in the spine and the 20 um east strip
    * - core
-     - 2,494.12 x 2,415.36
+     - about 2,436 x 2,162
      - columns and spine side by side, with 110 um for ingest, 130 um for
        the load channel, 260 um for the spine and 20 um east of the mask
-       store; the lane stack and a 160 um south strip in height, with a
-       10 um margin all round; aspect ratio 1.03 against the limit of 1.5
+       store; the lane stack and a 60 um south strip in height, with a
+       10 um margin all round; aspect ratio 1.13 against the limit of 1.5,
+       about 5.27 mm2 against the specification's 5.65 mm2
 
 The clock insertion limit of 6.0 ns from the ``clk`` pin to every flop and
 macro clock pin is split as up to 2.5 ns from the pin to a lane's clock pin
@@ -735,29 +750,8 @@ each corner and the lanes' timing models, in ``func`` and ``bist``.
 Lane port budgets
 -----------------
 
-The lane is signed off alone against budgets that follow from the core's
-floorplan. Each counts from the mean clock arrival at the lane's registers
-at ss, in a cycle of 13.333 ns less 0.4 ns of setup uncertainty (12.93 ns).
-Hold is closed at the core against the flat clock tree, so the minimum
-delays are zero.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - outside the lane
-     - lane keeps
-     - outside share
-   * - inputs from core registers (``rnd_``, ``msk_ready``, ``cfg_``,
-       ``rst_n``, ``scan_in``)
-     - 6.0 ns
-     - 6.9 ns
-     - 0.6 ns clock to output, 2.6 ns for up to 1,700 um of repeated wire,
-       0.8 ns of skew between the core's and the lane's trees, 2.0 ns margin
-   * - outputs to core registers (``rnd_ready``, ``msk_``, ``sts_``,
-       ``scan_out``)
-     - 7.0 ns
-     - 5.9 ns
-     - 3.0 ns for up to 2,000 um from the lane face, 1.4 ns of commit chain
-       or handshake logic, 1.0 ns of setup and skew at the core register,
-       1.6 ns margin
+The lane is signed off alone against port budgets that follow from the
+core's floorplan. Their values and derivation, the drive and load, the hold
+rule and the split of the clock insertion between the levels stand in the
+lane port budget document, and ``make lane-budget-check`` holds the core to
+its side of them in every mode.
