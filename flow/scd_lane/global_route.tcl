@@ -20,6 +20,15 @@ set_global_routing_layer_adjustment met2-met4 0.1
 # GLOBAL ROUTE
 set congestion_report $::env(SCD_BUILD)/reports/6_1_grt_congestion.rpt
 file mkdir [file dirname $congestion_report]
+# Each repair below is legalized and routed again in full. The incremental
+# route stopped the stage of lane-g7 after the first repair with GRT-0183
+# (heap underflow during 3D maze routing, on the trunk net clknet_trunk_5),
+# a fault of this OpenROAD version that later ones turn into a warning.
+proc scd::route_again {report} {
+  detailed_placement
+  global_route -congestion_iterations 100 -congestion_report_file $report
+}
+
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
@@ -28,15 +37,11 @@ report_worst_slack -min
 
 # REPAIR
 repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+scd::route_again $congestion_report
 
 estimate_parasitics -global_routing
 repair_timing -hold_margin 0.05 -repair_tns 100 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+scd::route_again $congestion_report
 
 # ANTENNAS
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
@@ -47,9 +52,7 @@ check_placement -verbose
 # diodes of their own.
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+scd::route_again $congestion_report
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(SCD_BUILD)/reports/6_1_grt_antennas.rpt
@@ -59,9 +62,7 @@ check_antennas -report_file $::env(SCD_BUILD)/reports/6_1_grt_antennas.rpt
 # repaired once more on the final global route.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+scd::route_again $congestion_report
 check_antennas
 
 estimate_parasitics -global_routing
