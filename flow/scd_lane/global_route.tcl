@@ -20,13 +20,20 @@ set_global_routing_layer_adjustment met2-met4 0.1
 # GLOBAL ROUTE
 set congestion_report $::env(SCD_BUILD)/reports/6_1_grt_congestion.rpt
 file mkdir [file dirname $congestion_report]
-# Each repair below is legalized and routed again in full. The incremental
-# route stopped the stage of lane-g7 after the first repair with GRT-0183
-# (heap underflow during 3D maze routing, on the trunk net clknet_trunk_5),
-# a fault of this OpenROAD version that later ones turn into a warning.
-proc scd::route_again {report} {
-  detailed_placement
-  global_route -congestion_iterations 100 -congestion_report_file $report
+# The global router of this OpenROAD version stops with GRT-0183 (heap
+# underflow during 3D maze routing) on the trunk nets that the tree stage
+# spaces at twice the pitch: on lane-g7 at clknet_trunk_5 in the first
+# route after repair, incremental or in full, with the clock on met3-met4
+# or met2-met4. Later versions turn the fault into a warning. The rule is
+# taken off those nets for global routing and put back before the stage
+# is written, so that the detailed router keeps the spacing.
+set spaced_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend spaced_nets [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
 }
 
 pin_access
@@ -37,11 +44,15 @@ report_worst_slack -min
 
 # REPAIR
 repair_design -slew_margin 20 -cap_margin 20
-scd::route_again $congestion_report
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 repair_timing -hold_margin 0.05 -repair_tns 100 -verbose
-scd::route_again $congestion_report
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
 
 # ANTENNAS
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
@@ -52,7 +63,9 @@ check_placement -verbose
 # diodes of their own.
 estimate_parasitics -global_routing
 repair_design
-scd::route_again $congestion_report
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(SCD_BUILD)/reports/6_1_grt_antennas.rpt
@@ -62,7 +75,9 @@ check_antennas -report_file $::env(SCD_BUILD)/reports/6_1_grt_antennas.rpt
 # repaired once more on the final global route.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-scd::route_again $congestion_report
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
 check_antennas
 
 estimate_parasitics -global_routing
@@ -74,5 +89,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 scd::stage_report 6_1_grt [list [format "antennas     %d nets over the ratio after repair" \
   [ant::antenna_violation_count]] \
   [format "clock slew   %d tree pins over 0.150 ns at ss" $clock_misses]]
+
+foreach entry $spaced_nets {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
+puts "global route: [llength $spaced_nets] spaced clock nets routed without their rule"
 
 scd::write_stage
