@@ -206,14 +206,15 @@ test.
        requirements give 50%. An outline of 625.6 x 525.0 um would hold the
        cells at 50%.
      - high
-     - Not changed. We read the 50% as an upper limit, which the
-       utilization script holds. Outlines sized for 50% and 45% did not
-       route (1,029 overflows after 30 rounds, 121 after 100), and 40% did,
-       so the specification now gives these figures. If 50% is meant as a
-       target, the lane outline must be settled with the customer before
-       the outline is fixed.
-     - ``make utilization-check``; the lane outline trials in the run
-       records
+     - The 50% is a target (49 to 51% final), and the outline it gives is
+       a limit on die area at both levels. The lane is now sized for a
+       final 50% from the measured growth of the back end (733.2 x
+       497.8 um). The 50% outline had overflowed because the lattice
+       registers stood in five walls, 70% flops, across the lane. Spread
+       to one register every third row, the same outline routes with no
+       overflow (t50b, the lane at 50% record).
+     - ``make utilization-check`` on the final lane; the lane at 50%
+       record
    * - L2
      - The column table gave each SRAM column 15 um of side clearance on
        both sides, and the core width left them out, so a column placed at
@@ -306,9 +307,13 @@ test.
        half-cycle read path can pass sign-off and miss on silicon if the
        macro slows down as much as the cells do.
      - medium
-     - Not fixed: the kit gives no other view. Figures on these paths are
-       estimates, as the README says.
-     - listed as open
+     - Not fixed: the kit gives no other view. Every figure on these
+       paths and the SRAM power is marked as an estimate in the README,
+       the specification and the run records. On core-g36 the worst read
+       capture path has +2.806 ns of setup slack at ss with the 10% SRAM
+       derate, and would fail only if the macro took about 3.2 ns from
+       clock to read data against 0.36 ns in its typical view.
+     - ``signoff`` slack with the 10% SRAM derate; listed as open
    * - L14
      - The settings load after ``rst_n`` release is not qualified by a
        synchronized toggle, so a write in the same cycle can leave a mixed
@@ -402,7 +407,8 @@ fourth reviewer with the requirements, the specification's clock tree and
 floorplan sections, the tree scripts and the clock slew record. The
 reviewer read the flat check and flat timing logs of core-g34 and the ss
 Liberty, and ran no flow. Rows L22 to L25 are the findings. L22 and L24
-are fixed in lane-g6 and core-g36, L23 is open and L25 has no fix. The
+are fixed in lane-g6 and core-g36, L23 by the changed split of the
+insertion, and L25 has no fix. The
 reviewer found no fault in the insertion and skew in every mode, the core's
 port budgets and port skew, hold at ff between the core and the lanes, the
 duty cycle through clkbuf_16 stages and inverter pairs, the gate copies'
@@ -442,10 +448,11 @@ enable timing, or the core's lockup latches.
        because the core reaches the lane pins in about 2.0 ns, and neither
        level checks its share.
      - medium
-     - Open (pending row insertion_delay). Proposed: a split of about 2.2
-       and 3.8 ns, checked at each level, and one clkbuf_16 less at each
-       lane pin, where the core's ``clk_u_laneN_feed`` and the lane's
-       ``clk_root`` stand in series (about 0.25 ns).
+     - Fixed: the plan now splits the insertion as up to 2.5 ns to a
+       lane's clock pin and up to 3.5 ns inside the lane, and
+       ``make clock-tree-check`` measures both parts and the total at ss
+       and ff in every mode (core-g36 at ss: 1.811 to 1.910 ns to the lane
+       pins, 3.142 ns inside, 5.052 ns in all).
      - ``make clock-tree-check`` with the arrival at each lane pin
    * - L24
      - By the reviewer's reading of the flat setup report, the core's path
