@@ -408,11 +408,46 @@ foreach pin $flops {
 # Each region's tree hangs below a clkbuf_16 at the middle of its flops,
 # which a trunk from the root reaches round the blocks.
 source flow/scd_core/slew_levels.tcl
+
+# A region's head goes to its flops' centroid, or, where that lies on a
+# block, to the point outside the block from which an L-shaped path clears
+# the blocks to the most flops. On core-g37's trial the west-north quarter's
+# centroid fell on the upper round-buffer SRAM, the nearest clear point lay
+# east of it, and the ingest flops west of it could not be reached, so the
+# levels did not converge.
+proc region_head {sinks} {
+    lassign [level_centroid $sinks] x y
+    set margin [expr {$::macro_halo + 2.0}]
+    set candidates [list [list $x $y]]
+    foreach box $::block_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 - $margin || $x >= $x1 + $margin || $y <= $y0 - $margin || $y >= $y1 + $margin} continue
+        set candidates [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+                            [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]]
+    }
+    set best {}
+    foreach candidate $candidates {
+        set point [level_clear_point {*}$candidate]
+        set reached 0
+        foreach sink $sinks {
+            set to [lrange $sink 1 2]
+            if {[clear_segment $point $to] || [clear_path $point $to] ne ""} {
+                incr reached
+            }
+        }
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best eq "" || $reached > [lindex $best 1] || ($reached == [lindex $best 1] && $distance < [lindex $best 2])} {
+            set best [list $point $reached $distance]
+        }
+    }
+    return [lindex $best 0]
+}
+
 set core_roots {}
 foreach region $regions {
     set pins [dict get $region_flops $region]
     set sinks [lmap pin $pins { level_sink [sta::sta_to_db_pin $pin] }]
-    set top [level_clear_point {*}[level_centroid $sinks]]
+    set top [region_head $sinks]
     set head [get_full_name [insert_buffer -load_pins $pins -buffer_cell $tree_cell -location $top \
                                  -buffer_name clk_core_${region}_root -net_name clk_core_$region]]
     dict set core_roots $region $head

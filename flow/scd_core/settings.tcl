@@ -3,7 +3,7 @@ set core_margin 10.0
 set ingest_width 110.0      ;# west strip for ingest, beside the syn_ pins
 set load_channel 130.0      ;# round-buffer column to lane load pins
 set spine_width 260.0       ;# commit chains, mask-store write register, peeler overflow
-set south_strip 160.0       ;# regs, synchronizers, BIST, south pins
+set south_strip 60.0        ;# south pins and their first cells
 set side_clearance 20.0
 
 # SRAM CHANNELS
