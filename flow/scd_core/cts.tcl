@@ -411,7 +411,7 @@ source flow/scd_core/slew_levels.tcl
 
 # A region's head goes to its flops' centroid, or, where that lies on a
 # block, to the point outside the block from which an L-shaped path clears
-# the blocks to the most flops. On core-g37's trial the west-north quarter's
+# the blocks to the most flops. On trial core-t60 the west-north quarter's
 # centroid fell on the upper round-buffer SRAM, the nearest clear point lay
 # east of it, and the ingest flops west of it could not be reached, so the
 # levels did not converge.
