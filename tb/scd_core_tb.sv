@@ -855,6 +855,46 @@ module scd_core_tb;
                      BIST_OPERATIONS, BIST_LIMIT));
     else
       book.note($sformatf("two requests back to back: one run, syn_ready low for %0d cycles", rise - fall));
+
+    // a stuck cell in each macro in turn
+    check_stuck_cell(0, "u_low", 0, 0, 1'b1);
+    check_stuck_cell(1, "u_high", 511, 31, 1'b0);
+    check_stuck_cell(2, "u_bank0", 255, 8, 1'b1);
+    check_stuck_cell(3, "u_bank1", 128, 16, 1'b0);
+    check_stuck_cell(4, "u_bank2", 1, 23, 1'b1);
+    check_stuck_cell(5, "u_bank3", 200, 30, 1'b0);
+  endtask
+
+  // One full run with a cell of one macro stuck, planted through the SRAM
+  // models. It must end with that macro's fail bit (8 + macro) and no other.
+  task automatic check_stuck_cell(int macro, string instance_name, int word, int bit_index, bit value);
+    int start;
+    logic [31:0] expected;
+    string stuck;
+
+    stuck = $sformatf("%s word %0d bit %0d stuck at %0d", instance_name, word, bit_index, value);
+    sky130_sram_fault_pkg::instance_name = instance_name;
+    sky130_sram_fault_pkg::word = word;
+    sky130_sram_fault_pkg::bit_index = bit_index;
+    sky130_sram_fault_pkg::value = value;
+    sky130_sram_fault_pkg::armed = 1'b1;
+    wait_syn_ready(1'b1, 100, {"before BIST with ", stuck});
+    apb_write_word(ADDR_BIST_CONTROL, 32'h1);
+    start = cycle;
+    do
+      apb_read_word(ADDR_BIST_STATUS);
+    while (!apb_result[STATUS_BUSY] && cycle - start < 400);
+    if (!apb_result[STATUS_BUSY])
+      fail($sformatf("BIST_STATUS %h after a request with %s, expected busy", apb_result, stuck));
+    do
+      apb_read_word(ADDR_BIST_STATUS);
+    while (!apb_result[STATUS_DONE] && cycle - start < BIST_LIMIT + 2000);
+    sky130_sram_fault_pkg::armed = 1'b0;
+    expected = 32'h2 | (32'h1 << (8 + macro));
+    if (apb_result != expected)
+      fail($sformatf("BIST_STATUS %h after a run with %s, expected %h", apb_result, stuck, expected));
+    else
+      book.note($sformatf("%s: BIST_STATUS %h", stuck, apb_result));
   endtask
 
   task automatic run_decode();
@@ -1588,7 +1628,7 @@ module scd_core_tb;
     case (test_name)
       "workload":       begin watchdog_ns = 1.0e6; run_workload(); end
       "latency":        begin watchdog_ns = 1.0e6; run_latency(); end
-      "bist":           begin watchdog_ns = 1.5e6; bist_quiet = 1'b0; run_bist(); end
+      "bist":           begin watchdog_ns = 3.5e6; bist_quiet = 1'b0; run_bist(); end
       "decode":         begin watchdog_ns = 4.0e6; run_decode(); end
       "registers":      begin watchdog_ns = 1.0e6; run_registers(); end
       "backpressure":   begin watchdog_ns = 1.5e6; run_backpressure(); end
