@@ -1,3 +1,4 @@
+# INPUTS
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 proc setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
@@ -159,6 +160,7 @@ proc clock_of {inst} {
     } elseif {[regexp {__s?dlclkp_} $driver_name]} {
       set next CLK
     } elseif {[regexp {__mux2i?_} $driver_name]} {
+      # The only clock mux is the test clock mux, with the functional clock on A0.
       set next A0
       set muxed 1
     } else {
