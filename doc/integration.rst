@@ -53,8 +53,10 @@ With ``test_mode`` = 1 the reset synchronizers pass their pins through and the
 APB domain runs on ``clk``, so the whole core is tested with one clock.
 Scan chains 0 to 3 are the core's own logic and chain ``4 + 4k + j`` is chain
 ``j`` of lane ``k``; each has its own ``scan_in`` and ``scan_out`` pin. Shift
-runs at 25 MHz. The chain order is written by the flow next to the placed
-database.
+runs at 25 MHz. The lane's placement writes its chain order to
+``scan_chains.txt`` in its build folder, and the order of all 20 chains on
+the final databases, lockup latches marked, is written by the generator of
+the scan and BIST notes.
 
 Views
 -----

@@ -67,7 +67,8 @@ Testbench runs
    * - ``bist``
      - a run passes on all six macros; prints ``FIGURE bist_cycles``; a
        request under traffic is refused; two requests back to back from idle
-       give one run and a refusal
+       give one run and a refusal; then a stuck cell planted in each macro
+       in turn must set that macro's fail bit alone
    * - ``decode``
      - the exact cases of the specification, round by round, then a dense
        random case (1.5 to 3% errors) and every pair of sites as defects in

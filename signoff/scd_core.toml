@@ -127,3 +127,10 @@ built = "build/handoff/views/scd_core.lef"
 [[rebuilt]]
 committed = "views/scd_core_*.lib"
 built = "build/handoff/views/scd_core_*.lib"
+
+# FAULTS
+# The bench's stuck cells must each set their own macro's fail bit, so a
+# compare that crosses two banks' read data fails the bench.
+[[fault]]
+patch = "tests/cases/sim/bist_banks_swapped.patch"
+fails = "bench"
