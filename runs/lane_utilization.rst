@@ -170,6 +170,35 @@ demand in full gcells. Setup after the clock tree stage was +0.179 ns at ss.
      - 1,601,931
      - one register every third row in the lattice stacks
 
+Run lane-g7
+-----------
+
+Run lane-g7 took the flow, with the outline derived again (core 724.0 x
+486.9 um, die 733.2 x 497.8 um, 364,987 um2 against the specification's
+381,000 um2) and the spread stacks, from synthesis through the global
+route stage::
+
+    clock tree    setup +0.265 ns at ss, hold +0.065 ns at ff, 47.7% of 352,521 um2
+    met1             50154         41960           83.66%             0 /  0 /  0
+    met2             82606         68000           82.32%             0 /  0 /  0
+    met3             63666         44413           69.76%             0 /  0 /  0
+    met4             40683         27989           68.80%             0 /  0 /  0
+    Total           237109        182362           76.91%             0 /  0 /  0
+    global route  setup +0.125 ns at ss, hold +0.060 ns at ff, 50.2% of 352,521 um2
+                  44 nets over the antenna ratio, 17 tree pins over 0.150 ns at ss
+
+Two faults of the global router showed on the way. After the first repair
+the route stopped with GRT-0183 (heap underflow during 3D maze routing) on
+``clknet_trunk_5``, one of the 8 trunk nets that the tree stage spaces at
+twice the pitch. It stopped the same way when the route after repair ran
+in full instead of incrementally, with the clock on met2 to met4, and with
+the tree's cells fixed; it went through with the spacing rule taken off
+(probes at 4 threads). The stage now takes the rule off for global routing
+and puts it back before it writes the database, so the detailed router
+keeps the spacing. The antenna repair then spent most of the stage's 32
+minutes (lane-g6: 6 minutes) in the incremental routes of its second call,
+after 1,229 diodes in its first.
+
 Not checked
 -----------
 
