@@ -197,7 +197,7 @@ the tree's cells fixed; it went through with the spacing rule taken off
 and puts it back before it writes the database, so the detailed router
 keeps the spacing. The antenna repair then spent most of the stage's 32
 minutes (lane-g6: 6 minutes) in the incremental routes of its second call,
-after 1,229 diodes in its first.
+after 1,127 diodes in its first and 101 in its second.
 
 Not checked
 -----------
