@@ -491,3 +491,165 @@ enable timing, or the core's lockup latches.
        steps are timed as ordinary hold paths in the shift mode, which
        passes at both levels and in flat timing.
      - ``make flat-timing`` shift at ff; ``make scan-sim``
+
+Review of the 50% lane, the 60 um strip and the insertion split
+---------------------------------------------------------------
+
+After the first full pass the plan changed in three places: the lane is
+sized for a final utilization of 50% (was 40%) with its lattice registers
+one every third row, the core is floorplanned around the smaller lane stack
+with a 60 um south strip (was 160 um), and the clock insertion is split as
+up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside the lane (was 3.5
+and 2.5 ns). The review, made apart from the work on these changes, read
+the requirements, the specification's floorplan, clock tree and sizes sections,
+the lane port budget document, the lane at 50% record, the run table rows
+of t50a, t50b, core-t60 and clock-split-g36, the floorplan, lattice,
+settings and tree scripts of both levels, and the logs and stage reports of
+those runs, of core-g36 and lane-g6, and of lane-g7 through its tree
+stage and the first pass of its global route.
+It probed copies of the global route databases of core-t60 and core-g36 in
+OpenROAD for the south strip's pins, cells and route guides and for the
+distance from every lane pin to the core gate at its other end. It ran no
+flow stage and no timing. No routed lane-g7 and no routed core on the new
+floorplan existed, so flat timing, hold across the boundary, the lane
+budgets in time and IR drop were not recomputed. Nothing has been changed
+yet, so every fix below is proposed. Rows L26 to L31 are the findings.
+
+No fault was found in the following:
+
+- die areas: lane-g7's die is 733.24 x 497.76 um (364,977 um2 against
+  381,000 um2, aspect 1.47). The core around it comes to 2,436.16 x
+  2,162.40 um by the floorplan script's arithmetic (5,267,953 um2 against
+  5,650,000 um2, aspect 1.13), and core-t60, on t50b's larger lane, is
+  2,444.90 x 2,184.16 um (5,340,085 um2);
+- pins: the lane's 54 west and 135 east pins on faces of 497.76 um, the
+  core's 127 south pins (23 of them under the lane stack on core-t60) and
+  its 44 ``cor_`` pins in a span of 64.8 um;
+- the 60 um strip on core-t60: the ``clk`` pin's clkbuf_16 stands 24.7 um
+  from the pin, the lane feed starts beside it in the load channel, and the
+  farthest first cell of a south pin is 258 um away (``scan_in[4]``, in the
+  load channel);
+- routing: lane-g7's global route has no overflow, with 83.7, 82.3, 69.8
+  and 68.8% of met1 to met4 used (t50b 79.1, 77.3, 64.4 and 65.7%), and
+  core-t60's has none at 16, 23, 8, 16 and 3% of met1 to met5;
+- the lane's share of the insertion: lane-g7's tree stage reads 2.80 to
+  3.31 ns at ss and 1.01 to 1.24 ns at ff, where lane-g6 read 2.56 to
+  3.14 ns at the same stage and 3.142 ns in the flat check, so the lane
+  should end about 0.2 ns under 3.5 ns;
+- lane port distances on core-t60: every lane input other than the test
+  pins lies within the budget derivation's 1,700 um of the core gate that
+  drives it (lane 0: ``rst_n`` 1,695 um, ``msk_ready`` 1,676 um,
+  ``cfg_max_steps`` 1,540 um, where core-g36 had ``msk_ready`` at
+  2,070 um), and every output within 2,000 um of its load (lane 0's
+  ``scan_out`` at 1,881 um). The test pins stay outside the derivation, as
+  the lane port budget document records (``scan_in`` 2,174 um and
+  ``scan_en`` 2,447 um from their ports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L26
+     - The split bounds only the lanes' flops (2.5 + 3.5 = 6.0 ns). The
+       core's own flops and the SRAM clock pins are balanced to the lanes'
+       flops but belong to neither share, and the tree stage puts them
+       above the latest lane flop: by 0.148 ns on core-g36's global route
+       (5.326 against 5.178 ns) and by 0.427 ns on core-t60's. core-t60
+       meets both shares (2.253 ns to a lane pin, 3.500 ns inside) and
+       reads 6.180 ns at its core flops and 6.128 ns at its SRAM clock pins
+       at ss, over the limit of 6.0 ns. A core at its 2.5 ns with a lane at
+       its 3.5 ns misses the limit by that margin.
+     - medium
+     - Proposed: split the 6.0 ns as up to 2.2 ns to a lane's clock pin,
+       up to 3.5 ns inside the lane and up to 0.3 ns by which a core flop
+       or SRAM clock pin may follow the latest lane flop, and have
+       ``make clock-tree-check`` measure the third part. core-g36 reached
+       the lane pins in 1.91 ns.
+     - ``make clock-tree-check`` at ss in every mode; the tree and global
+       route stage reports of the next core run
+   * - L27
+     - Views of the placed lane stand for its tree with one clock latency,
+       early and late alike, which commit 2269b25 raised to the new share
+       (3.5 ns at ss and 1.4 ns at ff, from 2.5 and 1.0 ns). lane-g7's
+       tree stage spans 2.80 to 3.31 ns at ss and 1.01 to 1.24 ns at ff.
+       On these views a path from the core into a lane is read up to
+       0.70 ns optimistic for setup at ss, a path from a lane into the core
+       up to 0.39 ns optimistic for hold at ff, and the core's tree is
+       balanced to a lane at 3.5 ns, which puts core-t60's sinks at up to
+       6.180 ns and its setup at -0.558 ns into ``u_ingest``. With the
+       earlier 2.5 ns, paths from a lane were read up to 0.64 ns optimistic
+       for setup against lane-g6 (3.14 ns), so no single value serves.
+     - low
+     - Proposed: write the placed views with an early and a late latency
+       from the last routed lane (2.8 and 3.5 ns at ss, 1.0 and 1.4 ns at
+       ff), balance the core's tree on their mean, and mark insertion and
+       hold figures of runs on placed views as estimates in the run table.
+     - a ``make views-test`` case that fails when a placed view's early
+       and late clock arcs are equal; the tree stage report of the next
+       core trial on placed views
+   * - L28
+     - The lane outline takes the back end's growth as 38.3% and expects
+       49.9% final, on the ground that a smaller outline carries fewer taps
+       and a smaller tree. At its tree stage lane-g7 holds 168,091 um2
+       (47.7% of 352,521 um2), 2,179 um2 more than t50b on a larger
+       outline: taps -179 um2, tree +794 um2, repair +1,128 um2. With
+       lane-g6's 9,850 um2 after that stage it ends near 177,900 um2, which
+       is 50.5% and 39.9% of growth. That is in the band but 0.5 points
+       (about 1,800 um2) below its top, so the growth after the tree stage
+       may exceed lane-g6's by at most 19%.
+     - low
+     - None yet, since the projection is in the band. Proposed: the
+       derivation names lane-g7's own growth once it is routed, and an
+       outline that ends over 51% grows by the excess area (about 1% on
+       each side for one point).
+     - ``make utilization-check`` on the final lane-g7
+   * - L29
+     - The specification cuts the south strip to what the pins need,
+       because on core-g36 no net ran under the lane stack through it. The
+       strip also holds the clock root. On core-t60 23 tree cells
+       (the root, the region root and its fanouts, the trunk heads and the
+       lane feed's head) stand beside the ``clk`` pin at x = 900 to 936 um,
+       and the trunks of the four east region trees (east-south, east-north,
+       gap a and gap d) run under the lane stack in the strip, with
+       inverter pairs at x = 1,301 to 1,323 um and 1,680 to 1,686 um. On
+       core-g36's global route the same four trunks and 22 signal nets have
+       more than 200 um of guides under the stack in the strip, and
+       core-t60 keeps the trunks and 5 signal nets there. core-t60 routes
+       without overflow, but the strip's height is derived from the pins
+       alone.
+     - low
+     - Proposed: the specification lists the clock root and the four east
+       trunks among the strip's contents and derives its height from them
+       and the pins' first cells, and the statement about core-g36 is
+       dropped.
+     - global route of the core without overflow; ``make
+       clock-tree-check`` (slew on the trunks)
+   * - L30
+     - The specification gives the lane as 497.8 um high and the channels
+       as 29.88 um (4 x 497.8 + 3 x 29.88). lane-g7's floorplan gives
+       497.76 um (179 rows and a margin of two rows on each side), and the
+       lane pitch rounded down to the met3 pitch is 527.68 um, so every
+       channel is 29.92 um, which ``make utilization-check`` reads on
+       core-g36 and the floorplan log of core-t60 prints.
+     - low
+     - Proposed: give 497.76 um and 29.92 um, which makes the stack
+       2,080.80 um.
+     - ``make utilization-check`` (channel widths)
+   * - L31
+     - The lane port budget document has the lane's settings, reset, clock
+       and test pins arrive through the lane channels from the south strip.
+       The lane's floorplan puts them on its west face, and on core-t60
+       they come up the load channel: ``rst_n`` from ``u_reset_core`` at
+       (840, 128 um) and ``cfg_max_steps`` from ``u_control`` at (804,
+       299 um), 1,695 and 1,540 um from lane 0's pins. The input
+       derivation's 1,700 um holds on that path with 5 um to spare.
+     - low
+     - Proposed: the document describes the path up the load channel, and
+       the derivation's 1,700 um names lane 0's ``rst_n`` as its longest
+       case.
+     - ``make lane-budget-check`` on the next routed core
