@@ -532,6 +532,9 @@ No fault was found in the following:
 - routing: lane-g7's global route has no overflow, with 83.7, 82.3, 69.8
   and 68.8% of met1 to met4 used (t50b 79.1, 77.3, 64.4 and 65.7%), and
   core-t60's has none at 16, 23, 8, 16 and 3% of met1 to met5;
+- the lane channels: on core-t60's global route 59, 39 and 37 nets cross
+  the middle of the stack in them (65, 59 and 6 on core-g36), against
+  about 105 tracks in each;
 - the lane's share of the insertion: lane-g7's tree stage reads 2.80 to
   3.31 ns at ss and 1.01 to 1.24 ns at ff, where lane-g6 read 2.56 to
   3.14 ns at the same stage and 3.142 ns in the flat check, so the lane
