@@ -500,20 +500,19 @@ sized for a final utilization of 50% (was 40%) with its lattice registers
 one every third row, the core is floorplanned around the smaller lane stack
 with a 60 um south strip (was 160 um), and the clock insertion is split as
 up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside the lane (was 3.5
-and 2.5 ns). The review, made apart from the work on these changes, read
-the requirements, the specification's floorplan, clock tree and sizes sections,
-the lane port budget document, the lane at 50% record, the run table rows
-of t50a, t50b, core-t60 and clock-split-g36, the floorplan, lattice,
-settings and tree scripts of both levels, and the logs and stage reports of
-those runs, of core-g36 and lane-g6, and of lane-g7 through its tree
-stage and the first pass of its global route.
-It probed copies of the global route databases of core-t60 and core-g36 in
-OpenROAD for the south strip's pins, cells and route guides and for the
-distance from every lane pin to the core gate at its other end. It ran no
-flow stage and no timing. No routed lane-g7 and no routed core on the new
-floorplan existed, so flat timing, hold across the boundary, the lane
+and 2.5 ns). The review, made apart from the work on these changes, read the
+requirements, the specification's floorplan, clock tree and sizes sections,
+the lane port budget document, the lane at 50% record, the run table rows of
+t50a, t50b, core-t60 and clock-split-g36, the floorplan, lattice, settings
+and tree scripts of both levels, and the logs and stage reports of those
+runs, of core-g36 and lane-g6, and of lane-g7 through its global route
+stage. It probed copies of the global route databases of core-t60 and
+core-g36 in OpenROAD for the south strip's pins, cells and route guides and
+for the distance from every lane pin to the core gate at its other end. It
+ran no flow stage and no timing. No routed lane-g7 and no routed core on the
+new floorplan existed, so flat timing, hold across the boundary, the lane
 budgets in time and IR drop were not recomputed. Nothing has been changed
-yet, so every fix below is proposed. Rows L26 to L31 are the findings.
+yet, so every fix below is proposed. Rows L26 to L32 are the findings.
 
 No fault was found in the following:
 
@@ -535,10 +534,6 @@ No fault was found in the following:
 - the lane channels: on core-t60's global route 59, 39 and 37 nets cross
   the middle of the stack in them (65, 59 and 6 on core-g36), against
   about 105 tracks in each;
-- the lane's share of the insertion: lane-g7's tree stage reads 2.80 to
-  3.31 ns at ss and 1.01 to 1.24 ns at ff, where lane-g6 read 2.56 to
-  3.14 ns at the same stage and 3.142 ns in the flat check, so the lane
-  should end about 0.2 ns under 3.5 ns;
 - lane port distances on core-t60: every lane input other than the test
   pins lies within the budget derivation's 1,700 um of the core gate that
   drives it (lane 0: ``rst_n`` 1,695 um, ``msk_ready`` 1,676 um,
@@ -600,11 +595,12 @@ No fault was found in the following:
        49.9% final, on the ground that a smaller outline carries fewer taps
        and a smaller tree. At its tree stage lane-g7 holds 168,091 um2
        (47.7% of 352,521 um2), 2,179 um2 more than t50b on a larger
-       outline: taps -179 um2, tree +794 um2, repair +1,128 um2. With
-       lane-g6's 9,850 um2 after that stage it ends near 177,900 um2, which
-       is 50.5% and 39.9% of growth. That is in the band but 0.5 points
-       (about 1,800 um2) below its top, so the growth after the tree stage
-       may exceed lane-g6's by at most 19%.
+       outline: taps -179 um2, tree +794 um2, repair +1,128 um2. After its
+       global route it holds 176,810 um2 (50.2%), and with the 1,232 um2
+       that lane-g6 added after that stage it ends near 178,040 um2, which
+       is 50.5% and 40.0% of growth. That is in the band, but 0.5 points
+       (about 1,750 um2) below its top, while lane-g7 leaves 44 nets over
+       the antenna ratio after its global route where lane-g6 left 9.
      - low
      - None yet, since the projection is in the band. Proposed: the
        derivation names lane-g7's own growth once it is routed, and an
@@ -612,9 +608,25 @@ No fault was found in the following:
        each side for one point).
      - ``make utilization-check`` on the final lane-g7
    * - L29
+     - The split gives the lane 3.5 ns because lane-g6's tree took 3.14 ns.
+       The lane at 50% has a deeper tree (1,111 tree cells against 1,015):
+       lane-g7 reads 2.797 to 3.310 ns at ss at its tree stage and 2.981 to
+       3.693 ns after its global route, where lane-g6 read 2.562 to 3.140
+       and 2.677 to 3.338 ns. lane-g6's global route figure was 0.196 ns
+       above its flat check (3.142 ns), so lane-g7 should end near 3.48 to
+       3.50 ns, with no margin in its share. Its global route figure is
+       over the share by 0.193 ns.
+     - medium
+     - None yet, since the final figure is not known. Proposed: read
+       lane-g7's part in the flat check of the first core built on it. If
+       it is over 3.5 ns, the lane's tree must lose depth, because the core
+       can give up no more than about 0.3 ns (1.91 ns on core-g36 against
+       2.2 ns in the split of L26).
+     - ``make clock-tree-check`` on the first core built on lane-g7
+   * - L30
      - The specification cuts the south strip to what the pins need,
        because on core-g36 no net ran under the lane stack through it. The
-       strip also holds the clock root. On core-t60 23 tree cells
+       strip also holds the clock root. On core-t60, 23 tree cells
        (the root, the region root and its fanouts, the trunk heads and the
        lane feed's head) stand beside the ``clk`` pin at x = 900 to 936 um,
        and the trunks of the four east region trees (east-south, east-north,
@@ -632,7 +644,7 @@ No fault was found in the following:
        dropped.
      - global route of the core without overflow; ``make
        clock-tree-check`` (slew on the trunks)
-   * - L30
+   * - L31
      - The specification gives the lane as 497.8 um high and the channels
        as 29.88 um (4 x 497.8 + 3 x 29.88). lane-g7's floorplan gives
        497.76 um (179 rows and a margin of two rows on each side), and the
@@ -643,7 +655,7 @@ No fault was found in the following:
      - Proposed: give 497.76 um and 29.92 um, which makes the stack
        2,080.80 um.
      - ``make utilization-check`` (channel widths)
-   * - L31
+   * - L32
      - The lane port budget document has the lane's settings, reset, clock
        and test pins arrive through the lane channels from the south strip.
        The lane's floorplan puts them on its west face, and on core-t60
