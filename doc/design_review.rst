@@ -541,7 +541,17 @@ No fault was found in the following:
   2,070 um), and every output within 2,000 um of its load (lane 0's
   ``scan_out`` at 1,881 um). The test pins stay outside the derivation, as
   the lane port budget document records (``scan_in`` 2,174 um and
-  ``scan_en`` 2,447 um from their ports).
+  ``scan_en`` 2,447 um from their ports);
+- the split at ff: core-g36 reaches the lane pins in 0.760 ns and its lanes
+  take 1.175 ns inside, and lane-g7 reads 1.344 ns after its global route,
+  far under 2.5 and 3.5 ns;
+- hold across the boundary, estimated from stage figures only: lane-g7's
+  tree reads 1.082 to 1.344 ns at ff after its global route, about 0.105 ns
+  later than lane-g6's 0.978 to 1.237 ns at the same stage. Paths from core
+  registers gain about as much on the core's side, because the core's flops
+  are balanced to the lanes'. The lanes' test inputs come straight from
+  core ports, so their hold margin at ff under the lane budget check's rule
+  (+0.157 ns on core-g36) would fall to about +0.05 ns.
 
 .. list-table::
    :header-rows: 1
