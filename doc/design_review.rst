@@ -510,9 +510,10 @@ stage. It probed copies of the global route databases of core-t60 and
 core-g36 in OpenROAD for the south strip's pins, cells and route guides and
 for the distance from every lane pin to the core gate at its other end. It
 ran no flow stage and no timing. No routed lane-g7 and no routed core on the
-new floorplan existed, so flat timing, hold across the boundary, the lane
-budgets in time and IR drop were not recomputed. Nothing has been changed
-yet, so every fix below is proposed. Rows L26 to L32 are the findings.
+new floorplan existed, so flat timing, the lane budgets in time and IR drop
+were not recomputed, and hold across the boundary is only estimated. Nothing
+has been changed yet, so every fix below is proposed. Rows L26 to L32 are
+the findings.
 
 No fault was found in the following:
 
