@@ -511,9 +511,9 @@ core-g36 in OpenROAD for the south strip's pins, cells and route guides and
 for the distance from every lane pin to the core gate at its other end. It
 ran no flow stage and no timing. No routed lane-g7 and no routed core on the
 new floorplan existed, so flat timing, the lane budgets in time and IR drop
-were not recomputed, and hold across the boundary is only estimated. Nothing
-has been changed yet, so every fix below is proposed. Rows L26 to L32 are
-the findings.
+were not recomputed, and hold across the boundary is only estimated. Rows
+L26 to L32 are the findings. The documents were corrected for L30 to L32,
+and the fixes of the others are proposed.
 
 No fault was found in the following:
 
@@ -649,10 +649,9 @@ No fault was found in the following:
        without overflow, but the strip's height is derived from the pins
        alone.
      - low
-     - Proposed: the specification lists the clock root and the four east
-       trunks among the strip's contents and derives its height from them
-       and the pins' first cells, and the statement about core-g36 is
-       dropped.
+     - Fixed in the specification: the strip's contents list the clock
+       root, the lane feed's head and the four east trunks, and its height
+       rests on them and on core-t60's global route.
      - global route of the core without overflow; ``make
        clock-tree-check`` (slew on the trunks)
    * - L31
@@ -663,8 +662,8 @@ No fault was found in the following:
        channel is 29.92 um, which ``make utilization-check`` reads on
        core-g36 and the floorplan log of core-t60 prints.
      - low
-     - Proposed: give 497.76 um and 29.92 um, which makes the stack
-       2,080.80 um.
+     - Fixed in the specification: 497.76 um, 29.92 um channels, a stack
+       of 2,080.80 um.
      - ``make utilization-check`` (channel widths)
    * - L32
      - The lane port budget document has the lane's settings, reset, clock
@@ -675,7 +674,6 @@ No fault was found in the following:
        299 um), 1,695 and 1,540 um from lane 0's pins. The input
        derivation's 1,700 um holds on that path with 5 um to spare.
      - low
-     - Proposed: the document describes the path up the load channel, and
-       the derivation's 1,700 um names lane 0's ``rst_n`` as its longest
-       case.
+     - Fixed in the lane port budget document: the path up the load
+       channel, with lane 0's ``rst_n`` as the longest case of the 1,700 um.
      - ``make lane-budget-check`` on the next routed core

@@ -5,7 +5,8 @@ The lane ``scd_lane`` is hardened once and placed four times in the middle
 of the core, so it is signed off alone, against port budgets that stand for
 the core around it. A lane loads its rounds from ingest on its west face,
 sends its commit to the spine on its east face, and gets its settings,
-reset, clock and test pins through the lane channels from the south strip.
+reset, clock and test pins on its west face, up the load channel from the
+south strip.
 The budgets below follow from that floorplan. They are the values of the
 lane's interface constraints, which every mode of the lane reads, and the
 core's check of each lane port reads them from there.
@@ -122,7 +123,8 @@ lane stack:
 
 - 0.6 ns clock to output at the core register;
 - 2.6 ns for up to 1,700 um of repeated wire, which reaches any of the four
-  lanes;
+  lanes (the longest case on core-t60 is lane 0's ``rst_n``, 1,695 um from
+  ``u_reset_core``);
 - 0.8 ns of skew between the core's tree and the lane's;
 - 2.0 ns of margin.
 

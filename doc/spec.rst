@@ -577,18 +577,21 @@ sit in the channel in front of each read face.
   capture registers and the way out for the ``cor_`` pins. The peeler sits
   in the spine beside that channel. The outer read faces have 40 um
   channels.
-- South strip: the clock, APB and test pins, 60 um high. The ``clk`` pin is
-  placed below the channel in front of the lanes' clock pins, where the
-  lane trunk starts. Among the other pins it stood 700 um further west, and
-  the latest sink came 0.33 ns later at ss in the flat clock check (core-g28
-  against core-g29). ``scd_regs``, the synchronizers and ``scd_mbist`` are
-  left to the placer. On core-g36 the strip was 160 um high and held only
-  14,346 um2 of cells (3.6% of its area), no net ran under the lane stack
-  through it, and the register file's cells already sat in the empty part
-  of the west column below the round buffer (mean position 697, 232 um).
-  The strip is therefore cut to what the pins need, which takes about
-  0.24 mm2 off the core, and the register file keeps the west column's
-  empty area above and below the round buffer.
+- South strip: the clock, APB and test pins, 60 um high, with their first
+  cells, the clock root, the head of the lane feed, and the trunks of the
+  four east region trees, which run east under the lane stack. The ``clk``
+  pin is placed below the channel in front of the lanes' clock pins, where
+  the lane trunk starts. Among the other pins it stood 700 um further west,
+  and the latest sink came 0.33 ns later at ss in the flat clock check
+  (core-g28 against core-g29). ``scd_regs``, the synchronizers and
+  ``scd_mbist`` are left to the placer. On core-g36 the strip was 160 um
+  high and held 14,346 um2 of cells (3.6% of its area), and the register
+  file's cells sat in the empty part of the west column below the round
+  buffer (mean position 697, 232 um). A 60 um strip holds the clock root's
+  23 tree cells, the east trunks and the pins' first cells, and core-t60
+  routed it without overflow, so the strip takes about 0.24 mm2 less of
+  the core, and the register file keeps the west column's empty area above
+  and below the round buffer.
 
 Inside the lane the lattice registers are placed before the logic, in the
 shape of the lattice. Each round gets a block a seventh of the lane wide,
@@ -690,15 +693,15 @@ Sizes and margins
      - 479.78 x 397.5
      - kit LEF
    * - lane
-     - 733.2 x 497.8
+     - 733.2 x 497.76
      - 14,207 cells at a window of 7; its core area (724.0 x 486.9 um) is
        sized for a final utilization of 50%: the synthesized and scan cells
        (127,163 um2) and the 38.3% that taps, the clock tree, repair and
        diodes add to them, over 0.50, at the aspect ratio of 470 to 700
    * - lane stack
      - 733 x 2,081
-     - 4 x 497.8 + 3 x 29.88, the lane pitch rounded down to the met3
-       pitch
+     - 4 x 497.76 + 3 x 29.92 = 2,080.80, the lane pitch rounded down to
+       the met3 pitch
    * - round-buffer column
      - 683 x 973
      - 683.1 wide, 2 x 416.54 + 60 + 2 x 40 = 973.08 high; the 15 um side
