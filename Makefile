@@ -226,7 +226,30 @@ signoff: lane $(CORE_TARGETS) $(SIGNOFF_TARGETS) signoff-runs signoff-checks
 
 signoff-checks: handoff
 	$(MAKE) --no-print-directory -k utilization-check clock-tree-check flat-timing lane-budget-check model-check \
-	  check-floorplan check-floorplan-lane scan-sim reset-sim
+	  check-floorplan check-floorplan-lane scan-sim reset-sim scan-table-test
+
+# SCAN AND BIST NOTES
+# The chain table of the scan and BIST notes, traced on the final databases.
+# Give the runs that built them: make scan-table SCAN_RUNS="lane-g6 and core-g36"
+.PHONY: scan-table scan-table-test
+scan-table:
+	@[ -n "$(SCAN_RUNS)" ] || { echo "scan-table: give the runs that built the databases in SCAN_RUNS" >&2; exit 1; }
+	env SCAN_RUNS="$(SCAN_RUNS)" BUILD=$(BUILD) $(OPENROAD) -exit -no_init -threads 2 scripts/doc/scan_table.tcl
+
+# A stitch record that does not match the lane's chains must stop the table
+# and leave the notes as they are.
+SCAN_TABLE_CASE = $(BUILD)/doc/cases
+scan-table-test:
+	rm -rf $(SCAN_TABLE_CASE)
+	mkdir -p $(SCAN_TABLE_CASE)
+	cp doc/test.rst $(SCAN_TABLE_CASE)/test.rst
+	if env SCAN_RUNS=case SCAN_LANE_RECORD=tests/cases/doc/scan_record_swapped.txt \
+	  SCAN_DOCUMENT=$(SCAN_TABLE_CASE)/test.rst SCAN_ORDER=$(SCAN_TABLE_CASE)/order.txt BUILD=$(BUILD) \
+	  $(OPENROAD) -exit -no_init -threads 2 scripts/doc/scan_table.tcl > $(SCAN_TABLE_CASE)/log 2>&1; then \
+	  echo "scan-table-test: the swapped stitch record was not refused" >&2; exit 1; fi
+	grep -q "differs" $(SCAN_TABLE_CASE)/log || { echo "scan-table-test: stopped for another reason, see $(SCAN_TABLE_CASE)/log" >&2; exit 1; }
+	cmp -s doc/test.rst $(SCAN_TABLE_CASE)/test.rst || { echo "scan-table-test: the notes were changed" >&2; exit 1; }
+	@echo "scan-table-test: the swapped stitch record was refused"
 
 signoff-runs: lane $(CORE_TARGETS)
 	signoff run signoff/scd_lane.toml --out $(SIGNOFF_OUT)/scd_lane
