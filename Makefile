@@ -43,11 +43,13 @@ LANE_SDC = flow/scd_lane/flow.sdc constraints/scd_lane/interface.sdc
 LANE_COMMON_TCL = flow/common/session.tcl flow/common/wire_rc.tcl
 
 # Clock insertion inside the lane for the views, until the lane has a tree:
-# the lane's 3.5 of the 6.0 ns budget at ss. Four clkbuf_8 stages into 50 fF
-# each take 1.36 ns at ss, 0.78 at tt and 0.54 at ff, which scales the rest.
-LANE_CLOCK_BUDGET_slow = 3.5
-LANE_CLOCK_BUDGET_typical = 2.0
-LANE_CLOCK_BUDGET_fast = 1.4
+# the latest arrival of the last routed lane's tree (lane-g6 in the flat
+# clock check of core-g36: 3.142 ns at ss and 1.175 ns at ff; tt scaled from
+# ss as four clkbuf_8 stages into 50 fF, 0.78 against 1.36 ns). The lane's
+# share of 3.5 ns made trial cores balance to a lane later than any built.
+LANE_CLOCK_BUDGET_slow = 3.1
+LANE_CLOCK_BUDGET_typical = 1.8
+LANE_CLOCK_BUDGET_fast = 1.2
 
 lane_stage_env = SCD_DESIGN=scd_lane SCD_SDC=$(abspath flow/scd_lane/flow.sdc) \
   SCD_BUILD=$(abspath $(LANE_BUILD))

@@ -574,11 +574,13 @@ No fault was found in the following:
        at ss, over the limit of 6.0 ns. A core at its 2.5 ns with a lane at
        its 3.5 ns misses the limit by that margin.
      - medium
-     - Proposed: split the 6.0 ns as up to 2.2 ns to a lane's clock pin,
-       up to 3.5 ns inside the lane and up to 0.3 ns by which a core flop
-       or SRAM clock pin may follow the latest lane flop, and have
-       ``make clock-tree-check`` measure the third part. core-g36 reached
-       the lane pins in 1.91 ns.
+     - The total stays held by the insertion item of ``make
+       clock-tree-check``, which core-t60's figure would fail. Proposed:
+       split the 6.0 ns as up to 2.2 ns to a lane's clock pin, up to 3.5 ns
+       inside the lane and up to 0.3 ns by which a core flop or SRAM clock
+       pin may follow the latest lane flop, and have ``make
+       clock-tree-check`` measure the third part. core-g36 reached the lane
+       pins in 1.91 ns.
      - ``make clock-tree-check`` at ss in every mode; the tree and global
        route stage reports of the next core run
    * - L27
@@ -594,10 +596,12 @@ No fault was found in the following:
        earlier 2.5 ns, paths from a lane were read up to 0.64 ns optimistic
        for setup against lane-g6 (3.14 ns), so no single value serves.
      - low
-     - Proposed: write the placed views with an early and a late latency
-       from the last routed lane (2.8 and 3.5 ns at ss, 1.0 and 1.4 ns at
-       ff), balance the core's tree on their mean, and mark insertion and
-       hold figures of runs on placed views as estimates in the run table.
+     - The placed views now carry the latest arrival of the last routed
+       lane's tree (3.1 ns at ss, 1.8 at tt, 1.2 at ff, from lane-g6 in
+       core-g36's flat check) in place of the share. Proposed: an early and
+       a late latency in those views, the core's tree balanced on their
+       mean, and insertion and hold figures of runs on placed views marked
+       as estimates in the run table.
      - a ``make views-test`` case that fails when a placed view's early
        and late clock arcs are equal; the tree stage report of the next
        core trial on placed views
