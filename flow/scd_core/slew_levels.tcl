@@ -1,3 +1,9 @@
+source flow/common/tree_geometry.tcl
+
+# The core's tree stage still calls these by their old names.
+interp alias {} level_centroid {} scd::centroid
+interp alias {} level_pin_cap {} scd::pin_cap
+
 # SLEW-BOUND TREE LEVELS
 # Every buffer is a clkbuf_16 whose load, pins and a spanning tree of its
 # wire, stays under the budget, and whose farthest load lies within the wire
@@ -11,64 +17,11 @@ set level_budget 0.065
 set level_wire_limit 250.0
 set level_count 0
 
-proc level_pin_cap {iterm} {
-    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-    if {![info exists ::level_pin_caps($key)]} {
-        set ::level_pin_caps($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
-    }
-    return $::level_pin_caps($key)
-}
-
 # A sink is {iterm x y cap}, in um and pF.
 proc level_sink {iterm} {
     set box [$iterm getBBox]
     return [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [level_pin_cap $iterm]]
-}
-
-# Rectilinear spanning tree length over {x y} points, Prim's method.
-proc level_span {points} {
-    set count [llength $points]
-    if {$count < 2} { return 0.0 }
-    set reach {}
-    lassign [lindex $points 0] x0 y0
-    foreach point $points {
-        lassign $point x y
-        lappend reach [expr {abs($x - $x0) + abs($y - $y0)}]
-    }
-    set inside [lrepeat $count 0]
-    lset inside 0 1
-    set total 0.0
-    for {set step 1} {$step < $count} {incr step} {
-        set best -1
-        set best_reach 1e30
-        for {set i 0} {$i < $count} {incr i} {
-            if {![lindex $inside $i] && [lindex $reach $i] < $best_reach} {
-                set best $i
-                set best_reach [lindex $reach $i]
-            }
-        }
-        lset inside $best 1
-        set total [expr {$total + $best_reach}]
-        lassign [lindex $points $best] bx by
-        for {set i 0} {$i < $count} {incr i} {
-            if {[lindex $inside $i]} continue
-            lassign [lindex $points $i] x y
-            set distance [expr {abs($x - $bx) + abs($y - $by)}]
-            if {$distance < [lindex $reach $i]} { lset reach $i $distance }
-        }
-    }
-    return $total
-}
-
-proc level_centroid {sinks} {
-    set x 0.0
-    set y 0.0
-    foreach sink $sinks {
-        set x [expr {$x + [lindex $sink 1]}]
-        set y [expr {$y + [lindex $sink 2]}]
-    }
-    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+                [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [scd::pin_cap $iterm]]
 }
 
 # A point on a block moves to the nearest point outside its halo.
@@ -112,7 +65,7 @@ proc level_fits {sinks x y} {
     foreach sink $sinks {
         if {[lindex $sink 3] > 0.005} { set spread [expr {$spread + 10.0}] }
     }
-    if {$cap + $::level_wire_cap * ([level_span $points] + $spread) > $::level_budget} { return 0 }
+    if {$cap + $::level_wire_cap * ([scd::span $points] + $spread) > $::level_budget} { return 0 }
     foreach sink $sinks {
         if {![clear_segment [list $x $y] [lrange $sink 1 2]] && [clear_path [list $x $y] [lrange $sink 1 2]] eq ""} {
             return 0
@@ -124,7 +77,7 @@ proc level_fits {sinks x y} {
 # Halves a set of sinks at the median of its longer side until every part
 # fits a driver at its centroid.
 proc level_groups {sinks} {
-    if {[llength $sinks] == 1 || [level_fits $sinks {*}[level_clear_point {*}[level_centroid $sinks]]]} {
+    if {[llength $sinks] == 1 || [level_fits $sinks {*}[level_clear_point {*}[scd::centroid $sinks]]]} {
         return [list $sinks]
     }
     set xs [lmap sink $sinks { lindex $sink 1 }]
@@ -167,7 +120,7 @@ proc slew_levels {prefix sinks x y net} {
     while {![level_fits $sinks $x $y]} {
         set parents {}
         foreach group [level_groups $sinks] {
-            lassign [level_clear_point {*}[level_centroid $group]] gx gy
+            lassign [level_clear_point {*}[scd::centroid $group]] gx gy
             foreach share {1.0 0.9 0.8 0.7 0.6 0.5 0.4 0.3 0.2 0.1} {
                 lassign [level_clear_point [expr {$gx + $share * ($x - $gx)}] \
                              [expr {$gy + $share * ($y - $gy)}]] tx ty
@@ -179,7 +132,7 @@ proc slew_levels {prefix sinks x y net} {
             }
             set buffer [level_buffer $prefix $gx $gy]
             level_move $group [[$buffer findITerm X] getNet]
-            lappend parents [list [$buffer findITerm A] $gx $gy [level_pin_cap [$buffer findITerm A]]]
+            lappend parents [list [$buffer findITerm A] $gx $gy [scd::pin_cap [$buffer findITerm A]]]
         }
         set sinks $parents
         incr levels
@@ -203,27 +156,10 @@ set feed_budget 0.110
 set feed_wire_limit 500.0
 set feed_count 0
 
-proc feed_meet {a b origin} {
-    if {($a - $origin) * ($b - $origin) <= 0} { return $origin }
-    return [expr {abs($a - $origin) < abs($b - $origin) ? $a : $b}]
-}
-
-# A point {x y} that is the given length along the L-shaped path from one
-# point to another, x first.
-proc feed_along {from to length} {
-    lassign $from x y
-    lassign $to tx ty
-    set dx [expr {min(abs($tx - $x), $length)}]
-    set x [expr {$tx < $x ? $x - $dx : $x + $dx}]
-    set dy [expr {min(abs($ty - $y), $length - $dx)}]
-    set y [expr {$ty < $y ? $y - $dy : $y + $dy}]
-    return [list $x $y]
-}
-
 # A feed sink is {pin x y cap} with an OpenSTA pin.
 proc feed_pair {pending x y} {
     set input [insert_pair [lmap sink $pending { lindex $sink 0 }] [list $x $y] clk_feed_[incr ::feed_count]]
-    return [list [list $input $x $y [level_pin_cap [sta::sta_to_db_pin $input]]]]
+    return [list [list $input $x $y [scd::pin_cap [sta::sta_to_db_pin $input]]]]
 }
 
 # Carries a branch {cap path pending x y} up its edge to the point {x y},
@@ -235,7 +171,7 @@ proc feed_edge {branch point} {
     while {$cap + $::level_wire_cap * $left > $::feed_budget || $path + $left > $::feed_wire_limit} {
         set step [expr {min(($::feed_budget - $cap) / $::level_wire_cap, $::feed_wire_limit - $path)}]
         set step [expr {max(0.0, min($step, $left))}]
-        set here [feed_along $here $point $step]
+        set here [scd::along $here $point $step]
         set pending [feed_pair $pending {*}$here]
         set cap [lindex $pending 0 3]
         set path 0.0
@@ -284,8 +220,8 @@ proc feed_tree {sinks x y} {
             lassign [lindex $::feed_nodes [lindex $active $i]] xi yi
             for {set j [expr {$i + 1}]} {$j < [llength $active]} {incr j} {
                 lassign [lindex $::feed_nodes [lindex $active $j]] xj yj
-                set mx [feed_meet $xi $xj $x]
-                set my [feed_meet $yi $yj $y]
+                set mx [scd::meet $xi $xj $x]
+                set my [scd::meet $yi $yj $y]
                 set reach [expr {abs($mx - $x) + abs($my - $y)}]
                 if {$reach > $best} {
                     set best $reach

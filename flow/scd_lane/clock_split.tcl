@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] ../common/tree_geometry.tcl]
+
 # CLOCK NET SPLITS ON THE EXTRACTION
 # The routed slew tree of lane-g4 had 18 tree pins over 150 ps at ss, on four
 # nets driven by a clkbuf_16: two leaf nets of three and four registers whose
@@ -32,44 +34,6 @@ proc scd::split_point {pin} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Rectilinear spanning tree length over {x y} points, Prim's method.
-proc scd::split_span {points} {
-  set count [llength $points]
-  if {$count < 2} { return 0.0 }
-  set inside [lrepeat $count 0]
-  lset inside 0 1
-  lassign [lindex $points 0] x0 y0
-  set reach [lmap point $points { expr {abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0)} }]
-  set total 0.0
-  for {set step 1} {$step < $count} {incr step} {
-    set best -1
-    for {set i 0} {$i < $count} {incr i} {
-      if {![lindex $inside $i] && ($best < 0 || [lindex $reach $i] < [lindex $reach $best])} {
-        set best $i
-      }
-    }
-    lset inside $best 1
-    set total [expr {$total + [lindex $reach $best]}]
-    lassign [lindex $points $best] bx by
-    for {set i 0} {$i < $count} {incr i} {
-      if {[lindex $inside $i]} continue
-      lassign [lindex $points $i] x y
-      set distance [expr {abs($x - $bx) + abs($y - $by)}]
-      if {$distance < [lindex $reach $i]} { lset reach $i $distance }
-    }
-  }
-  return $total
-}
-
-# A pin's capacitance in the first Liberty read, the slow corner's, pF.
-proc scd::split_pin_cap {pin} {
-  set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
-  if {![info exists ::split_pin_caps($key)]} {
-    set ::split_pin_caps($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
-  }
-  return $::split_pin_caps($key)
-}
-
 # The worst slew at ss over the input pins of a net.
 proc scd::net_worst_slew {net} {
   set worst 0.0
@@ -86,14 +50,14 @@ proc scd::best_split {net driver_pin} {
   set loads {}
   set pin_cap 0.0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set cap [scd::split_pin_cap $pin]
+    set cap [scd::pin_cap [sta::sta_to_db_pin $pin]]
     lappend loads [list $pin {*}[scd::split_point $pin] $cap]
     set pin_cap [expr {$pin_cap + $cap}]
   }
   if {[llength $loads] < 2} { return {} }
   set whole [expr {[$net capacitance $scene max] * 1e12}]
   set origin [scd::split_point $driver_pin]
-  set span [scd::split_span [concat [list $origin] [lmap load $loads { lrange $load 1 2 }]]]
+  set span [scd::span [concat [list $origin] [lmap load $loads { lrange $load 1 2 }]]]
   if {$span <= 0} { return {} }
   set per_um [expr {max(0.0, $whole - $pin_cap) / $span}]
   set best {}
@@ -103,7 +67,7 @@ proc scd::best_split {net driver_pin} {
       set parts [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
       set part_loads [lmap part $parts {
         expr {[::tcl::mathop::+ 0.0 {*}[lmap load $part { lindex $load 3 }]] + $per_um * \
-          [scd::split_span [concat [list $origin] [lmap load $part { lrange $load 1 2 }]]]}
+          [scd::span [concat [list $origin] [lmap load $part { lrange $load 1 2 }]]]}
       }]
       set larger [tcl::mathfunc::max {*}$part_loads]
       if {![llength $best] || $larger < [lindex $best 0]} {
@@ -148,7 +112,7 @@ proc scd::split_clock_nets {limit} {
     set upper [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
     set upper_drivers [get_pins -quiet -of_objects $upper -filter "direction == output"]
     set upper_slew [scd::net_worst_slew $upper]
-    set input_cap [scd::split_pin_cap [get_pins -of_objects $cell -filter "direction == input"]]
+    set input_cap [scd::pin_cap [sta::sta_to_db_pin [get_pins -of_objects $cell -filter "direction == input"]]]
     set upper_after [expr {$upper_slew + $scd::split_slope * $input_cap}]
     set note [format "%s: %d loads, %.1f fF, larger part %.1f fF (%d loads moved), net above %s %.3f to %.3f ns" \
       $name [expr {[llength $kept] + [llength $moved]}] [expr {$whole * 1e3}] [expr {$larger * 1e3}] \

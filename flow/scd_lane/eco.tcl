@@ -113,7 +113,7 @@ dict for {net_name net} $pair_nets {
   set input [get_pins -of_objects $cell -filter "direction == input"]
   set upper [get_nets -of_objects $input]
   set load [expr {[$net capacitance [sta::find_scene slow] max] * 1e12}]
-  set upper_after [expr {[scd::net_worst_slew $upper] + $scd::split_slope * ($pair_input - [scd::split_pin_cap $input])}]
+  set upper_after [expr {[scd::net_worst_slew $upper] + $scd::split_slope * ($pair_input - [scd::pin_cap [sta::sta_to_db_pin $input]])}]
   set note [format "%s: %.1f fF, net above %s to %.3f ns" [get_full_name $net] [expr {$load * 1e3}] \
     [get_full_name $upper] $upper_after]
   if {$load > $pair_load || $upper_after > $scd::split_upper_limit} {
