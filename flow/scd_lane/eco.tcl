@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] ../common/session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
+source [file join [file dirname [info script]] ../common/eco_place.tcl]
 
 set ::clock_tree_built 1
 scd::open_stage {slow fast}
@@ -20,13 +21,16 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 
-# Pins and places of every net, to find the nets that the repair touches.
+# Pins, places and masters on every net, to find the nets that the repair
+# touches. A cell sized in place keeps its pins' names and place, but not
+# their shapes.
 proc scd::net_shapes {} {
   set shapes {}
   foreach net [[ord::get_db_block] getNets] {
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
     }
     dict set shapes [$net getName] [lsort $pins]
   }
@@ -34,15 +38,18 @@ proc scd::net_shapes {} {
 }
 
 # REPAIR
-# Only new and resized cells may move in legalization.
+# The routed lane's wires fill the global router's grid, so the incremental
+# route of any net overflows it. By default the router then takes up every
+# net whose wires cross an overflowing gcell and routes it afresh, wires
+# removed: on lane-g6's route that was 85 nets that the ECO did not touch,
+# for 29 that it did, and the detailed route began with 2,305 violations.
+# With congestion allowed the touched nets detoured instead (a two-pin clock
+# net of 21 fF came to 64 fF, 0.310 ns at ss), so they are routed on
+# infinite capacity and the detailed router finds them room.
 set before [scd::net_shapes]
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed [$inst getName] [$inst getMaster]
-  }
-}
-global_route -start_incremental
+set unrouted [scd::unrouted_nets]
+set placed [scd::placed_masters]
+global_route -start_incremental -allow_congestion -infinite_cap
 
 # CLOCK SLEW
 # The tree pins that the extraction puts over 150 ps at ss are counted, and
@@ -187,35 +194,29 @@ if {[file exists $drc_report]} {
   close $handle
 }
 
-set locked {}
-dict for {name master} $placed {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getMaster] eq $master} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+scd::legalize_changed $placed
 
-# Nets whose pins changed or moved lose their wires and are routed again.
+# Nets whose pins changed, moved or were resized lose their wires and are
+# routed again.
 set after [scd::net_shapes]
-set rerouted 0
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
 }
+global_route -end_incremental -allow_congestion -infinite_cap
+set rerouted [llength [lmap name [scd::unrouted_nets] { if {$name in $unrouted} continue; set name }]]
 puts "eco: $rerouted nets routed again"
-global_route -end_incremental
 
 # DETAILED ROUTE
+# Read back from the database, the wires of the trunk nets that route at
+# twice the spacing (cts.tcl) break that rule at their pins. The router found
+# 69 such violations on lane-g6's route as it stood, every one on a trunk
+# net, and mended them by routing the trunk and its neighbours again. Nets
+# that keep their wires lose the rule for this route and get it back after.
+set lifted [scd::lift_rules_of_routed_nets]
 set stage [file rootname [file tail $::env(SCD_OUTPUT)]]
 set reports $::env(SCD_BUILD)/reports
 file mkdir $reports
@@ -224,12 +225,16 @@ set route_args [list -verbose 1 -output_drc $reports/${stage}_drc.rpt \
 detailed_route {*}$route_args
 
 # ANTENNAS
+# On detailed wires the repair takes one iteration a round, as the tool
+# warns (GRT-0121). In lane-g6's first round a second iteration legalized all
+# 17,195 movable cells, and the route after it began with 1,301 violations.
 for {set round 0} {$round < 2 && [drt::detailed_route_num_drvs] == 0} {incr round} {
   if {![check_antennas]} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/${stage}_antennas.rpt
+scd::restore_rules $lifted
 
 estimate_parasitics -global_routing
 scd::stage_report $stage [list \

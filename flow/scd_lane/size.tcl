@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] ../common/session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] ../common/eco_place.tcl]
 
 set ::clock_tree_built 1
 scd::open_stage {slow fast}
@@ -32,13 +33,13 @@ puts $checks
 
 # Output capacitance limits at ss in the kit's Liberty, pF.
 set sizes {buf_4 0.353 buf_6 0.495 buf_8 5.0 buf_12 5.0 buf_16 5.0}
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
-}
-global_route -start_incremental
+set placed [scd::placed_masters]
+set unrouted [scd::unrouted_nets]
+
+# The routed lane fills the global router's grid, so the resized cells' nets
+# are routed on infinite capacity, as in eco.tcl, and no other net loses its
+# wires.
+global_route -start_incremental -allow_congestion -infinite_cap
 
 set resized {}
 set nets {}
@@ -75,37 +76,33 @@ foreach name [lsort -unique $pins] {
 }
 
 # Only the resized cells may move in legalization.
-set locked {}
-foreach inst $placed {
-  if {[$inst getName] ni $resized} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+scd::legalize_changed $placed
 
 foreach net [lsort -unique $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -infinite_cap
+set rerouted [llength [lmap name [scd::unrouted_nets] { if {$name in $unrouted} continue; set name }]]
+puts "size: $rerouted nets routed again"
 
 # DETAILED ROUTE
+# Nets that keep their wires lose their spacing rule for the route, as in
+# eco.tcl.
+set lifted [scd::lift_rules_of_routed_nets]
 set stage [file rootname [file tail $::env(SCD_OUTPUT)]]
 set reports $::env(SCD_BUILD)/reports
 file mkdir $reports
 detailed_route -verbose 1 -output_drc $reports/${stage}_drc.rpt -droute_end_iter $::env(SCD_ROUTE_ITERATIONS)
+scd::restore_rules $lifted
 check_antennas -report_file $reports/${stage}_antennas.rpt
 
 estimate_parasitics -global_routing
 scd::stage_report $stage [list \
   [format "drc          %d violations after detailed routing" [drt::detailed_route_num_drvs]] \
   [format "antennas     %d nets over the ratio" [ant::antenna_violation_count]] \
-  [format "resized      %d drivers" [llength $resized]]]
+  [format "resized      %d drivers" [llength $resized]] \
+  [format "rerouted     %d nets" $rerouted]]
 
 scd::write_stage
