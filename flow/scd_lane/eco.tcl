@@ -226,8 +226,8 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 # On detailed wires the repair takes one iteration a round, as the tool
-# warns (GRT-0121). In lane-g6's first round a second iteration legalized all
-# 17,195 movable cells, and the route after it began with 1,301 violations.
+# warns (GRT-0121). A second iteration inserts jumpers and legalizes every
+# movable cell, 17,195 of them in lane-g6's first round.
 for {set round 0} {$round < 2 && [drt::detailed_route_num_drvs] == 0} {incr round} {
   if {![check_antennas]} break
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
