@@ -21,8 +21,11 @@ Cause
 
 We probed on copies of lane-g6's ``6_2_route.odb`` and its extraction at ss
 and ff, with the stage's own script, stopping it at the detailed route and
-counting the nets without wires at each step. Two things open or rewire
-nets that the ECO does not touch, and an antenna round doubles the route.
+counting the nets without wires at each step. After the router's second
+iteration, 1,084 of its 1,153 markers touched a net that had no wires when
+it started, and the other 69 lay between routed nets, each on a clock trunk
+net. Two things open or rewire nets that the ECO does not touch, and an
+antenna round doubles the route.
 
 * The incremental global route (``global_route -end_incremental``) removes
   wires. The routed lane's wires fill the global router's grid, so the
