@@ -32,7 +32,7 @@ SIGNOFF_TARGETS += gds-core
 # Clock tree, branches for the lanes and the test clock mux, and timing
 # repair against the built tree.
 $(CORE_KEYS)/cts: FORCE | $(CORE_BUILD)/4_place.odb
-	@$(STAMP) $@ $(CORE_KEYS)/place $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/slew_levels.tcl $(CORE_BACKEND_TCL) -- $(CORE_LANE_LATENCY)
+	@$(STAMP) $@ $(CORE_KEYS)/place $(CORE_FLOW)/cts.tcl $(CORE_FLOW)/slew_levels.tcl flow/common/tree_geometry.tcl $(CORE_BACKEND_TCL) -- $(CORE_LANE_LATENCY)
 
 $(CORE_BUILD)/5_cts.odb: $(CORE_KEYS)/cts
 	$(call openroad_stage,$(core_backend_env),$(CORE_FLOW)/cts.tcl,$(CORE_LOGS)/5_cts.log)

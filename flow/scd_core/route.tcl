@@ -36,10 +36,13 @@ detailed_route {*}$route_args
 # ANTENNAS
 # Nets rerouted around a violation can break the rule again, so the repair
 # runs until the check is clean, three rounds at most. A route that still
-# has violations gets no repair, since each round routes again.
+# has violations gets no repair, since each round routes again. On detailed
+# wires the repair takes one iteration a round: its second iteration
+# legalizes every cell (the ECO route record), and on core-g36 the route
+# after the first round began at 4,210 violations.
 for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] == 0} {incr round} {
     if {![check_antennas]} break
-    repair_antennas_all 5
+    repair_antennas_all 1
     detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/6_2_route_antennas.rpt

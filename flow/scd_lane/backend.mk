@@ -1,4 +1,5 @@
-LANE_BACKEND_TCL = $(LANE_COMMON_TCL) flow/scd_lane/stage_report.tcl
+LANE_BACKEND_TCL = $(LANE_COMMON_TCL) flow/scd_lane/stage_report.tcl flow/common/tree_geometry.tcl \
+  flow/common/eco_place.tcl
 
 # THREADS
 # Placement and routing depend on the thread count, so every stage of the

@@ -32,10 +32,13 @@ detailed_route {*}$route_args
 # ANTENNAS
 # Nets rerouted around a violation can break the rule again, so the repair
 # runs until the check is clean, three rounds at most. A route that still
-# has violations gets no repair, since each round routes again.
+# has violations gets no repair, since each round routes again. On detailed
+# wires the repair takes one iteration a round: its second iteration
+# legalizes every cell (the ECO route record), and on lane-g6 the route
+# after a round of five began at 17,398 violations.
 for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] == 0} {incr round} {
   if {![check_antennas]} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/6_2_route_antennas.rpt
