@@ -140,13 +140,25 @@ inputs, review rows L1 and L13 (typical-only SRAM views), L25 (no lockup
 latch between the lane's branches, accepted) and L26 to L29 (the split
 gives the core's own sinks no share; placed lane views carry one clock
 latency; lane-g7's utilization margin; lane-g7's tree at 3.693 ns inside
-after global route). The lane's back end takes about four hours: the
-detailed route's antenna rounds and the ECO's detailed route rewire nets
-that they did not touch (17,398 violations at the first iteration after
-233 diodes on lane-g6), for a cause not yet known, and the global route
-stage's antenna repair took 32 minutes on lane-g7. The duplicated tree
-procedures are not merged, and why `remove_buffers` given a list of cells
-removed every buffer of the core is not known. The decode limitation for
+after global route). The lane's back end took about four hours on lane-g6. The
+ECO's incremental global route took up the wires of congestion neighbours
+(85 nets on lane-g6, `net870` among them), the trunk nets' spacing rule
+gave false violations on their own wires, and the antenna repair's second
+iteration on detailed wires legalized every cell, so each route after it
+rewired much of the lane (17,398 violations at its first iteration on
+lane-g6). The ECO now routes its nets on infinite capacity with that rule
+lifted and repairs antennas one iteration a round, and so do the routes'
+antenna rounds at both levels (the [ECO route record](runs/eco_runtime.rst)):
+a probe of the first ECO round on lane-g6's route took 22 minutes on four
+threads against 59, and left no limit or timing miss on its extraction.
+The second round and the sizing stage stay until a full build and
+sign-off confirm this, and no full build has run with these scripts yet.
+The global route stage's antenna repair took 32 minutes on lane-g7. The
+tree procedures that both levels share now stand once in
+`flow/common/tree_geometry.tcl`, and the ECO's legalization once in
+`flow/common/eco_place.tcl`, with the same cells and places as before on
+lane-g6 and core-g36. `remove_buffers` removes every buffer when its list
+of cells arrives as one argument (same record). The decode limitation for
 a data error whose partner check is misread stays as the specification
 lists it. The slew trees cost power: sign-off reads 4.49 mW for a lane in
 its workload and 107.54 mW for the core (an estimate, since the SRAMs'
