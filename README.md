@@ -49,7 +49,10 @@ without their rule, because the global router of this OpenROAD version
 stops on them with GRT-0183), and the core's floorplan (60 um south strip)
 and tree stage (region heads placed where an L-shaped path reaches the most
 flops, since the west-north quarter's levels did not converge on trial
-core-t60). lane-g6 and core-g36 were built by the scripts of caf4e51, whose
+core-t60). The lane's ECO routes only what it touches, the routes' antenna
+rounds take one iteration at both levels, and the tree and ECO placement
+procedures of both levels are shared. lane-g7's route was started before
+these last changes, so it runs the earlier route stage. lane-g6 and core-g36 were built by the scripts of caf4e51, whose
 records are the [clock slew record](runs/clock_slew.rst), the [lane load
 path record](runs/lane_load_path.rst) and the [run table](runs/runs.rst). A
 full `make -k signoff` from a clean clone has not been run on this commit;
