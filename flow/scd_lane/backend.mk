@@ -40,8 +40,10 @@ $(LANE_BUILD)/6_1_grt.odb: $(LANE_KEYS)/grt
 	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/5_cts.odb) \
 	  SCD_OUTPUT=$(abspath $@),flow/scd_lane/global_route.tcl,$(LANE_LOGS)/6_1_grt.log)
 
-# Detailed route, with a cap on the router's iterations.
-LANE_ROUTE_ITERATIONS ?= 20
+# Detailed route, with a cap on the router's iterations. The lane at 50%
+# (lane-g7) stood at 45 violations after 20 iterations, with the last ones
+# at one to two minutes each.
+LANE_ROUTE_ITERATIONS ?= 40
 
 $(LANE_KEYS)/route: FORCE | $(LANE_BUILD)/6_1_grt.odb
 	@$(STAMP) $@ $(LANE_KEYS)/grt flow/scd_lane/route.tcl $(LANE_BACKEND_TCL) \
