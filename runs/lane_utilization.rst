@@ -199,6 +199,24 @@ keeps the spacing. The antenna repair then spent most of the stage's 32
 minutes (lane-g6: 6 minutes) in the incremental routes of its second call,
 after 1,127 diodes in its first and 101 in its second.
 
+The detailed route (20 router iterations at most, 8 threads) went from
+28,824 violations to 45 in 20 iterations and 106 minutes, without reaching
+zero, so no antenna round ran::
+
+    [INFO DRT-0199]   Number of violations = 97.
+    [INFO DRT-0199]   Number of violations = 90.
+    [INFO DRT-0199]   Number of violations = 45.
+    drc          45 violations after detailed routing
+    antennas     99 nets over the ratio
+    utilization  50.2% of 352521 um2 (cells, taps, tree, repair, diodes)
+
+The stage then stopped on an error in its own script (``Ambiguous command
+name "e"`` at its last lines) and wrote no database: the script had been
+edited while the stage ran, and the tool reads a stage script as it goes.
+The last iterations took one to two minutes each, so the flow now allows
+40. A route of the same global route with 40 iterations was started from
+a copy of the scripts.
+
 Not checked
 -----------
 
