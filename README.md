@@ -31,11 +31,12 @@ most 5,650,000 um2. This commit lays the lane out for 50% (733.2 x
 497.76 um), with the lattice registers spread so that the outline routes
 (the [lane at 50% record](runs/lane_utilization.rst)), and the core around
 the smaller lane stack with a 60 um south strip (about 2,436 x 2,162 um).
-Run lane-g7, on this commit's lane flow, reached the end of global route
-with no overflow, setup +0.125 ns at ss and 50.2% utilization, and its
-detailed route was running when this commit was made. Its ECO, the core on
-it and both `signoff` runs have not run, so **neither level is signed off
-at the new outline**. The last SIGNOFF PASS of both levels was at the old
+Run lane-g7 reached the end of global route with no overflow, setup
++0.125 ns at ss and 50.2% utilization. Its detailed route ended at 45
+violations after the 20 router iterations then allowed (now 40) and wrote
+no database, because its script was edited while it ran. Its ECO, the core
+on it and both `signoff` runs have not run, so **neither level is signed
+off at the new outline**. The last SIGNOFF PASS of both levels was at the old
 outline, which misses the new die-area limits: lane-g6 and core-g36 on
 commit caf4e51. The table gives those figures unless a row names another
 run. The RTL is frozen from commit 3fd2786 on: since then an RTL change
@@ -51,8 +52,8 @@ and tree stage (region heads placed where an L-shaped path reaches the most
 flops, since the west-north quarter's levels did not converge on trial
 core-t60). The lane's ECO routes only what it touches, the routes' antenna
 rounds take one iteration at both levels, and the tree and ECO placement
-procedures of both levels are shared. lane-g7's route was started before
-these last changes, so it runs the earlier route stage. lane-g6 and core-g36 were built by the scripts of caf4e51, whose
+procedures of both levels are shared. lane-g7 ran the earlier route
+stage, before these last changes. lane-g6 and core-g36 were built by the scripts of caf4e51, whose
 records are the [clock slew record](runs/clock_slew.rst), the [lane load
 path record](runs/lane_load_path.rst) and the [run table](runs/runs.rst). A
 full `make -k signoff` from a clean clone has not been run on this commit;
@@ -72,7 +73,7 @@ SRAM input pins and the SRAM part of the power.
 | mutants caught | 85% of 30, 70% of 20 in control | core 90%, 100%; lane 100%, 100% | signoff-core-g36, signoff-lane-g6 |
 | coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g36, signoff-lane-g6 |
 | lane cells | 15,000 planned | 13,377 after routing, 14,207 synthesized, at a window of 7 | lane-g6 |
-| lane utilization | 49 to 51% final | 50.2% after global route on lane-g7; 43.9% final on lane-g6, sized for 40% | lane-g7 stage report; `make utilization-check` on lane-g6 |
+| lane utilization | 49 to 51% final | 50.2% after global route and detailed route on lane-g7 (before its ECO); 43.9% final on lane-g6, sized for 40% | lane-g7 stage report; `make utilization-check` on lane-g6 |
 | lane die area | 381,000 um2 | lane-g7 364,987 um2 (733.2 x 497.76 um); lane-g6 423,957 um2 | lane-g7, lane-g6 |
 | core die area and aspect ratio | 5,650,000 um2, 1.5 | about 5,268,000 um2, 1.13, by the floorplan on lane-g7; core-t60 5,340,085 um2 on t50b's lanes; core-g36 6,024,200 um2 (2,494.12 x 2,415.36 um, 1.03) | core-t60, core-g36 |
 | channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g36; core-t60 |
