@@ -8,7 +8,10 @@ the decode in the specification.
 Placement and neighbours
 ------------------------
 
-The core is a rectangle of 2,494.12 x 2,415.36 um (aspect ratio 1.03). The
+The core is a rectangle of 2,494.12 x 2,415.36 um (aspect ratio 1.03) in
+run core-g36, the last one signed off. The floorplan around the lanes sized
+for 50% gives 2,436.16 x 2,162.40 um (aspect ratio 1.13, trial core-t61),
+which the integration figures will follow once that core is routed. The
 syndrome pins are on the west edge, where the link receiver abuts, and the
 correction pins on the east edge, where the transmitter abuts. Clock, reset,
 APB and test pins are on the south edge. The ``clk`` pin stands 913 to
