@@ -214,8 +214,21 @@ The stage then stopped on an error in its own script (``Ambiguous command
 name "e"`` at its last lines) and wrote no database: the script had been
 edited while the stage ran, and the tool reads a stage script as it goes.
 The last iterations took one to two minutes each, so the flow now allows
-40. A route of the same global route with 40 iterations was started from
-a copy of the scripts.
+40. A route of the same global route with 40 iterations, run from a copy of
+the scripts with the antenna rounds at one repair iteration, followed the
+same course and reached zero at its 35th iteration (3 hours 10 minutes)::
+
+    45. 45. 45. 8. 6. 6. 6. 6. 6. 3. 3. 2. 2. 2. 1. 1. 0.
+    [INFO GRT-0012] Found 214 antenna violations.
+    [INFO GRT-0015] Inserted 321 diodes.
+    [INFO DRT-0194] Start detail routing.
+    [INFO DRT-0199]   Number of violations = 25725.
+
+So the 50% lane routes clean before its antenna rounds. The first antenna
+round, with one repair iteration, still made the next route start at
+25,725 violations, so one iteration alone does not keep the antenna
+repair from rewiring the lane; the run was ended there, unfinished, and
+wrote no database.
 
 Not checked
 -----------

@@ -34,7 +34,10 @@ the smaller lane stack with a 60 um south strip (about 2,436 x 2,162 um).
 Run lane-g7 reached the end of global route with no overflow, setup
 +0.125 ns at ss and 50.2% utilization. Its detailed route ended at 45
 violations after the 20 router iterations then allowed (now 40) and wrote
-no database, because its script was edited while it ran. Its ECO, the core
+no database, because its script was edited while it ran. A second route
+of the same global route reached zero violations at its 35th iteration,
+but the first antenna round then made the router start again at 25,725
+violations, and that run was ended unfinished. Its ECO, the core
 on it and both `signoff` runs have not run, so **neither level is signed
 off at the new outline**. The last SIGNOFF PASS of both levels was at the old
 outline, which misses the new die-area limits: lane-g6 and core-g36 on
@@ -157,6 +160,9 @@ a probe of the first ECO round on lane-g6's route took 22 minutes on four
 threads against 59, and left no limit or timing miss on its extraction.
 The second round and the sizing stage stay until a full build and
 sign-off confirm this, and no full build has run with these scripts yet.
+One repair iteration does not cure the routes' antenna rounds: on
+lane-g7's second route, 321 diodes made the router start again at 25,725
+violations, so the cause there is still open.
 The global route stage's antenna repair took 32 minutes on lane-g7. The
 tree procedures that both levels share now stand once in
 `flow/common/tree_geometry.tcl`, and the ECO's legalization once in
