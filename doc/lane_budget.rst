@@ -99,7 +99,7 @@ without the driving cells, so that the core does not count them twice.
      - 6.0
      - 6.93
    * - test
-     - ``scan_in[3:0]``, ``scan_en``, ``test_mode``
+     - ``scan_in[3:0]``, ``scan_en``
      - input
      - 6.0
      - 6.93

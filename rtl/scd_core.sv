@@ -272,7 +272,6 @@ module scd_core (
     .cfg_max_steps (max_steps),
     .sts_busy      (sts_busy[0]),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .scan_in       (scan_in[7:4]),
     .scan_out      (scan_out[7:4])
   );
@@ -290,7 +289,6 @@ module scd_core (
     .cfg_max_steps (max_steps),
     .sts_busy      (sts_busy[1]),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .scan_in       (scan_in[11:8]),
     .scan_out      (scan_out[11:8])
   );
@@ -308,7 +306,6 @@ module scd_core (
     .cfg_max_steps (max_steps),
     .sts_busy      (sts_busy[2]),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .scan_in       (scan_in[15:12]),
     .scan_out      (scan_out[15:12])
   );
@@ -326,7 +323,6 @@ module scd_core (
     .cfg_max_steps (max_steps),
     .sts_busy      (sts_busy[3]),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .scan_in       (scan_in[19:16]),
     .scan_out      (scan_out[19:16])
   );

@@ -14,7 +14,6 @@ module scd_lane #(
   input  logic [2:0]   cfg_max_steps,
   output logic         sts_busy,
   input  logic         scan_en,
-  input  logic         test_mode,
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out
 );
@@ -58,12 +57,13 @@ module scd_lane #(
   assign idle = ~(shift | step | (|wave_down) | (|wave_up) | finish | msk_valid_q);
   assign window_full = fill >= FILL_BITS'(WINDOW - 1);
 
-  // The limit feeds the growth gating of every site, so the static setting is registered first.
+  // The limit feeds the growth gating of every site, so the setting is registered first.
   always_ff @(posedge clk) begin
     step_limit <= (cfg_max_steps == 3'd0 || cfg_max_steps > 3'd4) ? 3'd4 : cfg_max_steps;
   end
 
-  assign at_limit = steps == step_limit;
+  // A limit lowered during a decode below the steps already run stops it at the next check.
+  assign at_limit = steps >= step_limit;
   assign wave_end = wave_up[0];
 
   // FIRST WAVE ROW
@@ -204,35 +204,35 @@ module scd_lane #(
   scd_clock_gate u_load_gate (
     .clk         (clk),
     .enable      (accept),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
 
   scd_clock_gate u_defect_gate (
     .clk         (clk),
     .enable      (shift),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (defect_clk)
   );
 
   scd_clock_gate u_second_gate (
     .clk         (clk),
     .enable      (shift | finishing),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
 
   scd_clock_gate u_edge_gate (
     .clk         (clk),
     .enable      (shift | growing),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (edge_clk)
   );
 
   scd_clock_gate u_mask_gate (
     .clk         (clk),
     .enable      (finishing),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (mask_clk)
   );
 
@@ -250,7 +250,7 @@ module scd_lane #(
     scd_clock_gate u_gate (
       .clk         (clk),
       .enable      (row_enable),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (row_clk[r])
     );
   end
@@ -338,7 +338,7 @@ module scd_lane #(
 
   scd_lane_wave #(.WINDOW(WINDOW)) u_wave (
     .clk            (clk),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .clear          (shift),
     .step           (step),
     .wave_down      (select_down),

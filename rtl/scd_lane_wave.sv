@@ -3,7 +3,7 @@ module scd_lane_wave #(
   parameter int WINDOW = 9
 ) (
   input  logic                 clk,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic                 clear,
   input  logic                 step,
   input  logic [7:0]           wave_down,      // row of the down pass, one-hot
@@ -262,14 +262,14 @@ module scd_lane_wave #(
   scd_clock_gate u_held_gate (
     .clk         (clk),
     .enable      (clear | step | down | (|wave_up)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
 
   scd_clock_gate u_prior_gate (
     .clk         (clk),
     .enable      (down | (|wave_up)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (prior_clk)
   );
 

@@ -53,7 +53,10 @@ module scd_regs #(
   };
 
   logic         handshake_rst_n;
+  logic         toggle_rst_n;
   logic         ready_q;
+  logic         ready_seen;
+  logic         release_flip;
   logic [9:0]   word;
   logic         setup_phase;
   logic         access_phase;
@@ -75,6 +78,11 @@ module scd_regs #(
   // The request and the status copy are also cleared while the core is in
   // reset, so a request is never left over and counters read zero.
   assign handshake_rst_n = presetn & ~core_reset_seen;
+
+  // The core takes any change of the toggle as a write, so presetn alone
+  // must leave it as it is. It is cleared only while both resets are
+  // asserted, as at power-up, which gives it a known level.
+  assign toggle_rst_n = presetn | ~core_reset_seen;
 
   // APB DECODE
   assign word = apb_addr[11:2];
@@ -111,10 +119,12 @@ module scd_regs #(
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       ready_q <= 1'b0;
+      ready_seen <= 1'b0;
       rdata_q <= '0;
       slverr_q <= 1'b0;
     end else begin
       ready_q <= 1'b1;
+      ready_seen <= ready_q;
       slverr_q <= response_load & ~mapped;
       if (response_load) begin
         rdata_q <= read_value;
@@ -127,15 +137,15 @@ module scd_regs #(
   assign apb_slverr = slverr_q;
 
   // SETTINGS
-  // The toggle also flips in the first cycle after the reset, which is the
-  // only cycle with ready_q low outside the reset.
+  // The toggle also flips once in the second cycle after the reset, the
+  // only cycle in which ready_q has just risen.
   assign settings_write = write_access & ((word == WORD_LANE_ENABLE) | (word == WORD_MAX_STEPS));
+  assign release_flip = ready_q & ~ready_seen;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       reg_lane_enable <= 4'h0;
       reg_max_steps <= 3'd4;
-      reg_toggle <= 1'b0;
     end else begin
       if (write_access & (word == WORD_LANE_ENABLE)) begin
         reg_lane_enable <= apb_wdata[3:0];
@@ -143,15 +153,22 @@ module scd_regs #(
       if (write_access & (word == WORD_MAX_STEPS)) begin
         reg_max_steps <= apb_wdata[2:0];
       end
-      if (settings_write | ~ready_q) begin
-        reg_toggle <= ~reg_toggle;
-      end
+    end
+  end
+
+  always_ff @(posedge pclk or negedge toggle_rst_n) begin
+    if (!toggle_rst_n) begin
+      reg_toggle <= 1'b0;
+    end else if (settings_write | release_flip) begin
+      reg_toggle <= ~reg_toggle;
     end
   end
 
   // BIST REQUEST
-  // A write that finds the handshake busy waits as pending until the request
-  // can start. Further writes while one is pending merge into it.
+  // A write that finds the handshake busy, or the core in reset, waits as
+  // pending until the request can start. Further writes while one is
+  // pending merge into it. A request already raised is dropped by either
+  // reset.
   scd_sync u_bist_ack_sync (
     .clk   (pclk),
     .rst_n (presetn),
@@ -160,14 +177,20 @@ module scd_regs #(
   );
 
   assign bist_write = write_access & (word == WORD_BIST_CONTROL) & apb_wdata[0];
-  assign bist_launch = (bist_write | bist_pending) & ~reg_bist_req & ~bist_ack_sync;
+  assign bist_launch = (bist_write | bist_pending) & ~reg_bist_req & ~bist_ack_sync & ~core_reset_seen;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      bist_pending <= 1'b0;
+    end else begin
+      bist_pending <= (bist_pending | bist_write) & ~bist_launch;
+    end
+  end
 
   always_ff @(posedge pclk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
-      bist_pending <= 1'b0;
       reg_bist_req <= 1'b0;
     end else begin
-      bist_pending <= (bist_pending | bist_write) & ~bist_launch;
       if (bist_launch) begin
         reg_bist_req <= 1'b1;
       end else if (bist_ack_sync) begin

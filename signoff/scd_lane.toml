@@ -50,7 +50,7 @@ plusargs = ["+test=directed", "+test=random", "+test=sites", "+test=late_partner
             "+test=decode"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"

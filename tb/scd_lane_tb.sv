@@ -40,7 +40,6 @@ module scd_lane_tb;
     .cfg_max_steps (cfg_max_steps),
     .sts_busy      (sts_busy),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
     .scan_in       (4'b0000),
     .scan_out      (scan_out)
   );

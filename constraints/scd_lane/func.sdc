@@ -2,7 +2,6 @@ set lane_period 13.333
 
 # MODE
 # Functional: scan off, reset from the synchronizer.
-set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/scd_lane/interface.sdc

@@ -50,7 +50,7 @@ set_output_delay {*}$outside -max 7.0 $status_ports
 set_output_delay {*}$outside -min 0.0 $status_ports
 
 # TEST
-set test_ports [get_ports {scan_in[*] scan_en test_mode}]
+set test_ports [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$outside -max 6.0 $test_ports
 set_input_delay {*}$outside -min 0.0 $test_ports
 set_output_delay {*}$outside -max 7.0 [get_ports scan_out*]

@@ -49,7 +49,7 @@ source $::env(SCD_PLATFORM_DIR)/make_tracks.tcl
 # faces the wide load channel; status and the chain ends go east with the
 # masks. A port that no rule below names stops the stage.
 set sides {
-  left  {clk rst_n rnd_* cfg_* scan_en test_mode scan_in*}
+  left  {clk rst_n rnd_* cfg_* scan_en scan_in*}
   right {msk_* sts_* scan_out*}
 }
 set placed {}

@@ -1,4 +1,4 @@
-# The functional clock with scan_en and test_mode left free, so that repair
+# The functional clock with scan_en left free, so that repair
 # also sees the shift paths, the reset bypass and their hold. Every SDC here
 # is read from the project root.
 set clk_period 13.333

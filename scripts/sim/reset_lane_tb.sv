@@ -19,7 +19,6 @@ module reset_lane_tb;
   logic [2:0]   cfg_max_steps = 'x;
   logic         sts_busy;
   logic         scan_en = 1'b0;    // mode pins are held low outside test
-  logic         test_mode = 1'b0;
   logic [3:0]   scan_in = 'x;
   logic [3:0]   scan_out;
 

@@ -260,7 +260,7 @@ proc port_group {port} {
         cfg_* { return cfg_ }
         sts_* { return sts_ }
         rst_n { return reset }
-        scan_* - test_mode { return test }
+        scan_* { return test }
         VDD - VSS { return supply }
     }
     return ""
