@@ -1,6 +1,8 @@
 source flow/scd_core/settings.tcl
 source flow/scd_core/stage_report.tcl
 source flow/scd_core/antennas.tcl
+source flow/common/eco_place.tcl
+source flow/common/antenna_round.tcl
 set build $::env(CORE_BUILD)
 read_db $build/6_1_grt.odb
 source flow/scd_core/corners.tcl
@@ -39,11 +41,14 @@ detailed_route {*}$route_args
 # has violations gets no repair, since each round routes again. On detailed
 # wires the repair takes one iteration a round: its second iteration
 # legalizes every cell (the ECO route record), and on core-g36 the route
-# after the first round began at 4,210 violations.
+# after the first round began at 4,210 violations. Nets that keep their
+# wires lose their non-default rule for each round's route.
 for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] == 0} {incr round} {
     if {![check_antennas]} break
-    repair_antennas_all 1
+    scd::routed_antenna_round {repair_antennas_all 1}
+    set lifted [scd::lift_rules_of_routed_nets]
     detailed_route {*}$route_args
+    scd::restore_rules $lifted
 }
 check_antennas -report_file $reports/6_2_route_antennas.rpt
 

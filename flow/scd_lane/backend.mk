@@ -46,7 +46,7 @@ $(LANE_BUILD)/6_1_grt.odb: $(LANE_KEYS)/grt
 LANE_ROUTE_ITERATIONS ?= 40
 
 $(LANE_KEYS)/route: FORCE | $(LANE_BUILD)/6_1_grt.odb
-	@$(STAMP) $@ $(LANE_KEYS)/grt flow/scd_lane/route.tcl $(LANE_BACKEND_TCL) \
+	@$(STAMP) $@ $(LANE_KEYS)/grt flow/scd_lane/route.tcl flow/common/antenna_round.tcl $(LANE_BACKEND_TCL) \
 	  -- $(LANE_ROUTE_ITERATIONS)
 
 $(LANE_BUILD)/6_2_route.odb: $(LANE_KEYS)/route
@@ -79,7 +79,7 @@ LANE_ECO_ROUTE_ITERATIONS ?= 64
 
 $(LANE_KEYS)/eco: FORCE | $(foreach corner,$(LANE_ECO_CORNERS),$(LANE_BUILD)/6_2_route_$(corner).spef)
 	@$(STAMP) $@ $(foreach corner,$(LANE_ECO_CORNERS),$(LANE_KEYS)/route_spef_$(corner)) \
-	  flow/scd_lane/eco.tcl flow/scd_lane/clock_slew.tcl flow/scd_lane/clock_split.tcl $(LANE_BACKEND_TCL) -- $(LANE_ECO_ROUTE_ITERATIONS)
+	  flow/scd_lane/eco.tcl flow/common/antenna_round.tcl flow/scd_lane/clock_slew.tcl flow/scd_lane/clock_split.tcl $(LANE_BACKEND_TCL) -- $(LANE_ECO_ROUTE_ITERATIONS)
 
 $(LANE_BUILD)/6_3_eco.odb: $(LANE_KEYS)/eco
 	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/6_2_route.odb) \
@@ -105,7 +105,7 @@ $(foreach corner,$(LANE_ECO_CORNERS),$(eval $(call lane_eco_spef,$(corner))))
 
 $(LANE_KEYS)/eco2: FORCE | $(foreach corner,$(LANE_ECO_CORNERS),$(LANE_BUILD)/6_3_eco_$(corner).spef)
 	@$(STAMP) $@ $(foreach corner,$(LANE_ECO_CORNERS),$(LANE_KEYS)/eco_spef_$(corner)) \
-	  flow/scd_lane/eco.tcl flow/scd_lane/clock_slew.tcl flow/scd_lane/clock_split.tcl $(LANE_BACKEND_TCL) -- $(LANE_ECO_ROUTE_ITERATIONS)
+	  flow/scd_lane/eco.tcl flow/common/antenna_round.tcl flow/scd_lane/clock_slew.tcl flow/scd_lane/clock_split.tcl $(LANE_BACKEND_TCL) -- $(LANE_ECO_ROUTE_ITERATIONS)
 
 $(LANE_BUILD)/6_4_eco.odb: $(LANE_KEYS)/eco2
 	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/6_3_eco.odb) \

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] ../common/session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] ../common/eco_place.tcl]
+source [file join [file dirname [info script]] ../common/antenna_round.tcl]
 
 set ::clock_tree_built 1
 scd::open_stage {slow fast}
@@ -230,7 +231,7 @@ detailed_route {*}$route_args
 # movable cell, 17,195 of them in lane-g6's first round.
 for {set round 0} {$round < 2 && [drt::detailed_route_num_drvs] == 0} {incr round} {
   if {![check_antennas]} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  scd::routed_antenna_round {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30}
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/${stage}_antennas.rpt

@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] ../common/session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] ../common/eco_place.tcl]
+source [file join [file dirname [info script]] ../common/antenna_round.tcl]
 
 set ::clock_tree_built 1
 scd::open_stage {slow fast}
@@ -35,11 +37,14 @@ detailed_route {*}$route_args
 # has violations gets no repair, since each round routes again. On detailed
 # wires the repair takes one iteration a round: its second iteration
 # legalizes every cell (the ECO route record), and on lane-g6 the route
-# after a round of five began at 17,398 violations.
+# after a round of five began at 17,398 violations. Nets that keep their
+# wires lose their spacing rule for each round's route, as in eco.tcl.
 for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] == 0} {incr round} {
   if {![check_antennas]} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  scd::routed_antenna_round {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30}
+  set lifted [scd::lift_rules_of_routed_nets]
   detailed_route {*}$route_args
+  scd::restore_rules $lifted
 }
 check_antennas -report_file $reports/6_2_route_antennas.rpt
 
