@@ -149,16 +149,19 @@ clock, and it keeps its outputs until that clock plus the hold uncertainty.
 Hold between the levels is closed at the core against the flat clock tree.
 The core's side of the rule is:
 
-- every lane input must change no earlier than the lane's reference at ff;
-- every core register fed by a lane output must meet hold at ff with that
-  output changing at the lane's reference plus 50 ps.
+- every lane input must change no earlier than the lane's reference;
+- every core register fed by a lane output must meet hold with that output
+  changing at the lane's reference plus 50 ps.
+
+The rule applies at ss as well as at ff, because the lane is signed off
+with the same minimum delays at both corners.
 
 The core's side
 ---------------
 
 ``make lane-budget-check`` times the routed core in OpenSTA with the kit's
 extraction of each corner and the lane's timing model of that corner, in
-every mode, with setup at ss and hold at ff. It is part of
+every mode, with setup and hold at both corners. It is part of
 ``make signoff``. It reads the budgets from the lane's mode constraints, and
 for each lane it takes the reference as the mean of the early and late
 clock at the lane's clock pin plus the mean of the model's shortest and
@@ -166,24 +169,28 @@ longest clock path inside the lane. Then, for every port of each of the
 four lanes:
 
 - an input must arrive, counted from the launching clock edge, no later
-  than the reference plus the input delay at ss, and no earlier than the
-  reference plus the minimum delay at ff;
+  than the reference plus the input delay, and no earlier than the
+  reference plus the minimum delay;
 - for an output, the lane may drive it until the reference plus the period,
   less the setup uncertainty and the output delay, and the core's path from
   the pin to its capturing register (or to a core output, with that port's
-  own budget) must meet setup from that time at ss; at ff it must meet hold
-  from the reference plus the hold uncertainty, less the minimum delay.
+  own budget) must meet setup from that time. It must also meet hold from
+  the reference plus the hold uncertainty, less the minimum delay.
 
 A pin held constant by case analysis in a mode, and an output without an
 arc in the model, is counted and named but not timed. A lane port without a
 budget, a pin that no timed path reaches, or a path that starts or ends on
 a clock other than ``clk``, fails. The check gives the worst margin of each
-port group and names every failing lane pin.
+port group and names every failing lane pin. For setup and for hold at each
+corner in each mode it also gives the worst margin over all pins and the
+number of pins over.
 
 Results on core-g36
 -------------------
 
 The check was run on the routed core of core-g36 with the views of lane-g6.
+It then judged setup at ss and hold at ff only, so hold at ss and setup at
+ff have not yet been run on a layout.
 Each margin is the worst of the three modes, in ns, with its pin where the
 core uses more than its share. ``func`` and ``bist`` give the same figures.
 

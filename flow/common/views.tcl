@@ -82,8 +82,11 @@ switch $view {
 
     report_clock_latency -digits 3
 
-    # Clock-to-output arcs carry the latest arrival only, so the level above
-    # reads them as optimistic for hold. Its flat timing covers that.
+    # Clock-to-output arcs carry the latest arrival only, so they are
+    # optimistic for hold wherever the level above times the block through
+    # this model. Hold from the lanes into the core is judged on the flat
+    # netlists at ss and at ff (make flat-timing), and the chip gets the
+    # core's earliest output arrivals from the output arrival table.
     write_timing_model -library_name $::env(SCD_DESIGN)_$corner -cell_name $::env(SCD_DESIGN) $output
   }
 

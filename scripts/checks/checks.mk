@@ -34,7 +34,7 @@ check_session = env $(2) $(TIME) $(1) > $(3) 2>&1 || echo "exit status $$?" >> $
 .PHONY: flat-timing clock-tree-check lane-budget-check utilization-check checks-test
 
 # FLAT TIMING
-# Setup at the slow corner and hold at the fast one, in every mode.
+# Setup and hold at both corners, in every mode.
 flat-timing:
 	rm -rf $(CHECKS_BUILD)/flat_timing
 	mkdir -p $(CHECKS_BUILD)/flat_timing
@@ -56,7 +56,8 @@ clock-tree-check:
 	tclsh scripts/checks/summary.tcl $(CHECKS_BUILD)/clock_tree.txt $(call flat_logs,$(CHECKS_BUILD)/clock_tree)
 
 # LANE BUDGET
-# The core's side of every lane port budget, on the lanes' timing models.
+# The core's side of every lane port budget, on the lanes' timing models,
+# for setup and hold at both corners.
 lane-budget-check:
 	rm -rf $(CHECKS_BUILD)/lane_budget
 	mkdir -p $(CHECKS_BUILD)/lane_budget

@@ -300,17 +300,13 @@ proc worst_path {side transition pin direction} {
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
-# MARGINS
-# Setup is judged at the slow corner and hold at the fast one. Each lane's
-# reference is the mean of the early and late clock at its clock pin plus
-# the mean insertion inside the lane.
-set side [dict get {slow max fast min} $corner]
-set kind [dict get {max setup min hold} $side]
-worst_slack -$side
-set margins [dict create]
-set timed [dict create]
-set notes [dict create]
-set rows {}
+# REFERENCES
+# Each lane's reference is the mean of the early and late clock at its clock
+# pin plus the mean insertion inside the lane.
+worst_slack -max
+worst_slack -min
+set references [dict create]
+set lane_pins {}
 foreach lane $lane_names {
     set clock_pin [get_pins $lane/clk]
     set early [get_property $clock_pin arrival_min_rise]
@@ -319,19 +315,37 @@ foreach lane $lane_names {
         stop clock "no clock reaches $lane/clk"
     }
     set reference [expr {($early + $late) / 2.0 + $lane_tree}]
+    dict set references $lane $reference
     puts [format "%s: clock pin %.3f to %.3f ns, budget reference %.3f ns" $lane $early $late $reference]
 
     foreach pin [get_pins -of_objects [get_cells $lane]] {
         set port [get_property $pin lib_pin_name]
         if {$port eq "clk" || [get_nets -quiet -of_objects $pin] eq ""} continue
-        set name [get_full_name $pin]
         set group [port_group $port]
-        set direction [get_property $pin direction]
         if {$group eq "supply"} continue
         if {$group eq ""} {
-            fail ports "$name belongs to no port group of the lane's budget"
+            fail ports "[get_full_name $pin] belongs to no port group of the lane's budget"
             continue
         }
+        lappend lane_pins [list $lane $pin $port $group]
+    }
+}
+
+# MARGINS
+# Setup and hold at both corners
+foreach side {max min} {
+    set kind [dict get {max setup min hold} $side]
+    set failures_before $::failures
+    set margins [dict create]
+    set timed [dict create]
+    set over [dict create]
+    set notes [dict create]
+    set rows {}
+    foreach entry $lane_pins {
+        lassign $entry lane pin port group
+        set reference [dict get $references $lane]
+        set name [get_full_name $pin]
+        set direction [get_property $pin direction]
         set key "$group ${direction}s"
         set budget [port_budget $port $side]
         if {![llength $budget] || [lindex $budget 0] ne $direction} {
@@ -392,48 +406,75 @@ foreach lane $lane_names {
             dict set margins $key [list $margin $name]
         }
         dict incr timed $key
+        dict incr over $key 0
+        if {$margin < 0} {
+            dict incr over $key
+        }
         if {$margin < 0 && $side eq "max"} {
             fail $key [format "%s at %s, %s uses %.3f ns more than its share: %s" $mode $label $name [expr {-$margin}] $text]
         } elseif {$margin < 0} {
             fail $key [format "%s at %s, %s changes %.3f ns earlier than its budget allows: %s" $mode $label $name [expr {-$margin}] $text]
         }
     }
-}
 
-# REPORT
-puts "\nworst pins, $kind margin in ns"
-foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
-    lassign $row margin name text
-    puts [format "  %7.3f  %s  %s" $margin $name $text]
-}
-puts "\nworst $kind margin by port group, ns"
-puts [format "%-16s %6s %9s  %s" group pins margin pin]
-foreach key [lsort [dict keys $margins]] {
-    lassign [dict get $margins $key] margin name
-    puts [format "%-16s %6d %9.3f  %s" $key [dict get $timed $key] $margin $name]
-}
-puts ""
-foreach key [lsort [dict keys $margins]] {
-    lassign [dict get $margins $key] margin name
-    set text [format "%s at %s, %s margin %.3f ns at %s over %d pins" $mode $label $kind $margin $name [dict get $timed $key]]
-    if {[dict exists $notes $key]} {
-        set counts {}
-        foreach note [lsort -unique [dict get $notes $key]] {
-            lappend counts "[llength [lsearch -all -exact [dict get $notes $key] $note]]x $note"
+    # REPORT
+    puts "\nworst pins, $kind margin in ns at $label"
+    foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
+        lassign $row margin name text
+        puts [format "  %7.3f  %s  %s" $margin $name $text]
+    }
+    puts "\nworst $kind margin by port group at $label, ns"
+    puts [format "%-16s %6s %6s %9s  %s" group pins over margin pin]
+    foreach key [lsort [dict keys $margins]] {
+        lassign [dict get $margins $key] margin name
+        puts [format "%-16s %6d %6d %9.3f  %s" $key [dict get $timed $key] [dict get $over $key] $margin $name]
+    }
+    puts ""
+    foreach key [lsort [dict keys $margins]] {
+        lassign [dict get $margins $key] margin name
+        set text [format "%s at %s, %s margin %.3f ns at %s over %d pins" $mode $label $kind $margin $name [dict get $timed $key]]
+        if {[dict exists $notes $key]} {
+            set counts {}
+            foreach note [lsort -unique [dict get $notes $key]] {
+                lappend counts "[llength [lsearch -all -exact [dict get $notes $key] $note]]x $note"
+            }
+            append text ", not timed: [join $counts {, }]"
         }
-        append text ", not timed: [join $counts {, }]"
+        if {$margin >= 0} {
+            pass $key $text
+        }
     }
-    if {$margin >= 0} {
-        pass $key $text
+    foreach key [lsort [dict keys $notes]] {
+        if {![dict exists $margins $key]} {
+            puts "note $key: no pin timed, [llength [dict get $notes $key]] held constant or without an arc"
+        }
     }
-}
-foreach key [lsort [dict keys $notes]] {
-    if {![dict exists $margins $key]} {
-        puts "note $key: no pin timed, [llength [dict get $notes $key]] held constant or without an arc"
+
+    # VERDICT
+    # A pin without a budget or a timed path fails above without a margin,
+    # so the verdict counts those failures too.
+    if {![dict size $margins]} {
+        fail $kind "no lane pin is timed in $mode at $label"
+        continue
     }
-}
-if {![dict size $margins]} {
-    stop $kind "no lane pin is timed in $mode at $label"
+    set worst [lindex [lsort -real -index 0 $rows] 0]
+    set count 0
+    foreach row $rows {
+        if {[lindex $row 0] < 0} {
+            incr count
+        }
+    }
+    set others [expr {$::failures - $failures_before - $count}]
+    set text [format "%s at %s, worst margin %.3f ns at %s, %d of %d pins over" \
+                  $mode $label [lindex $worst 0] [lindex $worst 1] $count [llength $rows]]
+    if {$others} {
+        append text ", $others other [expr {$others == 1 ? "failure" : "failures"}] above"
+    }
+    if {$count || $others} {
+        fail $kind $text
+    } else {
+        pass $kind $text
+    }
 }
 
 finish

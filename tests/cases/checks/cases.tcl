@@ -5,12 +5,14 @@
 # FAIL line must also end with a non-zero exit, and any other case with zero.
 
 # FLAT TIMING
-setup_clean flat_timing {FLAT_CORNER slow} {
+slow_clean flat_timing {FLAT_CORNER slow} {
     {PASS link: scd_core with u_lane0, u_lane1, u_lane2, u_lane3}
     {PASS annotation: every loaded net}
     {PASS setup: func at ss_100C_1v60, WNS 7.}
+    {PASS hold: func at ss_100C_1v60, WNS 0.}
 }
-hold_clean flat_timing {FLAT_CORNER fast} {
+fast_clean flat_timing {FLAT_CORNER fast} {
+    {PASS setup: func at ff_n40C_1v95, WNS 8.}
     {PASS hold: func at ff_n40C_1v95, WNS 0.}
 }
 setup_negative flat_timing {FLAT_CORNER slow FLAT_SDC tight_clock.sdc} {
@@ -18,6 +20,14 @@ setup_negative flat_timing {FLAT_CORNER slow FLAT_SDC tight_clock.sdc} {
 }
 hold_negative flat_timing {FLAT_CORNER fast FLAT_SDC hold_margin.sdc} {
     {FAIL hold: func at ff_n40C_1v95, WNS -}
+}
+# The same input hold is met at ff and missed at ss.
+hold_slow_only flat_timing {FLAT_CORNER slow FLAT_SDC hold_slow.sdc} {
+    {PASS setup: func at ss_100C_1v60, WNS 7.}
+    {FAIL hold: func at ss_100C_1v60, WNS -0.052 ns, TNS -0.052 ns, 1 endpoints failing, worst at u_core_reg/D}
+}
+hold_slow_only_at_ff flat_timing {FLAT_CORNER fast FLAT_SDC hold_slow.sdc} {
+    {PASS hold: func at ff_n40C_1v95, WNS 0.061 ns, TNS 0.000 ns, 0 endpoints failing, worst at u_core_reg/D}
 }
 spef_missing_net flat_timing {FLAT_LANE_SPEF lane_missing_net.spef} {
     {FAIL annotation: 4 loaded drivers have no parasitics or only part of them, such as u_lane0/u_first_reg/Q}
@@ -61,20 +71,30 @@ slew_over clock_tree {FLAT_CORE_SPEF core_heavy_clock.spef} {
 }
 
 # LANE BUDGET
-budget_setup_clean lane_budget {} {
+budget_slow_clean lane_budget {} {
     {PASS budget: constraints/scd_lane/func.sdc}
     {PASS link: scd_core with u_lane0, u_lane1, u_lane2, u_lane3 as instances of the model}
     {PASS rnd_ inputs: func at ss_100C_1v60, setup margin 4.}
     {PASS rnd_ outputs: func at ss_100C_1v60, setup margin 6.}
+    {PASS setup: func at ss_100C_1v60, worst margin 4.358 ns at u_lane0/rnd_valid, 0 of 8 pins over}
+    {PASS rnd_ inputs: func at ss_100C_1v60, hold margin 1.}
+    {PASS rnd_ outputs: func at ss_100C_1v60, hold margin 0.}
+    {PASS hold: func at ss_100C_1v60, worst margin 0.429 ns at u_lane0/rnd_ready, 0 of 8 pins over}
 }
-budget_hold_clean lane_budget {FLAT_CORNER fast} {
+budget_fast_clean lane_budget {FLAT_CORNER fast} {
+    {PASS rnd_ inputs: func at ff_n40C_1v95, setup margin 5.}
+    {PASS rnd_ outputs: func at ff_n40C_1v95, setup margin 6.}
+    {PASS setup: func at ff_n40C_1v95, worst margin 5.668 ns at u_lane0/rnd_valid, 0 of 8 pins over}
     {PASS rnd_ inputs: func at ff_n40C_1v95, hold margin 0.}
     {PASS rnd_ outputs: func at ff_n40C_1v95, hold margin 0.}
+    {PASS hold: func at ff_n40C_1v95, worst margin 0.222 ns at u_lane0/rnd_valid, 0 of 8 pins over}
 }
 budget_tight lane_budget {LANE_SDC lane_tight.sdc} {
     {FAIL rnd_ inputs: func at ss_100C_1v60, u_lane0/rnd_valid uses 1.}
     {FAIL rnd_ inputs: func at ss_100C_1v60, u_lane3/rnd_valid uses 1.}
     {FAIL rnd_ outputs: func at ss_100C_1v60, u_lane0/rnd_ready uses 0.}
+    {FAIL setup: func at ss_100C_1v60, worst margin -1.142 ns at u_lane0/rnd_valid, 8 of 8 pins over}
+    {PASS hold: func at ss_100C_1v60}
 }
 budget_slow_net lane_budget {FLAT_CORE_SPEF core_lanes_slow_net.spef} {
     {FAIL rnd_ inputs: func at ss_100C_1v60, u_lane0/rnd_valid uses 8.}
@@ -83,8 +103,22 @@ budget_slow_net lane_budget {FLAT_CORE_SPEF core_lanes_slow_net.spef} {
 budget_hold_rule lane_budget {FLAT_CORNER fast LANE_SDC lane_hold.sdc} {
     {FAIL rnd_ inputs: func at ff_n40C_1v95, u_lane0/rnd_valid changes 2.}
 }
+# The lane's clock takes 1.70 to 2.10 ns inside it at ss and 0.40 to 0.50 ns
+# at ff, so rnd_valid from the core changes before the lane's reference at ss
+# alone.
+budget_hold_slow_tree lane_budget {LANE_MODEL lane_slow_tree_%.lib} {
+    {PASS setup: func at ss_100C_1v60, worst margin 4.}
+    {FAIL rnd_ inputs: func at ss_100C_1v60, u_lane0/rnd_valid changes 0.128 ns earlier than its budget allows}
+    {FAIL hold: func at ss_100C_1v60, worst margin -0.128 ns at u_lane0/rnd_valid, 4 of 8 pins over}
+}
+budget_hold_slow_tree_at_ff lane_budget {FLAT_CORNER fast LANE_MODEL lane_slow_tree_%.lib} {
+    {PASS rnd_ inputs: func at ff_n40C_1v95, hold margin 0.122 ns at u_lane0/rnd_valid over 4 pins}
+    {PASS hold: func at ff_n40C_1v95, worst margin 0.122 ns at u_lane0/rnd_valid, 0 of 8 pins over}
+}
 budget_unbudgeted lane_budget {LANE_SDC lane_unbudgeted.sdc} {
     {FAIL rnd_ outputs: u_lane0/rnd_ready has no output delay (max) in tests/cases/checks/lane_unbudgeted.sdc}
+    {FAIL setup: func at ss_100C_1v60, worst margin 4.358 ns at u_lane0/rnd_valid, 0 of 4 pins over, 8 other failures above}
+    {FAIL hold: func at ss_100C_1v60, worst margin 1.422 ns at u_lane0/rnd_valid, 0 of 4 pins over, 8 other failures above}
 }
 budget_other_lane lane_budget {FLAT_CORE_NETLIST core.v} {
     {FAIL link: link_design: Warning 201: tests/cases/checks/core.v line 12, instance u_lane0 port d not found.}

@@ -68,7 +68,7 @@ library (scd_lane_case) {
         }
       }
     }
-    pin ("test_mode") {
+    pin ("scan_en") {
       direction : input;
       capacitance : 0.003;
       timing () {
