@@ -42,7 +42,7 @@ LANE_VIEWS = $(LANE_BUILD)/views
 LANE_SDC = flow/scd_lane/flow.sdc constraints/scd_lane/interface.sdc
 LANE_COMMON_TCL = flow/common/session.tcl flow/common/wire_rc.tcl
 
-# Clock insertion inside the lane for the views, until the lane has a tree:
+# Clock insertion inside the lane in the placed lane's views, on which the core is laid out:
 # the latest arrival of the last routed lane's tree (lane-g6 in the flat
 # clock check of core-g36: 3.142 ns at ss and 1.175 ns at ff; tt scaled from
 # ss as four clkbuf_8 stages into 50 fF, 0.78 against 1.36 ns). The lane's
@@ -123,21 +123,16 @@ $(LANE_BUILD)/reports/4_place.rpt: $(LANE_KEYS)/report
 	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/4_place.odb) \
 	  SCD_OUTPUT=$(abspath $@),flow/common/report.tcl,$(LANE_LOGS)/4_report.log)
 
-# Views for the core: the abstract and one timing model for each corner,
-# each corner in a session of its own. They come from the routed lane, with
-# its extracted parasitics and built tree. LANE_VIEW_SOURCE=4_place writes
-# them from the placed lane instead, with placement parasitics and the
-# insertion budgets above, so that the core can be built before the lane is
-# routed. CI does that, since it never routes the lane.
-LANE_VIEW_SOURCE ?= 6_final
-ifeq ($(filter 4_place 6_final,$(LANE_VIEW_SOURCE)),)
-$(error LANE_VIEW_SOURCE is 4_place or 6_final, not "$(LANE_VIEW_SOURCE)")
-endif
-LANE_VIEW_DB = $(LANE_BUILD)/$(LANE_VIEW_SOURCE).odb
+# Views of the lane: the abstract and one timing model for each corner, each
+# corner in a session of its own. The core is laid out on the placed lane's
+# views, which carry placement parasitics and the insertion budgets above in
+# place of the lane's tree, so that the core and the lane's back end run side
+# by side. Sign-off, flat timing and the hand-off read the routed lane's
+# views, with its extracted parasitics and built tree.
+LANE_PLAN_VIEWS = $(LANE_BUILD)/views_placed
 lane_spef = $(LANE_BUILD)/6_final_$(1).spef
 LANE_SPEF_FILES = $(foreach corner,$(SCD_CORNERS),$(call lane_spef,$(corner)))
 LANE_CELL_LEF = $(SCD_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-lane_routed_views = $(filter 6_final,$(LANE_VIEW_SOURCE))
 
 # Parasitics of the routed lane at each corner, which its timing models and
 # the hand-off read.
@@ -152,32 +147,45 @@ $(call lane_spef,$(1)): $(LANE_KEYS)/spef_$(1)
 endef
 $(foreach corner,$(SCD_CORNERS),$(eval $(call lane_final_spef,$(corner))))
 
-$(LANE_KEYS)/views: FORCE | $(LANE_VIEW_DB)
-	@$(STAMP) $@ $(LANE_KEYS)/$(if $(lane_routed_views),final,place) flow/common/views.tcl \
-	  flow/common/abstract_antenna.tcl $(LANE_COMMON_TCL) $(LANE_CELL_LEF) -- $(LANE_VIEW_SOURCE) \
-	  $(if $(lane_routed_views),,$(foreach corner,$(SCD_CORNERS),$(LANE_CLOCK_BUDGET_$(corner))))
+# One set of views: $(call lane_view_set,KEY,FOLDER,STAGE,STAGE_KEY,TIMING)
+# TIMING gives each corner's timing source, as a make function of the corner.
+define lane_view_set
+$(LANE_KEYS)/$(1): FORCE | $(LANE_BUILD)/$(3).odb
+	@$$(STAMP) $$@ $(LANE_KEYS)/$(4) flow/common/views.tcl \
+	  flow/common/abstract_antenna.tcl $(LANE_COMMON_TCL) $(LANE_CELL_LEF) -- $(3) \
+	  $(if $(filter place,$(4)),$(foreach corner,$(SCD_CORNERS),$(LANE_CLOCK_BUDGET_$(corner))))
 
 # The abstract, then the gate area behind each input, which
 # write_abstract_lef leaves out.
-$(LANE_VIEWS)/scd_lane.lef: $(LANE_KEYS)/views
-	mkdir -p $(dir $@)
-	$(call openroad_stage,$(lane_stage_env) SCD_VIEW=abstract SCD_INPUT=$(abspath $(LANE_VIEW_DB)) \
-	  SCD_OUTPUT=$(abspath $(LANE_VIEWS)/scd_lane.abstract.lef), \
-	  flow/common/views.tcl,$(LANE_LOGS)/views_abstract.log)
-	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_VIEW_DB)) \
-	  SCD_ABSTRACT=$(abspath $(LANE_VIEWS)/scd_lane.abstract.lef) SCD_ANTENNA_LEFS=$(LANE_CELL_LEF) \
-	  SCD_OUTPUT=$(abspath $@),flow/common/abstract_antenna.tcl,$(LANE_LOGS)/views_antenna.log)
-
-lane_view_timing = $(if $(lane_routed_views),SCD_SPEF=$(abspath $(call lane_spef,$(1))),SCD_CLOCK_BUDGET=$(LANE_CLOCK_BUDGET_$(1)))
-
-define lane_view
-$(LANE_VIEWS)/scd_lane_$(SCD_LABEL_$(1)).lib: $(LANE_KEYS)/views $(if $(lane_routed_views),$(call lane_spef,$(1)))
+$(2)/scd_lane.lef: $(LANE_KEYS)/$(1)
 	mkdir -p $$(dir $$@)
-	$$(call openroad_stage,$$(lane_stage_env) SCD_VIEW=liberty SCD_INPUT=$$(abspath $$(LANE_VIEW_DB)) \
-	  SCD_OUTPUT=$$(abspath $$@) SCD_CORNER=$(1) $$(call lane_view_timing,$(1)), \
-	  flow/common/views.tcl,$$(LANE_LOGS)/views_$(1).log)
+	$$(call openroad_stage,$$(lane_stage_env) SCD_VIEW=abstract SCD_INPUT=$$(abspath $(LANE_BUILD)/$(3).odb) \
+	  SCD_OUTPUT=$$(abspath $(2)/scd_lane.abstract.lef), \
+	  flow/common/views.tcl,$(LANE_LOGS)/$(1)_abstract.log)
+	$$(call openroad_stage,$$(lane_stage_env) SCD_INPUT=$$(abspath $(LANE_BUILD)/$(3).odb) \
+	  SCD_ABSTRACT=$$(abspath $(2)/scd_lane.abstract.lef) SCD_ANTENNA_LEFS=$(LANE_CELL_LEF) \
+	  SCD_OUTPUT=$$(abspath $$@),flow/common/abstract_antenna.tcl,$(LANE_LOGS)/$(1)_antenna.log)
+
+$(foreach corner,$(SCD_CORNERS),$(eval $(call lane_view_lib,$(1),$(2),$(3),$(corner),$(5))))
 endef
-$(foreach corner,$(SCD_CORNERS),$(eval $(call lane_view,$(corner))))
+
+define lane_view_lib
+$(2)/scd_lane_$(SCD_LABEL_$(4)).lib: $(LANE_KEYS)/$(1) $(if $(filter 6_final,$(3)),$(call lane_spef,$(4)))
+	mkdir -p $$(dir $$@)
+	$$(call openroad_stage,$$(lane_stage_env) SCD_VIEW=liberty SCD_INPUT=$$(abspath $(LANE_BUILD)/$(3).odb) \
+	  SCD_OUTPUT=$$(abspath $$@) SCD_CORNER=$(4) $$(call $(5),$(4)), \
+	  flow/common/views.tcl,$(LANE_LOGS)/$(1)_$(4).log)
+endef
+
+lane_routed_timing = SCD_SPEF=$(abspath $(call lane_spef,$(1)))
+lane_placed_timing = SCD_CLOCK_BUDGET=$(LANE_CLOCK_BUDGET_$(1))
+$(eval $(call lane_view_set,views,$(LANE_VIEWS),6_final,final,lane_routed_timing))
+$(eval $(call lane_view_set,views_placed,$(LANE_PLAN_VIEWS),4_place,place,lane_placed_timing))
+
+LANE_PLAN_VIEW_FILES = $(LANE_PLAN_VIEWS)/scd_lane.lef \
+  $(foreach corner,$(SCD_CORNERS),$(LANE_PLAN_VIEWS)/scd_lane_$(SCD_LABEL_$(corner)).lib)
+.PHONY: plan-views-lane
+plan-views-lane: $(LANE_PLAN_VIEW_FILES)
 
 # Each bad input must stop the views with its own message. The cases run on
 # the placed lane.
@@ -273,7 +281,7 @@ CI_TARGETS ?=
 CI_TARGETS += reset-sim-rtl reset-sim-test scan-sim-lane
 .PHONY: ci ci-function ci-physical ci-flow ci-early
 ci:
-	$(MAKE) --no-print-directory -k -j2 LANE_VIEW_SOURCE=4_place SCAN_SOURCE=4_place ci-function ci-physical
+	$(MAKE) --no-print-directory -k -j2 SCAN_SOURCE=4_place ci-function ci-physical
 
 ci-function: model-test
 	signoff run signoff/scd_core.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function

@@ -11,11 +11,9 @@ HANDOFF_MODES = func bist shift
 .PHONY: handoff handoff-lane handoff-core
 handoff: handoff-lane handoff-core
 
-# The core is built from the lane's views, so both levels hand off the
-# routed lane's.
-handoff_needs_routed_lane = @[ "$(LANE_VIEW_SOURCE)" = 6_final ] || { \
-  echo "handoff: the lane's views come from $(LANE_VIEW_SOURCE), and the hand-off needs LANE_VIEW_SOURCE=6_final" >&2; \
-  exit 1; }
+# Both levels hand off the routed lane's views.
+LANE_ROUTED_VIEW_FILES = $(LANE_VIEWS)/scd_lane.lef \
+  $(foreach corner,$(SCD_CORNERS),$(LANE_VIEWS)/scd_lane_$(SCD_LABEL_$(corner)).lib)
 
 # LANE
 HANDOFF_LANE_VIEWS = scd_lane.lef $(foreach corner,$(SCD_CORNERS),scd_lane_$(SCD_LABEL_$(corner)).lib)
@@ -38,7 +36,6 @@ endef
 $(foreach corner,$(SCD_CORNERS),$(eval $(call lane_handoff_spef,$(corner))))
 
 $(addprefix $(HANDOFF_LANE)/,$(HANDOFF_LANE_VIEWS)): $(HANDOFF_LANE)/%: $(LANE_VIEWS)/%
-	$(handoff_needs_routed_lane)
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -117,7 +114,6 @@ $(CORE_KEYS)/handoff_abstract: FORCE | $(HANDOFF_CORE_DB) $(CORE_SRAM_LEFS) $(LA
 	  $(LANE_COMMON_TCL) $(LANE_CELL_LEF) $(CORE_SRAM_LEFS) $(LANE_VIEWS)/scd_lane.lef
 
 $(HANDOFF_CORE)/scd_core.lef: $(CORE_KEYS)/handoff_abstract
-	$(handoff_needs_routed_lane)
 	mkdir -p $(dir $@)
 	$(call openroad_stage,$(core_handoff_env) SCD_VIEW=abstract \
 	  SCD_OUTPUT=$(abspath $(CORE_BUILD)/scd_core.abstract.lef), \
@@ -128,26 +124,24 @@ $(HANDOFF_CORE)/scd_core.lef: $(CORE_KEYS)/handoff_abstract
 
 # Timing models, each corner in a session of its own, from the same SDC as
 # the core's flow and without its driving cells.
-$(CORE_KEYS)/handoff_liberty: FORCE | $(CORE_HANDOFF_SPEFS) $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
+$(CORE_KEYS)/handoff_liberty: FORCE | $(CORE_HANDOFF_SPEFS) $(CORE_SRAM_LIBS) $(LANE_ROUTED_VIEW_FILES)
 	@$(STAMP) $@ $(CORE_HANDOFF_SPEF_KEYS) flow/common/views.tcl $(LANE_COMMON_TCL) \
-	  $(HANDOFF_CORE_SDC) $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
+	  $(HANDOFF_CORE_SDC) $(CORE_SRAM_LIBS) $(LANE_ROUTED_VIEW_FILES)
 
 define core_handoff_liberty
 $(HANDOFF_CORE)/scd_core_$(SCD_LABEL_$(1)).lib: $(CORE_KEYS)/handoff_liberty $(call core_handoff_spef,$(1))
-	$$(handoff_needs_routed_lane)
 	$$(call openroad_stage,$$(core_handoff_env) SCD_VIEW=liberty SCD_CORNER=$(1) \
 	  SCD_SPEF=$$(abspath $(call core_handoff_spef,$(1))) SCD_OUTPUT=$$(abspath $$@), \
 	  flow/common/views.tcl,$$(CORE_LOGS)/handoff_$(1).log)
 endef
 $(foreach corner,$(SCD_CORNERS),$(eval $(call core_handoff_liberty,$(corner))))
 
-$(CORE_KEYS)/handoff_sdc: FORCE | $(CORE_HANDOFF_SPEFS) $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
+$(CORE_KEYS)/handoff_sdc: FORCE | $(CORE_HANDOFF_SPEFS) $(CORE_SRAM_LIBS) $(LANE_ROUTED_VIEW_FILES)
 	@$(STAMP) $@ $(CORE_HANDOFF_SPEF_KEYS) flow/common/views.tcl $(LANE_COMMON_TCL) \
-	  $(HANDOFF_CORE_SDC) $(CORE_SRAM_LIBS) $(LANE_VIEW_FILES)
+	  $(HANDOFF_CORE_SDC) $(CORE_SRAM_LIBS) $(LANE_ROUTED_VIEW_FILES)
 
 define core_handoff_sdc
 $(HANDOFF_CORE)/scd_core_$(1).sdc: $(CORE_KEYS)/handoff_sdc $(CORE_HANDOFF_SPEFS)
-	$$(handoff_needs_routed_lane)
 	$$(call openroad_stage,$$(core_handoff_env) SCD_VIEW=sdc $$(core_spef_env) \
 	  SCD_MODE_SDC=constraints/scd_core/$(1).sdc SCD_OUTPUT=$$(abspath $$@), \
 	  flow/common/views.tcl,$$(CORE_LOGS)/handoff_$(1)_sdc.log)

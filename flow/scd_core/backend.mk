@@ -1,18 +1,18 @@
 CORE_BACKEND_TCL = $(CORE_FLOW)/settings.tcl $(CORE_FLOW)/corners.tcl flow/common/wire_rc.tcl $(CORE_FLOW)/stage_report.tcl \
   $(CORE_FLOW)/hold.tcl $(CORE_FLOW)/antennas.tcl $(CORE_FLOW)/twins.tcl flow/common/supplies.tcl $(CORE_SDC)
 
-# Clock insertion inside the lane at the slow and fast corners. Views of the
-# routed lane carry its tree in their clock arcs, so nothing is added. Views
-# of the placed lane are written with LANE_CLOCK_BUDGET in place of its
-# tree, and that budget then stands for the lane here.
-CORE_LANE_LATENCY ?= $(if $(lane_routed_views),,slow $(LANE_CLOCK_BUDGET_slow) fast $(LANE_CLOCK_BUDGET_fast))
+# Clock insertion inside the lane at the slow and fast corners. The placed
+# lane's views are written with LANE_CLOCK_BUDGET in place of its tree, and
+# that budget stands for the lane here.
+CORE_LANE_LATENCY ?= slow $(LANE_CLOCK_BUDGET_slow) fast $(LANE_CLOCK_BUDGET_fast)
 core_backend_env = $(core_stage_env) CORE_LANE_LATENCY="$(CORE_LANE_LATENCY)"
 
 # THREADS
 # Placement and routing depend on the thread count, so every stage of the
 # core from placement on runs on one pinned count. The setting is private,
-# so a stage reached through another keeps its own.
-CORE_THREADS = 12
+# so a stage reached through another keeps its own. The core's back end runs
+# beside the lane's (8 threads) under make -j2, on 15 cores.
+CORE_THREADS = 6
 $(CORE_BUILD)/4_place.odb $(CORE_BUILD)/5_cts.odb $(CORE_BUILD)/6_1_grt.odb $(CORE_BUILD)/6_2_route.odb \
   $(CORE_BUILD)/6_2_route_slow.spef $(CORE_BUILD)/6_2_route_typical.spef $(CORE_BUILD)/6_2_route_fast.spef \
   $(CORE_BUILD)/6_3_eco.odb $(CORE_BUILD)/6_3_eco_slow.spef $(CORE_BUILD)/6_3_eco_typical.spef \

@@ -28,9 +28,9 @@ $(SRAM_VIEW_FILES) $(SRAM_PIN_LIMITS) &: $(CORE_KEYS)/views
 	tclsh scripts/views/sram_views.tcl $(SRAM_VIEWS) | tee $(CORE_LOGS)/sram_views.log
 
 # STAGES
-LANE_VIEW_FILES = $(LANE_VIEWS)/scd_lane.lef \
-  $(foreach corner,$(SCD_CORNERS),$(LANE_VIEWS)/scd_lane_$(SCD_LABEL_$(corner)).lib)
-core_stage_env = CORE_BUILD=$(CORE_BUILD) SRAM_VIEWS=$(SRAM_VIEWS) LANE_VIEWS=$(LANE_VIEWS)
+# The core is laid out on the placed lane's views.
+LANE_VIEW_FILES = $(LANE_PLAN_VIEW_FILES)
+core_stage_env = CORE_BUILD=$(CORE_BUILD) SRAM_VIEWS=$(SRAM_VIEWS) LANE_VIEWS=$(LANE_PLAN_VIEWS)
 
 .PHONY: synth-core floorplan-core pdn-core place-core clean-core
 synth-core: $(CORE_BUILD)/1_synth.odb
@@ -57,7 +57,7 @@ $(CORE_BUILD)/1_synth.odb: $(CORE_KEYS)/synth
 	  DESIGN_CONFIG=$(abspath $(CORE_FLOW)/config.mk) \
 	  WORK_HOME=$(abspath $(CORE_ORFS)) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	  CORE_RTL_FILES="$(abspath $(CORE_RTL_FILES))" \
-	  SRAM_VIEWS=$(abspath $(SRAM_VIEWS)) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+	  SRAM_VIEWS=$(abspath $(SRAM_VIEWS)) LANE_VIEWS=$(abspath $(LANE_PLAN_VIEWS)) \
 	  synth 2>&1 | tee $(CORE_LOGS)/1_synth.log
 	cp $(CORE_ORFS_RESULTS)/1_2_yosys.v $(CORE_BUILD)/1_synth.v
 	cp $(CORE_ORFS)/reports/sky130hd/scd_core/base/synth_stat.txt $(CORE_BUILD)/synth_stat.txt
