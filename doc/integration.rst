@@ -37,11 +37,14 @@ from the ``clk`` pin to every flop and macro clock pin, inside the lanes too.
 Both resets are active low and asynchronous. Each must be held low for at
 least 200 ns with both clocks running, and they may be asserted in any order.
 After ``rst_n`` the core loads the register settings again, so software need
-not rewrite them; after ``presetn`` every lane is disabled.
+not rewrite them. ``presetn`` alone leaves the lanes running on their
+settings until its release, and then every lane is disabled.
 
 Start-up sequence:
 
-1. Release ``presetn`` and ``rst_n`` (either order).
+1. At power-up, assert ``presetn`` and ``rst_n`` together, because the
+   settings crossing is cleared only while both are asserted. Release them
+   in either order.
 2. Write ``MAX_STEPS`` if 4 is not wanted.
 3. Optionally run the memory BIST: write 1 to ``BIST_CONTROL`` and poll
    ``BIST_STATUS`` until ``done``, which takes about 20,500 ``clk`` cycles.

@@ -152,7 +152,8 @@ Ports
 Outside test, ``scan_en`` and ``test_mode`` must be held low. With
 ``test_mode`` = 1 the resets act straight from their pins and the APB
 registers run on ``clk`` in place of ``pclk``, so a tester can reach them
-with one clock; with ``scan_en`` = 0 they then behave as in functional mode.
+with one clock. With ``scan_en`` = 0 the core then decodes and answers on APB
+as in functional mode.
 
 Port timing
 ~~~~~~~~~~~
@@ -189,31 +190,34 @@ drives in the same cycle. A round is two consecutive beats of one lane and
 round tag, the second with ``syn_last`` = 1. Rounds of different lanes may
 interleave only at round boundaries. Tags follow 0 to 127 and wrap, per lane.
 
-``syn_ready`` is low while ``rst_n`` is asserted and until the reset
-synchronizer releases, during a BIST run, and while any enabled lane has all
+``syn_ready`` is low while ``rst_n`` is asserted and rises on the sixth
+``clk`` edge after its release (the seventh if the release falls close to an
+edge). It is also low during a BIST run and while any enabled lane has all
 128 round slots in use. A round for a disabled lane is accepted and dropped.
 
 Correction stream
 ~~~~~~~~~~~~~~~~~
 
 A beat is transferred on a rising edge of ``clk`` with ``cor_valid`` and
-``cor_ready`` both high. Once ``cor_valid`` is high it stays high, and the
-beat stays unchanged, until the beat is taken. Packets are four beats and
-never interleave. Within one lane packets leave in round order. Between lanes
-the order follows the peeler's round-robin and is otherwise free.
+``cor_ready`` both high. Every ``cor_`` output comes straight from a
+register. Once ``cor_valid`` is high it stays high, and the beat stays
+unchanged, until the beat is taken. Packets are four beats and never
+interleave. Within one lane packets leave in round order. Between lanes the
+order follows the peeler's round-robin and is otherwise free.
 ``cor_valid`` is low during reset and during a BIST run.
 
 APB
 ~~~
 
-The port is APB3 with no wait states: ``apb_ready`` is high in the access
-phase, except while ``presetn`` is asserted and until its synchronizer
-releases, when it is low and no transfer completes. An access whose setup
-phase falls in the first cycle after the release gets one wait state. Read
-data and ``apb_slverr`` are registered at the end of the setup phase. An access to an address
-not in the map completes with ``apb_slverr`` = 1, has no effect, and reads
-zero. After ``presetn``, ``apb_rdata`` and ``apb_slverr`` are zero until the
-first access. Writes to read-only registers are ignored without an error.
+The port is APB3 with no wait states. ``apb_ready`` is low while ``presetn``
+is asserted and until the third ``pclk`` edge after its release (the fourth if
+the release falls close to an edge), and no transfer completes while it is
+low. An access phase that begins before that edge waits until it, and
+completes on the next one. Read data and ``apb_slverr`` are registered at the
+end of the setup phase. An access to an address not in the map completes with
+``apb_slverr`` = 1, has no effect, and reads zero. After ``presetn``,
+``apb_rdata`` and ``apb_slverr`` are zero until the first access. Writes to
+read-only registers are ignored without an error.
 
 Registers
 ---------
@@ -266,19 +270,28 @@ Registers
      - ``UNRESOLVED_COUNT``
      - RO
      - 0x0
-     - 15:0 unresolved defects reported, all lanes
+     - 15:0 unresolved defects of every packet whose last beat has been
+       shown on ``cor_``, all lanes
 
-Counters wrap. Status registers (0x014 to 0x030) read a snapshot of the
-``clk`` side that is renewed continuously, at most about 12 ``pclk`` cycles
-old. While the core is in reset they read zero. A macro passed BIST when ``done`` is 1 and its fail bit is 0. ``done``
-and the fail bits are cleared when a run starts. ``refused`` is set by a
-refused request and cleared by the next accepted one.
+Counters wrap and are cleared only by ``rst_n``. Status registers (0x014
+to 0x030) read a snapshot of the ``clk`` side that is renewed continuously,
+at most 12 ``pclk`` cycles old when the read data is registered. While the
+core is in reset they read zero. A macro passed BIST when ``done`` is 1 and
+its fail bit is 0. ``done`` and the fail bits are cleared when a run starts.
+``refused`` is set by a refused request and cleared by the next accepted
+one.
 
-Settings take effect in the core a few ``clk`` cycles after the write
-completes. Enabling a lane starts a fresh window at the next round of that
-lane, whatever its tag. Disabling a lane drops its waiting rounds, its window,
-its masks and its carry, after any packet already started on ``cor_`` has
-ended, and clears its order error.
+Settings take effect in the core at most five ``clk`` cycles after the
+``pclk`` edge that completes the write. Only an enable that follows a
+disable can wait longer, as below. Enabling a lane starts a fresh window at
+the next round of that lane, whatever its tag. Disabling a lane drops its
+waiting rounds, its window, its masks and its carry, after any packet
+already started on ``cor_`` has ended, and clears its order error. A lane
+enabled again before that drop takes the rounds whose first beat is
+transferred on the second ``clk`` edge after the packet's last beat or
+later. A round is taken only if its lane is enabled in the core at both of
+its beats and in every cycle between them. Any other round is dropped
+without an order error.
 
 Resets
 ------
@@ -299,16 +312,25 @@ Resets
    * - ``presetn``
      - register file to its reset values, the BIST request, the status
        snapshot
-     - the ``clk`` side runs on; on release it takes the reset settings, so
-       every lane is disabled and drops its state
+     - the ``clk`` side runs on with its settings, whatever the number of
+       earlier writes; after the release it takes the reset settings as
+       after a write completing on the first ``pclk`` edge with
+       ``apb_ready`` high, so every lane is disabled and drops its state
      - 200 ns
 
 Both resets may be asserted at any time and in any order, also together.
 While ``rst_n`` is asserted, ``syn_ready`` and ``cor_valid`` are low; while
-``presetn`` is asserted, ``apb_ready`` is low. A BIST request in flight when
-either reset is asserted is dropped. A run in progress is aborted by
-``rst_n`` and continues to its end after ``presetn`` alone; its result is then
-read from ``BIST_STATUS``.
+``presetn`` is asserted, ``apb_ready`` is low. A transfer cut by
+``presetn`` has no effect.
+
+A ``BIST_CONTROL`` write that completes while ``rst_n`` is asserted, or
+before the register file has seen its release (the first two ``pclk`` edges
+after it, three if the release falls close to an edge), is held. It starts
+its run, or is refused under the start rule, once the core is out of reset.
+A request already sent to the core when either reset is asserted is
+dropped, and ``presetn`` also drops a held one. A run in progress is aborted
+by ``rst_n`` and continues to its end after ``presetn`` alone, and its
+result is then read from ``BIST_STATUS``.
 
 Where requests meet
 -------------------

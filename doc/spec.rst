@@ -175,14 +175,16 @@ Stop and overrun
 ~~~~~~~~~~~~~~~~
 
 The decode runs growth steps, each followed by a wave when its contact test
-fired, until no site is active or the step limit is reached. The step limit
-is the register setting ``MAX_STEPS`` (1 to 4, reset value 4). Four steps
-reach a boundary from any site and join two defects up to eight edges apart.
-If a site is still active after the last step, the lane commits anyway and
-sets the overrun bit of the mask word. The decode takes at most
-4 x (1 + 15) = 64 cycles. A decode that stops below the step limit spends one
-more cycle finding that no site is active, so its length is the number of
-steps plus 15 for each wave, plus one when it stopped below the limit.
+fired, until no site is active or the step limit is reached. The step limit is
+the register setting ``MAX_STEPS`` (1 to 4, reset value 4). A ``MAX_STEPS``
+change that takes effect during a decode applies from its next growth step, so
+a decode that has already run that many steps stops at once. Four steps reach
+a boundary from any site and join two defects up to eight edges apart. If a
+site is still active after the last step, the lane commits anyway and sets the
+overrun bit of the mask word. The decode takes at most 4 x (1 + 15) = 64
+cycles. A decode that stops below the step limit spends one more cycle finding
+that no site is active, so its length is the number of steps plus 15 for each
+wave, plus one when it stopped below the limit.
 
 Commit and temporal pushes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,8 +308,8 @@ Known limitations
 - A check misread in two consecutive rounds gives defects in rounds ``t`` and
   ``t + 2`` at one site. Neither is pushed, and 30 of the 40 sites leave a
   defect.
-- Two data errors that form a chain from row ``r`` to row ``r + 2`` leave a
-  defect in 7 of 200 placements.
+- Of the 200 placements of two data errors that share a site, 7 leave a
+  defect, all of them chains from row ``r`` to row ``r + 2``.
 
 A wider push rule (an odd oldest-round fragment with no spatial boundary
 passes one defect over a grown temporal edge) would mend the second and third
@@ -378,8 +380,9 @@ round with another tag is dropped and sets the lane's sticky order error,
 which is cleared when the lane is disabled. Software restarts such a lane by
 disabling and enabling it. A second beat that does not follow a first beat
 of the same lane and round, and a first beat followed by another first beat,
-are framing errors: the incomplete round is dropped and the lane's order error
-is set.
+are framing errors. Every beat lost this way is dropped and sets the order
+error of its own lane, and a first beat that follows another first beat
+starts a new round.
 
 Commit arbitration
 ~~~~~~~~~~~~~~~~~~
@@ -438,10 +441,12 @@ first valid at ``cor_valid``. It applies without contention (the peeler idle,
 
 A lane is busy for at most 69 cycles a round (load, shift, decode, mask
 register, grant and commit), so it sustains one round per 75 cycles with 6
-cycles spare for the mask-store write port. The peeler needs at most 18 cycles a
-mask with its sweeps overlapping the previous packet's beats, 72 cycles for
-four lanes. Under contention latency may grow. The testbench measures both
-figures.
+cycles spare for the mask-store write port. A lane that catches up from the
+round buffer takes 74 cycles a round, which leaves one cycle spare, because
+each catch-up load also passes the read pipeline of port 1. The peeler needs
+at most 18 cycles a mask with its sweeps overlapping the previous packet's
+beats, 72 cycles for four lanes. Under contention latency may grow. The
+testbench measures both figures.
 
 Clocks, resets and modes
 ------------------------
@@ -490,15 +495,23 @@ two-stage synchronizer. In test mode the reset wrapper passes the reset pin
 straight through, so a shifted bit can never reset a domain. The settings
 cross to ``clk`` as quasi-static words qualified by a toggle that flips on
 every register write, through a two-stage synchronizer. After every ``rst_n``
-release the ``clk`` side loads the words once, whatever the toggle's level,
-and a ``presetn`` release flips the toggle once, so the core always follows
-the register file. That first load waits two cycles, until the toggle's
-synchronizer holds a sample, and keeps that sample as the last toggle seen.
-A write that races the release therefore changes the toggle after the load
-and is loaded again. A BIST start crosses as a four-phase request and
-acknowledge that either reset clears. Status crosses back as a snapshot: the
-``pclk`` side requests, the ``clk`` side captures every status word and
-acknowledges, and the ``pclk`` side copies the held words.
+release the ``clk`` side loads the words once, whatever the toggle's level.
+That first load waits two cycles, until the toggle's synchronizer holds a
+sample, and keeps that sample as the last toggle seen. A write that races
+the release therefore changes the toggle after the load and is loaded
+again. ``presetn`` alone leaves the toggle as it is, so the ``clk`` side
+keeps its settings until the release, whatever the number of earlier
+writes. The release flips the toggle once, on the first ``pclk`` edge with
+``apb_ready`` high, so the core then takes the reset settings and always
+follows the register file. The toggle is cleared only while both resets
+are asserted together, as at power-up.
+
+A BIST start crosses as a four-phase request and acknowledge that either
+reset clears. A write that finds the handshake busy, or the core in reset
+as seen on the ``pclk`` side, is held there until the request can be
+raised, and ``presetn`` clears a held write. Status crosses back as a
+snapshot: the ``pclk`` side requests, the ``clk`` side captures every status
+word and acknowledges, and the ``pclk`` side copies the held words.
 
 Memory BIST
 -----------
