@@ -48,7 +48,7 @@ $(CORE_BUILD)/6_1_grt.odb: $(CORE_KEYS)/grt
 CORE_ROUTE_ITERATIONS ?= 20
 
 $(CORE_KEYS)/route: FORCE | $(CORE_BUILD)/6_1_grt.odb
-	@$(STAMP) $@ $(CORE_KEYS)/grt $(CORE_FLOW)/route.tcl flow/common/eco_place.tcl flow/common/antenna_round.tcl $(CORE_BACKEND_TCL) -- $(CORE_ROUTE_ITERATIONS)
+	@$(STAMP) $@ $(CORE_KEYS)/grt $(CORE_FLOW)/route.tcl flow/common/eco_place.tcl $(CORE_FLOW)/routed_antennas.tcl $(CORE_BACKEND_TCL) -- $(CORE_ROUTE_ITERATIONS)
 
 $(CORE_BUILD)/6_2_route.odb: $(CORE_KEYS)/route
 	$(call openroad_stage,$(core_backend_env) CORE_ROUTE_ITERATIONS=$(CORE_ROUTE_ITERATIONS), \
@@ -88,7 +88,7 @@ define core_eco
 $$(CORE_KEYS)/$(5): FORCE | $$(CORE_BUILD)/$(1)_slow.spef $$(CORE_BUILD)/$(1)_typical.spef \
   $$(CORE_BUILD)/$(1)_fast.spef
 	@$$(STAMP) $$@ $$(CORE_KEYS)/$(3)_slow $$(CORE_KEYS)/$(3)_typical $$(CORE_KEYS)/$(3)_fast \
-	  $$(CORE_FLOW)/eco.tcl $$(CORE_FLOW)/eco_route.tcl flow/common/antenna_round.tcl \
+	  $$(CORE_FLOW)/eco.tcl $$(CORE_FLOW)/eco_route.tcl $(CORE_FLOW)/routed_antennas.tcl \
 	  $$(CORE_BACKEND_TCL) -- $$(CORE_ROUTE_ITERATIONS)
 
 $$(CORE_BUILD)/$(4).odb: $$(CORE_KEYS)/$(5)

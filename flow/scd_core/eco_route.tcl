@@ -13,7 +13,7 @@
 source flow/scd_core/settings.tcl
 source flow/scd_core/stage_report.tcl
 source flow/scd_core/antennas.tcl
-source flow/common/antenna_round.tcl
+source flow/scd_core/routed_antennas.tcl
 source flow/common/supplies.tcl
 set build $::env(CORE_BUILD)
 set output $::env(CORE_ECO_OUTPUT)
@@ -103,7 +103,7 @@ route_eco
 # round routes again.
 for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] == 0} {incr round} {
     if {![check_antennas]} break
-    scd::routed_antenna_round {repair_antennas_all 1}
+    routed_antenna_round
     route_eco
 }
 check_antennas -report_file $reports/${output}_antennas.rpt

@@ -2,7 +2,7 @@ source flow/scd_core/settings.tcl
 source flow/scd_core/stage_report.tcl
 source flow/scd_core/antennas.tcl
 source flow/common/eco_place.tcl
-source flow/common/antenna_round.tcl
+source flow/scd_core/routed_antennas.tcl
 set build $::env(CORE_BUILD)
 read_db $build/6_1_grt.odb
 source flow/scd_core/corners.tcl
@@ -45,7 +45,7 @@ detailed_route {*}$route_args
 # wires lose their non-default rule for each round's route.
 for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] == 0} {incr round} {
     if {![check_antennas]} break
-    scd::routed_antenna_round {repair_antennas_all 1}
+    routed_antenna_round
     set lifted [scd::lift_rules_of_routed_nets]
     detailed_route {*}$route_args
     scd::restore_rules $lifted
