@@ -46,7 +46,7 @@ $(LANE_BUILD)/6_1_grt.odb: $(LANE_KEYS)/grt
 LANE_ROUTE_ITERATIONS ?= 40
 
 $(LANE_KEYS)/route: FORCE | $(LANE_BUILD)/6_1_grt.odb
-	@$(STAMP) $@ $(LANE_KEYS)/grt flow/scd_lane/route.tcl flow/common/antenna_round.tcl $(LANE_BACKEND_TCL) \
+	@$(STAMP) $@ $(LANE_KEYS)/grt flow/scd_lane/route.tcl $(LANE_BACKEND_TCL) \
 	  -- $(LANE_ROUTE_ITERATIONS)
 
 $(LANE_BUILD)/6_2_route.odb: $(LANE_KEYS)/route

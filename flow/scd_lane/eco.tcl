@@ -211,6 +211,14 @@ global_route -end_incremental -allow_congestion -infinite_cap
 set rerouted [llength [lmap name [scd::unrouted_nets] { if {$name in $unrouted} continue; set name }]]
 puts "eco: $rerouted nets routed again"
 
+# ANTENNAS OF THE ROUTE
+# The route stage leaves its antennas here, so that their diodes are routed
+# by this session's first detailed route.
+if {[check_antennas]} {
+  scd::routed_antenna_round {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30}
+  puts "eco: [llength [scd::unrouted_nets]] nets without wires after the diode round"
+}
+
 # DETAILED ROUTE
 # Read back from the database, the wires of the trunk nets that route at
 # twice the spacing (cts.tcl) break that rule at their pins. The router found

@@ -1,7 +1,5 @@
 source [file join [file dirname [info script]] ../common/session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
-source [file join [file dirname [info script]] ../common/eco_place.tcl]
-source [file join [file dirname [info script]] ../common/antenna_round.tcl]
 
 set ::clock_tree_built 1
 scd::open_stage {slow fast}
@@ -32,20 +30,13 @@ set route_args [list -verbose 1 -output_drc $reports/6_2_route_drc.rpt \
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Nets rerouted around a violation can break the rule again, so the repair
-# runs until the check is clean, three rounds at most. A route that still
-# has violations gets no repair, since each round routes again. On detailed
-# wires the repair takes one iteration a round: its second iteration
-# legalizes every cell (the ECO route record), and on lane-g6 the route
-# after a round of five began at 17,398 violations. Nets that keep their
-# wires lose their spacing rule for each round's route, as in eco.tcl.
-for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] == 0} {incr round} {
-  if {![check_antennas]} break
-  scd::routed_antenna_round {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30}
-  set lifted [scd::lift_rules_of_routed_nets]
-  detailed_route {*}$route_args
-  scd::restore_rules $lifted
-}
+# The route only reports its antennas, and the ECO stage places their
+# diodes ahead of its own route. A diode round here, after the route in the
+# same session, made the router begin again near its first count: 25,725
+# violations after 321 diodes on lane-g7, and 20,636 after 226 on lane-g8a
+# with every placed cell locked and the diode nets routed on infinite
+# capacity. The ECO's route, the first in its session, began at 368 after
+# opening 29 nets (the ECO route record).
 check_antennas -report_file $reports/6_2_route_antennas.rpt
 
 estimate_parasitics -global_routing
