@@ -36,18 +36,36 @@ rewiring does not come from placement. In the core, infinite capacity sent
 the diode nets' guides across the SRAMs' and lanes' blockages and the met5
 grid, which the detailed router could not follow.
 
+Second attempt
+--------------
+
+The route stage then only reported its antennas, and the ECO stage placed
+the diodes at its start, so that they were routed by the first detailed
+route of a session (lane-g8b). The route was clean after 67 minutes with 67
+nets over the ratio; the ECO's diodes gave the same picture::
+
+    eco: 77 nets routed again
+    [INFO GRT-0015] Inserted 217 diodes.
+    eco: 204 nets without wires after the diode round
+    [INFO DRT-0199]   Number of violations = 25214.
+    [ERROR DRT-1231] Pin u_grow/_06312_/A does not have access point
+
+A probe on lane-g8b's route (``repair_antennas`` with and without the cells
+locked) placed all 226 diodes on the site grid, moved no cell and left
+``check_placement`` clean, with 205 nets without wires. So the count does
+not come from the placement or from the session: the nets over the ratio
+are long, and the router draws each one again from scratch through a lane
+whose tracks are 77% used, where its first pass shorts every wire it
+crosses.
+
 Fix
 ---
 
+* Lane: diodes go in at the global route with a ratio margin of 60 in place
+  of 30, before any wire is drawn, so that few nets are over the ratio after
+  the route. The route stage reports them, and the ECO's diode round at its
+  start takes the rest.
 * Core: the round (``flow/scd_core/routed_antennas.tcl``) locks the placed
   cells and allows congestion, but keeps the grid's capacity. In core-g37
   the three rounds began at 2,901, 149 and a few violations and each ended
   clean (227, 42 and 14 diodes), 0 nets over the ratio after the route.
-* Lane: the route stage only reports its antennas, and the ECO stage places
-  the diodes at its start, so that they are routed by the first detailed
-  route of a session. The ECO's route, the first in its session, began at
-  368 violations after opening 29 nets on lane-g6's route.
-
-What stays unexplained is why the lane's router, called a second time in the
-same session, begins near its first count while the core's does not. It was
-not probed further, for want of a routed lane to probe on.

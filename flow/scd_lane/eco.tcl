@@ -213,11 +213,12 @@ puts "eco: $rerouted nets routed again"
 
 # ANTENNAS OF THE ROUTE
 # The route stage leaves its antennas here, so that their diodes are routed
-# by this session's first detailed route.
-if {[check_antennas]} {
-  scd::routed_antenna_round {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30}
-  puts "eco: [llength [scd::unrouted_nets]] nets without wires after the diode round"
-}
+# with the ECO's own nets.
+set stage [file rootname [file tail $::env(SCD_OUTPUT)]]
+set reports $::env(SCD_BUILD)/reports
+file mkdir $reports
+scd::diode_round $reports/${stage}_antennas_in.rpt diode_${stage}_in
+puts "eco: [llength [scd::unrouted_nets]] nets without wires after the diode round"
 
 # DETAILED ROUTE
 # Read back from the database, the wires of the trunk nets that route at
@@ -226,20 +227,16 @@ if {[check_antennas]} {
 # net, and mended them by routing the trunk and its neighbours again. Nets
 # that keep their wires lose the rule for this route and get it back after.
 set lifted [scd::lift_rules_of_routed_nets]
-set stage [file rootname [file tail $::env(SCD_OUTPUT)]]
-set reports $::env(SCD_BUILD)/reports
-file mkdir $reports
 set route_args [list -verbose 1 -output_drc $reports/${stage}_drc.rpt \
   -droute_end_iter $::env(SCD_ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# On detailed wires the repair takes one iteration a round, as the tool
-# warns (GRT-0121). A second iteration inserts jumpers and legalizes every
-# movable cell, 17,195 of them in lane-g6's first round.
+# Nets that this route brings over the ratio get diodes of their own, in
+# two rounds at most.
 for {set round 0} {$round < 2 && [drt::detailed_route_num_drvs] == 0} {incr round} {
   if {![check_antennas]} break
-  scd::routed_antenna_round {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30}
+  scd::diode_round $reports/${stage}_antennas_$round.rpt diode_${stage}_$round
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/${stage}_antennas.rpt

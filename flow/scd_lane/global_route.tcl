@@ -55,13 +55,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # ANTENNAS
-# Diodes are placed here with a wide margin, because a diode round on the
-# detailed wires reroutes each repaired net from scratch through the full
-# lane. With a margin of 30, 67 nets were over the ratio after the route of
-# lane-g8b, and their 217 diodes made the ECO's route begin at 25,214
-# violations and stop on a pin that a diode had left without access
-# (DRT-1231).
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 60
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # Some nets take a dozen diodes, which pushes their drivers over the slew and
@@ -72,7 +66,7 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 60
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(SCD_BUILD)/reports/6_1_grt_antennas.rpt
 
