@@ -55,7 +55,9 @@
       "+test=latency",
       "+test=decode",
       "+test=backpressure",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=test_mode",
+      "+test=steps_lowered"
     ]
   },
   "spec": "doc/spec.rst",

@@ -73,11 +73,30 @@ Testbench runs
      - the exact cases of the specification, round by round, then a dense
        random case (1.5 to 3% errors) and every pair of sites as defects in
        one round, with ``cor_ready`` at random
+   * - ``registers``
+     - reset values, the map, read-write fields and back-to-back transfers,
+       enables and step limits as seen at the ports, transfers on ``clk`` in
+       test mode, then the checks of ``steps_lowered`` and ``test_mode``
+   * - ``steps_lowered``
+     - ``MAX_STEPS`` 3 lowered to 1 during decodes that would run past four
+       growth steps, in 40 trials a cycle apart; no packet may show more
+       than 3 steps or exceed the latency limit, and some decode must stop
+       after two steps
+   * - ``test_mode``
+     - a single data error on edge 40 and the workload case, first in
+       functional mode and then with ``test_mode`` = 1, ``scan_en`` = 0,
+       ``pclk`` idle and both resets pulsed from their pins; the packets must
+       match one for one
    * - resets
      - each reset alone and together, mid-traffic, at the minimum length,
        from a random start state, in each cycle of a transfer between clocks,
        after one and after two earlier register updates, and an access in
-       the first cycle after each reset ends
+       the first cycle after each reset ends. ``presetn`` alone is held for
+       3 us after an odd and after an even count of settings writes while
+       four windows of lane 0 complete, and all four packets must leave. A
+       ``BIST_CONTROL`` write that completes while ``rst_n`` is asserted, or
+       on one of the first three ``pclk`` edges after its release, must give
+       a run, and a request that completed before the assertion is dropped
    * - backpressure and lanes
      - ``cor_ready`` low until every buffer is full, then released; lane 3
        disabled under backpressure while lanes 0 to 2 keep their throughput;
@@ -88,7 +107,8 @@ Lane partition
 
 The lane partition ``scd_lane`` is signed off through the core testbench, with
 the lane as ``dut.u_lane0`` to ``dut.u_lane3``. We give it the core runs
-``workload``, ``latency``, ``decode``, ``backpressure`` and ``lanes``. A packet
+``workload``, ``latency``, ``decode``, ``backpressure``, ``lanes``,
+``test_mode`` and ``steps_lowered``. A packet
 carries corrections rather than grown edges, so a wrong mask word often leaves
 every packet unchanged, and ``sts_busy`` reaches no core output. The lane
 therefore also has its own testbench, ``scd_lane_tb``, as an extra bench in

@@ -12,6 +12,7 @@ module scd_core_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
+  bit   pclk_idle = 1'b0;   // pclk held low
   int   cycle = 0;
 
   initial begin
@@ -27,8 +28,10 @@ module scd_core_tb;
   initial begin
     #(PCLK_PHASE_NS);
     forever begin
-      pclk = 1'b1;
-      pclk_rise = $realtime;
+      if (!pclk_idle) begin
+        pclk = 1'b1;
+        pclk_rise = $realtime;
+      end
       #(PCLK_PERIOD_NS / 2.0);
       pclk = 1'b0;
       #(PCLK_PERIOD_NS / 2.0);
@@ -185,6 +188,8 @@ module scd_core_tb;
   logic [31:0]  apb_result = '0;
   bit           apb_done = 1'b0;
   int           apb_waits = 0;
+  realtime      apb_done_time = 0.0;
+  int           apb_done_cycle = 0;
   event         apb_setup;
   bit           apb_judging = 1'b0;
   int           pclk_since_release = 0;
@@ -288,6 +293,8 @@ module scd_core_tb;
               data = apb_rdata;
               slverr = apb_slverr;
               done = 1'b1;
+              apb_done_time = $realtime;
+              apb_done_cycle = cycle;
               break;
             end
             waits++;
@@ -490,12 +497,14 @@ module scd_core_tb;
   bit release_settling = 1'b0;
   int core_release_cycle = 0;
   int core_releases = 0;
+  realtime core_assert_time = 0.0;
+  realtime core_release_time = 0.0;
   bit bist_quiet = 1'b1;   // no BIST request from the bench or a random start can reach the core
 
   // Reset edges keep 0.5 ns away from every rising clock edge to avoid a race within one time step.
   task automatic safe_moment();
-    while ($realtime - clk_rise < 0.5 || clk_rise + clk_period - $realtime < 0.5 || $realtime - pclk_rise < 0.5
-           || pclk_rise + PCLK_PERIOD_NS - $realtime < 0.5)
+    while ($realtime - clk_rise < 0.5 || clk_rise + clk_period - $realtime < 0.5
+           || (!pclk_idle && ($realtime - pclk_rise < 0.5 || pclk_rise + PCLK_PERIOD_NS - $realtime < 0.5)))
       #0.7;
   endtask
 
@@ -512,6 +521,7 @@ module scd_core_tb;
     safe_moment();
     if (core) begin
       rst_n = 1'b0;
+      core_assert_time = $realtime;
       book.core_reset();
     end
     if (apb) begin
@@ -529,6 +539,7 @@ module scd_core_tb;
     safe_moment();
     if (core) begin
       rst_n = 1'b1;
+      core_release_time = $realtime;
       core_release_cycle = cycle;
       core_releases++;
       book.first_take_cycle = -1;
@@ -1030,6 +1041,8 @@ module scd_core_tb;
     check_errors(4'h0, "probes");
     apb_edge_check = 0;
     test_mode_registers();
+    steps_lowered();
+    test_mode_decode();
   endtask
 
   // APB transfer driven in step with clk, for test mode. Zero wait states are expected.
@@ -1080,6 +1093,177 @@ module scd_core_tb;
     test_mode = 1'b0;
     wait_pclk(4);
     apb_check(ADDR_LANE_ENABLE, enables, '1, "LANE_ENABLE after test mode");
+  endtask
+
+  // STEP LIMIT LOWERED DURING A DECODE
+  // These rounds, repeated, leave sites active after four growth steps, so every window decodes to its limit.
+  localparam logic [39:0] ACTIVE_ROUNDS [5] = '{40'h00_0224_0000, 40'h00_0080_0800, 40'h00_1000_0201,
+                                               40'h02_0000_0410, 40'h41_0000_0C04};
+
+  // MAX_STEPS 3 is lowered to 1 while a window decodes, one cycle later in each trial, and set back to 3 before
+  // the next trial's window. A change during a decode applies from its next growth step, so no decode may run
+  // more than 3 steps or past the latency limit, and one that has already run two steps must stop there.
+  task automatic steps_lowered();
+    int      trials;
+    int      rounds;
+    int      completing;
+    int      offset;
+    int      first_offset;
+    int      last_offset;
+    int      start;
+    int      steps;
+    int      latency;
+    int      worst;
+    int      seen [8];
+    expect_t unchecked;
+
+    trials = 40;
+    void'($value$plusargs("trials=%d", trials));
+    wait_drain(4000, "before the step limit trials");
+    set_lanes(4'h0);
+    set_lanes(4'h1, 3);
+    unchecked = book.quiet_outcome('1);
+    book.start_pacing(0, ROUND_PERIOD, 0);
+    rounds = book.window + 2 * trials;
+    for (int i = 0; i < rounds; i++)
+      book.add_round(0, ACTIVE_ROUNDS[i % 5], unchecked);
+
+    seen = '{default: 0};
+    first_offset = 1000;
+    last_offset = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      completing = book.window - 1 + 2 * trial;
+      while (book.accept_cycle[0].size() <= completing)
+        @(posedge clk);
+      wait_clk(5 + trial);
+      apb_write_word(ADDR_MAX_STEPS, 32'h1);
+      offset = apb_done_cycle - book.accept_cycle[0][completing];
+      first_offset = (offset < first_offset) ? offset : first_offset;
+      last_offset = (offset > last_offset) ? offset : last_offset;
+      start = cycle;
+      while (book.header_steps[0].size() <= 2 * trial && cycle - start < 400)
+        @(posedge clk);
+      if (book.header_steps[0].size() <= 2 * trial) begin
+        fail($sformatf("no packet for the window of trial %0d", trial));
+        break;
+      end
+      steps = book.header_steps[0][2 * trial];
+      seen[steps]++;
+      if (book.trace)
+        book.note($sformatf("MAX_STEPS 1 written %0d cycles after the completing beat: %0d steps", offset, steps));
+      apb_write_word(ADDR_MAX_STEPS, 32'h3);
+    end
+    wait_drain(4000, "step limit trials");
+
+    // every packet, trial or not
+    worst = 0;
+    for (int k = 0; k < book.header_steps[0].size() && k + book.window - 1 < book.accept_cycle[0].size(); k++) begin
+      latency = book.header_cycle[0][k] - book.accept_cycle[0][k + book.window - 1];
+      worst = (latency > worst) ? latency : worst;
+      if (book.header_steps[0][k] > 3)
+        fail($sformatf("packet %0d of the step limit trials: %0d growth steps, over both limits 3 and 1", k,
+                       book.header_steps[0][k]));
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("packet %0d of the step limit trials: latency %0d cycles, limit %0d", k, latency,
+                       LATENCY_LIMIT));
+    end
+    book.note($sformatf("MAX_STEPS 3 lowered to 1 from %0d to %0d cycles after the completing beat: %0d, %0d and %0d decodes of 1, 2 and 3 steps, worst latency %0d cycles",
+                        first_offset, last_offset, seen[1], seen[2], seen[3], worst));
+    if (seen[2] == 0)
+      fail("no trial stopped after two steps, so the lowered limit never took effect during a decode");
+    set_steps(4);
+  endtask
+
+  // TEST MODE DECODE
+  // The two defects of a single data error on edge 40, between quiet rounds, give the correction of edge 40 alone.
+  localparam logic [39:0] EDGE_40_DEFECTS = 40'h00_0042_0000;   // sites (3,2) and (4,2)
+
+  task automatic queue_edge_pair(int lane);
+    expect_t pair;
+    pair.tag = '0;
+    pair.beats = {32'h0, 32'h0000_0100, 32'h0, 32'h0000_0020};
+    pair.care = {{96{1'b1}}, 32'hFFFF_FFF1};
+    pair.timed = 1'b0;
+    pair.cycles = '0;
+    book.start_pacing(lane, ROUND_PERIOD, 0);
+    for (int i = 0; i < 2; i++)
+      book.add_round(lane, '0, book.quiet_outcome('0));
+    book.add_round(lane, EDGE_40_DEFECTS, pair);
+    for (int i = 0; i < book.window - 1; i++)
+      book.add_round(lane, '0, book.quiet_outcome('0));
+  endtask
+
+  // Lanes enabled over APB on clk, in test mode.
+  task automatic clk_lanes(logic [3:0] enables);
+    logic [3:0] was;
+    was = book.reg_lane_enable[3:0];
+    for (int l = 0; l < LANES; l++)
+      if (enables[l] && !was[l])
+        wait_lane_quiet(l);
+    clk_transfer(1'b1, ADDR_LANE_ENABLE, {28'b0, enables}, '0, "LANE_ENABLE write");
+    clk_transfer(1'b0, ADDR_LANE_ENABLE, '0, {28'b0, enables}, "LANE_ENABLE");
+    book.reg_lane_enable = {28'b0, enables};
+    wait_clk(SETTLE_CYCLES);
+    for (int l = 0; l < LANES; l++)
+      if (enables[l] && !was[l]) begin
+        book.new_epoch(l);
+        book.lane_on[l] = 1'b1;
+        book.next_tag[l] = 7'(book.random_word());
+      end
+  endtask
+
+  // The same streams run in functional mode and then in test mode with scan_en low, pclk idle and both resets
+  // pulsed from their pins. Packets must match one for one.
+  task automatic test_mode_decode();
+    wait_drain(4000, "before the test mode decode");
+    set_lanes(4'h0);
+    set_steps(4);
+    book.load_case(CASE_WORKLOAD, "workload");
+
+    // functional mode
+    book.record = 1'b1;
+    set_lanes(4'h1);
+    queue_edge_pair(0);
+    wait_drain(3000, "edge 40 pair in functional mode");
+    set_lanes(4'hF);
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    wait_drain(8000, "workload in functional mode");
+    book.keep_reference();
+
+    // test mode
+    apb_wait_all();
+    pclk_idle = 1'b1;
+    wait_clk(8);
+    @(posedge clk);
+    #(APB_DRIVE_NS);
+    test_mode = 1'b1;
+    wait_clk(4);
+    reset_pulse(1'b1, 1'b1);
+    wait_settled();
+    wait_syn_ready(1'b1, READY_CYCLES, "test mode, after both resets");
+    apb_edge_check = 2;
+    clk_lanes(4'h1);
+    queue_edge_pair(0);
+    wait_drain(3000, "edge 40 pair in test mode");
+    clk_lanes(4'hF);
+    book.pace_lanes(ROUND_PERIOD);
+    book.queue_cases(CASE_WORKLOAD, 1);
+    wait_drain(8000, "workload in test mode");
+    book.compare_reference("test mode against functional mode");
+    book.record = 1'b0;
+    apb_edge_check = 0;
+
+    // functional mode again
+    @(posedge clk);
+    #(APB_DRIVE_NS);
+    test_mode = 1'b0;
+    assert_resets(1'b1, 1'b1);
+    pclk_idle = 1'b0;
+    #(RESET_NS - 1.0);
+    release_resets(1'b1, 1'b1);
+    apb_first_check(ADDR_LANE_ENABLE, 32'h0, "first access after test mode");
+    wait_settled();
   endtask
 
   task automatic run_backpressure();
@@ -1415,6 +1599,64 @@ module scd_core_tb;
     wait_drain(4000, "step limit after presetn with two earlier updates");
     check_errors(4'h0, "after the second presetn");
     check_bist_idle("after the second presetn");
+
+    // presetn held while windows complete, after two writes and after one
+    assert_resets(1'b1, 1'b1);
+    #(RESET_NS - 1.0);
+    release_resets(1'b1, 1'b1);
+    apb_first_check(ADDR_LANE_ENABLE, 32'h0, "first access after both resets");
+    wait_settled();
+    presetn_hold(2, "presetn after LANE_ENABLE and MAX_STEPS writes");
+    presetn_hold(1, "presetn after a LANE_ENABLE write alone");
+    check_errors(4'h0, "after presetn held");
+    check_bist_idle("after presetn held");
+  endtask
+
+  // The clk side keeps its settings until presetn is released, so lane 0 must give a packet for every window that
+  // completes while presetn is asserted. The count of writes before the reset sets the toggle's level, so the
+  // reset is run after an odd and after an even count.
+  localparam realtime PRESETN_HOLD_NS = 3000.0;
+
+  task automatic presetn_hold(int writes, string what);
+    realtime asserted;
+    int      packets;
+    int      taken;
+
+    set_lanes(4'h1);
+    if (writes > 1)
+      set_steps(4);
+    book.start_pacing(0, 0, 0);
+    for (int i = 0; i < book.window - 1; i++)
+      book.add_round(0, '0, book.quiet_outcome('0));
+    wait_lane_quiet(0);
+    wait_clk(40);
+
+    // four windows complete during the reset
+    safe_moment();
+    presetn = 1'b0;
+    asserted = $realtime;
+    packets = book.received[0];
+    taken = book.rounds_taken[0];
+    book.start_pacing(0, 30, 10);
+    for (int i = 0; i < 4; i++)
+      book.add_round(0, '0, book.quiet_outcome('0));
+    #(PRESETN_HOLD_NS - ($realtime - asserted));
+    packets = book.received[0] - packets;
+    taken = book.rounds_taken[0] - taken;
+    if (taken != 4)
+      fail($sformatf("%s: %0d of 4 rounds taken while presetn was asserted", what, taken));
+    if (packets != 4)
+      fail($sformatf("%s: %0d packets while presetn was asserted, expected 4", what, packets));
+    else
+      book.note($sformatf("%s: 4 packets while presetn was asserted", what));
+
+    // release to the reset settings
+    book.apb_reset();
+    release_resets(1'b0, 1'b1);
+    apb_first_check(ADDR_LANE_ENABLE, 32'h0, {what, ", first access after the release"});
+    apb_check(ADDR_MAX_STEPS, MAX_STEPS_RESET, '1, {what, ", MAX_STEPS after the release"});
+    wait_settled();
+    probe_disabled({what, ", after the release"});
   endtask
 
   task automatic run_reset_both();
@@ -1545,12 +1787,16 @@ module scd_core_tb;
       end
   endtask
 
-  // One reset per clk cycle of a BIST request as it crosses to clk and is acknowledged.
+  // One reset per clk cycle of a BIST request as it crosses to clk and is acknowledged. A write that completes
+  // while rst_n is asserted is held until the core is out of reset and must give a run. A request that completed
+  // before the assertion is in flight and must be dropped, and a run already started is aborted.
   task automatic run_sweep_bist();
     int last;
     int outcome;
     int runs;
+    int held;
     int start;
+    bit during;
 
     last = 40;
     void'($value$plusargs("sweep=%d", last));
@@ -1558,6 +1804,7 @@ module scd_core_tb;
     check_id();
     for (int kind = 0; kind < 2; kind++) begin
       runs = 0;
+      held = 0;
       for (int delay = 0; delay <= last; delay++) begin
         wait_syn_ready(1'b1, 100, "before a BIST request");
         fork
@@ -1569,8 +1816,11 @@ module scd_core_tb;
             reset_pulse(kind == 0, kind == 1);
           end
         join
+        during = kind == 0 && apb_done && apb_done_time > core_assert_time;
+        held += during;
         wait_settled();
         wait_clk(READY_CYCLES);
+        wait_pclk(LAUNCH_PCLKS);
         outcome = syn_ready ? 0 : 1;
         for (int i = 0; i < 100; i++) begin
           @(posedge clk);
@@ -1582,8 +1832,11 @@ module scd_core_tb;
         if (apb_result[13:0] != 14'(outcome))
           fail($sformatf("BIST_STATUS %h after %s %0d cycles into the request, expected busy %0d alone", apb_result,
                          kind == 0 ? "rst_n" : "presetn", delay, outcome));
-        if (kind == 0 && outcome != 0)
-          fail($sformatf("BIST ran after rst_n %0d cycles into the request", delay));
+        if (kind == 0 && outcome != 0 && !during)
+          fail($sformatf("BIST ran after rst_n %0d cycles into a request that completed before it", delay));
+        if (kind == 0 && outcome == 0 && during)
+          fail($sformatf("no BIST run after rst_n %0d cycles into a request that completed while it was asserted",
+                         delay));
         if (kind == 1 && outcome == 0 && runs > 0)
           fail($sformatf("no BIST run after presetn %0d cycles into the request, though earlier resets left one",
                          delay));
@@ -1609,9 +1862,69 @@ module scd_core_tb;
       end
       book.note($sformatf("%s: %0d of %0d delays left a BIST run going", kind == 0 ? "rst_n" : "presetn", runs,
                           last + 1));
+      if (kind == 0)
+        book.note($sformatf("rst_n: %0d of %0d writes completed while it was asserted", held, last + 1));
+      if (kind == 0 && (held == 0 || held > last))
+        fail($sformatf("rst_n: %0d of %0d writes completed while it was asserted, so one case was not reached", held,
+                       last + 1));
       if (kind == 1 && runs == 0)
         fail("no presetn in the sweep came late enough to leave the BIST run going");
     end
+
+    // writes completing while rst_n is asserted and on the first three pclk edges after its release
+    for (int edges = 0; edges <= 3; edges++)
+      bist_around_release(edges);
+  endtask
+
+  // rst_n is asserted half a pclk cycle after edge 0 and released between edges 4 and 5. The master sets a
+  // transfer up on the first edge after it is posted and completes it two edges later, so a write posted after
+  // edge n + 1 completes on edge n + 4: while rst_n is asserted for n = 0, else on the n-th edge after the release.
+  task automatic bist_around_release(int edges);
+    realtime start;
+    int      after;
+    int      begun;
+    string   what;
+
+    what = (edges == 0) ? "BIST_CONTROL write completed while rst_n was asserted"
+                        : $sformatf("BIST_CONTROL write completed on pclk edge %0d after the rst_n release", edges);
+    wait_syn_ready(1'b1, 100, {what, ", before the reset"});
+    @(posedge pclk);
+    start = $realtime;
+    #(PCLK_PERIOD_NS / 2.0);
+    assert_resets(1'b1, 1'b0);
+    fork
+      begin
+        #(RESET_NS - 1.0);
+        release_resets(1'b1, 1'b0);
+      end
+      begin
+        #(real'(edges + 1) * PCLK_PERIOD_NS + PCLK_PERIOD_NS / 2.0 - ($realtime - start));
+        apb_call(APB_WRITE, ADDR_BIST_CONTROL, 32'h1, '1, what);
+      end
+    join
+    after = 0;
+    if (apb_done_time > core_release_time)
+      after = int'($floor((apb_done_time - PCLK_PHASE_NS) / PCLK_PERIOD_NS + 1.0e-6))
+              - int'($floor((core_release_time - PCLK_PHASE_NS) / PCLK_PERIOD_NS + 1.0e-6));
+    if (after != edges || (edges == 0 && apb_done_time < core_assert_time))
+      fail($sformatf("%s: the write completed %0d pclk edges after the release", what, after));
+
+    // a run, busy and then done
+    begun = cycle;
+    wait_clk(300);
+    apb_read_word(ADDR_BIST_STATUS);
+    if (apb_result != 32'h1) begin
+      fail($sformatf("%s: BIST_STATUS %h 300 cycles later, expected busy (1)", what, apb_result));
+      if (apb_result == 32'h0)
+        return;
+    end
+    do
+      apb_read_word(ADDR_BIST_STATUS);
+    while (!apb_result[STATUS_DONE] && cycle - begun < BIST_LIMIT + 2000);
+    if (apb_result != 32'h2)
+      fail($sformatf("%s: BIST_STATUS %h at the end of the run, expected done (2)", what, apb_result));
+    else
+      book.note($sformatf("%s: BIST_STATUS busy, then done %0d cycles after the write", what, cycle - begun));
   endtask
 
   // MAIN
@@ -1631,13 +1944,15 @@ module scd_core_tb;
       "bist":           begin watchdog_ns = 3.5e6; bist_quiet = 1'b0; run_bist(); end
       "decode":         begin watchdog_ns = 4.0e6; run_decode(); end
       "registers":      begin watchdog_ns = 1.0e6; run_registers(); end
+      "steps_lowered":  begin watchdog_ns = 1.0e6; power_up(0); check_id(); steps_lowered(); end
+      "test_mode":      begin watchdog_ns = 1.0e6; power_up(0); check_id(); test_mode_decode(); end
       "backpressure":   begin watchdog_ns = 1.5e6; run_backpressure(); end
       "lanes":          begin watchdog_ns = 1.5e6; run_lanes(); end
       "reset_core":     begin watchdog_ns = 1.0e6; run_reset_core(); end
       "reset_apb":      begin watchdog_ns = 1.5e6; run_reset_apb(); end
       "reset_both":     begin watchdog_ns = 1.0e6; run_reset_both(); end
       "sweep_settings": begin watchdog_ns = 2.0e6; run_sweep_settings(); end
-      "sweep_bist":     begin watchdog_ns = 2.0e6; bist_quiet = 1'b0; run_sweep_bist(); end
+      "sweep_bist":     begin watchdog_ns = 3.0e6; bist_quiet = 1'b0; run_sweep_bist(); end
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

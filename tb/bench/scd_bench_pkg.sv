@@ -36,6 +36,7 @@ package scd_bench_pkg;
   localparam int READY_CYCLES = 10;       // rst_n released to syn_ready high
   localparam int APB_RELEASE_EDGES = 4;   // presetn released to apb_ready high
   localparam int SNAPSHOT_PCLKS = 16;     // status snapshot age, about 12 pclk cycles
+  localparam int LAUNCH_PCLKS = 6;        // rst_n released to a BIST request held through it reaching the core
 
   // VECTOR FILES
   localparam int CASE_WORKLOAD = 0;
@@ -581,6 +582,9 @@ package scd_bench_pkg;
     int           latency_offset = -1;   // latency less the model's decode cycles
     int           latency_timed = 0;
     int           offset_count [int];
+    bit           record = 1'b0;
+    logic [127:0] recorded [LANES][$];
+    logic [127:0] reference [LANES][$];
 
     function void header_seen(int lane, logic [6:0] round, logic [31:0] header);
       int launch;
@@ -637,6 +641,8 @@ package scd_bench_pkg;
       lane = int'(packet_lane);
       unresolved = int'(packet_beats[118:113]);
       received[lane]++;
+      if (record)
+        recorded[lane].push_back(packet_beats);
       overruns[lane] += int'(packet_beats[0]);
       unresolved_total += unresolved;
       if (packet_beats[31:16] != '0 || packet_beats[3:1] > 3'd4 || packet_beats[9:4] > 6'd40
@@ -663,6 +669,34 @@ package scd_bench_pkg;
       if (close_after_packet[lane]) begin
         expected[lane].delete();
         close_after_packet[lane] = 1'b0;
+      end
+    endfunction
+
+    // RECORDED STREAMS
+    // Packets of one stream are kept as the reference for the same stream run again in another mode.
+
+    function void keep_reference();
+      for (int l = 0; l < LANES; l++) begin
+        reference[l] = recorded[l];
+        recorded[l].delete();
+      end
+    endfunction
+
+    function void compare_reference(string what);
+      note($sformatf("%s: %0d, %0d, %0d and %0d packets on lanes 0 to 3, against %0d, %0d, %0d and %0d", what,
+                     recorded[0].size(), recorded[1].size(), recorded[2].size(), recorded[3].size(),
+                     reference[0].size(), reference[1].size(), reference[2].size(), reference[3].size()));
+      for (int l = 0; l < LANES; l++) begin
+        if (recorded[l].size() != reference[l].size())
+          fail($sformatf("%s: lane %0d gave %0d packets, against %0d", what, l, recorded[l].size(),
+                         reference[l].size()));
+        for (int i = 0; i < recorded[l].size() && i < reference[l].size(); i++)
+          if (recorded[l][i] != reference[l][i]) begin
+            fail($sformatf("%s: lane %0d packet %0d is %h, against %h", what, l, i, recorded[l][i],
+                           reference[l][i]));
+            break;
+          end
+        recorded[l].delete();
       end
     endfunction
 
