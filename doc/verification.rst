@@ -86,7 +86,9 @@ Testbench runs
      - a single data error on edge 40 and the workload case, first in
        functional mode and then with ``test_mode`` = 1, ``scan_en`` = 0,
        ``pclk`` idle and both resets pulsed from their pins; the packets must
-       match one for one
+       match one for one. Then a ``BIST_CONTROL`` write is dropped by
+       ``rst_n`` pulsed from its pin while ``clk`` is held, and no run may
+       start
    * - resets
      - each reset alone and together, mid-traffic, at the minimum length,
        from a random start state, in each cycle of a transfer between clocks,
@@ -100,7 +102,9 @@ Testbench runs
    * - backpressure and lanes
      - ``cor_ready`` low until every buffer is full, then released; lane 3
        disabled under backpressure while lanes 0 to 2 keep their throughput;
-       a lane re-enabled; tags that break the order
+       a lane re-enabled; tags that break the order; one random stream on all
+       four lanes in turn, whose packets and latencies must be the same on
+       every lane
 
 Lane partition
 --------------

@@ -13,13 +13,14 @@ module scd_core_tb;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
   bit   pclk_idle = 1'b0;   // pclk held low
+  bit   clk_held = 1'b0;    // clk held low from its next falling edge
   int   cycle = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     forever begin
       #(clk_period / 2.0);
-      clk = ~clk;
+      clk = ~clk & ~clk_held;
       if (clk)
         clk_rise = $realtime;
     end
@@ -503,7 +504,7 @@ module scd_core_tb;
 
   // Reset edges keep 0.5 ns away from every rising clock edge to avoid a race within one time step.
   task automatic safe_moment();
-    while ($realtime - clk_rise < 0.5 || clk_rise + clk_period - $realtime < 0.5
+    while ((!clk_held && ($realtime - clk_rise < 0.5 || clk_rise + clk_period - $realtime < 0.5))
            || (!pclk_idle && ($realtime - pclk_rise < 0.5 || pclk_rise + PCLK_PERIOD_NS - $realtime < 0.5)))
       #0.7;
   endtask
@@ -1254,6 +1255,30 @@ module scd_core_tb;
     book.record = 1'b0;
     apb_edge_check = 0;
 
+    // a BIST request dropped by rst_n from its pin while clk is held
+    // The request is written with every lane disabled and reaches the core's synchronizer three cycles later.
+    // The reset acts at once in test mode, so nothing of the request may survive to start a run.
+    for (int l = 0; l < LANES; l++)
+      book.cut_lane(l);
+    clk_transfer(1'b1, ADDR_LANE_ENABLE, 32'h0, '0, "LANE_ENABLE write");
+    book.reg_lane_enable = '0;
+    wait_clk(SETTLE_CYCLES);
+    for (int l = 0; l < LANES; l++)
+      book.close_lane(l);
+    clk_transfer(1'b1, ADDR_BIST_CONTROL, 32'h1, '0, "BIST_CONTROL write");
+    wait_clk(3);
+    @(negedge clk);
+    clk_held = 1'b1;
+    #(clk_period);
+    assert_resets(1'b1, 1'b0);
+    #(RESET_NS - 1.0);
+    release_resets(1'b1, 1'b0);
+    #(clk_period);
+    clk_held = 1'b0;
+    wait_syn_ready(1'b1, READY_CYCLES, "test mode, after rst_n with clk held");
+    wait_clk(300);
+    clk_transfer(1'b0, ADDR_BIST_STATUS, '0, 32'h0, "BIST_STATUS after rst_n dropped a request with clk held");
+
     // functional mode again
     @(posedge clk);
     #(APB_DRIVE_NS);
@@ -1413,6 +1438,70 @@ module scd_core_tb;
     check_errors(4'h0, "after lane 1 was enabled again");
     disable_sweep();
     check_errors(4'h0, "after the disable sweep");
+    same_stream();
+  endtask
+
+  // The four lanes are identical, so one random stream sent to all of them must give the same packets, each the
+  // same number of cycles after its completing beat. The lanes take their rounds in turn, 75 cycles apart, so a
+  // packet has left before the next lane's round arrives and nothing contends. The densities run from sparse to
+  // overrun.
+  task automatic same_stream();
+    localparam int PACE = 4 * ROUND_PERIOD;
+    int          permille [4];
+    logic [39:0] defects;
+    int          latency;
+    int          reference;
+    int          mismatches;
+
+    permille = '{20, 50, 100, 160};
+    wait_drain(8000, "before the same stream on every lane");
+    set_lanes(4'h0);
+    set_lanes(4'hF);
+    book.record = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      book.recorded[l].delete();
+      book.start_pacing(l, PACE, ROUND_PERIOD * l);
+    end
+    for (int block = 0; block < 4; block++)
+      for (int i = 0; i < 20; i++) begin
+        defects = '0;
+        for (int s = 0; s < 40; s++)
+          defects[s] = book.random_below(1000) < permille[block];
+        for (int l = 0; l < LANES; l++)
+          book.add_round(l, defects, book.quiet_outcome('1));
+      end
+    wait_drain(4 * 20 * PACE + 2000, "same stream on every lane");
+    book.record = 1'b0;
+
+    // packets and their timing against lane 0
+    mismatches = 0;
+    for (int l = 1; l < LANES; l++) begin
+      if (book.recorded[l].size() != book.recorded[0].size() || book.header_cycle[l].size() != book.header_cycle[0].size())
+        fail($sformatf("same stream: lane %0d gave %0d packets, lane 0 %0d", l, book.recorded[l].size(),
+                       book.recorded[0].size()));
+      for (int k = 0; k < book.recorded[l].size() && k < book.recorded[0].size(); k++)
+        if (book.recorded[l][k] != book.recorded[0][k]) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("same stream: packet %0d of lane %0d is %h, lane 0 gave %h", k, l, book.recorded[l][k],
+                           book.recorded[0][k]));
+        end
+      for (int k = 0; k < book.header_cycle[l].size() && k < book.header_cycle[0].size()
+                      && k + book.window - 1 < book.accept_cycle[0].size(); k++) begin
+        latency = book.header_cycle[l][k] - book.accept_cycle[l][k + book.window - 1];
+        reference = book.header_cycle[0][k] - book.accept_cycle[0][k + book.window - 1];
+        if (latency != reference) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("same stream: packet %0d of lane %0d left %0d cycles after its completing beat, lane 0 %0d",
+                           k, l, latency, reference));
+        end
+      end
+    end
+    book.note($sformatf("same stream: %0d packets on each lane, %0d differences from lane 0",
+                        book.recorded[0].size(), mismatches));
+    for (int l = 0; l < LANES; l++)
+      book.recorded[l].delete();
   endtask
 
   // A lane is disabled and enabled again at moments spread over its commits, with cor_ready held low from the
