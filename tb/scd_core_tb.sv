@@ -1963,6 +1963,28 @@ module scd_core_tb;
     // writes completing while rst_n is asserted and on the first three pclk edges after its release
     for (int edges = 0; edges <= 3; edges++)
       bist_around_release(edges);
+
+    // two requests back to back, rst_n right after the second write
+    // The second write waits behind the first request, so both are in flight at the assertion and neither may
+    // start a run after the release.
+    wait_syn_ready(1'b1, 100, "before two requests and rst_n");
+    apb_post(APB_WRITE, ADDR_BIST_CONTROL, 32'h1);
+    apb_post(APB_WRITE, ADDR_BIST_CONTROL, 32'h1);
+    while (apb_served < apb_posted)
+      @(posedge clk);
+    reset_pulse(1'b1, 1'b0);
+    wait_syn_ready(1'b1, READY_CYCLES, "after rst_n dropped two requests");
+    start = cycle;
+    while (syn_ready && cycle - start < 400)
+      @(posedge clk);
+    wait_pclk(SNAPSHOT_PCLKS);
+    apb_read_word(ADDR_BIST_STATUS);
+    if (!syn_ready || apb_result != 32'h0) begin
+      fail($sformatf("BIST_STATUS %h and syn_ready %0d, %0d cycles after rst_n dropped two requests back to back, expected no run",
+                     apb_result, syn_ready, cycle - start));
+      reset_pulse(1'b1, 1'b0);
+      wait_syn_ready(1'b1, READY_CYCLES, "after rst_n aborted the run");
+    end
   endtask
 
   // rst_n is asserted half a pclk cycle after edge 0 and released between edges 4 and 5. The master sets a
