@@ -73,22 +73,46 @@ Testbench runs
      - the exact cases of the specification, round by round, then a dense
        random case (1.5 to 3% errors) and every pair of sites as defects in
        one round, with ``cor_ready`` at random
+   * - ``registers``
+     - reset values, the map, read-write fields and back-to-back transfers,
+       enables and step limits as seen at the ports, transfers on ``clk`` in
+       test mode, then the checks of ``steps_lowered`` and ``test_mode``
+   * - ``steps_lowered``
+     - ``MAX_STEPS`` 3 lowered to 1 during decodes that would run past four
+       growth steps, in 40 trials a cycle apart; no packet may show more
+       than 3 steps or exceed the latency limit, and some decode must stop
+       after two steps
+   * - ``test_mode``
+     - a single data error on edge 40 and the workload case, first in
+       functional mode and then with ``test_mode`` = 1, ``scan_en`` = 0,
+       ``pclk`` idle and both resets pulsed from their pins; the packets must
+       match one for one. Then a ``BIST_CONTROL`` write is dropped by
+       ``rst_n`` pulsed from its pin while ``clk`` is held, and no run may
+       start
    * - resets
      - each reset alone and together, mid-traffic, at the minimum length,
        from a random start state, in each cycle of a transfer between clocks,
        after one and after two earlier register updates, and an access in
-       the first cycle after each reset ends
+       the first cycle after each reset ends. ``presetn`` alone is held for
+       3 us after an odd and after an even count of settings writes while
+       four windows of lane 0 complete, and all four packets must leave. A
+       ``BIST_CONTROL`` write that completes while ``rst_n`` is asserted, or
+       on one of the first three ``pclk`` edges after its release, must give
+       a run, and a request that completed before the assertion is dropped
    * - backpressure and lanes
      - ``cor_ready`` low until every buffer is full, then released; lane 3
        disabled under backpressure while lanes 0 to 2 keep their throughput;
-       a lane re-enabled; tags that break the order
+       a lane re-enabled; tags that break the order; one random stream on all
+       four lanes in turn, whose packets and latencies must be the same on
+       every lane
 
 Lane partition
 --------------
 
 The lane partition ``scd_lane`` is signed off through the core testbench, with
 the lane as ``dut.u_lane0`` to ``dut.u_lane3``. We give it the core runs
-``workload``, ``latency``, ``decode``, ``backpressure`` and ``lanes``. A packet
+``workload``, ``latency``, ``decode``, ``backpressure``, ``lanes``,
+``test_mode`` and ``steps_lowered``. A packet
 carries corrections rather than grown edges, so a wrong mask word often leaves
 every packet unchanged, and ``sts_busy`` reaches no core output. The lane
 therefore also has its own testbench, ``scd_lane_tb``, as an extra bench in
@@ -137,25 +161,28 @@ the core's ``decode`` run, whose dense and pairs cases reach them: a boundary
 flag that the wave can set but not clear, a term of a column scan, and the
 reach of one site through one inner edge.
 
-The core's own draw (``make ci`` on commit 8fe4879, and again on the RTL of
-this pass) caught 27 of 30 and 20 of 20. Two survivors are terms of the
-growth rule's incoming test (``scd_lane_grow``, '~grown_spatial' and
-'active' at line 151, in lanes 2 and 0). The lane's own bench catches both,
-but it does not count for the core's draw, and no core run answers them yet.
+On the RTL of commit 63f7f8a the core's own draw (``signoff run
+signoff/scd_core.toml --only mutants`` on commit 2fd31d2) caught 26 of 30 and
+20 of 20. The draw includes the missing reset of the second stage of the BIST
+request synchronizer on the ``clk`` side. With ``clk`` running through a reset
+that stage is cleared in one cycle anyway, so only the ``test_mode`` run's
+reset with ``clk`` held catches it. Four mutants survive:
 
-The third, at line 172 of ``scd_regs``, clears ``reg_bist_req`` in every
-cycle without a launch, so the request becomes a pulse of one ``pclk`` cycle
-instead of a level held until its acknowledge. We found no outcome at the
-ports that it changes. The pulse lasts 3.75 ``clk`` periods, so the
-synchronizer never misses it, a new request still waits for the request to
-be low, either reset clears both forms alike, and in test mode both sides
-run on ``clk``. What differs is inside: writes that meet a pending request
-are merged in the design and decided one by one under the mutant, and both
-give a refusal with the same status. The ``bist`` run now also sends two
-``BIST_CONTROL`` writes back to back from idle and checks one run and
-``BIST_STATUS`` = 0x6 (done and refused). That check fails on a copy of the
-RTL that drops a write which finds the handshake busy, but the mutant
-passes it.
+- two terms of the growth rule's incoming test (``scd_lane_grow``,
+  '~grown_spatial' and 'active' at line 151, in lanes 2 and 0). They only add
+  a contact, and the contact test fires anyway inside a cluster from its
+  second step on. The lane's own bench catches both through the commit cycle,
+  but it does not count for the core's draw;
+- a term of the down scan of column 4 in lane 1 (``scd_lane_scan``, line 33,
+  level 2). It changes an outcome only where three rounds of one temporal run
+  in column 4 have no grown down edge. Every temporal edge is grown in the
+  same step as the down edges of its active end, so we found no stimulus
+  that reaches it. The ``lanes`` run's comparison of the four lanes on one
+  random stream does not catch it either;
+- the hold term of ``reg_bist_req`` in ``scd_regs`` (line 195), which turns
+  the request into a pulse of one ``pclk`` cycle. The pulse lasts 3.75 ``clk``
+  periods, so the synchronizer never misses it, and writes that meet a busy
+  handshake are refused with the same status in both forms.
 
 Own checks
 ----------
