@@ -327,8 +327,9 @@ A ``BIST_CONTROL`` write that completes while ``rst_n`` is asserted, or
 before the register file has seen its release (the first two ``pclk`` edges
 after it, three if the release falls close to an edge), is held. It starts
 its run, or is refused under the start rule, once the core is out of reset.
-A request already sent to the core when either reset is asserted is
-dropped, and ``presetn`` also drops a held one. A run in progress is aborted
+A request already sent to the core, or written before the reset and still
+waiting behind an earlier request, is dropped when either reset is
+asserted, and ``presetn`` also drops a held one. A run in progress is aborted
 by ``rst_n`` and continues to its end after ``presetn`` alone, and its
 result is then read from ``BIST_STATUS``.
 

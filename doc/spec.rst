@@ -507,9 +507,10 @@ follows the register file. The toggle is cleared only while both resets
 are asserted together, as at power-up.
 
 A BIST start crosses as a four-phase request and acknowledge that either
-reset clears. A write that finds the handshake busy, or the core in reset
-as seen on the ``pclk`` side, is held there until the request can be
-raised, and ``presetn`` clears a held write. Status crosses back as a
+reset clears. A write that finds the handshake busy waits until the request
+can be raised, and either reset drops it. A write made while the core is in
+reset, as seen on the ``pclk`` side, is held until the core is out of it,
+and only ``presetn`` drops a held write. Status crosses back as a
 snapshot: the ``pclk`` side requests, the ``clk`` side captures every status
 word and acknowledges, and the ``pclk`` side copies the held words.
 

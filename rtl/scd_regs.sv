@@ -69,6 +69,7 @@ module scd_regs #(
   logic         slverr_q;
   logic         bist_write;
   logic         bist_pending;
+  logic         bist_held;           // written while the core was in reset
   logic         bist_launch;
   logic         bist_ack_sync;
   logic         snap_ack_sync;
@@ -165,10 +166,10 @@ module scd_regs #(
   end
 
   // BIST REQUEST
-  // A write that finds the handshake busy, or the core in reset, waits as
-  // pending until the request can start. Further writes while one is
-  // pending merge into it. A request already raised is dropped by either
-  // reset.
+  // A write that finds the handshake busy waits as pending until the request
+  // can start, and further writes merge into it. A write made while the core
+  // is in reset is held until the core is out of it. Either reset drops a
+  // pending or raised request, while only presetn drops a held one.
   scd_sync u_bist_ack_sync (
     .clk   (pclk),
     .rst_n (presetn),
@@ -177,20 +178,22 @@ module scd_regs #(
   );
 
   assign bist_write = write_access & (word == WORD_BIST_CONTROL) & apb_wdata[0];
-  assign bist_launch = (bist_write | bist_pending) & ~reg_bist_req & ~bist_ack_sync & ~core_reset_seen;
+  assign bist_launch = (bist_write | bist_pending | bist_held) & ~reg_bist_req & ~bist_ack_sync & ~core_reset_seen;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      bist_pending <= 1'b0;
+      bist_held <= 1'b0;
     end else begin
-      bist_pending <= (bist_pending | bist_write) & ~bist_launch;
+      bist_held <= (bist_held | (bist_write & core_reset_seen)) & ~bist_launch;
     end
   end
 
   always_ff @(posedge pclk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
+      bist_pending <= 1'b0;
       reg_bist_req <= 1'b0;
     end else begin
+      bist_pending <= (bist_pending | bist_write) & ~bist_launch;
       if (bist_launch) begin
         reg_bist_req <= 1'b1;
       end else if (bist_ack_sync) begin
