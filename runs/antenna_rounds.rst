@@ -58,13 +58,36 @@ are long, and the router draws each one again from scratch through a lane
 whose tracks are 77% used, where its first pass shorts every wire it
 crosses.
 
+Third attempt
+-------------
+
+Diodes at the global route with a ratio margin of 60 in place of 30, so that
+few nets would be over the ratio after the route, put in 3,086 diodes in the
+first repair iteration and over 5,300 before the stage was stopped, about
+3.8% of the lane's core area, far past the utilization band.
+
+A probe on lane-g8b's route then took the repair apart. A diode placed
+beside each of the 80 pins over the ratio, legalized with every other cell
+locked, with only the 67 nets that gained a diode opened and their global
+route guides kept, gave::
+
+    [INFO DRT-0199]   Number of violations = 1951.
+    [INFO DRT-0199]   Number of violations = 336.
+    [INFO DRT-0199]   Number of violations = 279.
+
+and 4 nets over the ratio on that unfinished route. With the diodes joined
+to their nets and no wire opened, the router left them unconnected (0
+violations, 67 nets still over the ratio), so a net that gains a diode has
+to be drawn again. repair_antennas does more than that to the routed lane,
+which we did not trace further.
+
 Fix
 ---
 
-* Lane: diodes go in at the global route with a ratio margin of 60 in place
-  of 30, before any wire is drawn, so that few nets are over the ratio after
-  the route. The route stage reports them, and the ECO's diode round at its
-  start takes the rest.
+* Lane: the route stage reports its antennas, and the ECO stage runs its
+  own diode round (``scd::diode_round`` in ``flow/common/antenna_round.tcl``)
+  before its route, and again after it for nets that its route brings over
+  the ratio. The global route keeps its margin of 30.
 * Core: the round (``flow/scd_core/routed_antennas.tcl``) locks the placed
   cells and allows congestion, but keeps the grid's capacity. In core-g37
   the three rounds began at 2,901, 149 and a few violations and each ended

@@ -183,10 +183,10 @@ The project needs the `signoff` command, OpenROAD-flow-scripts at
 | command | what it does |
 |---|---|
 | `make ci` | the landing check: model test, `signoff --only lock,design,bench,mutants,coverage`, the lane through placement, `signoff --early` on both levels, the floorplan and scan rules check and its failing cases, the failing cases of the post-layout checks |
-| `make lane` | the lane from RTL through its detailed route and routing ECO, and its views for the core from the routed lane (`LANE_VIEW_SOURCE=4_place` writes them from the placed lane, as CI does; `LANE_TREE=tool` builds the tool's tree of lane-g3 in place of the slew tree); `make gds-lane` writes its GDS |
-| `make place-core` | the core through placement, using the lane's views |
+| `make lane` | the lane from RTL through its detailed route and routing ECO, and its views from the routed lane for sign-off, flat timing and the hand-off (`LANE_TREE=tool` builds the tool's tree of lane-g3 in place of the slew tree); `make gds-lane` writes its GDS; `make plan-views-lane` writes the placed lane's views, with the insertion budgets, on which the core is laid out |
+| `make place-core` | the core through placement, on the placed lane's views |
 | `make gds-core` | the core through clock tree, global and detailed route, its routing ECO and GDS |
-| `make signoff` | every level from the RTL to GDS, both `signoff` runs, the hand-off views and the project's own checks (hours; `make -k signoff` shows every result) |
+| `make signoff` | every level from the RTL to GDS, both `signoff` runs, the hand-off views and the project's own checks (hours; `make -k -j2 signoff` runs the two back ends side by side, 8 and 6 threads, and shows every result) |
 | `make model` | the model's exact-case test and its summary |
 | `make reset-sim scan-sim` | the four-state reset simulation and the scan shift simulation (on the final databases; `SCAN_SOURCE=4_place` takes the placed ones) |
 | `make flat-timing clock-tree-check utilization-check lane-budget-check model-check` | the project's own post-layout checks, on the final netlists, SPEF and databases and the hand-off views |
