@@ -25,56 +25,66 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 
 ## Status
 
-The specification now fixes the outline: the lane's die at most
-381,000 um2 with a final utilization of 49 to 51%, and the core's die at
-most 5,650,000 um2. This commit lays the lane out for 50% (733.2 x
-497.76 um), with the lattice registers spread so that the outline routes
-(the [lane at 50% record](runs/lane_utilization.rst)), and the core around
-the smaller lane stack with a 60 um south strip (about 2,436 x 2,162 um).
-Run lane-g7 reached the end of global route with no overflow, setup
-+0.125 ns at ss and 50.2% utilization. Its detailed route ended at 45
-violations after the 20 router iterations then allowed (now 40) and wrote
-no database, because its script was edited while it ran. A second route
-of the same global route reached zero violations at its 35th iteration,
-but the first antenna round then made the router start again at 25,725
-violations, and that run was ended unfinished. Its ECO, the core
-on it and both `signoff` runs have not run, so **neither level is signed
-off at the new outline**. The last SIGNOFF PASS of both levels was at the old
-outline, which misses the new die-area limits: lane-g6 and core-g36 on
-commit caf4e51. The table gives those figures unless a row names another
-run. The RTL is frozen from commit 3fd2786 on: since then an RTL change
-needs a reason from a report, a review or a failing test; no RTL changed
-since.
+Neither level is signed off at the outline that the specification now
+fixes. The last SIGNOFF PASS of both levels is lane-g6 and core-g36 on
+commit caf4e51, at the old outline, which misses the die-area limits, and
+on the RTL before the mends below. The table gives those figures unless a
+row names another run.
 
-Against caf4e51 this commit changes the lane's floorplan (outline from the
-measured growth of the back end), the lattice placement (one register every
-third row) and its global route stage (the spaced trunk nets are routed
-without their rule, because the global router of this OpenROAD version
-stops on them with GRT-0183), and the core's floorplan (60 um south strip)
-and tree stage (region heads placed where an L-shaped path reaches the most
-flops, since the west-north quarter's levels did not converge on trial
-core-t60). The lane's ECO routes only what it touches, the routes' antenna
-rounds take one iteration at both levels, and the tree and ECO placement
-procedures of both levels are shared. lane-g7 ran the earlier route
-stage, before these last changes. lane-g6 and core-g36 were built by the scripts of caf4e51, whose
-records are the [clock slew record](runs/clock_slew.rst), the [lane load
-path record](runs/lane_load_path.rst) and the [run table](runs/runs.rst). A
-full `make -k signoff` from a clean clone has not been run on this commit;
-the last one was of commit 7b8a5b9 (run rebuild-7b8a5b9). Figures that rest
-on the SRAMs' typical-only Liberty are estimates: the read capture paths
-(+2.806 ns of setup slack at ss with the 10% SRAM derate on core-g36), the
-SRAM input pins and the SRAM part of the power.
+This commit mends four faults of the RTL, each with a bench test that fails
+on the RTL before it and passes now: `presetn` alone no longer reads as a
+settings write in the core (the settings toggle keeps its level and is
+cleared only with both resets asserted), the lanes' clock gates take their
+test enable from `scan_en` (so the lanes decode in test mode with `scan_en`
+low, and scan capture observes the gates' enables; the lane's `test_mode`
+port is gone), a `MAX_STEPS` lowered during a decode stops it at its next
+growth step, and a `BIST_CONTROL` write made while the core is in reset is
+held and run once the core is out of it, while a request already raised or
+waiting behind one is still dropped by either reset. The RTL is frozen
+from commit 3fd2786 on, so each of these changes names its failing test.
+Flat timing and the lane budget check now judge setup and hold at ss and at
+ff; neither has run on a layout of this commit.
+
+The flow changed in three ways. The core is laid out on the placed lane's
+views, which carry the insertion budgets in place of the lane's tree, so
+its back end runs beside the lane's (`make -k -j2 signoff`), while
+sign-off, flat timing and the hand-off read the routed lane's views. The
+lane's route only reports antennas, and its ECO places a diode beside each
+pin over the ratio with every other cell locked and opens only those nets;
+`repair_antennas` on the routed lane made the router start again above
+20,000 violations, and this round at 1,951 for the same 67 nets (the
+[diode round record](runs/antenna_rounds.rst)). The core's round keeps
+`repair_antennas` with the cells locked and congestion allowed; its routes
+were clean after each round (core-g37).
+
+The layout of this commit's RTL is in progress. The lane (lane-g8, the
+50% outline of 733.2 x 497.76 um, 364,987 um2) routed clean in 67 minutes
+on 8 threads and came through its first ECO round with no violation, one
+net over the antenna ratio and 50.2% utilization. The core (core-g37, 2,436.16
+x 2,162.40 um, 5,267,953 um2, aspect 1.127, 29.92 um channels) is routed
+with its three ECO rounds on the placed lane's views, clean, with no net
+over the antenna ratio. Flat timing of core-g37 with lane-g8's route
+before its ECO (run flat-g37-pre) meets setup and hold at ss and at ff in
+every mode: setup +0.161 ns at ss, hold +0.247 ns at ss and +0.002 ns at
+ff in func and bist, +0.212 and +0.001 ns in shift; the clock reaches a
+lane pin in 1.880 ns and runs 3.370 ns inside a lane, 5.420 ns in all, with
+0.705 ns of skew at ss, and the lanes' 124 tree pins over 150 ps are left
+to the lane's ECO.
+
+Figures that rest on the SRAMs' typical-only Liberty are estimates: the read
+capture paths (+2.806 ns of setup slack at ss with the 10% SRAM derate on
+core-g36), the SRAM input pins and the SRAM part of the power.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | core WNS +0.235 ns in func and bist, +7.108 ns in shift; lane +0.494 ns; extracted; lane-g7 +0.125 ns after global route | signoff-core-g36, signoff-lane-g6, lane-g7 |
 | hold at every corner | 0 ns | core +0.078 ns in func and bist, +0.069 ns in shift, both at ff; lane +0.100 ns | signoff-core-g36, signoff-lane-g6 |
 | flat timing across both levels | 0 ns | setup +0.270 ns at ss in func and bist, +7.147 ns in shift; hold +0.050 ns at ff in func and bist, +0.048 ns in shift; kit extraction of each corner | `make flat-timing` on core-g36 |
-| cycles per round and lane | 75 | 75 | bench workload |
-| latency, window complete to first correction | 74 cycles | 71 | bench latency |
+| cycles per round and lane | 75 | 75 | bench workload, on the RTL of this commit |
+| latency, window complete to first correction | 74 cycles | 71; 55 at worst with `MAX_STEPS` lowered during a decode | bench latency and registers, on the RTL of this commit |
 | memory BIST, all six macros | under 25,000 cycles | 20,508; a stuck cell planted in each macro sets that macro's fail bit alone, on the RTL and on both netlists | bench bist; bist-stuck-rtl, bist-stuck-gates |
-| mutants caught | 85% of 30, 70% of 20 in control | core 90%, 100%; lane 100%, 100% | signoff-core-g36, signoff-lane-g6 |
-| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g36, signoff-lane-g6 |
+| mutants caught | 85% of 30, 70% of 20 in control | core 86.7% (26 of 30), 100%; lane 100%, 100% | `signoff --only coverage,mutants` on the RTL of this commit (core), on the mended lane RTL (lane) |
+| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | `signoff --only coverage,mutants` on the RTL of this commit (core), on the mended lane RTL (lane) |
 | lane cells | 15,000 planned | 13,377 after routing, 14,207 synthesized, at a window of 7 | lane-g6 |
 | lane utilization | 49 to 51% final | 50.2% after global route and detailed route on lane-g7 (before its ECO); 43.9% final on lane-g6, sized for 40% | lane-g7 stage report; `make utilization-check` on lane-g6 |
 | lane die area | 381,000 um2 | lane-g7 364,987 um2 (733.2 x 497.76 um); lane-g6 423,957 um2 | lane-g7, lane-g6 |
@@ -96,8 +106,12 @@ What is closed:
 - specification, interface, review table and reference model, with the
   exact decode cases passing in the model;
 - the RTL of every unit at full size, frozen, and the self-checking
-  testbench with twelve runs, all passing in `signoff run --only
-  lock,design,bench`, and the lane's own bench with six more runs;
+  testbench, every run passing in `signoff run --only design,bench` on
+  this commit, and the lane's own bench;
+- the four RTL mends of this commit (`presetn` alone, the lanes' clock
+  gates in test mode, `MAX_STEPS` lowered during a decode, a `BIST_CONTROL`
+  write during the core reset), each with a bench test that fails on the
+  RTL before it;
 - constraints for `func`, `bist` and `shift` at both levels, and the
   `signoff --early` checks of both levels;
 - mutants and coverage at both levels, coverage in the landing check;
@@ -140,39 +154,23 @@ What is closed:
 
 What is open is listed in the [pending list](signoff/pending): the die
 areas and the lane's utilization until the new outline signs off, the
-lane's route, ECO and sign-off at 50% and the core's on it, the core's side
-of the lane budget (`rnd_data` through `u_commit/read3_valid_reg` and the
-lanes' test pins), the committed views, the model's optimism on lane scan
-inputs, review rows L1 and L13 (typical-only SRAM views), L25 (no lockup
-latch between the lane's branches, accepted) and L26 to L29 (the split
-gives the core's own sinks no share; placed lane views carry one clock
-latency; lane-g7's utilization margin; lane-g7's tree at 3.693 ns inside
-after global route). The lane's back end took about four hours on lane-g6. The
-ECO's incremental global route took up the wires of congestion neighbours
-(85 nets on lane-g6, `net870` among them), the trunk nets' spacing rule
-gave false violations on their own wires, and the antenna repair's second
-iteration on detailed wires legalized every cell, so each route after it
-rewired much of the lane (17,398 violations at its first iteration on
-lane-g6). The ECO now routes its nets on infinite capacity with that rule
-lifted and repairs antennas one iteration a round, and so do the routes'
-antenna rounds at both levels (the [ECO route record](runs/eco_runtime.rst)):
-a probe of the first ECO round on lane-g6's route took 22 minutes on four
-threads against 59, and left no limit or timing miss on its extraction.
-The second round and the sizing stage stay until a full build and
-sign-off confirm this, and no full build has run with these scripts yet.
-One repair iteration does not cure the routes' antenna rounds: on
-lane-g7's second route, 321 diodes made the router start again at 25,725
-violations, so the cause there is still open.
-The global route stage's antenna repair took 32 minutes on lane-g7. The
-tree procedures that both levels share now stand once in
-`flow/common/tree_geometry.tcl`, and the ECO's legalization once in
-`flow/common/eco_place.tcl`, with the same cells and places as before on
-lane-g6 and core-g36. `remove_buffers` removes every buffer when its list
-of cells arrives as one argument (same record). The decode limitation for
-a data error whose partner check is misread stays as the specification
-lists it. The slew trees cost power: sign-off reads 4.49 mW for a lane in
-its workload and 107.54 mW for the core (an estimate, since the SRAMs'
-part rests on their typical view).
+lane's ECO and sign-off at 50% and the core's on it (with flat timing at ss
+and ff, which has not run on a layout of this commit), the core's side of
+the lane budget (`rnd_data` through `u_commit/read3_valid_reg` and the
+lanes' test pins, on core-g36), the committed views, the model's optimism
+on lane scan inputs, review rows L1 and L13 (typical-only SRAM views), L25
+(no lockup latch between the lane's branches, accepted) and L26 to L29 (the
+split gives the core's own sinks no share; placed lane views carry one
+clock latency, which now sets the core's whole layout; the lane's
+utilization margin; the lane's tree near 3.5 ns inside). Why
+`repair_antennas` makes the router start over on the routed lane was not
+traced (the diode round record). The lane's second ECO round and sizing
+stage stay until a full build and sign-off show the first round alone
+meets every limit. The decode limitation for a data error whose partner
+check is misread stays as the specification lists it. The slew trees cost
+power: sign-off reads 4.49 mW for a lane in its workload and 107.54 mW for
+the core on lane-g6 and core-g36 (an estimate, since the SRAMs' part rests
+on their typical view).
 
 ## Use
 
