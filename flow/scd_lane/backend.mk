@@ -129,7 +129,7 @@ $(foreach corner,$(LANE_ECO_CORNERS),$(eval $(call lane_eco2_spef,$(corner))))
 
 $(LANE_KEYS)/size: FORCE | $(foreach corner,$(LANE_ECO_CORNERS),$(LANE_BUILD)/6_4_eco_$(corner).spef)
 	@$(STAMP) $@ $(foreach corner,$(LANE_ECO_CORNERS),$(LANE_KEYS)/eco2_spef_$(corner)) \
-	  flow/scd_lane/size.tcl $(LANE_BACKEND_TCL) -- $(LANE_ECO_ROUTE_ITERATIONS)
+	  flow/scd_lane/size.tcl flow/common/antenna_round.tcl $(LANE_BACKEND_TCL) -- $(LANE_ECO_ROUTE_ITERATIONS)
 
 $(LANE_BUILD)/6_5_size.odb: $(LANE_KEYS)/size
 	$(call openroad_stage,$(lane_stage_env) SCD_INPUT=$(abspath $(LANE_BUILD)/6_4_eco.odb) \

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] ../common/session.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] ../common/eco_place.tcl]
+source [file join [file dirname [info script]] ../common/antenna_round.tcl]
 
 set ::clock_tree_built 1
 scd::open_stage {slow fast}
@@ -87,13 +88,19 @@ global_route -end_incremental -allow_congestion -infinite_cap
 set rerouted [llength [lmap name [scd::unrouted_nets] { if {$name in $unrouted} continue; set name }]]
 puts "size: $rerouted nets routed again"
 
+# ANTENNAS OF THE ECO
+# Nets that the ECO rounds leave over the ratio get their diodes here, routed
+# with the resized cells' nets. lane-g8 kept one after the second round's
+# two diode rounds.
+set stage [file rootname [file tail $::env(SCD_OUTPUT)]]
+set reports $::env(SCD_BUILD)/reports
+file mkdir $reports
+scd::diode_round $reports/${stage}_antennas_in.rpt diode_${stage}
+
 # DETAILED ROUTE
 # Nets that keep their wires lose their spacing rule for the route, as in
 # eco.tcl.
 set lifted [scd::lift_rules_of_routed_nets]
-set stage [file rootname [file tail $::env(SCD_OUTPUT)]]
-set reports $::env(SCD_BUILD)/reports
-file mkdir $reports
 detailed_route -verbose 1 -output_drc $reports/${stage}_drc.rpt -droute_end_iter $::env(SCD_ROUTE_ITERATIONS)
 scd::restore_rules $lifted
 check_antennas -report_file $reports/${stage}_antennas.rpt
