@@ -3,6 +3,61 @@ source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] ../common/eco_place.tcl]
 source [file join [file dirname [info script]] ../common/antenna_round.tcl]
 
+# GATES OVER THE RATIO
+# A diode joins its net where the router finds room, which need not be the
+# wire piece on the gate over the ratio: lane-g8's u_grow/_05715_/D read
+# 586.92 against 400 with no diode, and 492.36 with one and with two. Such
+# a gate takes the largest size of its cell, whose input gate area is larger
+# (an or4_4 has twice the or4_1's), and the ratio falls in proportion.
+# Returns the resized instances.
+proc scd::upsize_antenna_gates {report} {
+  check_antennas -report_file $report
+  set pins {}
+  set pin ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line]} {
+      dict set pins $pin 1
+    }
+  }
+  close $file
+
+  set block [ord::get_db_block]
+  set resized {}
+  foreach name [dict keys $pins] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
+    if {$iterm eq "NULL"} {
+      error "antenna sizing: the antenna report names $name, which is not a pin of the block"
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+      puts "antenna sizing: [$inst getName] ($master) has no sizes"
+      continue
+    }
+    set best $size
+    foreach library [[ord::get_db] getLibs] {
+      foreach candidate [$library getMasters] {
+        if {[regexp "^[string map {. \\.} $family](\[0-9\]+)\$" [$candidate getName] -> other] && $other > $best} {
+          set best $other
+        }
+      }
+    }
+    if {$best == $size} {
+      puts "antenna sizing: [$inst getName] is already $master"
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] $family$best
+    puts "antenna sizing: [$inst getName] from $master to $family$best for $name"
+    lappend resized $inst
+  }
+  return $resized
+}
+
 set ::clock_tree_built 1
 scd::open_stage {slow fast}
 scd::exclude_cells 1
@@ -101,8 +156,33 @@ scd::diode_round $reports/${stage}_antennas_in.rpt diode_${stage}
 # Nets that keep their wires lose their spacing rule for the route, as in
 # eco.tcl.
 set lifted [scd::lift_rules_of_routed_nets]
-detailed_route -verbose 1 -output_drc $reports/${stage}_drc.rpt -droute_end_iter $::env(SCD_ROUTE_ITERATIONS)
+set route_args [list -verbose 1 -output_drc $reports/${stage}_drc.rpt -droute_end_iter $::env(SCD_ROUTE_ITERATIONS)]
+detailed_route {*}$route_args
+
 scd::restore_rules $lifted
+
+# GATES OVER THE RATIO
+# A gate whose own wire piece stays over the ratio after its diode takes the
+# largest size of its cell; only it moves, and only its nets are routed
+# again.
+if {[drt::detailed_route_num_drvs] == 0 && [check_antennas]} {
+  set placed [scd::placed_masters]
+  global_route -start_incremental -allow_congestion -infinite_cap
+  set upsized [scd::upsize_antenna_gates $reports/${stage}_antennas_gates.rpt]
+  scd::legalize_changed $placed
+  foreach inst $upsized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion -infinite_cap
+  set lifted [scd::lift_rules_of_routed_nets]
+  detailed_route {*}$route_args
+  scd::restore_rules $lifted
+}
 check_antennas -report_file $reports/${stage}_antennas.rpt
 
 estimate_parasitics -global_routing

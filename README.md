@@ -58,18 +58,27 @@ pin over the ratio with every other cell locked and opens only those nets;
 were clean after each round (core-g37).
 
 The layout of this commit's RTL is in progress. The lane (lane-g8, the
-50% outline of 733.2 x 497.76 um, 364,987 um2) routed clean in 67 minutes
-on 8 threads and came through its first ECO round with no violation, one
-net over the antenna ratio and 50.2% utilization. The core (core-g37, 2,436.16
-x 2,162.40 um, 5,267,953 um2, aspect 1.127, 29.92 um channels) is routed
-with its three ECO rounds on the placed lane's views, clean, with no net
-over the antenna ratio. Flat timing of core-g37 with lane-g8's route
-before its ECO (run flat-g37-pre) meets setup and hold at ss and at ff in
-every mode: setup +0.161 ns at ss, hold +0.247 ns at ss and +0.002 ns at
-ff in func and bist, +0.212 and +0.001 ns in shift; the clock reaches a
-lane pin in 1.880 ns and runs 3.370 ns inside a lane, 5.420 ns in all, with
-0.705 ns of skew at ss, and the lanes' 124 tree pins over 150 ps are left
-to the lane's ECO.
+50% outline of 733.24 x 497.76 um, 364,978 um2 against the limit of
+381,000) went through its route (clean in 67 minutes on 8 threads), both
+ECO rounds, the sizing stage, GDS and a full `signoff` run (signoff-lane-g8):
+setup +0.232 ns and hold +0.077 ns over every mode and corner, DRC, LVS,
+routing, IR drop (0.010%), bench, coverage and mutants all pass, and the
+final utilization is 50.2% (`make utilization-check`). It fails antenna on
+one net (`defect_rest[101]` at `u_grow/_05715_/D`, ratio 586.92 against
+400 on met1), which two diodes did not mend, because the router joined
+them to other pieces of the net; the sizing stage now takes such a gate to
+the largest size of its cell, and that run had not ended when this was
+written. Its record check fails only because `runs/signoff.csv` still
+holds lane-g6's figures. The core (core-g37, 2,436.16 x 2,162.40 um,
+5,267,953 um2, aspect 1.127, 29.92 um channels) is routed with its three
+ECO rounds on the placed lane's views, clean, with no net over the antenna
+ratio, and has its GDS; its `signoff` run has not been made. Flat timing
+of core-g37 with lane-g8's route before its ECO (run flat-g37-pre) meets
+setup and hold at ss and at ff in every mode: setup +0.161 ns at ss, hold
++0.247 ns at ss and +0.002 ns at ff in func and bist, +0.212 and +0.001 ns
+in shift. The clock reaches a lane pin in 1.880 ns and runs 3.370 ns inside
+a lane, 5.420 ns in all, with 0.705 ns of skew at ss; the lanes' 124 tree
+pins then over 150 ps were left to the lane's ECO.
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates: the read
 capture paths (+2.806 ns of setup slack at ss with the 10% SRAM derate on
