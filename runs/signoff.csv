@@ -17,15 +17,15 @@ scd_core,timed_endpoints,21281
 scd_core,wire_length_um,2.24745e+06
 scd_lane,bench_cycles_per_round,75
 scd_lane,bench_latency_cycles,71
-scd_lane,cell_area_um2,173285
-scd_lane,core_area_um2,410519
-scd_lane,die_area_um2,423957
+scd_lane,cell_area_um2,171133
+scd_lane,core_area_um2,352521
+scd_lane,die_area_um2,364978
 scd_lane,excepted_endpoints,0
-scd_lane,exceptions,6
-scd_lane,hold_slack_ns,0.100309
+scd_lane,exceptions,3
+scd_lane,hold_slack_ns,0.076594
 scd_lane,period_ns,13.333
-scd_lane,power_mw,4.48665
-scd_lane,setup_slack_ns,0.494447
-scd_lane,synth_cells,14207
-scd_lane,timed_endpoints,15595
-scd_lane,wire_length_um,1.37293e+06
+scd_lane,power_mw,4.58985
+scd_lane,setup_slack_ns,0.232045
+scd_lane,synth_cells,14211
+scd_lane,timed_endpoints,15703
+scd_lane,wire_length_um,1.32237e+06
