@@ -25,11 +25,15 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 
 ## Status
 
-Neither level is signed off at the outline that the specification now
-fixes. The last SIGNOFF PASS of both levels is lane-g6 and core-g36 on
-commit caf4e51, at the old outline, which misses the die-area limits, and
-on the RTL before the mends below. The table gives those figures unless a
-row names another run.
+The lane is signed off at the outline that the specification now fixes:
+lane-g8, 733.24 x 497.76 um (364,978 um2) at 50.2% utilization, SIGNOFF
+PASS in every mode on the RTL of this commit (signoff-lane-g8b). The core
+is not: core-g37 is laid out around it (5,267,953 um2) and meets flat timing
+at ss and ff in every mode, but its sign-off fails LVS at the lanes' edges,
+because it was laid out on an abstract of the placed lane that left met1 to
+met4 open over the lane. The last SIGNOFF PASS of the core is core-g36 on
+commit caf4e51, at the old outline and on the RTL before the mends below.
+The table names the run behind each figure.
 
 This commit mends four faults of the RTL, each with a bench test that fails
 on the RTL before it and passes now: `presetn` alone no longer reads as a
@@ -57,28 +61,30 @@ pin over the ratio with every other cell locked and opens only those nets;
 `repair_antennas` with the cells locked and congestion allowed; its routes
 were clean after each round (core-g37).
 
-The layout of this commit's RTL is in progress. The lane (lane-g8, the
-50% outline of 733.24 x 497.76 um, 364,978 um2 against the limit of
-381,000) went through its route (clean in 67 minutes on 8 threads), both
-ECO rounds, the sizing stage, GDS and a full `signoff` run (signoff-lane-g8):
-setup +0.232 ns and hold +0.077 ns over every mode and corner, DRC, LVS,
-routing, IR drop (0.010%), bench, coverage and mutants all pass, and the
-final utilization is 50.2% (`make utilization-check`). It fails antenna on
-one net (`defect_rest[101]` at `u_grow/_05715_/D`, ratio 586.92 against
-400 on met1), which two diodes did not mend, because the router joined
-them to other pieces of the net; the sizing stage now takes such a gate to
-the largest size of its cell, and that run had not ended when this was
-written. Its record check fails only because `runs/signoff.csv` still
-holds lane-g6's figures. The core (core-g37, 2,436.16 x 2,162.40 um,
-5,267,953 um2, aspect 1.127, 29.92 um channels) is routed with its three
-ECO rounds on the placed lane's views, clean, with no net over the antenna
-ratio, and has its GDS; its `signoff` run has not been made. Flat timing
-of core-g37 with lane-g8's route before its ECO (run flat-g37-pre) meets
-setup and hold at ss and at ff in every mode: setup +0.161 ns at ss, hold
-+0.247 ns at ss and +0.002 ns at ff in func and bist, +0.212 and +0.001 ns
-in shift. The clock reaches a lane pin in 1.880 ns and runs 3.370 ns inside
-a lane, 5.420 ns in all, with 0.705 ns of skew at ss; the lanes' 124 tree
-pins then over 150 ps were left to the lane's ECO.
+The lane (lane-g8) went through its route (clean in 67 minutes on 8
+threads), both ECO rounds and the sizing stage with no routing violation.
+One net stayed over the antenna ratio after the ECO's diodes (586.92
+against 400 on met1), because the router joined each diode to another piece
+of the net, and the sizing stage now takes such a gate to the largest size
+of its cell (an or4_1 became an or4_4). Its sign-off: setup +0.232 ns and
+hold +0.077 ns over every mode and corner, DRC, LVS, antennas and IR drop
+(0.010%) clean, bench, coverage and mutants passing, 4.590 mW in the
+workload, and `runs/signoff.csv` renewed from it.
+
+The core (core-g37, 2,436.16 x 2,162.40 um, aspect 1.127, 29.92 um
+channels) is routed with its three ECO rounds, clean and with no net over
+the antenna ratio. With lane-g8 it meets flat timing at ss and at ff in
+every mode (setup +0.161 ns at ss, hold +0.251 ns at ss and +0.003 ns at ff
+in func and bist, +0.216 and +0.002 ns in shift) and the insertion split
+(1.880 ns to a lane pin, 3.375 ns inside, 5.420 ns in all, skew 0.704 ns at
+ss). Its `signoff` run passed every check it finished but two: the lanes'
+LEF in the core's layout differs from the routed lane's in its
+obstructions, and 136 core wires touch the lanes' inner met1. The placed
+lane's abstract blocks only what the placed lane holds, so the core router
+used met1 to met4 over the lanes; it must block those layers over the whole
+lane, as the routed abstract does, and the core be laid out again. 16 tree
+pins inside the lanes read over 150 ps at ss in the flat clock check
+(0.166 ns at worst), with the core driving the lane pins.
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates: the read
 capture paths (+2.806 ns of setup slack at ss with the 10% SRAM derate on
@@ -86,30 +92,30 @@ core-g36), the SRAM input pins and the SRAM part of the power.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | core WNS +0.235 ns in func and bist, +7.108 ns in shift; lane +0.494 ns; extracted; lane-g7 +0.125 ns after global route | signoff-core-g36, signoff-lane-g6, lane-g7 |
-| hold at every corner | 0 ns | core +0.078 ns in func and bist, +0.069 ns in shift, both at ff; lane +0.100 ns | signoff-core-g36, signoff-lane-g6 |
-| flat timing across both levels | 0 ns | setup +0.270 ns at ss in func and bist, +7.147 ns in shift; hold +0.050 ns at ff in func and bist, +0.048 ns in shift; kit extraction of each corner | `make flat-timing` on core-g36 |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane +0.232 ns (lane-g8); core +0.235 ns in func and bist, +7.108 ns in shift (core-g36); extracted | signoff-lane-g8b, signoff-core-g36 |
+| hold at every corner | 0 ns | lane +0.077 ns (lane-g8); core +0.078 ns in func and bist, +0.069 ns in shift, both at ff (core-g36) | signoff-lane-g8b, signoff-core-g36 |
+| flat timing across both levels | 0 ns | setup +0.161 ns at ss in func and bist, +7.587 ns in shift; hold +0.251 ns at ss and +0.003 ns at ff in func and bist, +0.216 and +0.002 ns in shift; kit extraction of each corner | `make flat-timing` on core-g37 with lane-g8 |
 | cycles per round and lane | 75 | 75 | bench workload, on the RTL of this commit |
 | latency, window complete to first correction | 74 cycles | 71; 55 at worst with `MAX_STEPS` lowered during a decode | bench latency and registers, on the RTL of this commit |
 | memory BIST, all six macros | under 25,000 cycles | 20,508; a stuck cell planted in each macro sets that macro's fail bit alone, on the RTL and on both netlists | bench bist; bist-stuck-rtl, bist-stuck-gates |
 | mutants caught | 85% of 30, 70% of 20 in control | core 86.7% (26 of 30), 100%; lane 100%, 100% | `signoff --only coverage,mutants` on the RTL of this commit (core), on the mended lane RTL (lane) |
 | coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | `signoff --only coverage,mutants` on the RTL of this commit (core), on the mended lane RTL (lane) |
 | lane cells | 15,000 planned | 13,377 after routing, 14,207 synthesized, at a window of 7 | lane-g6 |
-| lane utilization | 49 to 51% final | 50.2% after global route and detailed route on lane-g7 (before its ECO); 43.9% final on lane-g6, sized for 40% | lane-g7 stage report; `make utilization-check` on lane-g6 |
-| lane die area | 381,000 um2 | lane-g7 364,987 um2 (733.2 x 497.76 um); lane-g6 423,957 um2 | lane-g7, lane-g6 |
-| core die area and aspect ratio | 5,650,000 um2, 1.5 | about 5,268,000 um2, 1.13, by the floorplan on lane-g7; core-t60 5,340,085 um2 on t50b's lanes; core-g36 6,024,200 um2 (2,494.12 x 2,415.36 um, 1.03) | core-t60, core-g36 |
+| lane utilization | 49 to 51% final | 50.2% | `make utilization-check` on lane-g8 |
+| lane die area | 381,000 um2 | 364,978 um2 (733.24 x 497.76 um) | signoff-lane-g8b |
+| core die area and aspect ratio | 5,650,000 um2, 1.5 | 5,267,953 um2, 1.127 (2,436.16 x 2,162.40 um), not signed off; core-g36 6,024,200 um2 | core-g37, signoff-core-g36 |
 | channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g36; core-t60 |
 | core's own cells | 14,000 planned | 19,201 cells by sign-off's count (buffers and ties aside); 307,929 um2 of cell area after routing | signoff-core-g36 |
 | scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 613, 613, 614 with 3, 5, 8 and 4 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g6 and core-g36 |
-| clock insertion | 6.0 ns, split as up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside a lane | 5.052 ns at ss; 1.811 to 1.910 ns to the lane pins and 3.142 ns inside a lane; lane-g7 reads 3.693 ns inside after global route | clock-split-g36; lane-g7 |
-| clock skew | 0.8 ns | 0.442 ns at ss, 0.230 ns at ff | `make clock-tree-check` on core-g36 |
+| clock insertion | 6.0 ns, split as up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside a lane | 5.420 ns at ss; 1.880 ns to a lane pin and 3.375 ns inside a lane; 2.096 ns at ff | `make clock-tree-check` on core-g37 with lane-g8 |
+| clock skew | 0.8 ns | 0.704 ns at ss, 0.363 ns at ff | `make clock-tree-check` on core-g37 with lane-g8 |
 | port skew | 0.5 ns | core 0.105 ns at ss; lane 0.170 ns | signoff-core-g36, signoff-lane-g6 |
-| clock slew | 150 ps | at ss 0.144 ns at worst over the 21,971 tree pins of clk and pclk in every mode, 0.063 ns at ff; clock pins at tt: lane 84.6 ps, core 81.7 ps | `make clock-tree-check` on core-g36, signoff-lane-g6, signoff-core-g36 |
-| lane port budgets, the core's side | the lane's budget | fails at ss: `rnd_data` -2.226 ns, `msk_data` -0.113 ns, the lanes' test pins -1.275 to -4.652 ns; hold meets the rule | lane-budget-g36 |
-| core timing models against flat timing | 25 ps optimistic, 100 ps pessimistic | within 1 ps on inputs that reach no lane, 12 to 62 ps late on outputs, lane scan inputs up to 0.164 ns optimistic at ss | model-g36 |
+| clock slew | 150 ps | 16 tree pins inside the lanes over it at ss, 0.166 ns at worst, in every mode; 0.070 ns at ff; lane-g6 with core-g36 0.144 ns at worst | `make clock-tree-check` on core-g37 with lane-g8, and on core-g36 |
+| lane port budgets, the core's side | the lane's budget | setup fails: at ss `rnd_data` up to -3.822 ns and the lanes' test pins (189 of 732 pins), `scan_en` -4.300 ns in shift; at ff 8 test pins (-0.301 ns); hold meets the rule at ss and ff | `make lane-budget-check` on core-g37 with lane-g8 |
+| core timing models against flat timing | 25 ps optimistic, 100 ps pessimistic | lane scan inputs up to 0.103 ns optimistic at ss, `rst_n` and `scan_en` 0.040 ns at tt | `make model-check` on core-g37 |
 | signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g36, signoff-lane-g6 |
-| static IR drop | 1.0% lane, 2.0% core | lane 0.006%, core 0.056% | signoff-lane-g6, signoff-core-g36 |
-| DRC, LVS, antennas | clean | clean at both levels | signoff-core-g36, signoff-lane-g6 |
+| static IR drop | 1.0% lane, 2.0% core | lane 0.010% (lane-g8), core 0.056% (core-g36) | signoff-lane-g8b, signoff-core-g36 |
+| DRC, LVS, antennas | clean | lane-g8 clean; core-g37: 136 core wires touch the lanes' inner met1 (LVS), laid out on the placed lane's abstract; core-g36 clean | signoff-lane-g8b, core-g37's sign-off run, signoff-core-g36 |
 
 What is closed:
 - specification, interface, review table and reference model, with the
@@ -127,7 +133,7 @@ What is closed:
 - synthesis, floorplan, power grid, placement with scan, clock tree, global
   and detailed route, routing ECOs and GDS at both levels, and `signoff` in
   full at both levels in every mode, at the old outline (lane-g6,
-  core-g36);
+  core-g36), and of the lane at the new outline (lane-g8);
 - a full `make -k signoff` from a clean clone, of commit ca72320 (118
   minutes) and of commit 7b8a5b9 (120 minutes): both levels SIGNOFF PASS
   each time (runs rebuild-ca72320 and rebuild-7b8a5b9);
@@ -161,25 +167,26 @@ What is closed:
 - the reviews of the plan and its changes, rows L1 to L32 of the design
   review.
 
-What is open is listed in the [pending list](signoff/pending): the die
-areas and the lane's utilization until the new outline signs off, the
-lane's ECO and sign-off at 50% and the core's on it (with flat timing at ss
-and ff, which has not run on a layout of this commit), the core's side of
-the lane budget (`rnd_data` through `u_commit/read3_valid_reg` and the
-lanes' test pins, on core-g36), the committed views, the model's optimism
-on lane scan inputs, review rows L1 and L13 (typical-only SRAM views), L25
-(no lockup latch between the lane's branches, accepted) and L26 to L29 (the
+What is open is listed in the [pending list](signoff/pending): the core's
+sign-off at the new outline (its die-area goal, and the lanes' abstract
+that the core is laid out on, which must block met1 to met4 over the lane),
+the clock slew of 16 lane tree pins in the flat clock check, the core's
+side of the lane budget (`rnd_data` through `u_commit/read3_valid_reg` and
+the lanes' test pins), the committed views, the model's optimism on lane
+scan inputs, review rows L1 and L13 (typical-only SRAM views), L25 (no
+lockup latch between the lane's branches, accepted) and L26 to L29 (the
 split gives the core's own sinks no share; placed lane views carry one
 clock latency, which now sets the core's whole layout; the lane's
 utilization margin; the lane's tree near 3.5 ns inside). Why
 `repair_antennas` makes the router start over on the routed lane was not
 traced (the diode round record). The lane's second ECO round and sizing
-stage stay until a full build and sign-off show the first round alone
-meets every limit. The decode limitation for a data error whose partner
-check is misread stays as the specification lists it. The slew trees cost
-power: sign-off reads 4.49 mW for a lane in its workload and 107.54 mW for
-the core on lane-g6 and core-g36 (an estimate, since the SRAMs' part rests
-on their typical view).
+stage stay until a full build shows that the first round alone meets every
+limit. A full `make -k -j2 signoff` from a clean clone has not run on this
+commit; its stages ran one by one in this build, as the run table says.
+The decode limitation for a data error whose partner check is misread
+stays as the specification lists it. The core's power on core-g36 was
+107.54 mW (an estimate, since the SRAMs' part rests on their typical
+view).
 
 ## Use
 
