@@ -77,9 +77,10 @@ the antenna ratio. With lane-g8 it meets flat timing at ss and at ff in
 every mode (setup +0.161 ns at ss, hold +0.251 ns at ss and +0.003 ns at ff
 in func and bist, +0.216 and +0.002 ns in shift) and the insertion split
 (1.880 ns to a lane pin, 3.375 ns inside, 5.420 ns in all, skew 0.704 ns at
-ss). Its `signoff` run passed every check it finished but two: the lanes'
-LEF in the core's layout differs from the routed lane's in its
-obstructions, and 136 core wires touch the lanes' inner met1. The placed
+ss). Its `signoff` run passed every other check but three: the lanes' LEF in
+the core's layout differs from the routed lane's in its obstructions, 136
+core wires touch the lanes' inner met1 (LVS), and DRC finds one met1 and
+one met2 spacing violation at a lane's edge. The placed
 lane's abstract blocks only what the placed lane holds, so the core router
 used met1 to met4 over the lanes; it must block those layers over the whole
 lane, as the routed abstract does, and the core be laid out again. 16 tree
