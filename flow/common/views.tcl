@@ -6,6 +6,17 @@ set output $::env(SCD_OUTPUT)
 switch $view {
   abstract {
     read_db $::env(SCD_INPUT)
+    # write_abstract_lef blocks, on each layer that holds a shape, the
+    # bounding box of the block's shapes: the rows on the placed block, the
+    # wires to its pins as well on the routed one. An obstruction over the
+    # whole die makes that box the die for both, so that the level above,
+    # laid out on the placed block's abstract, routes around the same
+    # obstructions as the routed block's abstract gives, and never over
+    # the routed block's wires between its rows and its edge.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer met1] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     write_abstract_lef -bloat_occupied_layers $output
   }
 

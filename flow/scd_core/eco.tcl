@@ -448,6 +448,16 @@ report_check_types -max_slew -max_capacitance -violators
 # short in flat timing (core-g22), where the port budgets count from the
 # mean arrival over the lanes' flops too, and 0.1 ns left it 0.002 ns short
 # there (core-g23).
+# repair_timing builds its buffer trees from the global routes, which the
+# cells sized and the buffers put in above have left behind their pins: on
+# core-g38's second round it stopped with an error on u_ingest/_0341_, whose
+# route reached one of its two pin places (RSZ-0074). Ending the incremental
+# route routes the changed nets again, and a new one starts for the repairs
+# below. On the same database repair_timing then warned that it could not
+# buffer six drivers in u_ingest (RSZ-0075), sized and buffered the rest and
+# went on.
+global_route -end_incremental
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 report_worst_slack -max
 

@@ -131,6 +131,48 @@ foreach name [lsort -unique $pins] {
   puts "size: [get_full_name $cell] from $master to $choice for [format %.1f [expr {$load * 1e3}]] fF"
 }
 
+# CLOCK GATES OVER THE TREE'S SLEW LIMIT
+# The tree's mend (clock_slew.tcl) cannot size a clock gate past sdlclkp_4
+# nor twin it, so a gate's net stays over the limit where the tree hangs
+# several clkbuf_16 on it: lane-g8's u_defect_gate/u_cell_region2 drove
+# clkbuf_tree_271 and its two twins (28 fF) at 0.166 ns at ss, over the
+# 0.150 ns of the project's clock tree check. Each clkbuf_16 load of a gate
+# net over gate_limit is sized down to clkbuf_8, whose input is half as
+# large, where the pins of its own net then stay under gate_limit; otherwise
+# it goes back. Only these cells move, and their two nets are routed again.
+set gate_limit 0.140
+set gate_loads {}
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set slew [get_property $output slew_max]
+  if {$slew <= $gate_limit} continue
+  set net [get_nets -of_objects $output]
+  set sized 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__clkbuf_16"} continue
+    replace_cell $cell sky130_fd_sc_hd__clkbuf_8
+    set below [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set worst 0
+    foreach pin [get_pins -of_objects $below] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $gate_limit} {
+      replace_cell $cell sky130_fd_sc_hd__clkbuf_16
+      puts [format "size: %s kept as clkbuf_16, its net would reach %.3f ns" [get_full_name $cell] $worst]
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    lappend nets [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+    lappend gate_loads [get_full_name $cell]
+    incr sized
+    puts [format "size: %s from clkbuf_16 to clkbuf_8, its net at %.3f ns" [get_full_name $cell] $worst]
+  }
+  puts [format "size: clock gate %s drove %s at %.3f ns, %d loads sized down, now %.3f ns" \
+    [get_full_name $gate] [get_full_name $net] $slew $sized [get_property $output slew_max]]
+}
+set resized [concat $resized $gate_loads]
+
 # Only the resized cells may move in legalization.
 scd::legalize_changed $placed
 
