@@ -185,65 +185,86 @@ port group and names every failing lane pin. For setup and for hold at each
 corner in each mode it also gives the worst margin over all pins and the
 number of pins over.
 
-Results on core-g36
+Results on core-g38
 -------------------
 
-The check was run on the routed core of core-g36 with the views of lane-g6.
-It then judged setup at ss and hold at ff only, so hold at ss and setup at
-ff have not yet been run on a layout.
-Each margin is the worst of the three modes, in ns, with its pin where the
-core uses more than its share. ``func`` and ``bist`` give the same figures.
+The check was run on the routed core of core-g38 with the views of
+lane-g8c (``make lane-budget-check``, run checks-g38), at ss and at ff for
+setup and for hold, in every mode. Each margin is in ns, with its pin
+where the core uses more than its share; ``func`` and ``bist`` give the
+same figures, and ``shift`` differs only in the test inputs.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - setup at ss
+     - setup at ff
+     - hold at ss
      - hold at ff
    * - round load inputs
-     - -2.226 (``u_lane0/rnd_data[17]``), 116 of 164 pins over
-     - +0.570
+     - -3.064 (``u_lane3/rnd_data[13]``), 129 of 164 pins over
+     - +2.866
+     - +1.661
+     - +0.542
    * - round load output
-     - +5.024
-     - +0.093
+     - +5.234
+     - +6.425
+     - +0.332
+     - +0.095
    * - commit outputs
-     - -0.113 (``u_lane3/msk_data[123]``), 2 of 504 pins over
-     - +0.154
+     - -0.643 (``u_lane1/msk_valid``), 1 of 504 pins over
+     - +4.528
+     - +0.597
+     - +0.144
    * - commit input
-     - +0.216
-     - +0.787
+     - +1.175
+     - +4.354
+     - +2.260
+     - +0.753
    * - settings
-     - +1.921
-     - +0.356
+     - +0.876
+     - +4.256
+     - +1.128
+     - +0.354
    * - status
-     - +3.778
-     - +0.194
+     - +4.218
+     - +6.112
+     - +0.328
+     - +0.044
    * - reset
-     - +1.734 (constant in ``shift``)
-     - +0.396
+     - +0.474 (constant in ``shift``)
+     - +4.122
+     - +2.671
+     - +0.891
    * - test inputs
-     - -2.312 (``u_lane0/scan_in[3]``), all 16 pins over in ``func``;
-       -4.652 (``u_lane0/scan_en``), all 20 pins over in ``shift``
-     - +0.157
+     - -1.839 (``u_lane0/scan_in[1]``), all 16 pins over in ``func``;
+       -4.295 (``u_lane1/scan_en``), all 20 pins over in ``shift``
+     - -0.257 (``u_lane0/scan_in[3]``), 8 pins over in ``func``;
+       -1.094 (``u_lane1/scan_en``), 12 in ``shift``
+     - +0.362
+     - +0.174
    * - test outputs
-     - -1.275 (``u_lane0/scan_out[1]``), 12 of 16 pins over
-     - +0.098
+     - -0.722 (``u_lane0/scan_out[1]``), 8 of 16 pins over
+     - +0.369
+     - +0.237
+     - +0.033
 
-The core uses more than its share on three groups. Flat timing on the
-same runs passes (+0.270 ns at ss in ``func``, ``make flat-timing`` on
-core-g36), because the lanes use much less than they keep:
+The core uses more than its share on four groups. Flat timing on the
+same runs passes (+0.201 ns at ss in ``func``, ``make flat-timing`` on
+core-g38), because the lanes use much less than they keep:
 
 - The round data of every lane is selected in ``u_commit`` by
-  ``read3_valid_reg`` (114 of the 116 failing pins). Its buffer tree takes
-  about 4.7 ns from the register to the load multiplexers, and the data
-  needs up to 2.5 ns more to cross the stack, so it arrives up to 8.2 ns
-  after the lane's reference, where the budget allows 6.0 ns.
-  ``rnd_valid`` itself passes since core-g36.
+  ``read3_valid_reg``, whose buffer tree and the crossing of the stack bring
+  the data up to 9.1 ns after the lane's reference, where the budget allows
+  6.0 ns.
+- ``msk_valid`` of lane 1 reaches ``u_commit/commit_last[0]_reg`` 6.9 ns
+  after the lane face, 0.643 ns more than its share.
 - The test pins of the lanes come straight from and go straight to the
   core's own test pins in the south strip, which have 5.3 ns in and 6.0 ns
   out of their own. The derivation above assumes a core register at the
   far end, so it does not hold for them.
-- Two commit bits reach the peeler's sweep registers 6.3 to 6.5 ns after
-  the lane face.
 
-Hold meets the rule on every pin in every mode.
+Hold meets the rule on every pin in every mode, at ss and at ff. The check
+does not time ``msk_data[125]`` to ``msk_data[127]``, which are tied low
+inside the lane and have no arc in its model.

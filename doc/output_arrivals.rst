@@ -6,7 +6,7 @@ Output arrivals of scd_core
 The table gives the earliest arrival of every output of ``scd_core`` after the
 launching edge of its clock at the core's clock pin, in ns, for hold at the
 level above, where the core's timing models give the latest arrival only. It
-comes from run core-g36, timed flat with the lanes' netlists, the kit's extraction
+comes from run core-g38, timed flat with the lanes' netlists, the kit's extraction
 of each corner, propagated clocks and the 10 fF output load of the core's
 constraints, and it is the least over rising and falling data. Like the
 models' arcs it carries no derate, so the level above applies its own early
@@ -15,136 +15,136 @@ derate to it.
 =============  =====  ============  ============  ============
 port           clock  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  =====  ============  ============  ============
-apb_rdata[0]   clk    5.620         3.036         2.014
-apb_rdata[0]   pclk   2.819         1.499         0.985
-apb_rdata[1]   clk    5.618         3.034         2.014
-apb_rdata[1]   pclk   2.817         1.498         0.984
-apb_rdata[2]   clk    5.660         3.049         2.024
-apb_rdata[2]   pclk   2.860         1.512         0.994
-apb_rdata[3]   clk    5.625         3.037         2.016
-apb_rdata[3]   pclk   2.824         1.500         0.986
-apb_rdata[4]   clk    5.653         3.050         2.024
-apb_rdata[4]   pclk   2.852         1.513         0.995
-apb_rdata[5]   clk    5.620         3.035         2.014
-apb_rdata[5]   pclk   2.819         1.498         0.985
-apb_rdata[6]   clk    5.659         3.047         2.021
-apb_rdata[6]   pclk   2.858         1.510         0.992
-apb_rdata[7]   clk    5.607         3.030         2.011
-apb_rdata[7]   pclk   2.807         1.493         0.982
-apb_rdata[8]   clk    5.625         3.037         2.016
-apb_rdata[8]   pclk   2.825         1.501         0.987
-apb_rdata[9]   clk    5.658         3.049         2.024
-apb_rdata[9]   pclk   2.858         1.512         0.995
-apb_rdata[10]  clk    5.624         3.038         2.016
-apb_rdata[10]  pclk   2.823         1.501         0.987
-apb_rdata[11]  clk    5.637         3.041         2.019
-apb_rdata[11]  pclk   2.836         1.504         0.989
-apb_rdata[12]  clk    5.654         3.046         2.022
-apb_rdata[12]  pclk   2.853         1.510         0.993
-apb_rdata[13]  clk    5.712         3.075         2.041
-apb_rdata[13]  pclk   2.912         1.539         1.011
-apb_rdata[14]  clk    5.660         3.049         2.024
-apb_rdata[14]  pclk   2.860         1.513         0.995
-apb_rdata[15]  clk    5.634         3.042         2.019
-apb_rdata[15]  pclk   2.834         1.506         0.990
-apb_rdata[16]  clk    5.625         3.038         2.016
-apb_rdata[16]  pclk   2.825         1.501         0.987
-apb_rdata[17]  clk    5.645         3.044         2.021
-apb_rdata[17]  pclk   2.845         1.507         0.991
-apb_rdata[18]  clk    5.615         3.034         2.014
-apb_rdata[18]  pclk   2.814         1.497         0.984
-apb_rdata[19]  clk    5.648         3.046         2.022
-apb_rdata[19]  pclk   2.848         1.509         0.993
-apb_rdata[20]  clk    5.659         3.048         2.024
-apb_rdata[20]  pclk   2.859         1.512         0.994
-apb_rdata[21]  clk    5.654         3.046         2.022
-apb_rdata[21]  pclk   2.854         1.510         0.993
-apb_rdata[22]  clk    5.588         3.018         2.002
-apb_rdata[22]  pclk   2.788         1.482         0.973
-apb_rdata[23]  clk    5.672         3.055         2.028
-apb_rdata[23]  pclk   2.872         1.519         0.999
-apb_rdata[24]  clk    5.658         3.048         2.024
-apb_rdata[24]  pclk   2.858         1.512         0.994
-apb_rdata[25]  clk    5.651         3.045         2.022
-apb_rdata[25]  pclk   2.851         1.509         0.993
-apb_rdata[26]  clk    5.590         3.019         2.003
-apb_rdata[26]  pclk   2.790         1.483         0.974
-apb_rdata[27]  clk    5.677         3.057         2.029
-apb_rdata[27]  pclk   2.876         1.520         0.999
-apb_rdata[28]  clk    5.633         3.033         2.012
-apb_rdata[28]  pclk   2.833         1.496         0.983
-apb_rdata[29]  clk    5.630         3.031         2.012
-apb_rdata[29]  pclk   2.830         1.495         0.982
-apb_rdata[30]  clk    5.602         3.024         2.006
-apb_rdata[30]  pclk   2.802         1.487         0.977
-apb_rdata[31]  clk    5.658         3.048         2.023
-apb_rdata[31]  pclk   2.857         1.511         0.994
-apb_ready      clk    6.034         3.244         2.146
-apb_ready      pclk   3.234         1.708         1.117
-apb_slverr     clk    5.788         3.114         2.059
-apb_slverr     pclk   2.987         1.577         1.030
-cor_data[0]    clk    8.267         4.484         2.987
-cor_data[1]    clk    7.780         4.241         2.844
-cor_data[2]    clk    7.784         4.242         2.844
-cor_data[3]    clk    7.712         4.215         2.834
-cor_data[4]    clk    7.696         4.204         2.816
-cor_data[5]    clk    7.789         4.249         2.846
-cor_data[6]    clk    7.676         4.189         2.815
-cor_data[7]    clk    7.702         4.203         2.824
-cor_data[8]    clk    7.797         4.255         2.851
-cor_data[9]    clk    7.738         4.232         2.844
-cor_data[10]   clk    7.721         4.215         2.826
-cor_data[11]   clk    7.821         4.248         2.835
-cor_data[12]   clk    7.685         4.204         2.829
-cor_data[13]   clk    7.643         4.179         2.812
-cor_data[14]   clk    7.803         4.261         2.856
-cor_data[15]   clk    7.751         4.236         2.842
-cor_data[16]   clk    7.902         4.301         2.875
-cor_data[17]   clk    7.756         4.228         2.839
-cor_data[18]   clk    7.795         4.254         2.851
-cor_data[19]   clk    7.659         4.183         2.815
-cor_data[20]   clk    7.692         4.198         2.823
-cor_data[21]   clk    7.839         4.279         2.872
-cor_data[22]   clk    7.760         4.239         2.848
-cor_data[23]   clk    8.058         4.385         2.932
-cor_data[24]   clk    8.206         4.469         2.987
-cor_data[25]   clk    8.452         4.578         3.053
-cor_data[26]   clk    8.393         4.556         3.039
-cor_data[27]   clk    8.240         4.492         3.005
-cor_data[28]   clk    8.536         4.630         3.075
-cor_data[29]   clk    7.926         4.312         2.881
-cor_data[30]   clk    8.634         4.674         3.107
-cor_data[31]   clk    7.632         4.162         2.779
-cor_lane[0]    clk    8.340         4.529         3.014
-cor_lane[1]    clk    7.696         4.205         2.825
-cor_last       clk    8.418         4.611         3.066
-cor_round[0]   clk    7.641         4.173         2.803
-cor_round[1]   clk    7.685         4.194         2.811
-cor_round[2]   clk    8.026         4.378         2.925
-cor_round[3]   clk    7.950         4.338         2.900
-cor_round[4]   clk    7.712         4.200         2.809
-cor_round[5]   clk    7.788         4.253         2.859
-cor_round[6]   clk    7.736         4.225         2.838
-cor_valid      clk    8.453         4.589         3.051
-scan_out[0]    clk    7.734         4.232         2.817
-scan_out[1]    clk    8.043         4.427         2.945
-scan_out[2]    clk    9.912         5.479         3.633
-scan_out[3]    clk    10.406        5.742         3.817
-scan_out[4]    clk    8.133         4.499         3.005
-scan_out[5]    clk    8.502         4.668         3.122
-scan_out[6]    clk    8.152         4.486         3.012
-scan_out[7]    clk    8.095         4.491         3.028
-scan_out[8]    clk    7.528         4.145         2.782
-scan_out[9]    clk    7.807         4.266         2.854
-scan_out[10]   clk    7.560         4.153         2.788
-scan_out[11]   clk    7.455         4.130         2.783
-scan_out[12]   clk    7.428         4.055         2.709
-scan_out[13]   clk    7.727         4.184         2.787
-scan_out[14]   clk    7.575         4.120         2.751
-scan_out[15]   clk    7.533         4.135         2.772
-scan_out[16]   clk    6.168         3.346         2.233
-scan_out[17]   clk    6.464         3.479         2.313
-scan_out[18]   clk    6.223         3.367         2.249
-scan_out[19]   clk    6.136         3.360         2.253
-syn_ready      clk    8.050         4.365         2.919
+apb_rdata[0]   clk    6.231         3.358         2.221
+apb_rdata[0]   pclk   3.152         1.672         1.096
+apb_rdata[1]   clk    6.215         3.348         2.214
+apb_rdata[1]   pclk   3.137         1.663         1.088
+apb_rdata[2]   clk    6.252         3.365         2.225
+apb_rdata[2]   pclk   3.173         1.680         1.099
+apb_rdata[3]   clk    6.036         3.256         2.158
+apb_rdata[3]   pclk   2.957         1.571         1.032
+apb_rdata[4]   clk    6.066         3.266         2.164
+apb_rdata[4]   pclk   2.988         1.581         1.039
+apb_rdata[5]   clk    6.042         3.254         2.155
+apb_rdata[5]   pclk   2.964         1.569         1.030
+apb_rdata[6]   clk    6.081         3.279         2.172
+apb_rdata[6]   pclk   3.002         1.594         1.046
+apb_rdata[7]   clk    6.068         3.266         2.163
+apb_rdata[7]   pclk   2.989         1.581         1.037
+apb_rdata[8]   clk    6.128         3.304         2.187
+apb_rdata[8]   pclk   3.050         1.619         1.061
+apb_rdata[9]   clk    6.084         3.277         2.171
+apb_rdata[9]   pclk   3.005         1.592         1.045
+apb_rdata[10]  clk    6.083         3.276         2.169
+apb_rdata[10]  pclk   3.004         1.591         1.044
+apb_rdata[11]  clk    6.104         3.292         2.179
+apb_rdata[11]  pclk   3.026         1.607         1.053
+apb_rdata[12]  clk    6.063         3.270         2.166
+apb_rdata[12]  pclk   2.984         1.585         1.041
+apb_rdata[13]  clk    6.041         3.258         2.159
+apb_rdata[13]  pclk   2.963         1.573         1.034
+apb_rdata[14]  clk    6.088         3.276         2.170
+apb_rdata[14]  pclk   3.009         1.591         1.044
+apb_rdata[15]  clk    6.055         3.263         2.163
+apb_rdata[15]  pclk   2.977         1.578         1.037
+apb_rdata[16]  clk    6.034         3.255         2.158
+apb_rdata[16]  pclk   2.955         1.569         1.032
+apb_rdata[17]  clk    6.057         3.268         2.166
+apb_rdata[17]  pclk   2.979         1.582         1.040
+apb_rdata[18]  clk    6.056         3.267         2.165
+apb_rdata[18]  pclk   2.978         1.581         1.039
+apb_rdata[19]  clk    6.034         3.256         2.157
+apb_rdata[19]  pclk   2.956         1.570         1.031
+apb_rdata[20]  clk    6.016         3.244         2.151
+apb_rdata[20]  pclk   2.938         1.559         1.025
+apb_rdata[21]  clk    6.075         3.278         2.171
+apb_rdata[21]  pclk   2.996         1.593         1.045
+apb_rdata[22]  clk    6.084         3.284         2.175
+apb_rdata[22]  pclk   3.006         1.599         1.049
+apb_rdata[23]  clk    6.022         3.247         2.153
+apb_rdata[23]  pclk   2.944         1.562         1.027
+apb_rdata[24]  clk    6.088         3.284         2.174
+apb_rdata[24]  pclk   3.009         1.598         1.049
+apb_rdata[25]  clk    6.062         3.270         2.166
+apb_rdata[25]  pclk   2.983         1.585         1.040
+apb_rdata[26]  clk    6.036         3.255         2.158
+apb_rdata[26]  pclk   2.958         1.570         1.032
+apb_rdata[27]  clk    6.072         3.276         2.171
+apb_rdata[27]  pclk   2.993         1.591         1.045
+apb_rdata[28]  clk    6.032         3.253         2.156
+apb_rdata[28]  pclk   2.954         1.568         1.030
+apb_rdata[29]  clk    6.108         3.296         2.181
+apb_rdata[29]  pclk   3.029         1.611         1.056
+apb_rdata[30]  clk    6.085         3.277         2.170
+apb_rdata[30]  pclk   3.006         1.592         1.044
+apb_rdata[31]  clk    6.085         3.282         2.173
+apb_rdata[31]  pclk   3.006         1.597         1.047
+apb_ready      clk    6.216         3.348         2.214
+apb_ready      pclk   3.138         1.663         1.088
+apb_slverr     clk    5.888         3.175         2.104
+apb_slverr     pclk   2.810         1.490         0.979
+cor_data[0]    clk    7.939         4.324         2.902
+cor_data[1]    clk    8.021         4.370         2.924
+cor_data[2]    clk    8.555         4.636         3.095
+cor_data[3]    clk    8.102         4.407         2.946
+cor_data[4]    clk    8.580         4.642         3.129
+cor_data[5]    clk    8.075         4.394         2.943
+cor_data[6]    clk    8.103         4.404         2.947
+cor_data[7]    clk    8.464         4.576         3.091
+cor_data[8]    clk    8.176         4.443         2.970
+cor_data[9]    clk    7.955         4.327         2.896
+cor_data[10]   clk    8.662         4.686         3.155
+cor_data[11]   clk    8.058         4.384         2.932
+cor_data[12]   clk    8.076         4.398         2.941
+cor_data[13]   clk    8.677         4.724         3.147
+cor_data[14]   clk    8.585         4.642         3.129
+cor_data[15]   clk    8.266         4.502         3.012
+cor_data[16]   clk    8.122         4.420         2.954
+cor_data[17]   clk    8.133         4.420         2.953
+cor_data[18]   clk    8.062         4.378         2.939
+cor_data[19]   clk    8.083         4.381         2.933
+cor_data[20]   clk    8.056         4.380         2.930
+cor_data[21]   clk    8.022         4.360         2.919
+cor_data[22]   clk    7.975         4.346         2.917
+cor_data[23]   clk    8.090         4.396         2.938
+cor_data[24]   clk    8.106         4.408         2.947
+cor_data[25]   clk    8.140         4.424         2.959
+cor_data[26]   clk    8.060         4.379         2.930
+cor_data[27]   clk    8.211         4.458         2.975
+cor_data[28]   clk    8.013         4.364         2.926
+cor_data[29]   clk    7.968         4.318         2.893
+cor_data[30]   clk    8.166         4.429         2.960
+cor_data[31]   clk    8.806         4.754         3.190
+cor_lane[0]    clk    8.686         4.765         3.164
+cor_lane[1]    clk    8.084         4.395         2.897
+cor_last       clk    8.492         4.603         3.071
+cor_round[0]   clk    8.830         4.770         3.203
+cor_round[1]   clk    8.063         4.372         2.919
+cor_round[2]   clk    8.778         4.736         3.179
+cor_round[3]   clk    8.707         4.700         3.165
+cor_round[4]   clk    8.745         4.722         3.176
+cor_round[5]   clk    8.803         4.755         3.195
+cor_round[6]   clk    8.804         4.757         3.193
+cor_valid      clk    8.872         4.800         3.190
+scan_out[0]    clk    8.450         4.694         3.124
+scan_out[1]    clk    9.208         5.084         3.377
+scan_out[2]    clk    9.611         5.276         3.486
+scan_out[3]    clk    10.658        5.848         3.879
+scan_out[4]    clk    8.401         4.604         3.069
+scan_out[5]    clk    8.328         4.581         3.057
+scan_out[6]    clk    8.260         4.590         3.054
+scan_out[7]    clk    8.020         4.424         2.975
+scan_out[8]    clk    7.810         4.273         2.849
+scan_out[9]    clk    7.686         4.209         2.808
+scan_out[10]   clk    7.619         4.235         2.829
+scan_out[11]   clk    7.415         4.081         2.745
+scan_out[12]   clk    7.111         3.873         2.575
+scan_out[13]   clk    7.042         3.847         2.559
+scan_out[14]   clk    6.923         3.839         2.580
+scan_out[15]   clk    6.709         3.675         2.465
+scan_out[16]   clk    6.641         3.594         2.382
+scan_out[17]   clk    6.536         3.544         2.350
+scan_out[18]   clk    6.477         3.573         2.395
+scan_out[19]   clk    6.288         3.429         2.295
+syn_ready      clk    8.290         4.483         2.988
 =============  =====  ============  ============  ============

@@ -756,3 +756,31 @@ Open
 - The tree-stage trials ran at ss alone; the scripts of lane-t1 to lane-t5,
   of core-t0 to core-t6, of lane-s1, lane-s2, lane-c1 and of core-s1 to
   core-s5 are not kept apart from what went into the flow.
+
+Clock gates' nets (lane-g8c)
+----------------------------
+
+The flat clock check on core-g37 with lane-g8 put 16 pins over 150 ps at
+ss, four in each lane, 0.166 ns at worst. They are the net of one clock
+gate, ``u_defect_gate/u_cell_region2`` (sdlclkp_4), which the tree stage's
+twins had loaded with three clkbuf_16 (28 fF). The lane's own extraction
+gives the same 0.166 ns in a session of the lane alone, so the core's drive
+at the lane pin is not the cause, as first read; the lane's ECO had listed
+the net as not mended, since it neither sizes nor twins a gate. The sizing
+stage now sizes such loads down to clkbuf_8 where their own nets stay
+under 140 ps. From ``build/scd_lane/logs/6_5_size.log`` of lane-g8c:
+
+.. code-block:: text
+
+    size: clkbuf_tree_30_twinc4_74 kept as clkbuf_16, its net would reach 0.189 ns
+    size: clkbuf_tree_30 kept as clkbuf_16, its net would reach 0.164 ns
+    size: clock gate u_edge_gate/u_cell drove edge_clk at 0.150 ns, 0 loads sized down, now 0.150 ns
+    size: clock gate u_defect_gate/u_cell_region2 drove defect_clk_region2 at 0.166 ns, 3 loads sized down, now 0.121 ns
+    size: clock gate u_edge_gate/u_cell_region6 drove edge_clk_region6 at 0.149 ns, 2 loads sized down, now 0.119 ns
+
+``make clock-tree-check`` on core-g38 with lane-g8c (checks-g38) then reads
+0.150 ns at worst at ss (``u_lane3/clkbuf_tree_30/A`` on ``edge_clk``,
+0.1497 ns), within the limit with no margin, and 0.065 ns at ff. The net of
+``u_edge_gate/u_cell`` stays the lane's weakest; cloning the gate, which
+would mend it, changes the netlist that equivalence compares and was not
+tried.

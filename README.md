@@ -11,11 +11,11 @@ the lane hardened once and placed four times, and six OpenRAM SRAM macros.
 
 ![Routed core](runs/core_route.png)
 
-The core of run core-g36 after detailed routing and its ECO, 2,494.12 x
-2,415.36 um (met2 blue, met3 green). The round buffer is on the west, the
-four lanes are the empty column in the middle, with the nets that cross
-the stack in the channels between them, and the mask store is on the east,
-with the commit spine between the lanes and the mask store.
+The core of run core-g38 after detailed routing and its ECO rounds,
+2,436.16 x 2,162.40 um (met2 blue, met3 green). The round buffer is on the
+west, the four lanes are the empty column in the middle, with the nets that
+cross the stack in the channels between them, and the mask store is on the
+east, with the commit spine between the lanes and the mask store.
 
 The design is defined in the [specification](doc/spec.rst), its ports and
 registers in the [interface document](doc/interface.rst), and its review in
@@ -25,98 +25,92 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 
 ## Status
 
-The lane is signed off at the outline that the specification now fixes:
-lane-g8, 733.24 x 497.76 um (364,978 um2) at 50.2% utilization, SIGNOFF
-PASS in every mode on the RTL of this commit (signoff-lane-g8b). The core
-is not: core-g37 is laid out around it (5,267,953 um2) and meets flat timing
-at ss and ff in every mode, but its sign-off fails LVS at the lanes' edges,
-because it was laid out on an abstract of the placed lane that left met1 to
-met4 open over the lane. The last SIGNOFF PASS of the core is core-g36 on
-commit caf4e51, at the old outline and on the RTL before the mends below.
-The table names the run behind each figure.
+Both levels are signed off at the outlines that the specification fixes,
+on the RTL of this commit, in every mode: the lane lane-g8c, 733.24 x
+497.76 um (364,978 um2) at 50.2% utilization (signoff-lane-g8c), and the
+core core-g38 around it, 2,436.16 x 2,162.40 um (5,267,953 um2, aspect
+1.127), SIGNOFF PASS with its die-area goal met (signoff-core-g38b). Flat
+timing across both levels meets setup and hold at ss and ff in every mode.
+The figures below come from the layouts built by this commit's flow and
+scripts, stage by stage in one build; the table names the run behind each
+figure.
 
-This commit mends four faults of the RTL, each with a bench test that fails
-on the RTL before it and passes now: `presetn` alone no longer reads as a
-settings write in the core (the settings toggle keeps its level and is
-cleared only with both resets asserted), the lanes' clock gates take their
-test enable from `scan_en` (so the lanes decode in test mode with `scan_en`
-low, and scan capture observes the gates' enables; the lane's `test_mode`
-port is gone), a `MAX_STEPS` lowered during a decode stops it at its next
-growth step, and a `BIST_CONTROL` write made while the core is in reset is
-held and run once the core is out of it, while a request already raised or
-waiting behind one is still dropped by either reset. The RTL is frozen
-from commit 3fd2786 on, so each of these changes names its failing test.
-Flat timing and the lane budget check now judge setup and hold at ss and at
-ff; neither has run on a layout of this commit.
+This layout carries four mends of the RTL: `presetn`
+alone no longer reads as a settings write in the core (the settings toggle
+keeps its level and is cleared only with both resets asserted), the lanes'
+clock gates take their test enable from `scan_en` (so the lanes decode in
+test mode with `scan_en` low, and scan capture observes the gates'
+enables; the lane's `test_mode` port is gone), a `MAX_STEPS` lowered during
+a decode stops it at its next growth step, and a `BIST_CONTROL` write made
+while the core is in reset is held and run once the core is out of it,
+while a request already raised or waiting behind one is still dropped by
+either reset. Each has a bench test that fails on the RTL before it. Flat
+timing and the lane budget check judge setup and hold at ss and at ff.
 
-The flow changed in three ways. The core is laid out on the placed lane's
-views, which carry the insertion budgets in place of the lane's tree, so
-its back end runs beside the lane's (`make -k -j2 signoff`), while
-sign-off, flat timing and the hand-off read the routed lane's views. The
+The flow: the core is laid out on the placed lane's views, which carry the
+insertion budgets in place of the lane's tree, so its back end runs beside
+the lane's (`make -k -j2 signoff`), while sign-off, flat timing and the
+hand-off read the routed lane's views. Both lane abstracts block met1 to
+met4 (and the lower layers) over the whole lane: `write_abstract_lef`
+blocks the bounding box of the block's shapes, which on the placed lane
+left 5.2 um at its south edge and 2.2 um at its north edge open, and the
+core laid out on it (core-g37) routed 136 wires over the routed lane's
+wires there (LVS) with one met1 and one met2 spacing error; an obstruction
+over the whole die now makes the placed and routed abstracts equal. The
 lane's route only reports antennas, and its ECO places a diode beside each
-pin over the ratio with every other cell locked and opens only those nets;
-`repair_antennas` on the routed lane made the router start again above
-20,000 violations, and this round at 1,951 for the same 67 nets (the
-[diode round record](runs/antenna_rounds.rst)). The core's round keeps
-`repair_antennas` with the cells locked and congestion allowed; its routes
-were clean after each round (core-g37).
+pin over the ratio with every other cell locked (the [diode round
+record](runs/antenna_rounds.rst)). The lane's sizing stage now sizes the
+clkbuf_16 loads of a clock gate's net over 140 ps at ss down to clkbuf_8
+where their own nets stay under 140 ps: the tree had hung three clkbuf_16
+on `u_defect_gate/u_cell_region2` (0.166 ns at ss, on the lane's own
+extraction, not the core's drive as first read), now 0.121 ns; one gate,
+`u_edge_gate/u_cell`, stays at 0.150 ns, whose loads' nets would reach
+0.164 and 0.189 ns on clkbuf_8. The core's ECO routes the changed nets
+globally again before its setup repair, which had stopped on a stale
+route (RSZ-0074) in core-g38's second round.
 
-The lane (lane-g8) went through its route (clean in 67 minutes on 8
-threads), both ECO rounds and the sizing stage with no routing violation.
-One net stayed over the antenna ratio after the ECO's diodes (586.92
-against 400 on met1), because the router joined each diode to another piece
-of the net, and the sizing stage now takes such a gate to the largest size
-of its cell (an or4_1 became an or4_4). Its sign-off: setup +0.232 ns and
-hold +0.077 ns over every mode and corner, DRC, LVS, antennas and IR drop
-(0.010%) clean, bench, coverage and mutants passing, 4.590 mW in the
-workload, and `runs/signoff.csv` renewed from it.
-
-The core (core-g37, 2,436.16 x 2,162.40 um, aspect 1.127, 29.92 um
-channels) is routed with its three ECO rounds, clean and with no net over
-the antenna ratio. With lane-g8 it meets flat timing at ss and at ff in
-every mode (setup +0.161 ns at ss, hold +0.251 ns at ss and +0.003 ns at ff
-in func and bist, +0.216 and +0.002 ns in shift) and the insertion split
-(1.880 ns to a lane pin, 3.375 ns inside, 5.420 ns in all, skew 0.704 ns at
-ss). Its `signoff` run passed every other check but three: the lanes' LEF in
-the core's layout differs from the routed lane's in its obstructions, 136
-core wires touch the lanes' inner met1 (LVS), and DRC finds one met1 and
-one met2 spacing violation at a lane's edge. The placed
-lane's abstract blocks only what the placed lane holds, so the core router
-used met1 to met4 over the lanes; it must block those layers over the whole
-lane, as the routed abstract does, and the core be laid out again. 16 tree
-pins inside the lanes read over 150 ps at ss in the flat clock check
-(0.166 ns at worst), with the core driving the lane pins.
+The lane (lane-g8c) is lane-g8's route with both ECO rounds run again
+(the same diodes, 7 then 2 in the first round) and the changed sizing
+stage: setup +0.232 ns and hold +0.077 ns over every mode and corner, DRC,
+LVS, antennas and IR drop (0.010%) clean, 4.589 mW in the workload. The
+core (core-g38) routed clean, and its three ECO rounds took setup on the
+kit's extraction from -0.77 ns after the first round (a hold buffer of the
+first round on a shared `syn_valid` net, 1.65 ns on 43 fF) to +0.08 ns
+before the third; sign-off reads setup +0.201 ns and hold +0.062 ns over
+every mode and corner, DRC, LVS, antennas and IR drop (0.056%) clean, and
+107.42 mW in the workload.
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates: the read
 capture paths (+2.806 ns of setup slack at ss with the 10% SRAM derate on
-core-g36), the SRAM input pins and the SRAM part of the power.
+core-g36, not measured again on core-g38), the SRAM input pins and the
+SRAM part of the power (81.42 of the core's 107.42 mW in signoff-core-g38b).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane +0.232 ns (lane-g8); core +0.235 ns in func and bist, +7.108 ns in shift (core-g36); extracted | signoff-lane-g8b, signoff-core-g36 |
-| hold at every corner | 0 ns | lane +0.077 ns (lane-g8); core +0.078 ns in func and bist, +0.069 ns in shift, both at ff (core-g36) | signoff-lane-g8b, signoff-core-g36 |
-| flat timing across both levels | 0 ns | setup +0.161 ns at ss in func and bist, +7.587 ns in shift; hold +0.251 ns at ss and +0.003 ns at ff in func and bist, +0.216 and +0.002 ns in shift; kit extraction of each corner | `make flat-timing` on core-g37 with lane-g8 |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane +0.232 ns, +25.068 ns in shift (lane-g8c); core +0.201 ns in func and bist, +7.697 ns in shift (core-g38); extracted | signoff-lane-g8c, signoff-core-g38b |
+| hold at every corner | 0 ns | lane +0.077 ns (lane-g8c); core +0.066 ns in func and bist, +0.062 ns in shift, both at ff (core-g38) | signoff-lane-g8c, signoff-core-g38b |
+| flat timing across both levels | 0 ns | setup +0.201 ns at ss in func and bist, +7.846 ns in shift; hold +0.428 ns at ss and +0.011 ns at ff in func and bist, +0.222 and +0.011 ns in shift; kit extraction of each corner | `make flat-timing` on core-g38 with lane-g8c (checks-g38) |
 | cycles per round and lane | 75 | 75 | bench workload, on the RTL of this commit |
 | latency, window complete to first correction | 74 cycles | 71; 55 at worst with `MAX_STEPS` lowered during a decode | bench latency and registers, on the RTL of this commit |
 | memory BIST, all six macros | under 25,000 cycles | 20,508; a stuck cell planted in each macro sets that macro's fail bit alone, on the RTL and on both netlists | bench bist; bist-stuck-rtl, bist-stuck-gates |
-| mutants caught | 85% of 30, 70% of 20 in control | core 86.7% (26 of 30), 100%; lane 100%, 100% | `signoff --only coverage,mutants` on the RTL of this commit (core), on the mended lane RTL (lane) |
-| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | `signoff --only coverage,mutants` on the RTL of this commit (core), on the mended lane RTL (lane) |
-| lane cells | 15,000 planned | 13,377 after routing, 14,207 synthesized, at a window of 7 | lane-g6 |
-| lane utilization | 49 to 51% final | 50.2% | `make utilization-check` on lane-g8 |
-| lane die area | 381,000 um2 | 364,978 um2 (733.24 x 497.76 um) | signoff-lane-g8b |
-| core die area and aspect ratio | 5,650,000 um2, 1.5 | 5,267,953 um2, 1.127 (2,436.16 x 2,162.40 um), not signed off; core-g36 6,024,200 um2 | core-g37, signoff-core-g36 |
-| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g36; core-t60 |
-| core's own cells | 14,000 planned | 19,201 cells by sign-off's count (buffers and ties aside); 307,929 um2 of cell area after routing | signoff-core-g36 |
-| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 613, 613, 614 with 3, 5, 8 and 4 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g6 and core-g36 |
-| clock insertion | 6.0 ns, split as up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside a lane | 5.420 ns at ss; 1.880 ns to a lane pin and 3.375 ns inside a lane; 2.096 ns at ff | `make clock-tree-check` on core-g37 with lane-g8 |
-| clock skew | 0.8 ns | 0.704 ns at ss, 0.363 ns at ff | `make clock-tree-check` on core-g37 with lane-g8 |
-| port skew | 0.5 ns | core 0.105 ns at ss; lane 0.170 ns | signoff-core-g36, signoff-lane-g6 |
-| clock slew | 150 ps | 16 tree pins inside the lanes over it at ss, 0.166 ns at worst, in every mode; 0.070 ns at ff; lane-g6 with core-g36 0.144 ns at worst | `make clock-tree-check` on core-g37 with lane-g8, and on core-g36 |
-| lane port budgets, the core's side | the lane's budget | setup fails: at ss `rnd_data` up to -3.822 ns and the lanes' test pins (189 of 732 pins), `scan_en` -4.300 ns in shift; at ff 8 test pins (-0.301 ns); hold meets the rule at ss and ff | `make lane-budget-check` on core-g37 with lane-g8 |
-| core timing models against flat timing | 25 ps optimistic, 100 ps pessimistic | lane scan inputs up to 0.103 ns optimistic at ss, `rst_n` and `scan_en` 0.040 ns at tt | `make model-check` on core-g37 |
-| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g36, signoff-lane-g6 |
-| static IR drop | 1.0% lane, 2.0% core | lane 0.010% (lane-g8), core 0.056% (core-g36) | signoff-lane-g8b, signoff-core-g36 |
-| DRC, LVS, antennas | clean | lane-g8 clean; core-g37: 136 core wires touch the lanes' inner met1 (LVS), laid out on the placed lane's abstract; core-g36 clean | signoff-lane-g8b, core-g37's sign-off run, signoff-core-g36 |
+| mutants caught | 85% of 30, 70% of 20 in control | core 86.7% (26 of 30), 100%; lane 100%, 100% | signoff-core-g38b, signoff-lane-g8c, on the RTL of this commit |
+| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g38b, signoff-lane-g8c, on the RTL of this commit |
+| lane cells | 15,000 planned | 13,260 by sign-off's count (buffers and ties aside), 17,097 placed, 14,211 synthesized, at a window of 7 | signoff-lane-g8c |
+| lane utilization | 49 to 51% final | 50.2% | `make utilization-check` on lane-g8c (checks-g38) |
+| lane die area | 381,000 um2 | 364,978 um2 (733.24 x 497.76 um) | signoff-lane-g8c |
+| core die area and aspect ratio | 5,650,000 um2, 1.5 | 5,267,953 um2, 1.127 (2,436.16 x 2,162.40 um) | signoff-core-g38b |
+| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g38 (checks-g38); core-t60 |
+| core's own cells | 14,000 planned | 19,166 cells by sign-off's count (buffers and ties aside); 300,844 um2 of cell area after routing | signoff-core-g38b |
+| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 614, 614, 614 with 3, 3, 4 and 6 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g8c and core-g38 (checks-g38) |
+| clock insertion | 6.0 ns, split as up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside a lane | 5.389 ns at ss; 1.890 ns to a lane pin and 3.375 ns inside a lane; 2.072 ns at ff | `make clock-tree-check` on core-g38 with lane-g8c (checks-g38) |
+| clock skew | 0.8 ns | 0.660 ns at ss, 0.334 ns at ff | `make clock-tree-check` on core-g38 with lane-g8c (checks-g38) |
+| port skew | 0.5 ns | core 0.182 ns; lane 0.191 ns | signoff-core-g38b, signoff-lane-g8c |
+| clock slew | 150 ps | 0.150 ns at worst at ss (`u_lane3/clkbuf_tree_30/A`, 0.1497 ns, on the net of the lane clock gate `u_edge_gate/u_cell`), with no margin; 0.065 ns at ff; no pin over, in every mode | `make clock-tree-check` on core-g38 with lane-g8c (checks-g38) |
+| lane port budgets, the core's side | the lane's budget | setup fails: at ss `rnd_data` up to -3.064 ns, `msk_valid` 0.643 ns over its share and the lanes' test pins (154 of 732 pins), `scan_en` -4.295 ns in shift; at ff 8 test pins (-0.257 ns); hold meets the rule at ss and ff | `make lane-budget-check` on core-g38 with lane-g8c (checks-g38) |
+| core timing models against flat timing | 25 ps optimistic, 100 ps pessimistic | fails: setup up to 0.113 ns optimistic at ss (`scan_in[19]`), `rst_n` 0.099 ns; hold 0.113 ns pessimistic at ss (`scan_in[19]`) | `make model-check` on core-g38 with lane-g8c (checks-g38) |
+| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g38b, signoff-lane-g8c |
+| static IR drop | 1.0% lane, 2.0% core | lane 0.010%, core 0.056% | signoff-lane-g8c, signoff-core-g38b |
+| DRC, LVS, antennas | clean | clean at both levels | signoff-lane-g8c, signoff-core-g38b |
 
 What is closed:
 - specification, interface, review table and reference model, with the
@@ -133,8 +127,12 @@ What is closed:
 - mutants and coverage at both levels, coverage in the landing check;
 - synthesis, floorplan, power grid, placement with scan, clock tree, global
   and detailed route, routing ECOs and GDS at both levels, and `signoff` in
-  full at both levels in every mode, at the old outline (lane-g6,
-  core-g36), and of the lane at the new outline (lane-g8);
+  full at both levels in every mode at the outlines that the specification
+  fixes (lane-g8c, core-g38), with the die-area goals met; earlier at the
+  old outline (lane-g6, core-g36);
+- the core's LEF and timing models of the signed-off layout, committed
+  under `views/` and matching the rebuilt copies (sign-off's rebuilt
+  check);
 - a full `make -k signoff` from a clean clone, of commit ca72320 (118
   minutes) and of commit 7b8a5b9 (120 minutes): both levels SIGNOFF PASS
   each time (runs rebuild-ca72320 and rebuild-7b8a5b9);
@@ -169,25 +167,23 @@ What is closed:
   review.
 
 What is open is listed in the [pending list](signoff/pending): the core's
-sign-off at the new outline (its die-area goal, and the lanes' abstract
-that the core is laid out on, which must block met1 to met4 over the lane),
-the clock slew of 16 lane tree pins in the flat clock check, the core's
-side of the lane budget (`rnd_data` through `u_commit/read3_valid_reg` and
-the lanes' test pins), the committed views, the model's optimism on lane
-scan inputs, review rows L1 and L13 (typical-only SRAM views), L25 (no
-lockup latch between the lane's branches, accepted) and L26 to L29 (the
-split gives the core's own sinks no share; placed lane views carry one
-clock latency, which now sets the core's whole layout; the lane's
-utilization margin; the lane's tree near 3.5 ns inside). Why
-`repair_antennas` makes the router start over on the routed lane was not
-traced (the diode round record). The lane's second ECO round and sizing
-stage stay until a full build shows that the first round alone meets every
-limit. A full `make -k -j2 signoff` from a clean clone has not run on this
-commit; its stages ran one by one in this build, as the run table says.
+side of the lane budget (`rnd_data` through `u_commit/read3_valid_reg`,
+`msk_valid` into `u_commit/commit_last[0]_reg`, and the lanes' test pins,
+which run straight to the core's test ports), the core models' optimism on
+lane scan inputs and `rst_n` and their pessimism on one scan input, review
+row L13 (typical-only SRAM views), L25 (no lockup latch between the lane's
+branches, accepted) and L26 and L27 (the split gives the core's own sinks
+no share; placed lane views carry one clock latency for early and late).
+The flat clock check meets the 150 ps slew limit at one lane clock gate's
+net with no margin (0.1497 ns). Why `repair_antennas` makes the router
+start over on the routed lane was not traced (the diode round record). The
+lane's second ECO round and sizing stage stay until a full build shows
+that the first round alone meets every limit. A full `make -k -j2 signoff`
+from a clean clone has not run on this commit: the stages ran in this build
+from the lane's route and the core's synthesis on, as the run table says.
 The decode limitation for a data error whose partner check is misread
-stays as the specification lists it. The core's power on core-g36 was
-107.54 mW (an estimate, since the SRAMs' part rests on their typical
-view).
+stays as the specification lists it. The figures are those of the runs
+named in the table, built from the scripts of this commit.
 
 ## Use
 
