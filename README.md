@@ -31,9 +31,12 @@ on the RTL of this commit, in every mode: the lane lane-g8c, 733.24 x
 core core-g38 around it, 2,436.16 x 2,162.40 um (5,267,953 um2, aspect
 1.127), SIGNOFF PASS with its die-area goal met (signoff-core-g38b). Flat
 timing across both levels meets setup and hold at ss and ff in every mode.
-The figures below come from the layouts built by this commit's flow and
-scripts, stage by stage in one build; the table names the run behind each
-figure.
+The figures below come from the layouts built with the flow and scripts of
+commit 7ba1f5d, stage by stage in one build (later commits change records,
+documents and the committed views only); the table names the run behind
+each figure. The RTL mends below went into a new layout run of both levels,
+so no ECO script or metal change of an earlier layout was written for them
+and none is kept apart.
 
 This layout carries four mends of the RTL: `presetn`
 alone no longer reads as a settings write in the core (the settings toggle
