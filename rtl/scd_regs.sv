@@ -55,7 +55,6 @@ module scd_regs #(
   logic         handshake_rst_n;
   logic         toggle_rst_n;
   logic         ready_q;
-  logic         ready_seen;
   logic         release_flip;
   logic [9:0]   word;
   logic         setup_phase;
@@ -120,12 +119,10 @@ module scd_regs #(
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       ready_q <= 1'b0;
-      ready_seen <= 1'b0;
       rdata_q <= '0;
       slverr_q <= 1'b0;
     end else begin
       ready_q <= 1'b1;
-      ready_seen <= ready_q;
       slverr_q <= response_load & ~mapped;
       if (response_load) begin
         rdata_q <= read_value;
@@ -138,10 +135,11 @@ module scd_regs #(
   assign apb_slverr = slverr_q;
 
   // SETTINGS
-  // The toggle also flips once in the second cycle after the reset, the
-  // only cycle in which ready_q has just risen.
+  // The release flips the toggle on the edge on which ready_q rises, where
+  // no write can complete, so the core sees the reset settings and the
+  // first write as two changes.
   assign settings_write = write_access & ((word == WORD_LANE_ENABLE) | (word == WORD_MAX_STEPS));
-  assign release_flip = ready_q & ~ready_seen;
+  assign release_flip = presetn & ~ready_q;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
