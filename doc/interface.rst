@@ -319,6 +319,10 @@ Resets
      - 200 ns
 
 Both resets may be asserted at any time and in any order, also together.
+If ``presetn`` is asserted before the register file has seen an ``rst_n``
+release (the first two ``pclk`` edges after it, three if the release falls
+close to an edge), the core may take the reset settings at once, so every
+lane can be disabled from the assertion on.
 While ``rst_n`` is asserted, ``syn_ready`` and ``cor_valid`` are low; while
 ``presetn`` is asserted, ``apb_ready`` is low. A transfer cut by
 ``presetn`` has no effect.
