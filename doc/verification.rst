@@ -95,10 +95,16 @@ Testbench runs
        after one and after two earlier register updates, and an access in
        the first cycle after each reset ends. ``presetn`` alone is held for
        3 us after an odd and after an even count of settings writes while
-       four windows of lane 0 complete, and all four packets must leave. A
-       ``BIST_CONTROL`` write that completes while ``rst_n`` is asserted, or
-       on one of the first three ``pclk`` edges after its release, must give
-       a run, and a request that completed before the assertion is dropped
+       four windows of lane 0 complete, and all four packets must leave. In
+       eight trials after ``presetn`` alone, a ``LANE_ENABLE`` write of 1
+       that completes on the first ``pclk`` edge with ``apb_ready`` high,
+       alone or with a ``MAX_STEPS`` write behind it, must start a fresh
+       window on lane 0, which was enabled before the reset: two packets for
+       its first two new rounds and no order error, with or without the tag
+       that follows the old rounds. A ``BIST_CONTROL`` write that completes
+       while ``rst_n`` is asserted, or on one of the first three ``pclk``
+       edges after its release, must give a run, and a request that
+       completed before the assertion is dropped
    * - backpressure and lanes
      - ``cor_ready`` low until every buffer is full, then released; lane 3
        disabled under backpressure while lanes 0 to 2 keep their throughput;

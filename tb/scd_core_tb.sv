@@ -1699,6 +1699,117 @@ module scd_core_tb;
     presetn_hold(1, "presetn after a LANE_ENABLE write alone");
     check_errors(4'h0, "after presetn held");
     check_bist_idle("after presetn held");
+    presetn_first_write();
+  endtask
+
+  // Lane 0 is enabled before presetn and again by a write that completes on the first pclk edge with apb_ready
+  // high. The release must still disable it first, so the write starts a fresh window: two packets for the first
+  // two new rounds and no order error, whether the new rounds follow the old tags or not. Trials cross the toggle's
+  // level at the assertion (counted in flips from the first trial), the tag, and the write alone or with MAX_STEPS
+  // right behind it. The reset length and its phase to pclk are drawn in each trial.
+  task automatic presetn_first_write();
+    int          flips;
+    bit          level;
+    bit          following;
+    bit          with_steps;
+    int          steps;
+    int          rounds;
+    int          ticket;
+    int          edges;
+    int          packets;
+    realtime     asserted;
+    realtime     released;
+    realtime     length;
+    logic [39:0] defects;
+    string       tag_kind;
+    string       write_kind;
+    string       what;
+
+    flips = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      level = trial[0];
+      following = trial[1];
+      with_steps = trial[2];
+      tag_kind = following ? "following" : "new";
+      write_kind = with_steps ? "then MAX_STEPS" : "alone";
+      what = $sformatf("presetn trial %0d (toggle level %0d, %s tag, LANE_ENABLE %s)", trial, level, tag_kind,
+                       write_kind);
+
+      // lane 0 enabled, toggle at the trial's level
+      if ((flips + 1) % 2 == int'(level)) begin
+        set_lanes(4'h1);
+        flips += 1;
+      end else begin
+        set_lanes(4'h1, 1 + book.random_below(4));
+        flips += 2;
+      end
+
+      // rounds in tag order, every packet taken
+      book.start_pacing(0, 0, 0);
+      rounds = book.window + 2 + book.random_below(5);
+      for (int i = 0; i < rounds; i++) begin
+        defects = '0;
+        for (int s = 0; s < 40; s++)
+          defects[s] = book.random_below(1000) < 50;
+        book.add_round(0, defects, book.quiet_outcome('1));
+      end
+      wait_drain(4000, {what, ", rounds before presetn"});
+
+      // presetn alone
+      #(real'(book.random_below(5000)) / 100.0);
+      assert_resets(1'b0, 1'b1);
+      asserted = $realtime - 1.0;
+      length = RESET_NS + real'(book.random_below(4800)) / 100.0;
+      #(length - ($realtime - asserted));
+      release_resets(1'b0, 1'b1);
+      released = $realtime;
+      flips += 1;
+
+      // first write set up after the first pclk edge
+      apb_post(APB_WRITE, ADDR_LANE_ENABLE, 32'h1);
+      ticket = apb_posted;
+      steps = 1 + book.random_below(4);
+      if (with_steps)
+        apb_post(APB_WRITE, ADDR_MAX_STEPS, steps);
+      wait (apb_served >= ticket);
+      edges = int'($floor((apb_done_time - PCLK_PHASE_NS) / PCLK_PERIOD_NS + 1.0e-6))
+              - int'($floor((released - PCLK_PHASE_NS) / PCLK_PERIOD_NS + 1.0e-6));
+      if (!apb_done)
+        fail($sformatf("%s: LANE_ENABLE write did not complete", what));
+      else if (apb_waits != 1 || edges != APB_RELEASE_EDGES)
+        fail($sformatf("%s: LANE_ENABLE write completed on pclk edge %0d after the release with %0d wait states, expected edge %0d and one",
+                       what, edges, apb_waits, APB_RELEASE_EDGES));
+      apb_wait_all();
+      flips += with_steps ? 2 : 1;
+      book.reg_lane_enable = 32'h1;
+      wait_settled();
+      wait_clk(SETTLE_CYCLES);
+      if (with_steps)
+        book.core_steps = book.effective_steps(steps);
+      book.new_epoch(0);
+      book.lane_on[0] = 1'b1;
+      if (!following)
+        book.next_tag[0] = book.next_tag[0] + 7'(8 + book.random_below(64));
+
+      // a fresh window from the next round
+      packets = book.received[0];
+      book.queue_probe(0, book.core_steps);
+      wait_drain(3000, {what, ", rounds after the write"});
+
+      // packets of a kept window trail the expected two
+      wait_clk(ROUND_PERIOD * (book.window + 1));
+      packets = book.received[0] - packets;
+      if (packets != 2)
+        fail($sformatf("%s: lane 0 sent %0d packets for %0d rounds after the write, expected 2", what, packets,
+                       book.window + 1));
+      else
+        book.note($sformatf("%s: presetn %0.1f ns, 2 packets", what, released - asserted));
+      check_errors(4'h0, {what, ", ERROR_STATUS"});
+
+      // lane 0 off between trials
+      set_lanes(4'h0);
+      flips += 1;
+    end
   endtask
 
   // The clk side keeps its settings until presetn is released, so lane 0 must give a packet for every window that
