@@ -313,9 +313,10 @@ Resets
      - register file to its reset values, the BIST request, the status
        snapshot
      - the ``clk`` side runs on with its settings, whatever the number of
-       earlier writes; after the release it takes the reset settings as
-       after a write completing on the first ``pclk`` edge with
-       ``apb_ready`` high, so every lane is disabled and drops its state
+       earlier writes; after the release it takes the reset settings on the
+       edge on which ``apb_ready`` rises, before any write can complete, so
+       every lane is disabled and drops its state, and then takes the first
+       write
      - 200 ns
 
 Both resets may be asserted at any time and in any order, also together.

@@ -501,10 +501,14 @@ sample, and keeps that sample as the last toggle seen. A write that races
 the release therefore changes the toggle after the load and is loaded
 again. ``presetn`` alone leaves the toggle as it is, so the ``clk`` side
 keeps its settings until the release, whatever the number of earlier
-writes. The release flips the toggle once, on the first ``pclk`` edge with
-``apb_ready`` high, so the core then takes the reset settings and always
-follows the register file. The toggle is cleared only while both resets
-are asserted together, as at power-up.
+writes. The release flips the toggle once, on the edge on which
+``apb_ready`` rises, where no write can complete. The core therefore takes
+the reset settings and then the first write as two loads, in that order, and
+always follows the register file. That edge comes one ``pclk`` cycle (50 ns)
+before the first write can change the words, and the core loads within three
+``clk`` cycles (40 ns) of the toggle's arrival at its synchronizer, so the
+toggle's path there is held to 5 ns. The toggle is cleared only while both
+resets are asserted together, as at power-up.
 
 A BIST start crosses as a four-phase request and acknowledge that either
 reset clears. A write that finds the handshake busy waits until the request
