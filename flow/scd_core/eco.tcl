@@ -100,6 +100,121 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# HOLD BUFFERS BEYOND THEIR NEED
+# The tree stage mends hold leftovers on placement parasitics, a buf_1 a
+# round (hold.tcl). On core-g39 it strung 15 of them ahead of the peeler's
+# cor_round and cor_data registers, on the cor_ready paths: once routed and
+# extracted they read +0.62 ns of hold at ff and -0.23 ns of setup at ss,
+# and repair_timing could not mend setup past them. On each path short of
+# setup, hold buffers are taken out while hold through them keeps 0.15 ns
+# at every corner. The resizer refuses them on nets with extracted
+# parasitics (RSZ-0097), so each one's loads move to its input net by hand.
+proc hold_buffer_delay {name corner} {
+    set delay 0.0
+    foreach path [find_timing_paths -path_delay min -corner $corner -through [get_pins $name/A] -group_path_count 1] {
+        set in ""
+        foreach point [get_property $path points] {
+            set pin_name [get_full_name [get_property $point pin]]
+            if {$pin_name eq "$name/A"} {
+                set in [get_property $point arrival]
+            } elseif {$pin_name eq "$name/X" && $in ne ""} {
+                set delay [expr {[get_property $point arrival] - $in}]
+            }
+        }
+    }
+    return $delay
+}
+
+proc hold_slack_through {name corner} {
+    set slack 1e9
+    foreach path [find_timing_paths -path_delay min -corner $corner -through [get_pins $name/A] -group_path_count 1] {
+        set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    return $slack
+}
+
+proc surplus_hold_buffers {setup_margin hold_margin} {
+    set corners {fast typical slow}
+
+    # Each search frees the paths of the one before, so the hold buffers
+    # along every path are read out first.
+    set chains {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set chain {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "input"} continue
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {![string match hold* [lindex [split $name /] end]]} continue
+            if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [get_property $cell ref_name]]} continue
+            if {[lsearch -exact $chain $name] < 0} {
+                lappend chain $name
+            }
+        }
+        if {[llength $chain]} {
+            lappend chains $chain
+        }
+    }
+
+    # Every hold path through a chain passes the buffers already chosen, so
+    # their delay counts against each corner's budget first.
+    set chosen {}
+    foreach chain $chains {
+        foreach corner $corners {
+            set budget($corner) 1e9
+            set spent($corner) 0.0
+            foreach name $chain {
+                set budget($corner) [expr {min($budget($corner), [hold_slack_through $name $corner])}]
+                set delay($name,$corner) [hold_buffer_delay $name $corner]
+                if {[dict exists $chosen $name]} {
+                    set spent($corner) [expr {$spent($corner) + $delay($name,$corner)}]
+                }
+            }
+        }
+        foreach name $chain {
+            if {[dict exists $chosen $name]} continue
+            set fits 1
+            foreach corner $corners {
+                if {$spent($corner) + $delay($name,$corner) > $budget($corner) - $hold_margin} {
+                    set fits 0
+                }
+            }
+            if {!$fits} continue
+            foreach corner $corners {
+                set spent($corner) [expr {$spent($corner) + $delay($name,$corner)}]
+            }
+            dict set chosen $name 1
+        }
+    }
+    return [dict keys $chosen]
+}
+
+proc remove_hold_buffer {name} {
+    set in_net [get_nets -of_objects [get_pins $name/A]]
+    set out_net [get_nets -of_objects [get_pins $name/X]]
+    if {[llength [get_ports -quiet -of_objects $out_net]]} {
+        return 0
+    }
+    foreach pin [get_pins -of_objects $out_net -filter "direction == input"] {
+        disconnect_pin $out_net $pin
+        connect_pin $in_net $pin
+    }
+    disconnect_pin $in_net [get_pins $name/A]
+    delete_instance [get_cells $name]
+    delete_net $out_net
+    return 1
+}
+
+set removed 0
+foreach name [surplus_hold_buffers 0.15 0.15] {
+    incr removed [remove_hold_buffer $name]
+}
+puts "eco: $removed hold buffers taken out"
+report_worst_slack -max
+report_worst_slack -min
+
 # SLEW
 # The driver of each pin over a slew or capacitance limit on the extracted
 # parasitics takes the next larger cell of its kind, for up to three rounds.
@@ -339,11 +454,54 @@ proc route_corners {from to} {
     return $best
 }
 
+# A pin in a block's halo is moved to the nearest edge of the halo, so that
+# the path's search starts outside it. On core-g39 a driver in the round
+# buffer's halo failed every path, and the buffer put halfway stood beside
+# it: the router took the net round the SRAM, 262 fF, and its far pins read
+# 0.69 ns at ss.
+proc out_of_blocks {point} {
+    lassign $point x y
+    foreach box $::block_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+        set steps [list [expr {$x - $x0}] [list [expr {$x0 - 1}] $y] \
+                        [expr {$x1 - $x}] [list [expr {$x1 + 1}] $y] \
+                        [expr {$y - $y0}] [list $x [expr {$y0 - 1}]] \
+                        [expr {$y1 - $y}] [list $x [expr {$y1 + 1}]]]
+        set best_distance inf
+        foreach {distance place} $steps {
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set point $place
+            }
+        }
+        lassign $point x y
+    }
+    return $point
+}
+
+# The length of that path. Loads go to the new buffer where it is nearer
+# along the path: on core-g39 a far pin behind the round buffer lay 436 um
+# from its driver straight through the SRAM but 555 um from the buffer
+# halfway round it, stayed on the driver and read 0.61 ns at ss.
+proc route_length {from to} {
+    set start [out_of_blocks $from]
+    set end [out_of_blocks $to]
+    set path [concat [list $from $start] [route_corners $start $end] [list $end $to]]
+    set length 0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {$length + [distance $a $b]}]
+    }
+    return $length
+}
+
 # The point on that path that lies on a row and away from the blocks,
 # nearest to halfway, between 30% and 70%. Where no row lies on the path,
 # the nearest row beside the halfway point.
 proc halfway_on_row {from to} {
-    set path [concat [list $from] [route_corners $from $to] [list $to]]
+    set start [out_of_blocks $from]
+    set end [out_of_blocks $to]
+    set path [concat [list $from $start] [route_corners $start $end] [list $end $to]]
     set length 0
     foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
         set length [expr {$length + [distance $a $b]}]
@@ -424,7 +582,7 @@ foreach name $violators_cache {
     }
     set moved {}
     foreach load $loads {
-        if {[distance [pin_point $load] $place] < [distance [pin_point $load] $from]} {
+        if {[route_length $place [pin_point $load]] < [route_length $from [pin_point $load]]} {
             lappend moved $load
         }
     }
