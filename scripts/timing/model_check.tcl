@@ -214,7 +214,22 @@ close $wrapper
 quiet model [list read_verilog $wrapper_path]
 file delete $wrapper_path
 quiet model {link_design scd_core_wrapper}
-quiet model [list read_sdc $sdc]
+# The model holds no internal instances, so a constraint on one (the
+# settings toggle's bound) cannot match it. Only those warnings are let
+# through here, an empty -from only on the line of a missing instance, and
+# each such instance must be found in the flat core below.
+set text [quiet_except model [list read_sdc $sdc] \
+              {^Warning (349: .* instance '[^']+' not found|471: .* no valid objects specified for -from)\.$}]
+set model_absent [regexp -all -line -inline {^Warning 349: (.*), instance '([^']+)' not found\.$} $text]
+set absent_lines {}
+foreach {line place name} $model_absent {
+    lappend absent_lines $place
+}
+foreach {line place} [regexp -all -line -inline {^Warning 471: (.*), no valid objects specified for -from\.$} $text] {
+    if {$place ni $absent_lines} {
+        stop model "read_sdc: $line"
+    }
+}
 unset_timing_derate
 propagate_clocks $sdc
 set model_figures [port_figures $sample]
@@ -226,6 +241,11 @@ pass model "$model_lib read and timed on its own, [dict size $model_figures] fig
 quiet netlist [list read_verilog $core_netlist]
 quiet netlist [list read_verilog $lane_netlist]
 quiet link {link_design -no_black_boxes scd_core}
+foreach {line place name} $model_absent {
+    if {![llength [get_cells -quiet $name]]} {
+        stop model "the constraints name $name, which is in neither the model nor the flat core"
+    }
+}
 set lanes [get_cells -quiet -filter "ref_name == scd_lane" *]
 if {![llength $lanes]} {
     stop link "the core holds no instance of scd_lane"

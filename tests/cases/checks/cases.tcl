@@ -162,6 +162,13 @@ model_arc_missing model_check {MODEL_LIB core_model_arc_missing.lib} {
 model_wrong_corner model_check {MODEL_CORNER fast} {
     {FAIL latest: data_out rise at the rise edge of clk: model 1.}
 }
+model_internal model_check {MODEL_SDC clock_internal.sdc} {
+    {PASS model: tests/cases/checks/core_model.lib read and timed on its own}
+    {PASS model: setup, hold and clock to output within}
+}
+model_internal_missing model_check {MODEL_SDC clock_internal_missing.sdc} {
+    {FAIL model: the constraints name u_missing_reg, which is in neither the model nor the flat core}
+}
 model_absent model_check {MODEL_LIB absent.lib} {
     {FAIL input: MODEL_LIB names tests/cases/checks/absent.lib, which is not readable}
 }
