@@ -185,14 +185,14 @@ port group and names every failing lane pin. For setup and for hold at each
 corner in each mode it also gives the worst margin over all pins and the
 number of pins over.
 
-Results on core-g38
+Results on core-g39
 -------------------
 
-The check was run on the routed core of core-g38 with the views of
-lane-g8c (``make lane-budget-check``, run checks-g38), at ss and at ff for
+The check was run on the routed core of core-g39 with the views of
+lane-g8c (``make lane-budget-check``, run checks-g39), at ss and at ff for
 setup and for hold, in every mode. Each margin is in ns, with its pin
 where the core uses more than its share; ``func`` and ``bist`` give the
-same figures, and ``shift`` differs only in the test inputs.
+same figures, and ``shift`` differs only in the test pins.
 
 .. list-table::
    :header-rows: 1
@@ -203,63 +203,64 @@ same figures, and ``shift`` differs only in the test inputs.
      - hold at ss
      - hold at ff
    * - round load inputs
-     - -3.064 (``u_lane3/rnd_data[13]``), 129 of 164 pins over
-     - +2.866
-     - +1.661
-     - +0.542
+     - -3.402 (``u_lane3/rnd_data[13]``), 125 of 164 pins over
+     - +2.742
+     - +1.768
+     - +0.573
    * - round load output
-     - +5.234
-     - +6.425
-     - +0.332
-     - +0.095
+     - +4.553
+     - +6.161
+     - +0.577
+     - +0.167
    * - commit outputs
-     - -0.643 (``u_lane1/msk_valid``), 1 of 504 pins over
-     - +4.528
-     - +0.597
-     - +0.144
+     - -1.718 (``u_lane1/msk_valid``), 2 of 504 pins over
+     - +4.081
+     - +0.536
+     - +0.090
    * - commit input
-     - +1.175
-     - +4.354
-     - +2.260
-     - +0.753
+     - +1.139
+     - +4.365
+     - +2.573
+     - +0.856
    * - settings
-     - +0.876
-     - +4.256
-     - +1.128
-     - +0.354
+     - +0.788
+     - +4.265
+     - +1.340
+     - +0.424
    * - status
-     - +4.218
-     - +6.112
-     - +0.328
-     - +0.044
+     - +3.195
+     - +5.698
+     - +1.198
+     - +0.434
    * - reset
-     - +0.474 (constant in ``shift``)
-     - +4.122
-     - +2.671
-     - +0.891
+     - +0.255 (constant in ``shift``)
+     - +4.035
+     - +1.695
+     - +0.563
    * - test inputs
-     - -1.839 (``u_lane0/scan_in[1]``), all 16 pins over in ``func``;
-       -4.295 (``u_lane1/scan_en``), all 20 pins over in ``shift``
-     - -0.257 (``u_lane0/scan_in[3]``), 8 pins over in ``func``;
-       -1.094 (``u_lane1/scan_en``), 12 in ``shift``
-     - +0.362
-     - +0.174
+     - -1.946 (``u_lane0/scan_in[0]``), all 16 pins over in ``func``;
+       -4.203 (``u_lane0/scan_en``), all 20 pins over in ``shift``
+     - -0.266 (``u_lane0/scan_in[3]``), 8 pins over in ``func``;
+       -1.051 (``u_lane0/scan_en``), 12 in ``shift``
+     - +0.397
+     - +0.187
    * - test outputs
-     - -0.722 (``u_lane0/scan_out[1]``), 8 of 16 pins over
-     - +0.369
-     - +0.237
-     - +0.033
+     - -0.720 (``u_lane0/scan_out[0]``), 8 of 16 pins over
+     - +0.365
+     - +0.228
+     - +0.034
 
 The core uses more than its share on four groups. Flat timing on the
-same runs passes (+0.201 ns at ss in ``func``, ``make flat-timing`` on
-core-g38), because the lanes use much less than they keep:
+same runs passes (+0.220 ns at ss in ``func``, ``make flat-timing`` on
+core-g39), because the lanes use much less than they keep:
 
 - The round data of every lane is selected in ``u_commit`` by
   ``read3_valid_reg``, whose buffer tree and the crossing of the stack bring
-  the data up to 9.1 ns after the lane's reference, where the budget allows
+  the data up to 9.4 ns after the lane's reference, where the budget allows
   6.0 ns.
-- ``msk_valid`` of lane 1 reaches ``u_commit/commit_last[0]_reg`` 6.9 ns
-  after the lane face, 0.643 ns more than its share.
+- ``msk_valid`` of lane 1 reaches ``u_commit/commit_grant[0]_reg`` 8.1 ns
+  after the lane face, 1.718 ns more than its share, and that of lane 0
+  0.056 ns more.
 - The test pins of the lanes come straight from and go straight to the
   core's own test pins in the south strip, which have 5.3 ns in and 6.0 ns
   out of their own. The derivation above assumes a core register at the

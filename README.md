@@ -11,7 +11,7 @@ the lane hardened once and placed four times, and six OpenRAM SRAM macros.
 
 ![Routed core](runs/core_route.png)
 
-The core of run core-g38 after detailed routing and its ECO rounds,
+The core of run core-g39 after detailed routing and its ECO rounds,
 2,436.16 x 2,162.40 um (met2 blue, met3 green). The round buffer is on the
 west, the four lanes are the empty column in the middle, with the nets that
 cross the stack in the channels between them, and the mask store is on the
@@ -27,18 +27,23 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 
 Both levels are signed off at the outlines that the specification fixes,
 on the RTL of this commit, in every mode: the lane lane-g8c, 733.24 x
-497.76 um (364,978 um2) at 50.2% utilization (signoff-lane-g8c), and the
-core core-g38 around it, 2,436.16 x 2,162.40 um (5,267,953 um2, aspect
-1.127), SIGNOFF PASS with its die-area goal met (signoff-core-g38b). Flat
+497.76 um (364,978 um2) at 50.2% utilization (signoff-lane-g39b), and the
+core core-g39 around it, 2,436.16 x 2,162.40 um (5,267,953 um2, aspect
+1.127), SIGNOFF PASS with its die-area goal met (signoff-core-g39). Flat
 timing across both levels meets setup and hold at ss and ff in every mode.
 The figures below come from the layouts built with the flow and scripts of
-commit 7ba1f5d, stage by stage in one build (later commits change records,
-documents and the committed views only); the table names the run behind
-each figure. The RTL mends below went into a new layout run of both levels,
-so no ECO script or metal change of an earlier layout was written for them
-and none is kept apart.
+commit 08546b6, stage by stage in one build: the lane's RTL did not change
+since lane-g8c, so its layout stands, and the core was laid out again from
+synthesis (later commits change the model check, records and documents
+only). The table names the run behind each figure. The RTL mends below went
+into new layout runs, so no ECO script or metal change of an earlier layout
+was written for them and none is kept apart.
 
-This layout carries four mends of the RTL: `presetn`
+This layout carries five mends of the RTL: the `presetn` release flips the
+settings toggle on the edge on which `apb_ready` rises, where no write can
+complete, so a settings write completing on the next edge is a second
+change and the core takes the reset settings before it (the toggle's path
+to its synchronizer is bounded at 5 ns for that), `presetn`
 alone no longer reads as a settings write in the core (the settings toggle
 keeps its level and is cleared only with both resets asserted), the lanes'
 clock gates take their test enable from `scan_en` (so the lanes decode in
@@ -70,50 +75,59 @@ extraction, not the core's drive as first read), now 0.121 ns; one gate,
 `u_edge_gate/u_cell`, stays at 0.150 ns, whose loads' nets would reach
 0.164 and 0.189 ns on clkbuf_8. The core's ECO routes the changed nets
 globally again before its setup repair, which had stopped on a stale
-route (RSZ-0074) in core-g38's second round.
+route (RSZ-0074) in core-g38's second round. It also takes hold buffers
+out of paths short of setup while hold through them keeps 0.15 ns at every
+corner, and its long-net step starts from the edge of a block's halo and
+moves loads to the new buffer by the length of the path round the blocks:
+the first layout of the mended RTL (core-g39a) failed sign-off on 15 tree
+stage hold buffers on the `cor_ready` paths (setup -0.184 ns) and on one
+net taken round a round-buffer SRAM (0.692 ns of slew), as the [core ECO
+record](runs/core_eco_g39.rst) shows.
 
 The lane (lane-g8c) is lane-g8's route with both ECO rounds run again
 (the same diodes, 7 then 2 in the first round) and the changed sizing
 stage: setup +0.232 ns and hold +0.077 ns over every mode and corner, DRC,
-LVS, antennas and IR drop (0.010%) clean, 4.589 mW in the workload. The
-core (core-g38) routed clean, and its three ECO rounds took setup on the
-kit's extraction from -0.77 ns after the first round (a hold buffer of the
-first round on a shared `syn_valid` net, 1.65 ns on 43 fF) to +0.08 ns
-before the third; sign-off reads setup +0.201 ns and hold +0.062 ns over
-every mode and corner, DRC, LVS, antennas and IR drop (0.056%) clean, and
-107.42 mW in the workload.
+LVS, antennas and IR drop (0.010%) clean, 4.589 mW in the workload, signed
+off again on the mended RTL and bench (signoff-lane-g39b). The core
+(core-g39) routed clean, and its three ECO rounds took setup on the kit's
+extraction from -0.26 ns after the route to +0.17 ns before the third;
+sign-off reads setup +0.217 ns and hold +0.069 ns over every mode and
+corner, DRC, LVS, antennas and IR drop (0.070%) clean, and 107.95 mW in the
+workload.
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates: the read
 capture paths (+2.806 ns of setup slack at ss with the 10% SRAM derate on
-core-g36, not measured again on core-g38), the SRAM input pins and the
-SRAM part of the power (81.42 of the core's 107.42 mW in signoff-core-g38b).
+core-g36, not measured again since), the SRAM input pins and the SRAM part
+of the power (63.06 of the core's 107.95 mW in signoff-core-g39: 19.86 mW
+from the SRAMs' Liberty and 43.2 mW from 4 mA each; the 81.42 mW given for
+signoff-core-g38b also counted the four lanes' 18.36 mW).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane +0.232 ns, +25.068 ns in shift (lane-g8c); core +0.201 ns in func and bist, +7.697 ns in shift (core-g38); extracted | signoff-lane-g8c, signoff-core-g38b |
-| hold at every corner | 0 ns | lane +0.077 ns (lane-g8c); core +0.066 ns in func and bist, +0.062 ns in shift, both at ff (core-g38) | signoff-lane-g8c, signoff-core-g38b |
-| flat timing across both levels | 0 ns | setup +0.201 ns at ss in func and bist, +7.846 ns in shift; hold +0.428 ns at ss and +0.011 ns at ff in func and bist, +0.222 and +0.011 ns in shift; kit extraction of each corner | `make flat-timing` on core-g38 with lane-g8c (checks-g38) |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane +0.232 ns, +25.068 ns in shift (lane-g8c); core +0.217 ns in func and bist, +7.369 ns in shift (core-g39); extracted | signoff-lane-g39b, signoff-core-g39 |
+| hold at every corner | 0 ns | lane +0.077 ns (lane-g8c); core +0.075 ns in func and bist, +0.069 ns in shift, both at ff (core-g39) | signoff-lane-g39b, signoff-core-g39 |
+| flat timing across both levels | 0 ns | setup +0.220 ns at ss in func and bist, +7.528 ns in shift; hold +0.316 ns at ss and +0.019 ns at ff in func and bist, +0.288 and +0.019 ns in shift; kit extraction of each corner | `make flat-timing` on core-g39 with lane-g8c (checks-g39) |
 | cycles per round and lane | 75 | 75 | bench workload, on the RTL of this commit |
 | latency, window complete to first correction | 74 cycles | 71; 55 at worst with `MAX_STEPS` lowered during a decode | bench latency and registers, on the RTL of this commit |
 | memory BIST, all six macros | under 25,000 cycles | 20,508; a stuck cell planted in each macro sets that macro's fail bit alone, on the RTL and on both netlists | bench bist; bist-stuck-rtl, bist-stuck-gates |
-| mutants caught | 85% of 30, 70% of 20 in control | core 86.7% (26 of 30), 100%; lane 100%, 100% | signoff-core-g38b, signoff-lane-g8c, on the RTL of this commit |
-| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g38b, signoff-lane-g8c, on the RTL of this commit |
-| lane cells | 15,000 planned | 13,260 by sign-off's count (buffers and ties aside), 17,097 placed, 14,211 synthesized, at a window of 7 | signoff-lane-g8c |
-| lane utilization | 49 to 51% final | 50.2% | `make utilization-check` on lane-g8c (checks-g38) |
-| lane die area | 381,000 um2 | 364,978 um2 (733.24 x 497.76 um) | signoff-lane-g8c |
-| core die area and aspect ratio | 5,650,000 um2, 1.5 | 5,267,953 um2, 1.127 (2,436.16 x 2,162.40 um) | signoff-core-g38b |
-| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g38 (checks-g38); core-t60 |
-| core's own cells | 14,000 planned | 19,166 cells by sign-off's count (buffers and ties aside); 300,844 um2 of cell area after routing | signoff-core-g38b |
-| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 614, 614, 614 with 3, 3, 4 and 6 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g8c and core-g38 (checks-g38) |
-| clock insertion | 6.0 ns, split as up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside a lane | 5.389 ns at ss; 1.890 ns to a lane pin and 3.375 ns inside a lane; 2.072 ns at ff | `make clock-tree-check` on core-g38 with lane-g8c (checks-g38) |
-| clock skew | 0.8 ns | 0.660 ns at ss, 0.334 ns at ff | `make clock-tree-check` on core-g38 with lane-g8c (checks-g38) |
-| port skew | 0.5 ns | core 0.182 ns; lane 0.191 ns | signoff-core-g38b, signoff-lane-g8c |
-| clock slew | 150 ps | 0.150 ns at worst at ss (`u_lane3/clkbuf_tree_30/A`, 0.1497 ns, on the net of the lane clock gate `u_edge_gate/u_cell`), with no margin; 0.065 ns at ff; no pin over, in every mode | `make clock-tree-check` on core-g38 with lane-g8c (checks-g38) |
-| lane port budgets, the core's side | the lane's budget | setup fails: at ss `rnd_data` up to -3.064 ns, `msk_valid` 0.643 ns over its share and the lanes' test pins (154 of 732 pins), `scan_en` -4.295 ns in shift; at ff 8 test pins (-0.257 ns); hold meets the rule at ss and ff | `make lane-budget-check` on core-g38 with lane-g8c (checks-g38) |
-| core timing models against flat timing | 25 ps optimistic, 100 ps pessimistic | fails: setup up to 0.113 ns optimistic at ss (`scan_in[19]`), `rst_n` 0.099 ns; hold 0.113 ns pessimistic at ss (`scan_in[19]`) | `make model-check` on core-g38 with lane-g8c (checks-g38) |
-| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g38b, signoff-lane-g8c |
-| static IR drop | 1.0% lane, 2.0% core | lane 0.010%, core 0.056% | signoff-lane-g8c, signoff-core-g38b |
-| DRC, LVS, antennas | clean | clean at both levels | signoff-lane-g8c, signoff-core-g38b |
+| mutants caught | 85% of 30, 70% of 20 in control | core 90.0% (27 of 30), 100%; lane 100%, 100% | signoff-core-g39, signoff-lane-g39b, on the RTL of this commit |
+| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g39, signoff-lane-g39b, on the RTL of this commit |
+| lane cells | 15,000 planned | 13,260 by sign-off's count (buffers and ties aside), 17,097 placed, 14,211 synthesized, at a window of 7 | signoff-lane-g39b |
+| lane utilization | 49 to 51% final | 50.2% | `make utilization-check` on lane-g8c (checks-g39) |
+| lane die area | 381,000 um2 | 364,978 um2 (733.24 x 497.76 um) | signoff-lane-g39b |
+| core die area and aspect ratio | 5,650,000 um2, 1.5 | 5,267,953 um2, 1.127 (2,436.16 x 2,162.40 um) | signoff-core-g39 |
+| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g39 (checks-g39); core-t60 |
+| core's own cells | 14,000 planned | 19,165 cells by sign-off's count (buffers and ties aside); 304,012 um2 of cell area after routing | signoff-core-g39 |
+| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 614, 613, 614 with 3, 3, 3 and 4 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g8c and core-g39 (checks-g39) |
+| clock insertion | 6.0 ns, split as up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside a lane | 5.372 ns at ss; 1.889 ns to a lane pin and 3.375 ns inside a lane; 2.063 ns at ff | `make clock-tree-check` on core-g39 with lane-g8c (checks-g39) |
+| clock skew | 0.8 ns | 0.650 ns at ss, 0.325 ns at ff | `make clock-tree-check` on core-g39 with lane-g8c (checks-g39) |
+| port skew | 0.5 ns | core 0.154 ns; lane 0.191 ns | signoff-core-g39, signoff-lane-g39b |
+| clock slew | 150 ps | 0.150 ns at worst at ss (`u_lane3/clkbuf_tree_30/A`, on the net of the lane clock gate `u_edge_gate/u_cell`), with no margin; 0.063 ns at ff; no pin over, in every mode | `make clock-tree-check` on core-g39 with lane-g8c (checks-g39) |
+| lane port budgets, the core's side | the lane's budget | setup fails: at ss `rnd_data` up to -3.402 ns, `msk_valid` up to 1.718 ns over its share and the lanes' test pins (151 of 732 pins), `scan_en` -4.203 ns in shift; at ff 8 test pins (-0.266 ns); hold meets the rule at ss and ff | `make lane-budget-check` on core-g39 with lane-g8c (checks-g39) |
+| core timing models against flat timing | 25 ps optimistic, 100 ps pessimistic | fails: setup up to 0.108 ns optimistic at ss (`scan_in[14]`), `rst_n` 0.107 ns; hold 0.108 ns pessimistic at ss (`scan_in[14]`) | `make model-check` on core-g39 with lane-g8c (checks-g39) |
+| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g39, signoff-lane-g39b |
+| static IR drop | 1.0% lane, 2.0% core | lane 0.010%, core 0.070% | signoff-lane-g39b, signoff-core-g39 |
+| DRC, LVS, antennas | clean | clean at both levels | signoff-lane-g39b, signoff-core-g39 |
 
 What is closed:
 - specification, interface, review table and reference model, with the
@@ -121,17 +135,17 @@ What is closed:
 - the RTL of every unit at full size, frozen, and the self-checking
   testbench, every run passing in `signoff run --only design,bench` on
   this commit, and the lane's own bench;
-- the four RTL mends of this commit (`presetn` alone, the lanes' clock
-  gates in test mode, `MAX_STEPS` lowered during a decode, a `BIST_CONTROL`
-  write during the core reset), each with a bench test that fails on the
-  RTL before it;
+- the five RTL mends of this commit (the `presetn` release before a
+  settings write, `presetn` alone, the lanes' clock gates in test mode,
+  `MAX_STEPS` lowered during a decode, a `BIST_CONTROL` write during the
+  core reset), each with a bench test that fails on the RTL before it;
 - constraints for `func`, `bist` and `shift` at both levels, and the
   `signoff --early` checks of both levels;
 - mutants and coverage at both levels, coverage in the landing check;
 - synthesis, floorplan, power grid, placement with scan, clock tree, global
   and detailed route, routing ECOs and GDS at both levels, and `signoff` in
   full at both levels in every mode at the outlines that the specification
-  fixes (lane-g8c, core-g38), with the die-area goals met; earlier at the
+  fixes (lane-g8c, core-g39), with the die-area goals met; earlier at the
   old outline (lane-g6, core-g36);
 - the core's LEF and timing models of the signed-off layout, committed
   under `views/` and matching the rebuilt copies (sign-off's rebuilt
@@ -171,14 +185,20 @@ What is closed:
 
 What is open is listed in the [pending list](signoff/pending): the core's
 side of the lane budget (`rnd_data` through `u_commit/read3_valid_reg`,
-`msk_valid` into `u_commit/commit_last[0]_reg`, and the lanes' test pins,
+`msk_valid` into `u_commit/commit_grant[0]_reg`, and the lanes' test pins,
 which run straight to the core's test ports), the core models' optimism on
 lane scan inputs and `rst_n` and their pessimism on one scan input, review
 row L13 (typical-only SRAM views), L25 (no lockup latch between the lane's
 branches, accepted) and L26 and L27 (the split gives the core's own sinks
 no share; placed lane views carry one clock latency for early and late).
 The flat clock check meets the 150 ps slew limit at one lane clock gate's
-net with no margin (0.1497 ns). Why `repair_antennas` makes the router
+net with no margin (0.150 ns). The release flip's enable is the
+synchronized `presetn` and the inverse of `apb_ready`'s register, both
+cleared by the same reset net, so at an assertion that meets a `pclk` edge
+a skew on that net could flip the toggle at the assertion: the core would
+then take the reset settings at the assertion, not at the release. This
+follows from reading the logic; no simulation with delays was run, and the
+register file's earlier form had the same exposure. Why `repair_antennas` makes the router
 start over on the routed lane was not traced (the diode round record). The
 lane's second ECO round and sizing stage stay until a full build shows
 that the first round alone meets every limit. A full `make -k -j2 signoff`
