@@ -34,8 +34,8 @@ timing across both levels meets setup and hold at ss and ff in every mode.
 The figures below come from the layouts built with the flow and scripts of
 commit 08546b6, stage by stage in one build: the lane's RTL did not change
 since lane-g8c, so its layout stands, and the core was laid out again from
-synthesis (later commits change the model check, records and documents
-only). The table names the run behind each figure. The RTL mends below went
+synthesis (later commits change the model check, the reset simulation's
+bad-input patch, records and documents only). The table names the run behind each figure. The RTL mends below went
 into new layout runs, so no ECO script or metal change of an earlier layout
 was written for them and none is kept apart.
 
