@@ -313,7 +313,8 @@ Resets
      - register file to its reset values, the BIST request, the status
        snapshot
      - the ``clk`` side runs on with its settings, whatever the number of
-       earlier writes; after the release it takes the reset settings on the
+       earlier writes, and a write that completed before the assertion takes
+       effect as usual; after the release it takes the reset settings on the
        edge on which ``apb_ready`` rises, before any write can complete, so
        every lane is disabled and drops its state, and then takes the first
        write

@@ -499,16 +499,20 @@ release the ``clk`` side loads the words once, whatever the toggle's level.
 That first load waits two cycles, until the toggle's synchronizer holds a
 sample, and keeps that sample as the last toggle seen. A write that races
 the release therefore changes the toggle after the load and is loaded
-again. ``presetn`` alone leaves the toggle as it is, so the ``clk`` side
-keeps its settings until the release, whatever the number of earlier
-writes. The release flips the toggle once, on the edge on which
-``apb_ready`` rises, where no write can complete. The core therefore takes
-the reset settings and then the first write as two loads, in that order, and
-always follows the register file. That edge comes one ``pclk`` cycle (50 ns)
-before the first write can change the words, and the core loads within three
+again. The words that the core loads are held apart from the readable
+``LANE_ENABLE`` and ``MAX_STEPS`` registers. Every write sets both, but
+``presetn`` alone clears only the readable ones, and the held words and the
+toggle stay as they are. The ``clk`` side therefore keeps its settings until
+the release, whatever the number of earlier writes, also when ``presetn`` is
+asserted while a write is still crossing. On the edge on which ``apb_ready``
+rises, where no write can complete, the release sets the held words to their
+reset values and flips the toggle once. The core therefore takes the reset
+settings and then the first write as two loads, in that order, and always
+follows the register file. That edge comes one ``pclk`` cycle (50 ns) before
+the first write can change the words, and the core loads within three
 ``clk`` cycles (40 ns) of the toggle's arrival at its synchronizer, so the
-toggle's path there is held to 5 ns. The toggle is cleared only while both
-resets are asserted together, as at power-up.
+toggle's path there is held to 5 ns. The held words and the toggle are
+cleared only while both resets are asserted together, as at power-up.
 
 A BIST start crosses as a four-phase request and acknowledge that either
 reset clears. A write that finds the handshake busy waits until the request

@@ -56,6 +56,8 @@ module scd_regs #(
   logic         toggle_rst_n;
   logic         ready_q;
   logic         release_flip;
+  logic [3:0]   read_lane_enable;    // readable copies, cleared by presetn
+  logic [2:0]   read_max_steps;
   logic [9:0]   word;
   logic         setup_phase;
   logic         access_phase;
@@ -95,8 +97,8 @@ module scd_regs #(
     read_value = '0;
     case (word)
       WORD_ID:           read_value = ID_VALUE;
-      WORD_LANE_ENABLE:  read_value = {28'd0, reg_lane_enable};
-      WORD_MAX_STEPS:    read_value = {29'd0, reg_max_steps};
+      WORD_LANE_ENABLE:  read_value = {28'd0, read_lane_enable};
+      WORD_MAX_STEPS:    read_value = {29'd0, read_max_steps};
       WORD_BIST_CONTROL: read_value = '0;
       WORD_BIST_STATUS:  read_value = status_copy[31:0];
       WORD_ERROR_STATUS: read_value = status_copy[63:32];
@@ -135,14 +137,35 @@ module scd_regs #(
   assign apb_slverr = slverr_q;
 
   // SETTINGS
-  // The release flips the toggle on the edge on which ready_q rises, where
-  // no write can complete, so the core sees the reset settings and the
-  // first write as two changes.
+  // The core loads reg_lane_enable and reg_max_steps a few clk cycles after
+  // the toggle changes, so presetn alone must not change them either. They
+  // are cleared with the toggle and take the reset values on the release
+  // edge, while the readable copies are cleared by presetn. The release
+  // flips the toggle on the edge on which ready_q rises, where no write can
+  // complete, so the core sees the reset settings and the first write as
+  // two changes.
   assign settings_write = write_access & ((word == WORD_LANE_ENABLE) | (word == WORD_MAX_STEPS));
   assign release_flip = presetn & ~ready_q;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
+      read_lane_enable <= 4'h0;
+      read_max_steps <= 3'd4;
+    end else begin
+      if (write_access & (word == WORD_LANE_ENABLE)) begin
+        read_lane_enable <= apb_wdata[3:0];
+      end
+      if (write_access & (word == WORD_MAX_STEPS)) begin
+        read_max_steps <= apb_wdata[2:0];
+      end
+    end
+  end
+
+  always_ff @(posedge pclk or negedge toggle_rst_n) begin
+    if (!toggle_rst_n) begin
+      reg_lane_enable <= 4'h0;
+      reg_max_steps <= 3'd4;
+    end else if (release_flip) begin
       reg_lane_enable <= 4'h0;
       reg_max_steps <= 3'd4;
     end else begin
