@@ -101,16 +101,32 @@ Testbench runs
        alone or with a ``MAX_STEPS`` write behind it, must start a fresh
        window on lane 0, which was enabled before the reset: two packets for
        its first two new rounds and no order error, with or without the tag
-       that follows the old rounds. A ``BIST_CONTROL`` write that completes
-       while ``rst_n`` is asserted, or on one of the first three ``pclk``
-       edges after its release, must give a run, and a request that
-       completed before the assertion is dropped
+       that follows the old rounds. In six trials, a settings write
+       (``MAX_STEPS`` of 1 to 4, or ``LANE_ENABLE`` 3, which keeps lane 0 on)
+       completes on a ``pclk`` edge and ``presetn`` alone follows while the
+       write still crosses to ``clk``, after 0, 1 or 2 ``clk`` edges and a
+       drawn part of the next cycle. The write has taken effect, so a probe
+       and two quiet rounds (``WINDOW + 3``) sent during the reset must give
+       four packets that match the model. ``ERROR_STATUS`` must read 0
+       afterwards and no lane may decode after the release. A
+       ``BIST_CONTROL`` write that completes while ``rst_n`` is asserted, or
+       on one of the first three ``pclk`` edges after its release, must give
+       a run, and a request that completed before the assertion is dropped
    * - backpressure and lanes
      - ``cor_ready`` low until every buffer is full, then released; lane 3
        disabled under backpressure while lanes 0 to 2 keep their throughput;
        a lane re-enabled; tags that break the order; one random stream on all
        four lanes in turn, whose packets and latencies must be the same on
        every lane
+
+The sign-off runs give no ``+seed``, so the testbench's own draws come from
+seed 1 and only the random start state follows the Verilator seed. We ran
+``reset_apb`` on seeds 1 to 12, with ``+seed`` set to the same value, and once
+as the sign-off command runs it, at window 7 and in a build at window 11. On
+the register file of commit 3552c19, whose ``presetn`` cleared the settings
+words before the ``clk`` side had loaded them, all six trials of ``presetn``
+after a write failed in each of these 26 runs, with no packet from lane 0.
+On the mended register file every trial and the rest of the run passed.
 
 Lane partition
 --------------

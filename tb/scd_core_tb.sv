@@ -528,6 +528,11 @@ module scd_core_tb;
     if (apb) begin
       presetn = 1'b0;
       book.apb_reset();
+
+      // Until the register file has seen the rst_n release, the core may take the reset settings at once, so the
+      // lanes are cut at the assertion.
+      if (!rst_n || $realtime - core_release_time < 3.0 * PCLK_PERIOD_NS)
+        book.apb_release();
     end
     #1;
     if (core && judging && (syn_ready || cor_valid))
@@ -555,6 +560,7 @@ module scd_core_tb;
         probe_driving = 1'b0;
       end
       presetn = 1'b1;
+      book.apb_release();
       release_settling = 1'b1;
       fork
         settle_after_release();
@@ -1700,6 +1706,7 @@ module scd_core_tb;
     check_errors(4'h0, "after presetn held");
     check_bist_idle("after presetn held");
     presetn_first_write();
+    presetn_after_write();
   endtask
 
   // Lane 0 is enabled before presetn and again by a write that completes on the first pclk edge with apb_ready
@@ -1812,6 +1819,110 @@ module scd_core_tb;
     end
   endtask
 
+  // A settings write completes on pclk edge E, and presetn alone is asserted while the write still crosses to clk,
+  // after 0, 1 or 2 clk edges and a drawn fraction of the next cycle. The write has completed, so lane 0 must decode
+  // with it until the release, and a probe and two quiet rounds sent during the reset must give four packets.
+  // Trials cross the write (MAX_STEPS of 1 to 4, or LANE_ENABLE 3, which keeps lane 0 on) with the count of edges.
+  task automatic presetn_after_write();
+    bit      lanes_write;
+    int      edges;
+    int      seen;
+    int      steps;
+    int      ticket;
+    int      start;
+    int      packets;
+    int      taken;
+    real     fraction;
+    realtime written;
+    realtime rise;
+    realtime early;
+    realtime late;
+    realtime asserted;
+    string   what;
+
+    set_steps(4);
+    for (int trial = 0; trial < 6; trial++) begin
+      lanes_write = trial[0];
+      edges = trial / 2;
+      steps = 1 + book.random_below(4);
+      what = $sformatf("presetn %0d clk edges after %s", edges,
+                       lanes_write ? "LANE_ENABLE 3" : $sformatf("MAX_STEPS %0d", steps));
+
+      // lane 0 alone at MAX_STEPS 4
+      set_lanes(4'h1);
+
+      // the write, complete on edge E
+      // E is taken as the pclk edge on which the access phase meets apb_ready, because under Verilator the master
+      // counts the transfer as served 2 ns later, which can be past the first clk edge. An E less than 1.5 ns ahead
+      // of a clk edge leaves no room for presetn before that edge, so the write is then made again. It completes
+      // three pclk cycles later, 3.3 ns further on in the clk cycle.
+      forever begin
+        if (lanes_write)
+          apb_post(APB_WRITE, ADDR_LANE_ENABLE, 32'h3);
+        else
+          apb_post(APB_WRITE, ADDR_MAX_STEPS, steps);
+        ticket = apb_posted;
+        do
+          @(posedge pclk);
+        while (!(apb_sel && apb_enable && apb_ready));
+        written = $realtime;
+        rise = clk_rise;
+        if (edges > 0 || rise + clk_period - written >= 1.5)
+          break;
+        wait (apb_served >= ticket);
+      end
+      if (lanes_write) begin
+        book.reg_lane_enable = 32'h3;
+        book.new_epoch(1);
+        book.lane_on[1] = 1'b1;
+      end else
+        book.core_steps = book.effective_steps(steps);
+
+      // presetn alone, inside the cycle after the chosen clk edge and 0.6 ns clear of both ends
+      early = (edges == 0) ? written : rise + real'(edges) * clk_period;
+      late = rise + real'(edges + 1) * clk_period;
+      fraction = real'(book.random_below(1000)) / 1000.0;
+      #(early + 0.6 + fraction * (late - early - 1.2) - $realtime);
+      assert_resets(1'b0, 1'b1);
+      asserted = $realtime - 1.0;
+      seen = int'($floor((asserted - rise) / clk_period));
+      if (seen != edges)
+        fail($sformatf("%s: presetn came %0.2f ns after the write, after %0d clk edges", what, asserted - written,
+                       seen));
+      wait (apb_served >= ticket);
+      if (!apb_done || apb_done_time != written)
+        fail($sformatf("%s: the write completed %0.2f ns after the edge taken as E", what, apb_done_time - written));
+
+      // a probe and two quiet rounds, all during the reset
+      packets = book.received[0];
+      taken = book.rounds_taken[0];
+      book.start_pacing(0, 0, 0);
+      book.queue_probe(0, book.core_steps);
+      for (int i = 0; i < 2; i++)
+        book.add_round(0, '0, book.quiet_outcome('0));
+      start = cycle;
+      while ((book.received[0] - packets < 4 || $realtime - asserted < RESET_NS) && cycle - start < 1000)
+        @(posedge clk);
+      packets = book.received[0] - packets;
+      taken = book.rounds_taken[0] - taken;
+      if (taken != book.window + 3)
+        fail($sformatf("%s: %0d of %0d rounds taken while presetn was asserted", what, taken, book.window + 3));
+      if (packets != 4)
+        fail($sformatf("%s: %0d packets while presetn was asserted, expected 4", what, packets));
+      else
+        book.note($sformatf("%s: presetn %0.2f ns after the write, held %0.0f ns, 4 packets", what,
+                            asserted - written, $realtime - asserted));
+
+      // release to the reset settings
+      release_resets(1'b0, 1'b1);
+      apb_first_check(ADDR_LANE_ENABLE, 32'h0, {what, ", first access after the release"});
+      apb_check(ADDR_MAX_STEPS, MAX_STEPS_RESET, '1, {what, ", MAX_STEPS after the release"});
+      wait_settled();
+      probe_disabled({what, ", after the release"});
+      check_errors(4'h0, {what, ", ERROR_STATUS"});
+    end
+  endtask
+
   // The clk side keeps its settings until presetn is released, so lane 0 must give a packet for every window that
   // completes while presetn is asserted. The count of writes before the reset sets the toggle's level, so the
   // reset is run after an odd and after an even count.
@@ -1832,9 +1943,8 @@ module scd_core_tb;
     wait_clk(40);
 
     // four windows complete during the reset
-    safe_moment();
-    presetn = 1'b0;
-    asserted = $realtime;
+    assert_resets(1'b0, 1'b1);
+    asserted = $realtime - 1.0;
     packets = book.received[0];
     taken = book.rounds_taken[0];
     book.start_pacing(0, 30, 10);
@@ -1851,7 +1961,6 @@ module scd_core_tb;
       book.note($sformatf("%s: 4 packets while presetn was asserted", what));
 
     // release to the reset settings
-    book.apb_reset();
     release_resets(1'b0, 1'b1);
     apb_first_check(ADDR_LANE_ENABLE, 32'h0, {what, ", first access after the release"});
     apb_check(ADDR_MAX_STEPS, MAX_STEPS_RESET, '1, {what, ", MAX_STEPS after the release"});

@@ -395,11 +395,16 @@ package scd_bench_pkg;
       unresolved_total = 0;
     endfunction
 
+    // presetn clears the register file at once, while the core keeps its settings, written ones included, until
+    // the release brings the reset settings.
     function void apb_reset();
-      for (int l = 0; l < LANES; l++)
-        cut_lane(l);
       reg_lane_enable = '0;
       updates = 0;
+    endfunction
+
+    function void apb_release();
+      for (int l = 0; l < LANES; l++)
+        cut_lane(l);
     endfunction
 
     function void restart(int number);
