@@ -101,6 +101,239 @@ foreach lane [get_cells -filter "ref_name == scd_lane" *] {
 }
 puts "lane idle: [llength $idle_registers] registers put on their rnd_valid drivers"
 
+# ROUND LOAD MUXES AND COMMIT ARBITRATION
+# The four lanes share one rnd_data bus, selected in u_commit between the
+# ingest register and the round buffer's read registers by read3_valid and
+# read3_load. Placement put those two flops among the read pipeline, 950 um
+# south of the muxes, and the muxes beside the read registers above the
+# round buffer, 1.2 mm from lane 3, so the bus reached lane 3 9.4 ns after
+# the lane's reference, where its budget gives the core 6.0 ns. The commit
+# arbitration, fed by msk_valid on the lanes' east faces, stood west of the
+# stack with the read pipeline, and lane 1's msk_valid took 8.1 ns to reach
+# it, against a share of 7.0 ns (core-g39). The muxes and their select flops
+# go in the load channel, the arbitration and its flops on the spine, both
+# level with the middle of the stack, and stay there through the
+# timing-driven placement.
+
+# Cells within some logic levels of a net, back to its driver or forward to
+# its loads, up to the first flops. Buffers and inverters are not counted
+# as levels. Returns the gates in the order found and the flops.
+proc scd_cone {net direction levels} {
+    set gates [dict create]
+    set flops [dict create]
+    set front [list [list $net 0]]
+    while {[llength $front]} {
+        set front [lassign $front item]
+        lassign $item net depth
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set inward [expr {$direction eq "back" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+            if {!$inward || [[$inst getMaster] isBlock]} continue
+            if {[$inst findITerm CLK] ne "NULL"} {
+                dict set flops $inst 1
+                continue
+            }
+            set level $depth
+            if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+                incr level
+            }
+            if {$level > $levels || [dict exists $gates $inst]} continue
+            dict set gates $inst 1
+            foreach next [$inst getITerms] {
+                set onward [expr {$direction eq "back" ? [$next isInputSignal] : [$next isOutputSignal]}]
+                if {$onward && [$next getNet] ne "NULL" && [[$next getNet] getSigType] eq "SIGNAL"} {
+                    lappend front [list [$next getNet] $level]
+                }
+            }
+        }
+    }
+    return [list [dict keys $gates] [dict keys $flops]]
+}
+
+# Rows of up to 60 um, growing away from a lane face and centred on a line.
+proc scd_place_block {insts face_x middle_y side} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set width [expr {round(60.0 * $dbu)}]
+    set total 0
+    foreach inst $insts {
+        incr total [[$inst getMaster] getWidth]
+    }
+    set rows [expr {$total / $width + 2}]
+    set y [expr {$middle_y - $rows * $row_height / 2}]
+    set x 0
+    foreach inst $insts {
+        set cell_width [[$inst getMaster] getWidth]
+        if {$x + $cell_width > $width} {
+            set x 0
+            incr y $row_height
+        }
+        if {$side eq "west"} {
+            $inst setLocation [expr {$face_x - $x - $cell_width}] $y
+        } else {
+            $inst setLocation [expr {$face_x + $x}] $y
+        }
+        $inst setPlacementStatus LOCKED
+        incr x $cell_width
+    }
+}
+
+set lane_insts {}
+set stack_bottom {}
+set stack_top {}
+foreach lane [get_cells -filter "ref_name == scd_lane" *] {
+    set lane_inst [sta::sta_to_db_inst $lane]
+    lappend lane_insts $lane_inst
+    set box [$lane_inst getBBox]
+    set stack_west [$box xMin]
+    set stack_east [$box xMax]
+    lappend stack_bottom [$box yMin]
+    lappend stack_top [$box yMax]
+}
+set stack_middle [expr {([tcl::mathfunc::min {*}$stack_bottom] + [tcl::mathfunc::max {*}$stack_top]) / 2}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set face_gap [expr {round(($macro_halo + 10.0) * $dbu)}]
+
+set bus_nets {}
+foreach lane_inst $lane_insts {
+    foreach iterm [$lane_inst getITerms] {
+        if {[string match "rnd_data*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend bus_nets [$iterm getNet]
+        }
+    }
+}
+set bus_nets [lsort -unique $bus_nets]
+set mux_cells [dict create]
+set select_count [dict create]
+foreach net $bus_nets {
+    lassign [scd_cone $net back 3] gates flops
+    foreach gate $gates {
+        dict set mux_cells $gate 1
+    }
+    foreach flop $flops {
+        dict incr select_count $flop
+    }
+}
+
+set select_flops {}
+dict for {flop count} $select_count {
+    if {$count == [llength $bus_nets]} {
+        lappend select_flops $flop
+    }
+}
+
+# A gate that also drives logic elsewhere is taken out of the group, and
+# a logic gate among them is cloned for the group's loads, also those
+# behind the synthesis buffers of its net. The decode of the select flops
+# also feeds the round load gates of rnd_valid south of the middle, and
+# the repair had buffered it as one chain that ran there and back, 2.5 ns
+# from the select flop to the muxes (core-g40b). The data inverters also
+# feed the BIST compare. Buffers shared with the round buffer's write data or the BIST
+# compare stay out, and a buffer left without a load is removed.
+set shared {}
+set pruned 1
+while {$pruned} {
+    set pruned 0
+    foreach gate [dict keys $mux_cells] {
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set inst [$load getInst]
+                if {[$load isInputSignal] && $inst ni $lane_insts && ![dict exists $mux_cells $inst]
+                    && [dict exists $mux_cells $gate]} {
+                    dict unset mux_cells $gate
+                    lappend shared $gate
+                    set pruned 1
+                }
+            }
+        }
+    }
+}
+set block [ord::get_db_block]
+foreach gate $shared {
+    if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$gate getMaster] getName]]} continue
+    set output NULL
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+        }
+    }
+    set inner {}
+    set outer 0
+    set buffers {}
+    set nets [list [$output getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[dict exists $mux_cells $inst]} {
+                lappend inner $load
+            } elseif {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                incr outer
+            }
+        }
+    }
+    if {![llength $inner]} continue
+    set name [$gate getName]_bus
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    [$clone findITerm [[$output getMTerm] getName]] connect $net
+    foreach load $inner {
+        $load disconnect
+        $load connect $net
+    }
+    foreach buffer [lreverse $buffers] {
+        set loads 0
+        foreach load [[[$buffer findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+            }
+        }
+        if {!$loads} {
+            set dangling [[$buffer findITerm X] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $dangling
+        }
+    }
+    dict set mux_cells $clone 1
+}
+if {[llength $bus_nets] != 40 || [llength $select_flops] != 2} {
+    error "round load muxes: [llength $bus_nets] bus nets, select flops [lmap flop $select_flops {$flop getName}]"
+}
+set mux_cells [concat $select_flops [dict keys $mux_cells]]
+set mux_names [lmap cell $mux_cells {$cell getName}]
+scd_place_block $mux_cells [expr {$stack_west - $face_gap}] $stack_middle west
+puts "round load muxes: [llength $mux_cells] cells in the load channel, select flops [lmap flop $select_flops {$flop getName}]"
+
+set arbiter_cells [dict create]
+set grant_flops [dict create]
+foreach lane_inst $lane_insts {
+    lassign [scd_cone [[$lane_inst findITerm msk_valid] getNet] forward 8] gates flops
+    foreach gate $gates {
+        dict set arbiter_cells $gate 1
+    }
+    foreach flop $flops {
+        dict set grant_flops $flop 1
+    }
+}
+set grant_names [lmap flop [dict keys $grant_flops] {$flop getName}]
+if {[llength $grant_names] != 6 || [llength [lsearch -all -not -glob $grant_names u_commit/commit_*]]} {
+    error "commit arbitration: msk_valid reaches the flops $grant_names"
+}
+set arbiter_cells [concat [dict keys $grant_flops] [dict keys $arbiter_cells]]
+scd_place_block $arbiter_cells [expr {$stack_east + $face_gap}] $stack_middle east
+puts "commit arbitration: [llength $arbiter_cells] cells on the spine, flops $grant_names"
+
 # SCAN CHAINS
 # Chains are stitched once the timing-driven placement has moved the flops.
 # Stitched on the first placement (up to core-g24), they were ordered by
@@ -109,8 +342,8 @@ puts "lane idle: [llength $idle_registers] registers put on their rnd_valid driv
 # lane channels.
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
     -pad_left 1 -pad_right 1
-foreach register $idle_registers {
-    $register setPlacementStatus PLACED
+foreach inst [concat $idle_registers $mux_cells $arbiter_cells] {
+    $inst setPlacementStatus PLACED
 }
 
 stitch_scan_chains
@@ -305,6 +538,261 @@ foreach lane [get_cells -filter "ref_name == scd_lane" *] {
     $pin connect $net
 }
 puts "lane load nets: $load_buffers buffers replaced by $load_repeaters buf_16 repeaters"
+
+# ROUND BUS NETS
+# The slew repair strings weak buffers up the round bus as well, 3.2 ns
+# from the muxes to lane 0 on the first placement with the muxes in the
+# load channel (core-g40a). The buffers between each mux and the four lane
+# pins are taken out, and a buf_16 goes every 300 um up and down the
+# channel from the mux. Each pin is fed by the last repeater before its
+# height.
+set bus_buffers 0
+set bus_repeaters 0
+for {set bit 0} {$bit < 40} {incr bit} {
+    set pins [lmap lane_inst $lane_insts {$lane_inst findITerm "rnd_data\[$bit\]"}]
+    foreach pin $pins {
+        set net [$pin getNet]
+        while {1} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]]} break
+            set input [[$driver findITerm A] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $driver} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr bus_buffers
+            set net $input
+        }
+    }
+    set root [[lindex $pins 0] getNet]
+    foreach pin $pins {
+        if {[$pin getNet] ne $root} {
+            error "round bus: rnd_data\[$bit\] reaches the lanes on more than one net"
+        }
+        $pin disconnect
+    }
+    set mux NULL
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set mux [$iterm getInst]
+        }
+    }
+    lassign [$mux getLocation] mux_x mux_y
+    foreach side {north south} {
+        set branch {}
+        foreach pin $pins {
+            lassign [$pin getAvgXY] found pin_x pin_y
+            if {($side eq "north") == ($pin_y > $mux_y)} {
+                lappend branch [list $pin [expr {abs($pin_y - $mux_y)}]]
+            }
+        }
+        if {![llength $branch]} continue
+        set branch [lsort -integer -index 1 $branch]
+        set length [lindex $branch end 1]
+        set count [expr {max(1, int(ceil(double($length) / $repeater_pitch)))}]
+        set net $root
+        set index 0
+        foreach entry $branch {
+            lassign $entry pin rise
+            while {$index < $count && $index * $repeater_pitch <= $rise} {
+                set along [expr {$index * $repeater_pitch}]
+                set y [expr {$side eq "north" ? $mux_y + $along : $mux_y - $along}]
+                set name rnd_data_${bit}_${side}_repeater_$index
+                set repeater [odb::dbInst_create $block $repeater_master $name]
+                set output [odb::dbNet_create $block ${name}_net]
+                [$repeater findITerm A] connect $net
+                [$repeater findITerm X] connect $output
+                $repeater setLocation $mux_x $y
+                $repeater setPlacementStatus PLACED
+                set net $output
+                incr index
+                incr bus_repeaters
+            }
+            $pin connect $net
+        }
+    }
+}
+puts "round bus nets: $bus_buffers buffers replaced by $bus_repeaters buf_16 repeaters"
+
+# ROUND MUX INPUTS
+# The data reach the muxes from the round buffer's read registers and the
+# ingest register over 100 to 700 um, and the slew repair had buffered
+# them with small buffers shared with the BIST compare and the write data,
+# 2.9 ns from a read register to its mux (core-g40c). Each input of the
+# muxes' group that is driven from outside it, more than 150 um away, gets
+# its own buf_16 every 300 um from the driving cell. Buffers left without
+# a load are removed.
+set input_repeaters 0
+set input_nets 0
+set visited {}
+set near [expr {round(150.0 * $dbu)}]
+set group {}
+foreach name $mux_names {
+    set cell [$block findInst $name]
+    if {$cell ne "NULL"} {
+        lappend group $cell
+    }
+}
+foreach cell $group {
+    if {[$cell findITerm CLK] ne "NULL"} continue
+    foreach pin [$cell getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} continue
+        set net [$pin getNet]
+        while {1} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || $driver in $group
+                || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]]} break
+            lappend visited $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$driver eq "NULL" || $driver in $group} continue
+        lassign [$driver getLocation] from_x from_y
+        lassign [$cell getLocation] to_x to_y
+        set rise [expr {abs($to_y - $from_y)}]
+        set length [expr {$rise + abs($to_x - $from_x)}]
+        if {$length <= $near} continue
+        set count [expr {max(1, int(ceil(double($length) / $repeater_pitch)))}]
+        $pin disconnect
+        for {set index 0} {$index < $count} {incr index} {
+            set along [expr {$index * $length / $count}]
+            if {$along <= $rise} {
+                set x $from_x
+                set y [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]
+            } else {
+                set x [expr {$from_x + ($to_x > $from_x ? $along - $rise : $rise - $along)}]
+                set y $to_y
+            }
+            set name [$cell getName]_[[$pin getMTerm] getName]_repeater_$index
+            set repeater [odb::dbInst_create $block $repeater_master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm X] connect $output
+            $repeater setLocation $x $y
+            $repeater setPlacementStatus PLACED
+            set net $output
+            incr input_repeaters
+        }
+        $pin connect $net
+        incr input_nets
+    }
+}
+set removed 1
+set input_buffers 0
+while {$removed} {
+    set removed 0
+    foreach buffer [lsort -unique $visited] {
+        if {[lsearch -exact $visited $buffer] < 0} continue
+        set output [[$buffer findITerm X] getNet]
+        set loads 0
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+            }
+        }
+        if {!$loads && ![llength [$output getBTerms]]} {
+            set visited [lsearch -all -inline -not -exact $visited $buffer]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            incr input_buffers
+            set removed 1
+        }
+    }
+}
+puts "round mux inputs: $input_nets inputs on $input_repeaters buf_16 repeaters, $input_buffers buffers removed"
+
+# LANE TEST INPUTS
+# Each lane's scan inputs are driven straight from the core's test pins on
+# the south edge. The slew repair left lane 0's on a few buf_12 over 2.1 mm,
+# and at ff they reached the lane 0.27 ns later than its budget allows
+# (core-g39). Where a lane pin lies more than 1,000 um from its test pin,
+# the buffers after the port's own buffer are replaced by a buf_16 every
+# 300 um, as for rnd_valid. Lane 3's short paths set the hold margin of the
+# test inputs, so they stay as they are.
+set test_buffers 0
+set test_repeaters 0
+set test_reach [expr {round(1000.0 * $dbu)}]
+foreach lane_inst $lane_insts {
+    for {set chain 0} {$chain < 4} {incr chain} {
+        set pin [$lane_inst findITerm "scan_in\[$chain\]"]
+        set net [$pin getNet]
+        set buffers {}
+        while {![llength [$net getBTerms]]} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]]} {
+                error "lane test inputs: [$lane_inst getName]/scan_in\[$chain\] is not driven through buffers from a port"
+            }
+            lappend buffers $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        set port_box [[lindex [$net getBTerms] 0] getBBox]
+        set from_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+        set from_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+        lassign [$pin getAvgXY] found to_x to_y
+        if {abs($to_x - $from_x) + abs($to_y - $from_y) <= $test_reach} continue
+        if {[llength $buffers]} {
+            set port_buffer [lindex $buffers end]
+            set buffers [lrange $buffers 0 end-1]
+            set net [[$port_buffer findITerm X] getNet]
+            lassign [$port_buffer getLocation] from_x from_y
+        }
+        foreach buffer $buffers {
+            set output [[$buffer findITerm X] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    $iterm disconnect
+                    $iterm connect [[$buffer findITerm A] getNet]
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            incr test_buffers
+        }
+        set rise [expr {abs($to_y - $from_y)}]
+        set length [expr {$rise + abs($to_x - $from_x)}]
+        set count [expr {max(1, int(ceil(double($length) / $repeater_pitch)))}]
+        $pin disconnect
+        for {set index 0} {$index < $count} {incr index} {
+            set along [expr {$index * $length / $count}]
+            if {$along <= $rise} {
+                set x $from_x
+                set y [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]
+            } else {
+                set x [expr {$from_x + ($to_x > $from_x ? $along - $rise : $rise - $along)}]
+                set y $to_y
+            }
+            set name [$lane_inst getName]_scan_in_${chain}_repeater_$index
+            set repeater [odb::dbInst_create $block $repeater_master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm X] connect $output
+            $repeater setLocation $x $y
+            $repeater setPlacementStatus PLACED
+            set net $output
+            incr test_repeaters
+        }
+        $pin connect $net
+    }
+}
+puts "lane test inputs: $test_buffers buffers replaced by $test_repeaters buf_16 repeaters"
 detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
