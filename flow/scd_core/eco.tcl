@@ -349,6 +349,39 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $split_drivers clkbuf_16 nets split with a twin driver"
 
+# A twin whose half of the loads held only antenna diodes drives nothing:
+# in core-g40's first round u_peeler/place5158_twin3_1 took the two diodes
+# at the far end of a signal net, 840 um from its driver, and sign-off
+# would read 0.54 ns of slew at ss on that unloaded wire. Such a twin is
+# taken out and its diodes go back to the original's net.
+set block [ord::get_db_block]
+set idle_twins 0
+foreach twin [$block getInsts] {
+    if {![regexp "^(.*)_twin[lindex [split $output _] 1]_\[0-9\]+\$" [$twin getName]]} continue
+    set twin_net [[$twin findITerm X] getNet]
+    set diodes {}
+    set loads 0
+    foreach iterm [$twin_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend diodes $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {$loads} continue
+    regexp "^(.*)_twin\[0-9\]+_\[0-9\]+\$" [$twin getName] match original_name
+    set original_net [[[$block findInst $original_name] findITerm X] getNet]
+    foreach iterm $diodes {
+        $iterm disconnect
+        $iterm connect $original_net
+    }
+    odb::dbInst_destroy $twin
+    odb::dbNet_destroy $twin_net
+    incr idle_twins
+}
+puts "eco: $idle_twins twins without a load taken out"
+
 # LONG NETS
 # A driver that is already the largest of its kind can still leave its far
 # pins over the limit, as the peeler's and mask store's repeaters on nets
