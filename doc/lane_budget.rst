@@ -185,13 +185,13 @@ port group and names every failing lane pin. For setup and for hold at each
 corner in each mode it also gives the worst margin over all pins and the
 number of pins over.
 
-Results on core-g39
+Results on core-g40
 -------------------
 
-The check was run on the routed core of core-g39 with the views of
-lane-g8c (``make lane-budget-check``, run checks-g39), at ss and at ff for
+The check was run on the routed core of core-g40 with the views of
+lane-g8c (``make lane-budget-check``, run checks-g40), at ss and at ff for
 setup and for hold, in every mode. Each margin is in ns, with its pin
-where the core uses more than its share; ``func`` and ``bist`` give the
+where the core uses more than its share. ``func`` and ``bist`` give the
 same figures, and ``shift`` differs only in the test pins.
 
 .. list-table::
@@ -203,68 +203,71 @@ same figures, and ``shift`` differs only in the test pins.
      - hold at ss
      - hold at ff
    * - round load inputs
-     - -3.402 (``u_lane3/rnd_data[13]``), 125 of 164 pins over
-     - +2.742
-     - +1.768
-     - +0.573
+     - -0.668 (``u_lane0/rnd_valid``), 4 of 164 pins over, every
+       ``rnd_data`` pin meets
+     - +3.724
+     - +1.454
+     - +0.509
    * - round load output
-     - +4.553
-     - +6.161
-     - +0.577
-     - +0.167
+     - +5.075
+     - +6.371
+     - +0.303
+     - +0.087
    * - commit outputs
-     - -1.718 (``u_lane1/msk_valid``), 2 of 504 pins over
-     - +4.081
-     - +0.536
-     - +0.090
+     - +0.555
+     - +4.937
+     - +0.141
+     - +0.012
    * - commit input
-     - +1.139
-     - +4.365
-     - +2.573
-     - +0.856
+     - -0.303 (``u_lane3/msk_ready``), 2 of 4 pins over
+     - +3.761
+     - +2.132
+     - +0.786
    * - settings
-     - +0.788
-     - +4.265
-     - +1.340
-     - +0.424
+     - +1.077
+     - +4.312
+     - +1.206
+     - +0.398
    * - status
-     - +3.195
-     - +5.698
-     - +1.198
-     - +0.434
+     - +4.504
+     - +6.228
+     - +0.429
+     - +0.067
    * - reset
-     - +0.255 (constant in ``shift``)
-     - +4.035
-     - +1.695
-     - +0.563
+     - +1.101 (constant in ``shift``)
+     - +4.372
+     - +1.620
+     - +0.510
    * - test inputs
-     - -1.946 (``u_lane0/scan_in[0]``), all 16 pins over in ``func``;
-       -4.203 (``u_lane0/scan_en``), all 20 pins over in ``shift``
-     - -0.266 (``u_lane0/scan_in[3]``), 8 pins over in ``func``;
-       -1.051 (``u_lane0/scan_en``), 12 in ``shift``
-     - +0.397
-     - +0.187
+     - -2.340 (``u_lane0/scan_in[0]``), all 16 pins over in ``func``
+     - -0.471 (``u_lane0/scan_in[0]``), 11 pins over in ``func``;
+       -0.693 (``u_lane1/scan_en``), 15 in ``shift``
+     - +0.424
+     - +0.195
    * - test outputs
-     - -0.720 (``u_lane0/scan_out[0]``), 8 of 16 pins over
-     - +0.365
-     - +0.228
-     - +0.034
+     - -0.727 (``u_lane0/scan_out[0]``), 7 of 16 pins over
+     - +0.355
+     - +0.212
+     - +0.029
 
-The core uses more than its share on four groups. Flat timing on the
-same runs passes (+0.220 ns at ss in ``func``, ``make flat-timing`` on
-core-g39), because the lanes use much less than they keep:
+The core's placement now puts the round load muxes with their select
+flops in the load channel and the commit arbitration on the spine, level
+with the middle of the stack, and repeats the round bus (the core budget
+record). On core-g39 the round load inputs missed by -3.402 ns and the
+commit outputs by -1.718 ns. Three groups still miss, and flat timing
+meets setup at ss (+0.232 ns):
 
-- The round data of every lane is selected in ``u_commit`` by
-  ``read3_valid_reg``, whose buffer tree and the crossing of the stack bring
-  the data up to 9.4 ns after the lane's reference, where the budget allows
-  6.0 ns.
-- ``msk_valid`` of lane 1 reaches ``u_commit/commit_grant[0]_reg`` 8.1 ns
-  after the lane face, 1.718 ns more than its share, and that of lane 0
-  0.056 ns more.
+- ``rnd_valid`` comes from the round load gates south of the middle, which
+  were not moved, through the select flops, which were.
+- ``msk_ready`` is driven by the grant flops, now on the spine, and reaches
+  lanes 0 and 3 6.3 ns after their reference.
 - The test pins of the lanes come straight from and go straight to the
   core's own test pins in the south strip, which have 5.3 ns in and 6.0 ns
-  out of their own. The derivation above assumes a core register at the
-  far end, so it does not hold for them.
+  out of their own, so the derivation above does not hold for them. The
+  buf_16 every 300 um that now carries the scan inputs of lanes 0 to 2 did
+  not make them faster: lane 0's worst input went from -0.266 to
+  -0.471 ns at ff. We have not yet separated the repeaters' part from the
+  core's later mean clock arrival, from which the port budget counts.
 
 Hold meets the rule on every pin in every mode, at ss and at ff. The check
 does not time ``msk_data[125]`` to ``msk_data[127]``, which are tied low

@@ -183,11 +183,11 @@ the core's ``decode`` run, whose dense and pairs cases reach them: a boundary
 flag that the wave can set but not clear, a term of a column scan, and the
 reach of one site through one inner edge.
 
-On the RTL of this commit the core's own draw (signoff-core-g39) caught 27
+On the RTL of this commit the core's own draw (signoff-core-g40) caught 26
 of 30 and 20 of 20. The draw includes the missing reset of the second stage
 of the BIST request synchronizer on the ``clk`` side. With ``clk`` running
 through a reset that stage is cleared in one cycle anyway, so only the
-``test_mode`` run's reset with ``clk`` held catches it. Three mutants
+``test_mode`` run's reset with ``clk`` held catches it. Four mutants
 survive:
 
 - two terms of the growth rule's incoming test (``scd_lane_grow``,
@@ -195,16 +195,15 @@ survive:
   a contact, and the contact test fires anyway inside a cluster from its
   second step on. The lane's own bench catches both through the commit cycle,
   but it does not count for the core's draw;
-- the hold term of ``reg_bist_req`` in ``scd_regs`` (line 196), which turns
+- a term of the down scan of column 4 in lane 1 (``scd_lane_scan``, line
+  33). It changes an outcome only where three rounds of one temporal run in
+  column 4 have no grown down edge, and we found no stimulus that reaches
+  it. The draw of signoff-core-g39 proved it equivalent, and this draw does
+  not;
+- the hold term of ``reg_bist_req`` in ``scd_regs`` (line 219), which turns
   the request into a pulse of one ``pclk`` cycle. The pulse lasts 3.75 ``clk``
   periods, so the synchronizer never misses it, and writes that meet a busy
   handshake are refused with the same status in both forms.
-
-An earlier draw, on the RTL of commit 63f7f8a, also left a term of the down
-scan of column 4 in lane 1 (``scd_lane_scan``, line 33) alive. It changes an
-outcome only where three rounds of one temporal run in column 4 have no
-grown down edge, and we found no stimulus that reaches it. The draw of
-signoff-core-g39 proved it equivalent.
 
 Own checks
 ----------

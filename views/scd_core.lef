@@ -26,7 +26,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  713.16 0 713.3 0.485 ;
+        RECT  809.76 0 809.9 0.485 ;
     END
   END apb_addr[10]
   PIN apb_addr[11]
@@ -35,7 +35,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  718.68 0 718.82 0.485 ;
+        RECT  810.68 0 810.82 0.485 ;
     END
   END apb_addr[11]
   PIN apb_addr[1]
@@ -53,7 +53,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  722.36 0 722.5 0.485 ;
+        RECT  778.48 0 778.62 0.485 ;
     END
   END apb_addr[2]
   PIN apb_addr[3]
@@ -62,7 +62,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  719.6 0 719.74 0.485 ;
+        RECT  779.4 0 779.54 0.485 ;
     END
   END apb_addr[3]
   PIN apb_addr[4]
@@ -71,16 +71,16 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  728.8 0 728.94 0.485 ;
+        RECT  802.4 0 802.54 0.485 ;
     END
   END apb_addr[4]
   PIN apb_addr[5]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.2475 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  734.32 0 734.46 0.485 ;
+        RECT  803.32 0 803.46 0.485 ;
     END
   END apb_addr[5]
   PIN apb_addr[6]
@@ -89,7 +89,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  717.76 0 717.9 0.485 ;
+        RECT  786.76 0 786.9 0.485 ;
     END
   END apb_addr[6]
   PIN apb_addr[7]
@@ -98,7 +98,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  715.92 0 716.06 0.485 ;
+        RECT  787.68 0 787.82 0.485 ;
     END
   END apb_addr[7]
   PIN apb_addr[8]
@@ -107,7 +107,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  716.84 0 716.98 0.485 ;
+        RECT  783.08 0 783.22 0.485 ;
     END
   END apb_addr[8]
   PIN apb_addr[9]
@@ -116,7 +116,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  715 0 715.14 0.485 ;
+        RECT  784 0 784.14 0.485 ;
     END
   END apb_addr[9]
   PIN apb_enable
@@ -125,7 +125,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  816.2 0 816.34 0.485 ;
+        RECT  853.92 0 854.06 0.485 ;
     END
   END apb_enable
   PIN apb_rdata[0]
@@ -133,7 +133,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  786.76 0 786.9 0.485 ;
+        RECT  818.04 0 818.18 0.485 ;
     END
   END apb_rdata[0]
   PIN apb_rdata[10]
@@ -141,7 +141,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  685.56 0 685.7 0.485 ;
+        RECT  745.36 0 745.5 0.485 ;
     END
   END apb_rdata[10]
   PIN apb_rdata[11]
@@ -149,7 +149,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  703.96 0 704.1 0.485 ;
+        RECT  726.04 0 726.18 0.485 ;
     END
   END apb_rdata[11]
   PIN apb_rdata[12]
@@ -157,7 +157,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  688.32 0 688.46 0.485 ;
+        RECT  743.52 0 743.66 0.485 ;
     END
   END apb_rdata[12]
   PIN apb_rdata[13]
@@ -165,7 +165,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  700.28 0 700.42 0.485 ;
+        RECT  728.8 0 728.94 0.485 ;
     END
   END apb_rdata[13]
   PIN apb_rdata[14]
@@ -173,7 +173,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  674.52 0 674.66 0.485 ;
+        RECT  725.12 0 725.26 0.485 ;
     END
   END apb_rdata[14]
   PIN apb_rdata[15]
@@ -181,7 +181,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  673.6 0 673.74 0.485 ;
+        RECT  744.44 0 744.58 0.485 ;
     END
   END apb_rdata[15]
   PIN apb_rdata[16]
@@ -189,7 +189,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  681.88 0 682.02 0.485 ;
+        RECT  711.32 0 711.46 0.485 ;
     END
   END apb_rdata[16]
   PIN apb_rdata[17]
@@ -197,7 +197,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  667.16 0 667.3 0.485 ;
+        RECT  706.72 0 706.86 0.485 ;
     END
   END apb_rdata[17]
   PIN apb_rdata[18]
@@ -205,7 +205,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  671.76 0 671.9 0.485 ;
+        RECT  698.44 0 698.58 0.485 ;
     END
   END apb_rdata[18]
   PIN apb_rdata[19]
@@ -213,7 +213,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  670.84 0 670.98 0.485 ;
+        RECT  695.68 0 695.82 0.485 ;
     END
   END apb_rdata[19]
   PIN apb_rdata[1]
@@ -221,7 +221,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  787.68 0 787.82 0.485 ;
+        RECT  824.48 0 824.62 0.485 ;
     END
   END apb_rdata[1]
   PIN apb_rdata[20]
@@ -229,7 +229,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  682.8 0 682.94 0.485 ;
+        RECT  730.64 0 730.78 0.485 ;
     END
   END apb_rdata[20]
   PIN apb_rdata[21]
@@ -237,7 +237,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  689.24 0 689.38 0.485 ;
+        RECT  703.96 0 704.1 0.485 ;
     END
   END apb_rdata[21]
   PIN apb_rdata[22]
@@ -245,7 +245,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  704.88 0 705.02 0.485 ;
+        RECT  714.08 0 714.22 0.485 ;
     END
   END apb_rdata[22]
   PIN apb_rdata[23]
@@ -253,7 +253,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  684.64 0 684.78 0.485 ;
+        RECT  724.2 0 724.34 0.485 ;
     END
   END apb_rdata[23]
   PIN apb_rdata[24]
@@ -261,7 +261,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  699.36 0 699.5 0.485 ;
+        RECT  700.28 0 700.42 0.485 ;
     END
   END apb_rdata[24]
   PIN apb_rdata[25]
@@ -269,7 +269,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  723.28 0 723.42 0.485 ;
+        RECT  699.36 0 699.5 0.485 ;
     END
   END apb_rdata[25]
   PIN apb_rdata[26]
@@ -277,7 +277,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  697.52 0 697.66 0.485 ;
+        RECT  715 0 715.14 0.485 ;
     END
   END apb_rdata[26]
   PIN apb_rdata[27]
@@ -285,7 +285,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  726.96 0 727.1 0.485 ;
+        RECT  721.44 0 721.58 0.485 ;
     END
   END apb_rdata[27]
   PIN apb_rdata[28]
@@ -293,7 +293,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  724.2 0 724.34 0.485 ;
+        RECT  746.28 0 746.42 0.485 ;
     END
   END apb_rdata[28]
   PIN apb_rdata[29]
@@ -301,7 +301,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  714.08 0 714.22 0.485 ;
+        RECT  697.52 0 697.66 0.485 ;
     END
   END apb_rdata[29]
   PIN apb_rdata[2]
@@ -309,7 +309,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  779.4 0 779.54 0.485 ;
+        RECT  823.56 0 823.7 0.485 ;
     END
   END apb_rdata[2]
   PIN apb_rdata[30]
@@ -317,7 +317,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  721.44 0 721.58 0.485 ;
+        RECT  748.12 0 748.26 0.485 ;
     END
   END apb_rdata[30]
   PIN apb_rdata[31]
@@ -325,7 +325,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  726.04 0 726.18 0.485 ;
+        RECT  753.64 0 753.78 0.485 ;
     END
   END apb_rdata[31]
   PIN apb_rdata[3]
@@ -333,7 +333,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  727.88 0 728.02 0.485 ;
+        RECT  781.24 0 781.38 0.485 ;
     END
   END apb_rdata[3]
   PIN apb_rdata[4]
@@ -341,7 +341,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  692.92 0 693.06 0.485 ;
+        RECT  766.52 0 766.66 0.485 ;
     END
   END apb_rdata[4]
   PIN apb_rdata[5]
@@ -349,7 +349,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  683.72 0 683.86 0.485 ;
+        RECT  767.44 0 767.58 0.485 ;
     END
   END apb_rdata[5]
   PIN apb_rdata[6]
@@ -357,7 +357,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  675.44 0 675.58 0.485 ;
+        RECT  772.96 0 773.1 0.485 ;
     END
   END apb_rdata[6]
   PIN apb_rdata[7]
@@ -365,7 +365,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  672.68 0 672.82 0.485 ;
+        RECT  763.76 0 763.9 0.485 ;
     END
   END apb_rdata[7]
   PIN apb_rdata[8]
@@ -373,7 +373,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  720.52 0 720.66 0.485 ;
+        RECT  764.68 0 764.82 0.485 ;
     END
   END apb_rdata[8]
   PIN apb_rdata[9]
@@ -381,7 +381,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  680.04 0 680.18 0.485 ;
+        RECT  772.04 0 772.18 0.485 ;
     END
   END apb_rdata[9]
   PIN apb_ready
@@ -389,7 +389,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  818.04 0 818.18 0.485 ;
+        RECT  855.76 0 855.9 0.485 ;
     END
   END apb_ready
   PIN apb_sel
@@ -398,7 +398,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  806.08 0 806.22 0.485 ;
+        RECT  841.04 0 841.18 0.485 ;
     END
   END apb_sel
   PIN apb_slverr
@@ -406,7 +406,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  748.12 0 748.26 0.485 ;
+        RECT  795.96 0 796.1 0.485 ;
     END
   END apb_slverr
   PIN apb_wdata[0]
@@ -415,7 +415,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  804.24 0 804.38 0.485 ;
+        RECT  842.88 0 843.02 0.485 ;
     END
   END apb_wdata[0]
   PIN apb_wdata[10]
@@ -514,7 +514,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  817.12 0 817.26 0.485 ;
+        RECT  852.08 0 852.22 0.485 ;
     END
   END apb_wdata[1]
   PIN apb_wdata[20]
@@ -613,7 +613,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  825.4 0 825.54 0.485 ;
+        RECT  834.6 0 834.74 0.485 ;
     END
   END apb_wdata[2]
   PIN apb_wdata[30]
@@ -636,11 +636,11 @@ MACRO scd_core
   END apb_wdata[31]
   PIN apb_wdata[3]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.2475 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  810.68 0 810.82 0.485 ;
+        RECT  863.12 0 863.26 0.485 ;
     END
   END apb_wdata[3]
   PIN apb_wdata[4]
@@ -703,7 +703,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  805.16 0 805.3 0.485 ;
+        RECT  840.12 0 840.26 0.485 ;
     END
   END apb_write
   PIN clk
@@ -720,7 +720,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1118.79 2436.16 1119.09 ;
+        RECT  2435.36 1120.15 2436.16 1120.45 ;
     END
   END cor_data[0]
   PIN cor_data[10]
@@ -728,7 +728,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1098.39 2436.16 1098.69 ;
+        RECT  2435.36 1103.83 2436.16 1104.13 ;
     END
   END cor_data[10]
   PIN cor_data[11]
@@ -736,7 +736,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1114.03 2436.16 1114.33 ;
+        RECT  2435.36 1093.63 2436.16 1093.93 ;
     END
   END cor_data[11]
   PIN cor_data[12]
@@ -744,7 +744,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1099.07 2436.16 1099.37 ;
+        RECT  2435.36 1119.47 2436.16 1119.77 ;
     END
   END cor_data[12]
   PIN cor_data[13]
@@ -752,7 +752,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1118.11 2436.16 1118.41 ;
+        RECT  2435.36 1104.51 2436.16 1104.81 ;
     END
   END cor_data[13]
   PIN cor_data[14]
@@ -760,7 +760,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1104.51 2436.16 1104.81 ;
+        RECT  2435.36 1113.35 2436.16 1113.65 ;
     END
   END cor_data[14]
   PIN cor_data[15]
@@ -768,7 +768,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1092.95 2436.16 1093.25 ;
+        RECT  2435.36 1101.11 2436.16 1101.41 ;
     END
   END cor_data[15]
   PIN cor_data[16]
@@ -776,7 +776,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1093.63 2436.16 1093.93 ;
+        RECT  2435.36 1105.19 2436.16 1105.49 ;
     END
   END cor_data[16]
   PIN cor_data[17]
@@ -784,7 +784,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1117.43 2436.16 1117.73 ;
+        RECT  2435.36 1095.67 2436.16 1095.97 ;
     END
   END cor_data[17]
   PIN cor_data[18]
@@ -792,7 +792,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1097.71 2436.16 1098.01 ;
+        RECT  2435.36 1094.31 2436.16 1094.61 ;
     END
   END cor_data[18]
   PIN cor_data[19]
@@ -800,7 +800,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1092.27 2436.16 1092.57 ;
+        RECT  2435.36 1114.71 2436.16 1115.01 ;
     END
   END cor_data[19]
   PIN cor_data[1]
@@ -808,7 +808,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1105.87 2436.16 1106.17 ;
+        RECT  2435.36 1094.99 2436.16 1095.29 ;
     END
   END cor_data[1]
   PIN cor_data[20]
@@ -816,7 +816,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1097.03 2436.16 1097.33 ;
+        RECT  2435.36 1092.95 2436.16 1093.25 ;
     END
   END cor_data[20]
   PIN cor_data[21]
@@ -824,7 +824,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1094.99 2436.16 1095.29 ;
+        RECT  2435.36 1106.55 2436.16 1106.85 ;
     END
   END cor_data[21]
   PIN cor_data[22]
@@ -832,7 +832,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1115.39 2436.16 1115.69 ;
+        RECT  2435.36 1107.91 2436.16 1108.21 ;
     END
   END cor_data[22]
   PIN cor_data[23]
@@ -840,7 +840,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1101.79 2436.16 1102.09 ;
+        RECT  2435.36 1116.07 2436.16 1116.37 ;
     END
   END cor_data[23]
   PIN cor_data[24]
@@ -848,7 +848,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1109.95 2436.16 1110.25 ;
+        RECT  2435.36 1107.23 2436.16 1107.53 ;
     END
   END cor_data[24]
   PIN cor_data[25]
@@ -856,7 +856,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1107.23 2436.16 1107.53 ;
+        RECT  2435.36 1102.47 2436.16 1102.77 ;
     END
   END cor_data[25]
   PIN cor_data[26]
@@ -864,7 +864,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1100.43 2436.16 1100.73 ;
+        RECT  2435.36 1101.79 2436.16 1102.09 ;
     END
   END cor_data[26]
   PIN cor_data[27]
@@ -872,7 +872,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1099.75 2436.16 1100.05 ;
+        RECT  2435.36 1110.63 2436.16 1110.93 ;
     END
   END cor_data[27]
   PIN cor_data[28]
@@ -880,7 +880,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1091.59 2436.16 1091.89 ;
+        RECT  2435.36 1118.79 2436.16 1119.09 ;
     END
   END cor_data[28]
   PIN cor_data[29]
@@ -888,7 +888,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1103.83 2436.16 1104.13 ;
+        RECT  2435.36 1097.71 2436.16 1098.01 ;
     END
   END cor_data[29]
   PIN cor_data[2]
@@ -896,7 +896,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1109.27 2436.16 1109.57 ;
+        RECT  2435.36 1108.59 2436.16 1108.89 ;
     END
   END cor_data[2]
   PIN cor_data[30]
@@ -904,7 +904,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1106.55 2436.16 1106.85 ;
+        RECT  2435.36 1098.39 2436.16 1098.69 ;
     END
   END cor_data[30]
   PIN cor_data[31]
@@ -912,7 +912,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1090.91 2436.16 1091.21 ;
+        RECT  2435.36 1109.95 2436.16 1110.25 ;
     END
   END cor_data[31]
   PIN cor_data[3]
@@ -920,7 +920,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1116.07 2436.16 1116.37 ;
+        RECT  2435.36 1091.59 2436.16 1091.89 ;
     END
   END cor_data[3]
   PIN cor_data[4]
@@ -928,7 +928,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1096.35 2436.16 1096.65 ;
+        RECT  2435.36 1099.07 2436.16 1099.37 ;
     END
   END cor_data[4]
   PIN cor_data[5]
@@ -936,7 +936,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1103.15 2436.16 1103.45 ;
+        RECT  2435.36 1092.27 2436.16 1092.57 ;
     END
   END cor_data[5]
   PIN cor_data[6]
@@ -944,7 +944,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1108.59 2436.16 1108.89 ;
+        RECT  2435.36 1116.75 2436.16 1117.05 ;
     END
   END cor_data[6]
   PIN cor_data[7]
@@ -952,7 +952,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1105.19 2436.16 1105.49 ;
+        RECT  2435.36 1099.75 2436.16 1100.05 ;
     END
   END cor_data[7]
   PIN cor_data[8]
@@ -960,7 +960,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1111.31 2436.16 1111.61 ;
+        RECT  2435.36 1100.43 2436.16 1100.73 ;
     END
   END cor_data[8]
   PIN cor_data[9]
@@ -968,7 +968,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1101.11 2436.16 1101.41 ;
+        RECT  2435.36 1105.87 2436.16 1106.17 ;
     END
   END cor_data[9]
   PIN cor_lane[0]
@@ -976,7 +976,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1095.67 2436.16 1095.97 ;
+        RECT  2435.36 1111.31 2436.16 1111.61 ;
     END
   END cor_lane[0]
   PIN cor_lane[1]
@@ -984,7 +984,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1116.75 2436.16 1117.05 ;
+        RECT  2435.36 1109.27 2436.16 1109.57 ;
     END
   END cor_lane[1]
   PIN cor_last
@@ -992,7 +992,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1112.67 2436.16 1112.97 ;
+        RECT  2435.36 1090.91 2436.16 1091.21 ;
     END
   END cor_last
   PIN cor_ready
@@ -1001,7 +1001,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1102.47 2436.16 1102.77 ;
+        RECT  2435.36 1111.99 2436.16 1112.29 ;
     END
   END cor_ready
   PIN cor_round[0]
@@ -1009,7 +1009,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1107.91 2436.16 1108.21 ;
+        RECT  2435.36 1114.03 2436.16 1114.33 ;
     END
   END cor_round[0]
   PIN cor_round[1]
@@ -1017,7 +1017,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1113.35 2436.16 1113.65 ;
+        RECT  2435.36 1117.43 2436.16 1117.73 ;
     END
   END cor_round[1]
   PIN cor_round[2]
@@ -1025,7 +1025,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1110.63 2436.16 1110.93 ;
+        RECT  2435.36 1115.39 2436.16 1115.69 ;
     END
   END cor_round[2]
   PIN cor_round[3]
@@ -1033,7 +1033,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1111.99 2436.16 1112.29 ;
+        RECT  2435.36 1118.11 2436.16 1118.41 ;
     END
   END cor_round[3]
   PIN cor_round[4]
@@ -1041,7 +1041,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1124.91 2436.16 1125.21 ;
+        RECT  2435.36 1096.35 2436.16 1096.65 ;
     END
   END cor_round[4]
   PIN cor_round[5]
@@ -1049,7 +1049,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1124.23 2436.16 1124.53 ;
+        RECT  2435.36 1103.15 2436.16 1103.45 ;
     END
   END cor_round[5]
   PIN cor_round[6]
@@ -1057,7 +1057,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1114.71 2436.16 1115.01 ;
+        RECT  2435.36 1112.67 2436.16 1112.97 ;
     END
   END cor_round[6]
   PIN cor_valid
@@ -1065,7 +1065,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  2435.36 1094.31 2436.16 1094.61 ;
+        RECT  2435.36 1097.03 2436.16 1097.33 ;
     END
   END cor_valid
   PIN pclk
@@ -1074,7 +1074,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  846.56 0 846.7 0.485 ;
+        RECT  899.92 0 900.06 0.485 ;
     END
   END pclk
   PIN presetn
@@ -1083,21 +1083,21 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  839.2 0 839.34 0.485 ;
+        RECT  901.76 0 901.9 0.485 ;
     END
   END presetn
   PIN rst_n
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.7425 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  843.8 0 843.94 0.485 ;
+        RECT  900.84 0 900.98 0.485 ;
     END
   END rst_n
   PIN scan_en
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.4260 ;
+    ANTENNAGATEAREA 0.7425 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
@@ -1106,7 +1106,7 @@ MACRO scd_core
   END scan_en
   PIN scan_in[0]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.4260 ;
+    ANTENNAGATEAREA 0.7425 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
@@ -1205,7 +1205,7 @@ MACRO scd_core
   END scan_in[19]
   PIN scan_in[1]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.9900 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
@@ -1214,7 +1214,7 @@ MACRO scd_core
   END scan_in[1]
   PIN scan_in[2]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.8520 ;
+    ANTENNAGATEAREA 0.9900 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
@@ -1289,7 +1289,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  93.08 0 93.22 0.485 ;
+        RECT  151.96 0 152.1 0.485 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1377,7 +1377,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  94.92 0 95.06 0.485 ;
+        RECT  153.8 0 153.94 0.485 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1385,7 +1385,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  94 0 94.14 0.485 ;
+        RECT  152.88 0 153.02 0.485 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1393,7 +1393,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  95.84 0 95.98 0.485 ;
+        RECT  154.72 0 154.86 0.485 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1446,11 +1446,11 @@ MACRO scd_core
   END scan_out[9]
   PIN syn_data[0]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1260 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1241.87 0.8 1242.17 ;
+        RECT  0 1211.95 0.8 1212.25 ;
     END
   END syn_data[0]
   PIN syn_data[10]
@@ -1459,7 +1459,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1594.11 0.8 1594.41 ;
+        RECT  0 1596.15 0.8 1596.45 ;
     END
   END syn_data[10]
   PIN syn_data[11]
@@ -1468,7 +1468,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1600.91 0.8 1601.21 ;
+        RECT  0 1597.51 0.8 1597.81 ;
     END
   END syn_data[11]
   PIN syn_data[12]
@@ -1477,7 +1477,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1592.75 0.8 1593.05 ;
+        RECT  0 1598.19 0.8 1598.49 ;
     END
   END syn_data[12]
   PIN syn_data[13]
@@ -1486,7 +1486,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1598.87 0.8 1599.17 ;
+        RECT  0 1594.11 0.8 1594.41 ;
     END
   END syn_data[13]
   PIN syn_data[14]
@@ -1495,7 +1495,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1596.83 0.8 1597.13 ;
+        RECT  0 1587.31 0.8 1587.61 ;
     END
   END syn_data[14]
   PIN syn_data[15]
@@ -1504,7 +1504,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1600.23 0.8 1600.53 ;
+        RECT  0 1599.55 0.8 1599.85 ;
     END
   END syn_data[15]
   PIN syn_data[16]
@@ -1513,7 +1513,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1599.55 0.8 1599.85 ;
+        RECT  0 1596.83 0.8 1597.13 ;
     END
   END syn_data[16]
   PIN syn_data[17]
@@ -1522,7 +1522,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1595.47 0.8 1595.77 ;
+        RECT  0 1598.87 0.8 1599.17 ;
     END
   END syn_data[17]
   PIN syn_data[18]
@@ -1531,7 +1531,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1596.15 0.8 1596.45 ;
+        RECT  0 1592.75 0.8 1593.05 ;
     END
   END syn_data[18]
   PIN syn_data[19]
@@ -1540,7 +1540,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1585.95 0.8 1586.25 ;
+        RECT  0 1588.67 0.8 1588.97 ;
     END
   END syn_data[19]
   PIN syn_data[1]
@@ -1549,7 +1549,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1228.95 0.8 1229.25 ;
+        RECT  0 1213.99 0.8 1214.29 ;
     END
   END syn_data[1]
   PIN syn_data[20]
@@ -1558,7 +1558,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1583.91 0.8 1584.21 ;
+        RECT  0 1592.07 0.8 1592.37 ;
     END
   END syn_data[20]
   PIN syn_data[21]
@@ -1567,7 +1567,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1598.19 0.8 1598.49 ;
+        RECT  0 1583.91 0.8 1584.21 ;
     END
   END syn_data[21]
   PIN syn_data[22]
@@ -1576,16 +1576,16 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1597.51 0.8 1597.81 ;
+        RECT  0 1595.47 0.8 1595.77 ;
     END
   END syn_data[22]
   PIN syn_data[23]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1587.99 0.8 1588.29 ;
+        RECT  0 1593.43 0.8 1593.73 ;
     END
   END syn_data[23]
   PIN syn_data[24]
@@ -1594,7 +1594,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1593.43 0.8 1593.73 ;
+        RECT  0 1582.55 0.8 1582.85 ;
     END
   END syn_data[24]
   PIN syn_data[25]
@@ -1603,7 +1603,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1585.27 0.8 1585.57 ;
+        RECT  0 1583.23 0.8 1583.53 ;
     END
   END syn_data[25]
   PIN syn_data[26]
@@ -1612,7 +1612,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1583.23 0.8 1583.53 ;
+        RECT  0 1586.63 0.8 1586.93 ;
     END
   END syn_data[26]
   PIN syn_data[27]
@@ -1621,7 +1621,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1594.79 0.8 1595.09 ;
+        RECT  0 1590.71 0.8 1591.01 ;
     END
   END syn_data[27]
   PIN syn_data[28]
@@ -1630,7 +1630,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1587.31 0.8 1587.61 ;
+        RECT  0 1585.95 0.8 1586.25 ;
     END
   END syn_data[28]
   PIN syn_data[29]
@@ -1639,7 +1639,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1584.59 0.8 1584.89 ;
+        RECT  0 1587.99 0.8 1588.29 ;
     END
   END syn_data[29]
   PIN syn_data[2]
@@ -1648,25 +1648,25 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1242.55 0.8 1242.85 ;
+        RECT  0 1217.39 0.8 1217.69 ;
     END
   END syn_data[2]
   PIN syn_data[30]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1260 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1268.39 0.8 1268.69 ;
+        RECT  0 1247.31 0.8 1247.61 ;
     END
   END syn_data[30]
   PIN syn_data[31]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1260 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1267.71 0.8 1268.01 ;
+        RECT  0 1248.67 0.8 1248.97 ;
     END
   END syn_data[31]
   PIN syn_data[3]
@@ -1675,7 +1675,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1211.95 0.8 1212.25 ;
+        RECT  0 1206.51 0.8 1206.81 ;
     END
   END syn_data[3]
   PIN syn_data[4]
@@ -1684,16 +1684,16 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1210.59 0.8 1210.89 ;
+        RECT  0 1196.99 0.8 1197.29 ;
     END
   END syn_data[4]
   PIN syn_data[5]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1260 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1222.15 0.8 1222.45 ;
+        RECT  0 1198.35 0.8 1198.65 ;
     END
   END syn_data[5]
   PIN syn_data[6]
@@ -1702,7 +1702,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1181.35 0.8 1181.65 ;
+        RECT  0 1169.11 0.8 1169.41 ;
     END
   END syn_data[6]
   PIN syn_data[7]
@@ -1711,7 +1711,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1177.95 0.8 1178.25 ;
+        RECT  0 1162.31 0.8 1162.61 ;
     END
   END syn_data[7]
   PIN syn_data[8]
@@ -1720,7 +1720,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1586.63 0.8 1586.93 ;
+        RECT  0 1584.59 0.8 1584.89 ;
     END
   END syn_data[8]
   PIN syn_data[9]
@@ -1729,7 +1729,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 1588.67 0.8 1588.97 ;
+        RECT  0 1594.79 0.8 1595.09 ;
     END
   END syn_data[9]
   PIN syn_lane[0]
@@ -1738,7 +1738,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 803.95 0.8 804.25 ;
+        RECT  0 846.79 0.8 847.09 ;
     END
   END syn_lane[0]
   PIN syn_lane[1]
@@ -1747,16 +1747,16 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 850.87 0.8 851.17 ;
+        RECT  0 869.23 0.8 869.53 ;
     END
   END syn_lane[1]
   PIN syn_last
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.2130 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 808.71 0.8 809.01 ;
+        RECT  0 807.35 0.8 807.65 ;
     END
   END syn_last
   PIN syn_ready
@@ -1764,7 +1764,7 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 706.03 0.8 706.33 ;
+        RECT  0 790.35 0.8 790.65 ;
     END
   END syn_ready
   PIN syn_round[0]
@@ -1773,12 +1773,12 @@ MACRO scd_core
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 856.31 0.8 856.61 ;
+        RECT  0 875.35 0.8 875.65 ;
     END
   END syn_round[0]
   PIN syn_round[1]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
@@ -1787,65 +1787,65 @@ MACRO scd_core
   END syn_round[1]
   PIN syn_round[2]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.9900 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 853.59 0.8 853.89 ;
+        RECT  0 854.95 0.8 855.25 ;
     END
   END syn_round[2]
   PIN syn_round[3]
+    DIRECTION INPUT ;
+    ANTENNAGATEAREA 0.7425 ;
+    USE SIGNAL ;
+    PORT
+      LAYER met3 ;
+        RECT  0 843.39 0.8 843.69 ;
+    END
+  END syn_round[3]
+  PIN syn_round[4]
     DIRECTION INPUT ;
     ANTENNAGATEAREA 0.9900 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 842.71 0.8 843.01 ;
-    END
-  END syn_round[3]
-  PIN syn_round[4]
-    DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.1260 ;
-    USE SIGNAL ;
-    PORT
-      LAYER met3 ;
-        RECT  0 835.91 0.8 836.21 ;
+        RECT  0 844.07 0.8 844.37 ;
     END
   END syn_round[4]
   PIN syn_round[5]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.9900 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 835.23 0.8 835.53 ;
+        RECT  0 864.47 0.8 864.77 ;
     END
   END syn_round[5]
   PIN syn_round[6]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.9900 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 821.63 0.8 821.93 ;
+        RECT  0 859.03 0.8 859.33 ;
     END
   END syn_round[6]
   PIN syn_valid
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.4260 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  0 706.71 0.8 707.01 ;
+        RECT  0 795.11 0.8 795.41 ;
     END
   END syn_valid
   PIN test_mode
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.2475 ;
+    ANTENNAGATEAREA 0.7425 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  848.4 0 848.54 0.485 ;
+        RECT  902.68 0 902.82 0.485 ;
     END
   END test_mode
   PIN VSS

@@ -11,7 +11,7 @@ the lane hardened once and placed four times, and six OpenRAM SRAM macros.
 
 ![Routed core](runs/core_route.png)
 
-The core of run core-g39 after detailed routing and its ECO rounds,
+The core of run core-g40 after detailed routing and its ECO rounds,
 2,436.16 x 2,162.40 um (met2 blue, met3 green). The round buffer is on the
 west, the four lanes are the empty column in the middle, with the nets that
 cross the stack in the channels between them, and the mask store is on the
@@ -25,21 +25,36 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 
 ## Status
 
-Both levels are signed off at the outlines that the specification fixes,
-on the RTL of this commit, in every mode: the lane lane-g8c, 733.24 x
-497.76 um (364,978 um2) at 50.2% utilization (signoff-lane-g39b), and the
-core core-g39 around it, 2,436.16 x 2,162.40 um (5,267,953 um2, aspect
-1.127), SIGNOFF PASS with its die-area goal met (signoff-core-g39). Flat
-timing across both levels meets setup and hold at ss and ff in every mode.
-The figures below come from the layouts built with the flow and scripts of
-commit 08546b6, stage by stage in one build: the lane's RTL did not change
-since lane-g8c, so its layout stands, and the core was laid out again from
-synthesis (later commits change the model check, the reset simulation's
-bad-input patch, records and documents only). The table names the run behind each figure. The RTL mends below went
-into new layout runs, so no ECO script or metal change of an earlier layout
-was written for them and none is kept apart.
+Both levels pass `signoff` at the outlines that the specification fixes, on
+the RTL of this commit, in every mode: the lane lane-g8c, 733.24 x 497.76 um
+(364,978 um2) at 50.2% utilization (signoff-lane-g40), and the core core-g40
+around it, 2,436.16 x 2,162.40 um (5,267,953 um2, aspect 1.127), SIGNOFF PASS
+with its die-area goal met (signoff-core-g40). The design is not signed off:
+the project's own checks on core-g40 (checks-g40) fail on flat hold at ff
+(-0.010 ns at three peeler endpoints), on clock slew (four pins of one core
+trunk at 0.169 ns, limit 150 ps), on the lane budget and on the model check,
+as the pending list says. The figures below come from the layouts built
+with the flow and scripts of commit 6050a54, stage by stage in one build: the lane's RTL did not change since
+lane-g8c, so its layout stands, and the core was laid out again from
+synthesis. The table names the run behind each figure. The RTL mends below
+went into new layout runs, so no ECO script or metal change of an earlier
+layout was written for them and none is kept apart.
 
-This layout carries five mends of the RTL: the `presetn` release flips the
+The sixth mend holds the settings words that the core loads apart from the
+readable `LANE_ENABLE` and `MAX_STEPS` registers: `presetn` alone clears
+only the readable ones, so a write whose toggle is still crossing to `clk`
+when `presetn` is asserted takes effect, and the core takes the reset
+settings only at the release. The core's placement now puts the round load
+muxes with their select flops in the load channel and the commit
+arbitration on the spine, level with the middle of the stack, and repeats
+the round bus, the mux inputs and the upper lanes' scan inputs with buf_16
+every 300 um (the [core budget record](runs/core_budget_g40.rst)): the
+round load inputs went from -3.402 to -0.668 ns and the commit outputs
+from -1.718 to +0.555 ns of the lane budget at ss, while `msk_ready`
+(-0.303 ns) and the test inputs at ff (-0.471 ns, from -0.266 ns) got
+worse.
+
+Before it the layout carries five mends of the RTL: the `presetn` release flips the
 settings toggle on the edge on which `apb_ready` rises, where no write can
 complete, so a settings write completing on the next edge is a second
 change and the core takes the reset settings before it (the toggle's path
@@ -88,46 +103,48 @@ The lane (lane-g8c) is lane-g8's route with both ECO rounds run again
 (the same diodes, 7 then 2 in the first round) and the changed sizing
 stage: setup +0.232 ns and hold +0.077 ns over every mode and corner, DRC,
 LVS, antennas and IR drop (0.010%) clean, 4.589 mW in the workload, signed
-off again on the mended RTL and bench (signoff-lane-g39b). The core
-(core-g39) routed clean, and its three ECO rounds took setup on the kit's
-extraction from -0.26 ns after the route to +0.17 ns before the third;
-sign-off reads setup +0.217 ns and hold +0.069 ns over every mode and
-corner, DRC, LVS, antennas and IR drop (0.070%) clean, and 107.95 mW in the
-workload.
+off again on the mended RTL and bench (signoff-lane-g40). The core
+(core-g40) routed clean, and its three ECO rounds took setup on the kit's
+extraction from +0.39 ns after the route to +0.16 ns before the third, and
+hold from -0.06 to +0.10 ns; the first ECO of this route left a twin driver
+on two antenna diodes alone (0.535 ns of slew, probe-core-g40), which the
+ECO now takes out. Sign-off reads setup +0.274 ns and hold +0.048 ns over
+every mode and corner, DRC, LVS, antennas and IR drop (0.056%) clean, and
+107.87 mW in the workload.
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates: the read
 capture paths (+2.806 ns of setup slack at ss with the 10% SRAM derate on
 core-g36, not measured again since), the SRAM input pins and the SRAM part
-of the power (63.06 of the core's 107.95 mW in signoff-core-g39: 19.86 mW
-from the SRAMs' Liberty and 43.2 mW from 4 mA each; the 81.42 mW given for
-signoff-core-g38b also counted the four lanes' 18.36 mW).
+of the power (63.06 of the core's 107.95 mW in signoff-core-g39, the layout
+before this one: 19.86 mW from the SRAMs' Liberty and 43.2 mW from 4 mA
+each; not split again for signoff-core-g40's 107.87 mW).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane +0.232 ns, +25.068 ns in shift (lane-g8c); core +0.217 ns in func and bist, +7.369 ns in shift (core-g39); extracted | signoff-lane-g39b, signoff-core-g39 |
-| hold at every corner | 0 ns | lane +0.077 ns (lane-g8c); core +0.075 ns in func and bist, +0.069 ns in shift, both at ff (core-g39) | signoff-lane-g39b, signoff-core-g39 |
-| flat timing across both levels | 0 ns | setup +0.220 ns at ss in func and bist, +7.528 ns in shift; hold +0.316 ns at ss and +0.019 ns at ff in func and bist, +0.288 and +0.019 ns in shift; kit extraction of each corner | `make flat-timing` on core-g39 with lane-g8c (checks-g39) |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane +0.232 ns, +25.068 ns in shift (lane-g8c); core +0.274 ns (core-g40); extracted | signoff-lane-g40, signoff-core-g40 |
+| hold at every corner | 0 ns | lane +0.077 ns (lane-g8c); core +0.048 ns (core-g40) | signoff-lane-g40, signoff-core-g40 |
+| flat timing across both levels | 0 ns | setup +0.232 ns at ss in func and bist, +7.261 ns in shift; hold +0.198 ns at ss, fails at ff by -0.010 ns (3 endpoints at `u_peeler/result_beat[0]_reg`, every mode); kit extraction of each corner | `make flat-timing` on core-g40 with lane-g8c (checks-g40) |
 | cycles per round and lane | 75 | 75 | bench workload, on the RTL of this commit |
 | latency, window complete to first correction | 74 cycles | 71; 55 at worst with `MAX_STEPS` lowered during a decode | bench latency and registers, on the RTL of this commit |
 | memory BIST, all six macros | under 25,000 cycles | 20,508; a stuck cell planted in each macro sets that macro's fail bit alone, on the RTL and on both netlists | bench bist; bist-stuck-rtl, bist-stuck-gates |
-| mutants caught | 85% of 30, 70% of 20 in control | core 90.0% (27 of 30), 100%; lane 100%, 100% | signoff-core-g39, signoff-lane-g39b, on the RTL of this commit |
-| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g39, signoff-lane-g39b, on the RTL of this commit |
-| lane cells | 15,000 planned | 13,260 by sign-off's count (buffers and ties aside), 17,097 placed, 14,211 synthesized, at a window of 7 | signoff-lane-g39b |
-| lane utilization | 49 to 51% final | 50.2% | `make utilization-check` on lane-g8c (checks-g39) |
-| lane die area | 381,000 um2 | 364,978 um2 (733.24 x 497.76 um) | signoff-lane-g39b |
-| core die area and aspect ratio | 5,650,000 um2, 1.5 | 5,267,953 um2, 1.127 (2,436.16 x 2,162.40 um) | signoff-core-g39 |
-| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g39 (checks-g39); core-t60 |
-| core's own cells | 14,000 planned | 19,165 cells by sign-off's count (buffers and ties aside); 304,012 um2 of cell area after routing | signoff-core-g39 |
-| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 613, 614, 613, 614 with 3, 3, 3 and 4 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g8c and core-g39 (checks-g39) |
-| clock insertion | 6.0 ns, split as up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside a lane | 5.372 ns at ss; 1.889 ns to a lane pin and 3.375 ns inside a lane; 2.063 ns at ff | `make clock-tree-check` on core-g39 with lane-g8c (checks-g39) |
-| clock skew | 0.8 ns | 0.650 ns at ss, 0.325 ns at ff | `make clock-tree-check` on core-g39 with lane-g8c (checks-g39) |
-| port skew | 0.5 ns | core 0.154 ns; lane 0.191 ns | signoff-core-g39, signoff-lane-g39b |
-| clock slew | 150 ps | 0.150 ns at worst at ss (`u_lane3/clkbuf_tree_30/A`, on the net of the lane clock gate `u_edge_gate/u_cell`), with no margin; 0.063 ns at ff; no pin over, in every mode | `make clock-tree-check` on core-g39 with lane-g8c (checks-g39) |
-| lane port budgets, the core's side | the lane's budget | setup fails: at ss `rnd_data` up to -3.402 ns, `msk_valid` up to 1.718 ns over its share and the lanes' test pins (151 of 732 pins), `scan_en` -4.203 ns in shift; at ff 8 test pins (-0.266 ns); hold meets the rule at ss and ff | `make lane-budget-check` on core-g39 with lane-g8c (checks-g39) |
-| core timing models against flat timing | 25 ps optimistic, 100 ps pessimistic | fails: setup up to 0.108 ns optimistic at ss (`scan_in[14]`), `rst_n` 0.107 ns; hold 0.108 ns pessimistic at ss (`scan_in[14]`) | `make model-check` on core-g39 with lane-g8c (checks-g39) |
-| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g39, signoff-lane-g39b |
-| static IR drop | 1.0% lane, 2.0% core | lane 0.010%, core 0.070% | signoff-lane-g39b, signoff-core-g39 |
-| DRC, LVS, antennas | clean | clean at both levels | signoff-lane-g39b, signoff-core-g39 |
+| mutants caught | 85% of 30, 70% of 20 in control | core 86.7% (26 of 30), 100%; lane 100%, 100% | signoff-core-g40, signoff-lane-g40, on the RTL of this commit |
+| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g40, signoff-lane-g40, on the RTL of this commit |
+| lane cells | 15,000 planned | 13,260 by sign-off's count (buffers and ties aside), 17,097 placed, 14,211 synthesized, at a window of 7 | signoff-lane-g40 |
+| lane utilization | 49 to 51% final | 50.2% | `make utilization-check` on lane-g8c (checks-g40) |
+| lane die area | 381,000 um2 | 364,978 um2 (733.24 x 497.76 um) | signoff-lane-g40 |
+| core die area and aspect ratio | 5,650,000 um2, 1.5 | 5,267,953 um2, 1.127 (2,436.16 x 2,162.40 um) | signoff-core-g40 |
+| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g40 (checks-g40); core-t60 |
+| core's own cells | 14,000 planned | 19,117 cells by sign-off's count (buffers and ties aside); 309,960 um2 of cell area after routing | signoff-core-g40 |
+| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 615, 611, 619, 616 with 3, 3, 6 and 4 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g8c and core-g40 (checks-g40) |
+| clock insertion | 6.0 ns, split as up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside a lane | 5.374 ns at ss; 1.866 ns to a lane pin and 3.375 ns inside a lane; 2.044 ns at ff | `make clock-tree-check` on core-g40 with lane-g8c (checks-g40) |
+| clock skew | 0.8 ns | 0.654 ns at ss, 0.308 ns at ff | `make clock-tree-check` on core-g40 with lane-g8c (checks-g40) |
+| port skew | 0.5 ns | core 0.156 ns; lane 0.191 ns | signoff-core-g40, signoff-lane-g39b |
+| clock slew | 150 ps | fails: 4 pins over at ss, 0.169 ns at `clk_core_gap_c_trunk_3_a/A`; 0.072 ns at ff | `make clock-tree-check` on core-g40 with lane-g8c (checks-g40) |
+| lane port budgets, the core's side | the lane's budget | setup fails: at ss `rnd_valid` -0.668 ns (every `rnd_data` pin meets), `msk_ready` -0.303 ns and the lanes' test pins (-2.340 ns), 29 of 732 pins; at ff 11 test pins (-0.471 ns), `scan_en` -0.693 ns in shift; commit outputs meet (+0.555 ns); hold meets the rule at ss and ff | `make lane-budget-check` on core-g40 with lane-g8c (checks-g40) |
+| core timing models against flat timing | 25 ps optimistic, 100 ps pessimistic | fails: setup up to 0.100 ns optimistic at ss (`scan_en`), hold 0.101 ns pessimistic at ss (`scan_in[19]`) | `make model-check` on core-g40 with lane-g8c (checks-g40) |
+| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g40, signoff-lane-g40 |
+| static IR drop | 1.0% lane, 2.0% core | lane 0.010%, core 0.056% | signoff-lane-g40, signoff-core-g40 |
+| DRC, LVS, antennas | clean | clean at both levels | signoff-lane-g40, signoff-core-g40 |
 
 What is closed:
 - specification, interface, review table and reference model, with the
@@ -135,7 +152,8 @@ What is closed:
 - the RTL of every unit at full size, frozen, and the self-checking
   testbench, every run passing in `signoff run --only design,bench` on
   this commit, and the lane's own bench;
-- the five RTL mends of this commit (the `presetn` release before a
+- the six RTL mends of this commit (the settings words held through
+  `presetn` alone during a write's crossing, the `presetn` release before a
   settings write, `presetn` alone, the lanes' clock gates in test mode,
   `MAX_STEPS` lowered during a decode, a `BIST_CONTROL` write during the
   core reset), each with a bench test that fails on the RTL before it;
@@ -145,7 +163,7 @@ What is closed:
 - synthesis, floorplan, power grid, placement with scan, clock tree, global
   and detailed route, routing ECOs and GDS at both levels, and `signoff` in
   full at both levels in every mode at the outlines that the specification
-  fixes (lane-g8c, core-g39), with the die-area goals met; earlier at the
+  fixes (lane-g8c, core-g40), with the die-area goals met; earlier at the
   old outline (lane-g6, core-g36);
 - the core's LEF and timing models of the signed-off layout, committed
   under `views/` and matching the rebuilt copies (sign-off's rebuilt
@@ -183,16 +201,18 @@ What is closed:
 - the reviews of the plan and its changes, rows L1 to L32 of the design
   review.
 
-What is open is listed in the [pending list](signoff/pending): the core's
-side of the lane budget (`rnd_data` through `u_commit/read3_valid_reg`,
-`msk_valid` into `u_commit/commit_grant[0]_reg`, and the lanes' test pins,
-which run straight to the core's test ports), the core models' optimism on
+What is open is listed in the [pending list](signoff/pending): flat hold at
+ff on core-g40 (-0.010 ns at three peeler endpoints), the clock slew of one
+core trunk (0.169 ns), the core's side of the lane budget (`rnd_valid`,
+`msk_ready`, and the lanes' test pins, which run straight to the core's
+test ports), the core models' optimism on
 lane scan inputs and `rst_n` and their pessimism on one scan input, review
 row L13 (typical-only SRAM views), L25 (no lockup latch between the lane's
 branches, accepted) and L26 and L27 (the split gives the core's own sinks
 no share; placed lane views carry one clock latency for early and late).
-The flat clock check meets the 150 ps slew limit at one lane clock gate's
-net with no margin (0.150 ns). The release flip's enable is the
+The bench's own draws take no seed from the sign-off runs (`+seed` is not
+given), so every sign-off run draws from seed 1 and only the random start
+state follows the Verilator seed. The release flip's enable is the
 synchronized `presetn` and the inverse of `apb_ready`'s register, both
 cleared by the same reset net, so at an assertion that meets a `pclk` edge
 a skew on that net could flip the toggle at the assertion: the core would
