@@ -117,7 +117,11 @@ Testbench runs
        disabled under backpressure while lanes 0 to 2 keep their throughput;
        a lane re-enabled; tags that break the order; one random stream on all
        four lanes in turn, whose packets and latencies must be the same on
-       every lane
+       every lane. A measurement error at the probe's site (17) is pushed on every
+       lane, and lanes 1 and 3 are then disabled and enabled again. Their
+       first new round holds a lone defect at that site, which must be counted
+       and peeled as in the probe. Lanes 0 and 2 stay enabled, so the carry
+       must still remove the pushed defect from their next round
 
 The sign-off runs give no ``+seed``, so the testbench's own draws come from
 seed 1 and only the random start state follows the Verilator seed. We ran

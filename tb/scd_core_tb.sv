@@ -1444,7 +1444,76 @@ module scd_core_tb;
     check_errors(4'h0, "after lane 1 was enabled again");
     disable_sweep();
     check_errors(4'h0, "after the disable sweep");
+    carry_after_disable();
     same_stream();
+  endtask
+
+  // A measurement error at the probe's site leaves that site in every lane's carry. Lanes 1 and 3 are then disabled
+  // and enabled again, and their first new round holds a lone defect at the same site, which must be counted and
+  // peeled as in the probe. Lanes 0 and 2 stay enabled, and their next round's pushed defect must stay consumed.
+  task automatic carry_after_disable();
+    logic [39:0] site;
+    expect_t     measured;
+    expect_t     consumed;
+    expect_t     outcome;
+    logic [5:0]  counted;
+
+    wait_drain(8000, "before the carry check");
+    site = book.probe_rounds[1];
+    measured.tag = '0;
+    measured.beats = {96'b0, 16'b0, 6'd1, 6'd1, 3'd1, 1'b0};   // one defect, pushed, after one growth step
+    measured.care = '1;
+    measured.timed = 1'b0;
+    measured.cycles = '0;
+    consumed = measured;
+    consumed.beats = '0;
+
+    // push on every lane
+    for (int l = 0; l < LANES; l++) begin
+      book.start_pacing(l, 0, 0);
+      book.add_round(l, site, measured);
+      book.add_round(l, site, consumed);
+      for (int i = 2; i < book.window; i++)
+        book.add_round(l, '0, book.quiet_outcome('0));
+    end
+    wait_drain(4000, "measurement error on every lane");
+
+    set_lanes(4'h5);
+    set_lanes(4'hF);
+
+    // fresh windows on lanes 1 and 3, the old ones go on
+    book.record = 1'b1;
+    for (int l = 0; l < LANES; l++)
+      book.recorded[l].delete();
+    for (int l = 1; l < LANES; l += 2)
+      for (int i = 1; i < book.probe_rounds.size(); i++) begin
+        outcome = book.quiet_outcome(book.probe_rounds[i]);
+        if (i == 1) begin
+          outcome.beats = book.probe_packets[book.core_steps];
+          outcome.care = '1;
+        end
+        book.add_round(l, book.probe_rounds[i], outcome);
+      end
+    for (int l = 0; l < LANES; l += 2)
+      for (int i = 1; i < book.window; i++)
+        book.add_round(l, '0, book.quiet_outcome('0));
+    wait_drain(4000, "lanes 1 and 3 enabled again after a push");
+    book.record = 1'b0;
+
+    for (int l = 0; l < LANES; l++) begin
+      if (book.recorded[l].size() == 0) begin
+        fail($sformatf("carry: no packet from lane %0d", l));
+        continue;
+      end
+      counted = book.recorded[l][0][9:4];
+      if (l % 2 == 1 && counted != 6'd1)
+        fail($sformatf("carry: lane %0d counts %0d defects in its first round after the disable, not 1, %s", l,
+                       counted, "so the carry from before the disable was kept"));
+      if (l % 2 == 0 && counted != 6'd0)
+        fail($sformatf("carry: lane %0d counts %0d defects in the round after its push, not 0, %s", l, counted,
+                       "so its carry was lost when lanes 1 and 3 were disabled"));
+      book.recorded[l].delete();
+    end
   endtask
 
   // The four lanes are identical, so one random stream sent to all of them must give the same packets, each the
