@@ -132,6 +132,13 @@ words before the ``clk`` side had loaded them, all six trials of ``presetn``
 after a write failed in each of these 26 runs, with no packet from lane 0.
 On the mended register file every trial and the rest of the run passed.
 
+The unit benches of the peeler, the control unit and the memory BIST
+(``tb/scd_peeler_tb.sv``, ``tb/scd_control_tb.sv`` and ``tb/scd_mbist_tb.sv``)
+are not run by sign-off, by CI or by any make target, so a fault that only
+they catch is not caught. The peeler's bench has a directed case in which a
+carried site comes back after a clear, and it fails on a carry kept through
+``lane_clear``, as the core's ``lanes`` run now does.
+
 Lane partition
 --------------
 
