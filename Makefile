@@ -51,6 +51,13 @@ LANE_CLOCK_BUDGET_slow = 3.1
 LANE_CLOCK_BUDGET_typical = 1.8
 LANE_CLOCK_BUDGET_fast = 1.2
 
+# Gate area of each input in the placed lane's abstract, um2. The core's
+# antenna repair sees the lane's inputs only through this figure, and the
+# lane's later stages can replace the gate behind a pin, so every input
+# takes the figure that the SRAM views carry, under the smallest delay
+# cell or buffer input (0.126 um2).
+LANE_PLAN_INPUT_GATE_AREA = 0.06
+
 lane_stage_env = SCD_DESIGN=scd_lane SCD_SDC=$(abspath flow/scd_lane/flow.sdc) \
   SCD_BUILD=$(abspath $(LANE_BUILD))
 
@@ -153,7 +160,8 @@ define lane_view_set
 $(LANE_KEYS)/$(1): FORCE | $(LANE_BUILD)/$(3).odb
 	@$$(STAMP) $$@ $(LANE_KEYS)/$(4) flow/common/views.tcl \
 	  flow/common/abstract_antenna.tcl $(LANE_COMMON_TCL) $(LANE_CELL_LEF) -- $(3) \
-	  $(if $(filter place,$(4)),$(foreach corner,$(SCD_CORNERS),$(LANE_CLOCK_BUDGET_$(corner))))
+	  $(if $(filter place,$(4)),$(foreach corner,$(SCD_CORNERS),$(LANE_CLOCK_BUDGET_$(corner))) \
+	  $(LANE_PLAN_INPUT_GATE_AREA))
 
 # The abstract, then the gate area behind each input, which
 # write_abstract_lef leaves out.
@@ -164,6 +172,7 @@ $(2)/scd_lane.lef: $(LANE_KEYS)/$(1)
 	  flow/common/views.tcl,$(LANE_LOGS)/$(1)_abstract.log)
 	$$(call openroad_stage,$$(lane_stage_env) SCD_INPUT=$$(abspath $(LANE_BUILD)/$(3).odb) \
 	  SCD_ABSTRACT=$$(abspath $(2)/scd_lane.abstract.lef) SCD_ANTENNA_LEFS=$(LANE_CELL_LEF) \
+	  $(if $(filter place,$(4)),SCD_INPUT_GATE_AREA=$(LANE_PLAN_INPUT_GATE_AREA)) \
 	  SCD_OUTPUT=$$(abspath $$@),flow/common/abstract_antenna.tcl,$(LANE_LOGS)/$(1)_antenna.log)
 
 $(foreach corner,$(SCD_CORNERS),$(eval $(call lane_view_lib,$(1),$(2),$(3),$(corner),$(5))))
