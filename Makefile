@@ -244,7 +244,7 @@ SIGNOFF_TARGETS ?=
 signoff: lane $(CORE_TARGETS) $(SIGNOFF_TARGETS) signoff-runs signoff-checks
 
 signoff-checks: handoff
-	$(MAKE) --no-print-directory -k utilization-check clock-tree-check flat-timing lane-budget-check model-check \
+	$(MAKE) --no-print-directory -k utilization-check clock-tree-check flat-timing lane-budget-check model-check antenna-levels-check \
 	  check-floorplan check-floorplan-lane scan-sim reset-sim scan-table-test
 
 # SCAN AND BIST NOTES

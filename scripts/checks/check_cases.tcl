@@ -10,6 +10,7 @@ set commands {
     lane_budget {sta -no_splash -exit scripts/timing/lane_budget.tcl}
     utilization {openroad -no_splash -no_init -exit scripts/checks/utilization.tcl}
     model_check {sta -no_splash -exit scripts/timing/model_check.tcl}
+    antenna_levels {tclsh scripts/checks/antenna_levels.tcl}
 }
 set timing_defaults [list FLAT_MODE func FLAT_CORNER slow FLAT_MACRO_LIBS "" \
     FLAT_CORE_NETLIST core.v FLAT_LANE_NETLIST lane.v \
@@ -21,7 +22,9 @@ set defaults [dict create \
         FLAT_CORE_SPEF core_lanes.spef FLAT_SDC core_lanes.sdc LANE_MODEL lane_model.lib LANE_SDC ""} \
     utilization {CHECK_LIMITS "" CHECK_LEFS lane_outline.lef} \
     model_check [concat $timing_defaults {MODEL_CORNER slow MODEL_LIB core_model.lib MODEL_SDC clock.sdc \
-        MODEL_PORTS "data_in data_out" MODEL_ARRIVALS ""}]]
+        MODEL_PORTS "data_in data_out" MODEL_ARRIVALS ""}] \
+    antenna_levels {CHECK_LANE_REPORT antenna_lane.rpt CHECK_CORE_REPORT antenna_core.rpt \
+        CHECK_LANE_ABSTRACT antenna_lane.lef}]
 
 set channel [open $cases/cases.tcl r]
 set table [regsub -all -line {^\s*#.*$} [read $channel] {}]

@@ -31,7 +31,7 @@ flat_logs = $(foreach mode,$(FLAT_MODES),$(1)/$(mode).slow.log $(1)/$(mode).fast
 # run, and the summary then fails the target.
 check_session = env $(2) $(TIME) $(1) > $(3) 2>&1 || echo "exit status $$?" >> $(3)
 
-.PHONY: flat-timing clock-tree-check lane-budget-check utilization-check checks-test
+.PHONY: flat-timing clock-tree-check lane-budget-check utilization-check antenna-levels-check checks-test
 
 # FLAT TIMING
 # Setup and hold at both corners, in every mode.
@@ -79,6 +79,28 @@ utilization-check:
 	  CHECK_LIMITS=$(CHECK_LIMITS),$(CHECKS_BUILD)/utilization/scd_core.log)
 	tclsh scripts/checks/summary.tcl $(CHECKS_BUILD)/utilization.txt \
 	  $(CHECKS_BUILD)/utilization/scd_lane.log $(CHECKS_BUILD)/utilization/scd_core.log
+
+# ANTENNAS ACROSS THE LANE'S EDGE
+# The core's wire into each lane input and the lane's own wire behind it,
+# from check_antennas on both final databases, summed over the lane's gate.
+# The core's database holds the lane of the placed abstract.
+ANTENNA_LANE_ABSTRACT ?= $(BUILD)/scd_lane/views_placed/scd_lane.lef
+ANTENNA_CELL_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+antenna_session = $(OPENROAD) -no_splash -no_init -threads $(CHECK_THREADS) -exit scripts/checks/antenna_reports.tcl
+ANTENNA_BUILD = $(CHECKS_BUILD)/antenna_levels
+
+antenna-levels-check:
+	rm -rf $(ANTENNA_BUILD)
+	mkdir -p $(ANTENNA_BUILD)
+	$(call check_session,$(antenna_session),CHECK_LEVEL=scd_lane CHECK_DB=$(LANE_FINAL_ODB) \
+	  CHECK_CELL_LEF=$(ANTENNA_CELL_LEF) CHECK_REPORT=$(ANTENNA_BUILD)/scd_lane.rpt,$(ANTENNA_BUILD)/lane_reports.log)
+	$(call check_session,$(antenna_session),CHECK_LEVEL=scd_core CHECK_DB=$(CORE_FINAL_ODB) \
+	  CHECK_CELL_LEF=$(ANTENNA_CELL_LEF) CHECK_REPORT=$(ANTENNA_BUILD)/scd_core.rpt,$(ANTENNA_BUILD)/core_reports.log)
+	$(call check_session,tclsh scripts/checks/antenna_levels.tcl,CHECK_LANE_REPORT=$(ANTENNA_BUILD)/scd_lane.rpt \
+	  CHECK_CORE_REPORT=$(ANTENNA_BUILD)/scd_core.rpt CHECK_LANE_ABSTRACT=$(ANTENNA_LANE_ABSTRACT), \
+	  $(ANTENNA_BUILD)/levels.log)
+	tclsh scripts/checks/summary.tcl $(CHECKS_BUILD)/antenna_levels.txt \
+	  $(ANTENNA_BUILD)/lane_reports.log $(ANTENNA_BUILD)/core_reports.log $(ANTENNA_BUILD)/levels.log
 
 # FAILING CASES
 # Each bad input must fail its check with its own message.

@@ -172,3 +172,26 @@ model_internal_missing model_check {MODEL_SDC clock_internal_missing.sdc} {
 model_absent model_check {MODEL_LIB absent.lib} {
     {FAIL input: MODEL_LIB names tests/cases/checks/absent.lib, which is not readable}
 }
+
+# ANTENNAS ACROSS THE LANE'S EDGE
+# The core's wire is judged on 0.06 um2 and the lane's gate is 0.126 um2.
+antenna_clean antenna_levels {} {
+    {PASS antenna levels: 2 ratios at 2 lane pins, worst 192.86 against 400.00 at u_lane0/rnd_data[0] on met3 (side area)}
+}
+antenna_core_at_limit antenna_levels {CHECK_CORE_REPORT antenna_core_long.rpt} {
+    {PASS antenna levels: 2 ratios at 2 lane pins, worst 240.48 against 400.00}
+}
+# The abstract gives the port buffer's 0.2475 um2 that the lane no longer has.
+antenna_abstract_gate antenna_levels {CHECK_LANE_ABSTRACT antenna_lane_true_gate.lef} {
+    {over: u_lane0/rnd_data[0] met3 side area 639.29 (50.00 lane, 589.29 core) against 400.00}
+    {FAIL antenna levels: 1 over the limit}
+}
+antenna_lane_metal antenna_levels {CHECK_LANE_REPORT antenna_lane_metal.rpt CHECK_CORE_REPORT antenna_core_long.rpt} {
+    {FAIL antenna levels: 1 over the limit, 2 ratios at 2 lane pins, worst 440.48 against 400.00}
+}
+antenna_unread antenna_levels {CHECK_LANE_REPORT antenna_lane_unread.rpt} {
+    {FAIL input: tests/cases/checks/antenna_lane_unread.rpt: unread line}
+}
+antenna_report_absent antenna_levels {CHECK_CORE_REPORT absent.rpt} {
+    {FAIL input: CHECK_CORE_REPORT names tests/cases/checks/absent.rpt, which is not readable}
+}
