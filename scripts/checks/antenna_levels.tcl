@@ -98,15 +98,15 @@ dict for {key by_layer} $outside {
                 set limit [expr {max($limit, $own_limit)}]
             }
             set combined [expr {$own + $top * $scale}]
-            set margin [expr {$limit - $combined}]
+            set share [expr {$combined / $limit}]
             incr judged
-            if {$margin < 0.0} {
+            if {$share > 1.0} {
                 incr over
                 puts [format "over: %s %s %s area %.2f (%.2f lane, %.2f core) against %.2f" \
                           $key $layer [string tolower $kind] $combined $own [expr {$top * $scale}] $limit]
             }
-            if {$worst eq "" || $margin < [lindex $worst 0]} {
-                set worst [list $margin $key $layer $kind $combined $limit]
+            if {$worst eq "" || $share > [lindex $worst 0]} {
+                set worst [list $share $key $layer $kind $combined $limit]
             }
         }
     }
@@ -114,7 +114,7 @@ dict for {key by_layer} $outside {
 if {$judged == 0} {
     stop input "no core ratio on met3 or above at a lane pin"
 }
-lassign $worst margin key layer kind combined limit
+lassign $worst share key layer kind combined limit
 set text [format "%d ratios at %d lane pins, worst %.2f against %.2f at %s on %s (%s area)" \
               $judged [dict size $outside] $combined $limit $key $layer [string tolower $kind]]
 if {$over} {
