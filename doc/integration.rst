@@ -73,6 +73,15 @@ of each mode. Each SPEF comes from the kit's extraction rules of its corner
 written from the SPEF of its corner in a session of its own. The constraints
 of the three modes are in ``constraints/scd_core/``.
 
+The gate area on each input of the abstract is the sum of the gates that
+the pin's net reaches inside the core. The abstract carries no figure for
+the core's own metal between the pin and those gates, so a top's antenna
+check sees only its own share of the net, and the top must leave room for
+the core's metal on the pin's layer and above. Inside the core, the lanes'
+inputs are handled this way: the core is laid out on a lane abstract that
+gives every input 0.06 um2, and ``make antenna-levels-check`` adds the
+lane's metal behind each pin to the core's.
+
 Output arrivals for hold
 ------------------------
 

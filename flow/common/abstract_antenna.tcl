@@ -55,15 +55,12 @@ foreach bterm [$block getBTerms] {
 }
 
 # INPUTS OF THE PLACED LANE
-# The core is laid out on the placed lane, whose inputs the lane's hold
-# repair can still hand to a delay cell, and the core then takes the gate
-# area of a port buffer that the routed lane no longer has there. A
-# dlygate4sd3_1 (0.126 um2) stood behind rnd_data[35] in place of the
-# placed buf_4 (0.2475 um2), so a core net that passed at 248.57 reached
-# 488 against the limit of 400 on met3, before the lane's own metal. With
-# SCD_INPUT_GATE_AREA set, every input takes that area, which stays under
-# the smallest gate that the lane places behind a pin and leaves the rest
-# of the ratio to the lane's own metal.
+# The core is laid out on the placed lane, and the lane's hold repair can
+# still put a smaller gate behind a pin than the placed one (a 0.126 um2
+# delay cell before a 0.2475 um2 port buffer). With SCD_INPUT_GATE_AREA set,
+# every input takes at most that area, which stays under the smallest gate
+# that the lane places behind a pin and leaves the rest of the ratio to the
+# lane's own metal.
 if {[info exists ::env(SCD_INPUT_GATE_AREA)]} {
   set floor $::env(SCD_INPUT_GATE_AREA)
   if {![string is double -strict $floor] || $floor <= 0.0} {
