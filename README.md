@@ -25,6 +25,24 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 
 ## Status
 
+A measurement of core-g40's GDS that counts the lanes' own metal and gates
+found five core nets into lane inputs over the antenna side-area ratio on
+met3 (566 against 400 at `u_lane2/rnd_data[35]`), which sign-off and the
+flow's `check_antennas` passed: the core was laid out on the placed lane's
+abstract, which gave each input the gate of its port buffer (0.2475 um2),
+while the routed lane has a 0.126 um2 delay cell there. The placed abstract
+now gives every lane input 0.06 um2, and `make antenna-levels-check` sums
+the core's and the lane's ratios at each lane input. On the route of the
+core-g40 flow (probe-g40-route) that check fails on 7 pins (544.20 against
+400 at `u_lane2/rnd_data[35]`). The core laid out again on the new abstract
+(core-g41) passes it (237.68 against 400 at `u_lane1/rnd_data[13]`, read
+with the lane's route), as the [antenna record](runs/antenna_levels.rst)
+shows. Sign-off of core-g41 has not run on this commit, so the sign-off
+figures below are still those of core-g40, whose antennas across the lane's
+edge fail. The core testbench's `lanes` run now checks that a lane's carry
+is gone after the lane is disabled, which a peeler keeping its carry
+through `lane_clear` had passed.
+
 Both levels pass `signoff` at the outlines that the specification fixes, on
 the RTL of this commit, in every mode: the lane lane-g8c, 733.24 x 497.76 um
 (364,978 um2) at 50.2% utilization (signoff-lane-g40), and the core core-g40
@@ -144,7 +162,8 @@ each; not split again for signoff-core-g40's 107.87 mW).
 | core timing models against flat timing | 25 ps optimistic, 100 ps pessimistic | fails: setup up to 0.100 ns optimistic at ss (`scan_en`), hold 0.101 ns pessimistic at ss (`scan_in[19]`) | `make model-check` on core-g40 with lane-g8c (checks-g40) |
 | signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g40, signoff-lane-g40 |
 | static IR drop | 1.0% lane, 2.0% core | lane 0.010%, core 0.056% | signoff-lane-g40, signoff-core-g40 |
-| DRC, LVS, antennas | clean | clean at both levels | signoff-lane-g40, signoff-core-g40 |
+| DRC, LVS, antennas | clean | clean at both levels by sign-off | signoff-lane-g40, signoff-core-g40 |
+| antennas across the lane's edge, lane and core summed | 400 side-area ratio | fails on core-g40's flow (544.20 at `u_lane2/rnd_data[35]`, 7 pins); core-g41 237.68 at `u_lane1/rnd_data[13]` | `make antenna-levels-check` on probe-g40-route and on core-g41 with the lane's route |
 
 What is closed:
 - specification, interface, review table and reference model, with the
@@ -243,7 +262,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts at
 | `make signoff` | every level from the RTL to GDS, both `signoff` runs, the hand-off views and the project's own checks (hours; `make -k -j2 signoff` runs the two back ends side by side, 8 and 6 threads, and shows every result) |
 | `make model` | the model's exact-case test and its summary |
 | `make reset-sim scan-sim` | the four-state reset simulation and the scan shift simulation (on the final databases; `SCAN_SOURCE=4_place` takes the placed ones) |
-| `make flat-timing clock-tree-check utilization-check lane-budget-check model-check` | the project's own post-layout checks, on the final netlists, SPEF and databases and the hand-off views |
+| `make flat-timing clock-tree-check utilization-check lane-budget-check model-check antenna-levels-check` | the project's own post-layout checks, on the final netlists, SPEF and databases and the hand-off views; the last sums the core's and the lane's antenna ratios at each lane input |
 | `make output-arrivals ARRIVALS_RUN=...` | the table of each output's earliest and latest arrival from the last model check |
 | `make views` | copies the core's abstract and timing models from the hand-off into `views/`, for commit and for sign-off's rebuilt check |
 | `make scan-table SCAN_RUNS=...` | the chain table of the scan and BIST notes, traced on the final databases |
