@@ -1527,7 +1527,7 @@ MACRO scd_core
   END syn_data[17]
   PIN syn_data[18]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1260 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
@@ -1581,7 +1581,7 @@ MACRO scd_core
   END syn_data[22]
   PIN syn_data[23]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.1260 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
