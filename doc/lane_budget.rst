@@ -185,11 +185,11 @@ port group and names every failing lane pin. For setup and for hold at each
 corner in each mode it also gives the worst margin over all pins and the
 number of pins over.
 
-Results on core-g40
+Results on core-g41
 -------------------
 
-The check was run on the routed core of core-g40 with the views of
-lane-g8c (``make lane-budget-check``, run checks-g40), at ss and at ff for
+The check was run on the routed core of core-g41 with the views of
+lane-g8c (``make lane-budget-check``, run checks-g41), at ss and at ff for
 setup and for hold, in every mode. Each margin is in ns, with its pin
 where the core uses more than its share. ``func`` and ``bist`` give the
 same figures, and ``shift`` differs only in the test pins.
@@ -203,52 +203,52 @@ same figures, and ``shift`` differs only in the test pins.
      - hold at ss
      - hold at ff
    * - round load inputs
-     - -0.668 (``u_lane0/rnd_valid``), 4 of 164 pins over, every
+     - -0.675 (``u_lane0/rnd_valid``), 4 of 164 pins over, every
        ``rnd_data`` pin meets
-     - +3.724
-     - +1.454
-     - +0.509
+     - +3.722
+     - +1.462
+     - +0.512
    * - round load output
-     - +5.075
-     - +6.371
-     - +0.303
-     - +0.087
+     - +5.071
+     - +6.368
+     - +0.285
+     - +0.082
    * - commit outputs
-     - +0.555
-     - +4.937
-     - +0.141
-     - +0.012
+     - +0.589
+     - +4.947
+     - +0.083
+     - -0.007 (``u_lane1/msk_valid``), 1 of 504 pins over
    * - commit input
-     - -0.303 (``u_lane3/msk_ready``), 2 of 4 pins over
-     - +3.761
-     - +2.132
-     - +0.786
+     - -0.333 (``u_lane3/msk_ready``), 2 of 4 pins over
+     - +3.748
+     - +2.128
+     - +0.784
    * - settings
-     - +1.077
-     - +4.312
-     - +1.206
-     - +0.398
+     - +1.063
+     - +4.304
+     - +1.194
+     - +0.396
    * - status
-     - +4.504
-     - +6.228
-     - +0.429
+     - +4.485
+     - +6.221
+     - +0.425
      - +0.067
    * - reset
-     - +1.101 (constant in ``shift``)
-     - +4.372
-     - +1.620
-     - +0.510
+     - +1.135 (constant in ``shift``)
+     - +4.382
+     - +1.586
+     - +0.500
    * - test inputs
-     - -2.340 (``u_lane0/scan_in[0]``), all 16 pins over in ``func``
-     - -0.471 (``u_lane0/scan_in[0]``), 11 pins over in ``func``;
-       -0.693 (``u_lane1/scan_en``), 15 in ``shift``
-     - +0.424
-     - +0.195
+     - -2.306 (``u_lane0/scan_in[0]``), all 16 pins over in ``func``
+     - -0.459 (``u_lane0/scan_in[0]``), 11 pins over in ``func``;
+       -0.686 (``u_lane1/scan_en``), 15 in ``shift``
+     - +0.459
+     - +0.207
    * - test outputs
-     - -0.727 (``u_lane0/scan_out[0]``), 7 of 16 pins over
-     - +0.355
+     - -0.718 (``u_lane0/scan_out[2]``), 8 of 16 pins over
+     - +0.365
      - +0.212
-     - +0.029
+     - +0.028
 
 The core's placement now puts the round load muxes with their select
 flops in the load channel and the commit arbitration on the spine, level
@@ -260,15 +260,19 @@ meets setup at ss (+0.232 ns):
 - ``rnd_valid`` comes from the round load gates south of the middle, which
   were not moved, through the select flops, which were.
 - ``msk_ready`` is driven by the grant flops, now on the spine, and reaches
-  lanes 0 and 3 6.3 ns after their reference.
+  lanes 0 and 3 6.2 and 6.3 ns after their reference.
 - The test pins of the lanes come straight from and go straight to the
   core's own test pins in the south strip, which have 5.3 ns in and 6.0 ns
   out of their own, so the derivation above does not hold for them. The
   buf_16 every 300 um that now carries the scan inputs of lanes 0 to 2 did
-  not make them faster: lane 0's worst input went from -0.266 to
-  -0.471 ns at ff. We have not yet separated the repeaters' part from the
-  core's later mean clock arrival, from which the port budget counts.
+  not make them faster: lane 0's worst input at ff was -0.266 ns on
+  core-g39 and is -0.459 ns on core-g41. We have not yet separated the
+  repeaters' part from the core's later mean clock arrival, from which the
+  port budget counts.
 
-Hold meets the rule on every pin in every mode, at ss and at ff. The check
+Hold meets the rule on every pin in every mode at ss, and at ff on every
+pin but ``u_lane1/msk_valid``, whose fall reaches ``u_commit`` 0.131 ns
+after the pin and misses by -0.007 ns in every mode (it met by +0.012 ns on
+core-g40). The check
 does not time ``msk_data[125]`` to ``msk_data[127]``, which are tied low
 inside the lane and have no arc in its model.

@@ -84,9 +84,9 @@ Results
    * - probe-g40-route (abstract 0.2475 um2 at ``rnd_data``)
      - 741 violations at first, 0 after
      - 544.20 against 400 (7 pins over)
-   * - core-g41 (abstract 0.06 um2)
+   * - core-g41 (abstract 0.06 um2), checks-g41
      - 742 violations at first, 0 after
-     - 237.68 against 400 at ``u_lane1/rnd_data[13]``, met3
+     - 237.68 against 400 at ``u_lane1/rnd_data[13]``, met3 (0 pins over)
 
 What was not checked
 --------------------
@@ -99,4 +99,5 @@ What was not checked
   SRAM pins was made here.
 - No GDS-level antenna run of the whole core with the lanes' metal was
   made. The figures above come from the checker's reports of both
-  databases.
+  databases. Sign-off's own antenna check passed on core-g41
+  (signoff-core-g41), as it did on core-g40.

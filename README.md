@@ -11,7 +11,7 @@ the lane hardened once and placed four times, and six OpenRAM SRAM macros.
 
 ![Routed core](runs/core_route.png)
 
-The core of run core-g40 after detailed routing and its ECO rounds,
+The core of run core-g41 after detailed routing and its ECO rounds,
 2,436.16 x 2,162.40 um (met2 blue, met3 green). The round buffer is on the
 west, the four lanes are the empty column in the middle, with the nets that
 cross the stack in the channels between them, and the mask store is on the
@@ -28,35 +28,38 @@ plan](doc/verification.rst), the [scan and BIST notes](doc/test.rst) and the
 A measurement of core-g40's GDS that counts the lanes' own metal and gates
 found five core nets into lane inputs over the antenna side-area ratio on
 met3 (566 against 400 at `u_lane2/rnd_data[35]`), which sign-off and the
-flow's `check_antennas` passed: the core was laid out on the placed lane's
-abstract, which gave each input the gate of its port buffer (0.2475 um2),
-while the routed lane has a 0.126 um2 delay cell there. The placed abstract
-now gives every lane input 0.06 um2, and `make antenna-levels-check` sums
-the core's and the lane's ratios at each lane input. On the route of the
-core-g40 flow (probe-g40-route) that check fails on 7 pins (544.20 against
-400 at `u_lane2/rnd_data[35]`). The core laid out again on the new abstract
-(core-g41) passes it (237.68 against 400 at `u_lane1/rnd_data[13]`, read
-with the lane's route), as the [antenna record](runs/antenna_levels.rst)
-shows. Sign-off of core-g41 has not run on this commit, so the sign-off
-figures below are still those of core-g40, whose antennas across the lane's
-edge fail. The core testbench's `lanes` run now checks that a lane's carry
-is gone after the lane is disabled, which a peeler keeping its carry
-through `lane_clear` had passed.
+flow's `check_antennas` had passed. The core was laid out on the placed
+lane's abstract, which gave each input the gate of its port buffer
+(0.2475 um2), while the routed lane has a 0.126 um2 delay cell there. The
+placed abstract now gives every lane input 0.06 um2, and `make
+antenna-levels-check` sums the core's and the lane's ratios at each lane
+input. On the route of the core-g40 flow (probe-g40-route) that check fails
+on 7 pins (544.20 against 400 at `u_lane2/rnd_data[35]`), and on the core
+laid out again on the new abstract (core-g41) it passes, 237.68 against 400
+at `u_lane1/rnd_data[13]` (checks-g41), as the [antenna
+record](runs/antenna_levels.rst) shows. No GDS-level antenna run with the
+lanes' metal was made here. The core testbench's `lanes` run now checks that
+a lane's carry is gone after the lane is disabled, which a peeler keeping
+its carry through `lane_clear` had passed.
 
 Both levels pass `signoff` at the outlines that the specification fixes, on
 the RTL of this commit, in every mode: the lane lane-g8c, 733.24 x 497.76 um
-(364,978 um2) at 50.2% utilization (signoff-lane-g40), and the core core-g40
+(364,978 um2) at 50.2% utilization (signoff-lane-g41), and the core core-g41
 around it, 2,436.16 x 2,162.40 um (5,267,953 um2, aspect 1.127), SIGNOFF PASS
-with its die-area goal met (signoff-core-g40). The design is not signed off:
-the project's own checks on core-g40 (checks-g40) fail on flat hold at ff
-(-0.010 ns at three peeler endpoints), on clock slew (four pins of one core
-trunk at 0.169 ns, limit 150 ps), on the lane budget and on the model check,
-as the pending list says. The figures below come from the layouts built
-with the flow and scripts of commit 6050a54, stage by stage in one build: the lane's RTL did not change since
-lane-g8c, so its layout stands, and the core was laid out again from
-synthesis. The table names the run behind each figure. The RTL mends below
-went into new layout runs, so no ECO script or metal change of an earlier
-layout was written for them and none is kept apart.
+with its die-area goal met (signoff-core-g41). The design is not signed off:
+the project's own checks on core-g41 (checks-g41) fail on flat hold at ff
+(-0.004 ns at three ingest endpoints), on clock slew (four pins of one core
+trunk at 0.170 ns, limit 150 ps), on the lane budget (now also hold at ff,
+-0.007 ns at `u_lane1/msk_valid`) and on the model check, as the pending
+list says. The figures below come from one build from an empty build
+folder, stage by stage, with the flow of commit d69f151 (later commits
+change the flow only in a comment, and the placed lane views made with it
+are byte for byte the same): the lane was laid out again from synthesis and
+every sign-off figure of lane-g8c came back, and the core was laid out from
+synthesis on the new placed abstract. The table names the run behind each
+figure. The RTL mends below went into new layout runs, so no ECO script or
+metal change of an earlier layout was written for them and none is kept
+apart.
 
 The sixth mend holds the settings words that the core loads apart from the
 readable `LANE_ENABLE` and `MAX_STEPS` registers: `presetn` alone clears
@@ -66,11 +69,11 @@ settings only at the release. The core's placement now puts the round load
 muxes with their select flops in the load channel and the commit
 arbitration on the spine, level with the middle of the stack, and repeats
 the round bus, the mux inputs and the upper lanes' scan inputs with buf_16
-every 300 um (the [core budget record](runs/core_budget_g40.rst)): the
-round load inputs went from -3.402 to -0.668 ns and the commit outputs
-from -1.718 to +0.555 ns of the lane budget at ss, while `msk_ready`
-(-0.303 ns) and the test inputs at ff (-0.471 ns, from -0.266 ns) got
-worse.
+every 300 um (the [core budget record](runs/core_budget_g40.rst)): from
+core-g39 to core-g41 the round load inputs went from -3.402 to -0.675 ns
+and the commit outputs from -1.718 to +0.589 ns of the lane budget at ss,
+while `msk_ready` (-0.333 ns) and the test inputs at ff (-0.459 ns, from
+-0.266 ns) got worse.
 
 Before it the layout carries five mends of the RTL: the `presetn` release flips the
 settings toggle on the edge on which `apb_ready` rises, where no write can
@@ -117,53 +120,50 @@ stage hold buffers on the `cor_ready` paths (setup -0.184 ns) and on one
 net taken round a round-buffer SRAM (0.692 ns of slew), as the [core ECO
 record](runs/core_eco_g39.rst) shows.
 
-The lane (lane-g8c) is lane-g8's route with both ECO rounds run again
-(the same diodes, 7 then 2 in the first round) and the changed sizing
-stage: setup +0.232 ns and hold +0.077 ns over every mode and corner, DRC,
-LVS, antennas and IR drop (0.010%) clean, 4.589 mW in the workload, signed
-off again on the mended RTL and bench (signoff-lane-g40). The core
-(core-g40) routed clean, and its three ECO rounds took setup on the kit's
-extraction from +0.39 ns after the route to +0.16 ns before the third, and
-hold from -0.06 to +0.10 ns; the first ECO of this route left a twin driver
-on two antenna diodes alone (0.535 ns of slew, probe-core-g40), which the
-ECO now takes out. Sign-off reads setup +0.274 ns and hold +0.048 ns over
-every mode and corner, DRC, LVS, antennas and IR drop (0.056%) clean, and
-107.87 mW in the workload.
+The lane (lane-g8c), laid out again from synthesis in this build with
+every sign-off figure unchanged, has setup +0.232 ns and hold +0.077 ns
+over every mode and corner, DRC, LVS, antennas and IR drop (0.010%) clean
+and 4.589 mW in the workload, signed off again on the new bench
+(signoff-lane-g41). The core (core-g41) routed clean, its global route's
+repair took the antenna faults from 742 to none, and its ECO rounds ended
+with setup +0.19 ns and hold +0.10 ns on the kit's extraction. Sign-off
+reads setup +0.306 ns and hold +0.052 ns over every mode and corner, DRC,
+LVS, antennas and IR drop (0.056%) clean, and 107.84 mW in the workload.
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates: the read
 capture paths (+2.806 ns of setup slack at ss with the 10% SRAM derate on
 core-g36, not measured again since), the SRAM input pins and the SRAM part
 of the power (63.06 of the core's 107.95 mW in signoff-core-g39, the layout
 before this one: 19.86 mW from the SRAMs' Liberty and 43.2 mW from 4 mA
-each; not split again for signoff-core-g40's 107.87 mW).
+each; not split again for signoff-core-g41's 107.84 mW).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane +0.232 ns, +25.068 ns in shift (lane-g8c); core +0.274 ns (core-g40); extracted | signoff-lane-g40, signoff-core-g40 |
-| hold at every corner | 0 ns | lane +0.077 ns (lane-g8c); core +0.048 ns (core-g40) | signoff-lane-g40, signoff-core-g40 |
-| flat timing across both levels | 0 ns | setup +0.232 ns at ss in func and bist, +7.261 ns in shift; hold +0.198 ns at ss, fails at ff by -0.010 ns (3 endpoints at `u_peeler/result_beat[0]_reg`, every mode); kit extraction of each corner | `make flat-timing` on core-g40 with lane-g8c (checks-g40) |
+| core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane +0.232 ns, +25.068 ns in shift (lane-g8c); core +0.306 ns (core-g41); extracted | signoff-lane-g41, signoff-core-g41 |
+| hold at every corner | 0 ns | lane +0.077 ns (lane-g8c); core +0.052 ns (core-g41) | signoff-lane-g41, signoff-core-g41 |
+| flat timing across both levels | 0 ns | setup +0.232 ns at ss in func and bist, +7.293 ns in shift; hold +0.212 ns at ss, fails at ff by -0.004 ns (3 endpoints at `u_ingest/half_data[8]_reg`, every mode); kit extraction of each corner | `make flat-timing` on core-g41 with lane-g8c (checks-g41) |
 | cycles per round and lane | 75 | 75 | bench workload, on the RTL of this commit |
 | latency, window complete to first correction | 74 cycles | 71; 55 at worst with `MAX_STEPS` lowered during a decode | bench latency and registers, on the RTL of this commit |
 | memory BIST, all six macros | under 25,000 cycles | 20,508; a stuck cell planted in each macro sets that macro's fail bit alone, on the RTL and on both netlists | bench bist; bist-stuck-rtl, bist-stuck-gates |
-| mutants caught | 85% of 30, 70% of 20 in control | core 86.7% (26 of 30), 100%; lane 100%, 100% | signoff-core-g40, signoff-lane-g40, on the RTL of this commit |
-| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g40, signoff-lane-g40, on the RTL of this commit |
-| lane cells | 15,000 planned | 13,260 by sign-off's count (buffers and ties aside), 17,097 placed, 14,211 synthesized, at a window of 7 | signoff-lane-g40 |
-| lane utilization | 49 to 51% final | 50.2% | `make utilization-check` on lane-g8c (checks-g40) |
-| lane die area | 381,000 um2 | 364,978 um2 (733.24 x 497.76 um) | signoff-lane-g40 |
-| core die area and aspect ratio | 5,650,000 um2, 1.5 | 5,267,953 um2, 1.127 (2,436.16 x 2,162.40 um) | signoff-core-g40 |
-| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g40 (checks-g40); core-t60 |
-| core's own cells | 14,000 planned | 19,117 cells by sign-off's count (buffers and ties aside); 309,960 um2 of cell area after routing | signoff-core-g40 |
-| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 615, 611, 619, 616 with 3, 3, 6 and 4 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g8c and core-g40 (checks-g40) |
-| clock insertion | 6.0 ns, split as up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside a lane | 5.374 ns at ss; 1.866 ns to a lane pin and 3.375 ns inside a lane; 2.044 ns at ff | `make clock-tree-check` on core-g40 with lane-g8c (checks-g40) |
-| clock skew | 0.8 ns | 0.654 ns at ss, 0.308 ns at ff | `make clock-tree-check` on core-g40 with lane-g8c (checks-g40) |
-| port skew | 0.5 ns | core 0.156 ns; lane 0.191 ns | signoff-core-g40, signoff-lane-g39b |
-| clock slew | 150 ps | fails: 4 pins over at ss, 0.169 ns at `clk_core_gap_c_trunk_3_a/A`; 0.072 ns at ff | `make clock-tree-check` on core-g40 with lane-g8c (checks-g40) |
-| lane port budgets, the core's side | the lane's budget | setup fails: at ss `rnd_valid` -0.668 ns (every `rnd_data` pin meets), `msk_ready` -0.303 ns and the lanes' test pins (-2.340 ns), 29 of 732 pins; at ff 11 test pins (-0.471 ns), `scan_en` -0.693 ns in shift; commit outputs meet (+0.555 ns); hold meets the rule at ss and ff | `make lane-budget-check` on core-g40 with lane-g8c (checks-g40) |
-| core timing models against flat timing | 25 ps optimistic, 100 ps pessimistic | fails: setup up to 0.100 ns optimistic at ss (`scan_en`), hold 0.101 ns pessimistic at ss (`scan_in[19]`) | `make model-check` on core-g40 with lane-g8c (checks-g40) |
-| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g40, signoff-lane-g40 |
-| static IR drop | 1.0% lane, 2.0% core | lane 0.010%, core 0.056% | signoff-lane-g40, signoff-core-g40 |
-| DRC, LVS, antennas | clean | clean at both levels by sign-off | signoff-lane-g40, signoff-core-g40 |
-| antennas across the lane's edge, lane and core summed | 400 side-area ratio | fails on core-g40's flow (544.20 at `u_lane2/rnd_data[35]`, 7 pins); core-g41 237.68 at `u_lane1/rnd_data[13]` | `make antenna-levels-check` on probe-g40-route and on core-g41 with the lane's route |
+| mutants caught | 85% of 30, 70% of 20 in control | core 86.7% (26 of 30), 100%; lane 100%, 100% | signoff-core-g41, signoff-lane-g41, on the RTL of this commit |
+| coverage of lines and branches | 90% | core 100%, 99.7%; lane 100%, 100% | signoff-core-g41, signoff-lane-g41, on the RTL of this commit |
+| lane cells | 15,000 planned | 13,260 by sign-off's count (buffers and ties aside), 17,097 placed, 14,211 synthesized, at a window of 7 | signoff-lane-g41 |
+| lane utilization | 49 to 51% final | 50.2% | `make utilization-check` on lane-g8c (checks-g41) |
+| lane die area | 381,000 um2 | 364,978 um2 (733.24 x 497.76 um) | signoff-lane-g41 |
+| core die area and aspect ratio | 5,650,000 um2, 1.5 | 5,267,953 um2, 1.127 (2,436.16 x 2,162.40 um) | signoff-core-g41 |
+| channels between lanes | 30 um at most | 29.92 um, each with two repeater rows along its middle | `make utilization-check` on core-g41 (checks-g41); core-t60 |
+| core's own cells | 14,000 planned | 19,117 cells by sign-off's count (buffers and ties aside); 310,306 um2 of cell area after routing | signoff-core-g41 |
+| scan chains | four per level, within 10%, 1,200 at most; a lockup latch wherever a core chain changes region tree | lane 530, 529, 529, 529, shifted on the final netlist; core 615, 611, 619, 616 with 3, 3, 6 and 4 lockup latches and none missing, shifted on the final netlist | `make scan-sim` on lane-g8c and core-g41 (checks-g41) |
+| clock insertion | 6.0 ns, split as up to 2.5 ns to a lane's clock pin and up to 3.5 ns inside a lane | 5.400 ns at ss; 1.880 ns to a lane pin and 3.375 ns inside a lane; 2.045 ns at ff | `make clock-tree-check` on core-g41 with lane-g8c (checks-g41) |
+| clock skew | 0.8 ns | 0.680 ns at ss, 0.309 ns at ff | `make clock-tree-check` on core-g41 with lane-g8c (checks-g41) |
+| port skew | 0.5 ns | core 0.166 ns; lane 0.191 ns | signoff-core-g41, signoff-lane-g41 |
+| clock slew | 150 ps | fails: 4 pins over at ss, 0.170 ns at `clk_core_gap_c_trunk_3_a/A`; 0.073 ns at ff | `make clock-tree-check` on core-g41 with lane-g8c (checks-g41) |
+| lane port budgets, the core's side | the lane's budget | setup fails: at ss `rnd_valid` -0.675 ns (every `rnd_data` pin meets), `msk_ready` -0.333 ns and the lanes' test pins (-2.306 ns), 30 of 732 pins; at ff 11 test pins (-0.459 ns), `scan_en` -0.686 ns in shift; commit outputs meet (+0.589 ns); hold meets the rule at ss and fails at ff at one pin (-0.007 ns, `u_lane1/msk_valid`) | `make lane-budget-check` on core-g41 with lane-g8c (checks-g41) |
+| core timing models against flat timing | 25 ps optimistic, 100 ps pessimistic | fails: setup up to 0.124 ns optimistic at ss (`scan_in[19]`), 0.100 ns on `scan_en`, hold 0.124 ns pessimistic at ss (`scan_in[19]`) | `make model-check` on core-g41 with lane-g8c (checks-g41) |
+| signal slew and capacitance | Liberty and 0.5 ns | no pin over at either level | signoff-core-g41, signoff-lane-g41 |
+| static IR drop | 1.0% lane, 2.0% core | lane 0.010%, core 0.056% | signoff-lane-g41, signoff-core-g41 |
+| DRC, LVS, antennas | clean | clean at both levels by sign-off | signoff-lane-g41, signoff-core-g41 |
+| antennas across the lane's edge, lane and core summed | 400 side-area ratio | core-g41 237.68 at `u_lane1/rnd_data[13]` on met3; core-g40's flow failed (544.20 at `u_lane2/rnd_data[35]`, 7 pins) | `make antenna-levels-check` on core-g41 with lane-g8c (checks-g41) and on probe-g40-route |
 
 What is closed:
 - specification, interface, review table and reference model, with the
@@ -182,7 +182,7 @@ What is closed:
 - synthesis, floorplan, power grid, placement with scan, clock tree, global
   and detailed route, routing ECOs and GDS at both levels, and `signoff` in
   full at both levels in every mode at the outlines that the specification
-  fixes (lane-g8c, core-g40), with the die-area goals met; earlier at the
+  fixes (lane-g8c, core-g41), with the die-area goals met; earlier at the
   old outline (lane-g6, core-g36);
 - the core's LEF and timing models of the signed-off layout, committed
   under `views/` and matching the rebuilt copies (sign-off's rebuilt
@@ -216,15 +216,20 @@ What is closed:
 - the four-state reset simulation, and the scan shift simulation through
   every chain of both levels on the final netlists;
 - the project's own checks, each seen to fail on its bad input in `make
-  checks-test` or `make scan-table-test`;
+  checks-test` or `make scan-table-test`, among them the antenna check
+  across the lane's edge (`make antenna-levels-check`), which also fails on
+  the route of the core-g40 flow;
+- the placed lane abstract with 0.06 um2 on every input, on which core-g41
+  was laid out, and the carry check of the core testbench's `lanes` run,
+  which fails on a peeler that keeps a lane's carry through `lane_clear`;
 - the reviews of the plan and its changes, rows L1 to L32 of the design
   review.
 
 What is open is listed in the [pending list](signoff/pending): flat hold at
-ff on core-g40 (-0.010 ns at three peeler endpoints), the clock slew of one
-core trunk (0.169 ns), the core's side of the lane budget (`rnd_valid`,
-`msk_ready`, and the lanes' test pins, which run straight to the core's
-test ports), the core models' optimism on
+ff on core-g41 (-0.004 ns at three ingest endpoints), the clock slew of one
+core trunk (0.170 ns), the core's side of the lane budget (`rnd_valid`,
+`msk_ready`, hold at ff on `u_lane1/msk_valid`, and the lanes' test pins,
+which run straight to the core's test ports), the core models' optimism on
 lane scan inputs and `rst_n` and their pessimism on one scan input, review
 row L13 (typical-only SRAM views), L25 (no lockup latch between the lane's
 branches, accepted) and L26 and L27 (the split gives the core's own sinks
@@ -241,8 +246,14 @@ register file's earlier form had the same exposure. Why `repair_antennas` makes 
 start over on the routed lane was not traced (the diode round record). The
 lane's second ECO round and sizing stage stay until a full build shows
 that the first round alone meets every limit. A full `make -k -j2 signoff`
-from a clean clone has not run on this commit: the stages ran in this build
-from the lane's route and the core's synthesis on, as the run table says.
+from a clean clone has not run on this commit: the stages ran one make
+target at a time in an empty build folder, as the run table says. The
+antenna check across the lane's edge covers the lanes' inputs only. The
+SRAMs' own metal behind their pins is not known (their LEF copies give
+0.06 um2 of gate), the core's abstract does not state the core's own metal
+behind its pins (the integration notes), and no GDS-level antenna run with
+the metal inside the blocks was made here. The peeler's, control unit's
+and BIST's own testbenches are not run by any target.
 The decode limitation for a data error whose partner check is misread
 stays as the specification lists it. The figures are those of the runs
 named in the table, built from the scripts of this commit.
