@@ -121,7 +121,10 @@ Testbench runs
        lane, and lanes 1 and 3 are then disabled and enabled again. Their
        first new round holds a lone defect at that site, which must be counted
        and peeled as in the probe. Lanes 0 and 2 stay enabled, so the carry
-       must still remove the pushed defect from their next round
+       must still remove the pushed defect from their next round. Sign-off's
+       faults check plants a peeler that keeps the carry through
+       ``lane_clear`` (``tests/cases/sim/carry_kept_on_clear.patch``) and
+       requires the bench to fail on it
 
 The sign-off runs give no ``+seed``, so the testbench's own draws come from
 seed 1 and only the random start state follows the Verilator seed. We ran

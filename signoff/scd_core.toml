@@ -134,3 +134,9 @@ built = "build/handoff/views/scd_core_*.lib"
 [[fault]]
 patch = "tests/cases/sim/bist_banks_swapped.patch"
 fails = "bench"
+
+# A lane's carry must be gone after the lane is cleared, so the first round
+# after a disable keeps its defects at the carried sites.
+[[fault]]
+patch = "tests/cases/sim/carry_kept_on_clear.patch"
+fails = "bench"
