@@ -221,7 +221,9 @@ What is closed:
   the route of the core-g40 flow;
 - the placed lane abstract with 0.06 um2 on every input, on which core-g41
   was laid out, and the carry check of the core testbench's `lanes` run,
-  which fails on a peeler that keeps a lane's carry through `lane_clear`;
+  which fails on a peeler that keeps a lane's carry through `lane_clear`
+  (planted as a fault in the core's sign-off; `--only faults` passed on it,
+  signoff-faults-g41, while the full run signoff-core-g41 predates it);
 - the reviews of the plan and its changes, rows L1 to L32 of the design
   review.
 
