@@ -1,5 +1,5 @@
 CORE_BACKEND_TCL = $(CORE_FLOW)/settings.tcl $(CORE_FLOW)/corners.tcl flow/common/wire_rc.tcl $(CORE_FLOW)/stage_report.tcl \
-  $(CORE_FLOW)/hold.tcl $(CORE_FLOW)/antennas.tcl $(CORE_FLOW)/twins.tcl flow/common/supplies.tcl $(CORE_SDC)
+  $(CORE_FLOW)/route_layers.tcl $(CORE_FLOW)/hold.tcl $(CORE_FLOW)/antennas.tcl $(CORE_FLOW)/twins.tcl flow/common/supplies.tcl $(CORE_SDC)
 
 # Clock insertion inside the lane at the slow and fast corners. The placed
 # lane's views are written with LANE_CLOCK_BUDGET in place of its tree, and
@@ -82,24 +82,34 @@ $(foreach corner,slow typical fast,$(eval $(call core_spef,6_3_eco,eco,$(corner)
 # pin without an access point (DRT-1231) names the pin's net and ends with
 # code 3; the next session routes that net again first. Four such restarts
 # at most.
+# The rounds time the lanes on the routed lane's models, as sign-off does.
+# The placed lane's models give its clock pin the load of every flop, and
+# with them the lane pins' clock read 0.1 ns later at ff than on the routed
+# lane (core-g41). The ECO waits for the lane's back end.
 # core_eco: round from stage $(1) (key $(2), extraction keys $(3)_*) to
 # stage $(4), key $(5).
+CORE_ECO_LANE_FILES = $(foreach corner,$(SCD_CORNERS),$(LANE_VIEWS)/scd_lane_$(SCD_LABEL_$(corner)).lib) \
+  $(LANE_BUILD)/scan_chains.txt
+core_eco_env = $(core_backend_env) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+  CORE_LANE_MODEL=$(abspath $(LANE_VIEWS)/scd_lane_$(SCD_LABEL_fast).lib) \
+  CORE_LANE_CHAINS=$(abspath $(LANE_BUILD)/scan_chains.txt)
+
 define core_eco
 $$(CORE_KEYS)/$(5): FORCE | $$(CORE_BUILD)/$(1)_slow.spef $$(CORE_BUILD)/$(1)_typical.spef \
-  $$(CORE_BUILD)/$(1)_fast.spef
+  $$(CORE_BUILD)/$(1)_fast.spef $$(CORE_ECO_LANE_FILES)
 	@$$(STAMP) $$@ $$(CORE_KEYS)/$(3)_slow $$(CORE_KEYS)/$(3)_typical $$(CORE_KEYS)/$(3)_fast \
 	  $$(CORE_FLOW)/eco.tcl $$(CORE_FLOW)/eco_route.tcl $(CORE_FLOW)/routed_antennas.tcl \
-	  $$(CORE_BACKEND_TCL) -- $$(CORE_ROUTE_ITERATIONS)
+	  $$(CORE_BACKEND_TCL) $$(CORE_ECO_LANE_FILES) -- $$(CORE_ROUTE_ITERATIONS)
 
 $$(CORE_BUILD)/$(4).odb: $$(CORE_KEYS)/$(5)
 	rm -f $$(CORE_BUILD)/$(4)_access.txt $$(CORE_BUILD)/$(4)_counts.tcl
-	$$(call openroad_stage,$$(core_backend_env) CORE_ROUTE_ITERATIONS=$$(CORE_ROUTE_ITERATIONS) \
+	$$(call openroad_stage,$$(core_eco_env) CORE_ROUTE_ITERATIONS=$$(CORE_ROUTE_ITERATIONS) \
 	  CORE_ECO_INPUT=$(1) CORE_ECO_OUTPUT=$(4) \
 	  CORE_SPEF_SLOW=$$(CORE_BUILD)/$(1)_slow.spef CORE_SPEF_FAST=$$(CORE_BUILD)/$(1)_fast.spef \
 	  CORE_SPEF_TYPICAL=$$(CORE_BUILD)/$(1)_typical.spef, \
 	  $$(CORE_FLOW)/eco.tcl,$$(CORE_LOGS)/$(4).log)
 	for attempt in 1 2 3 4 5; do \
-	  rc=0; $$(call openroad_stage,$$(core_backend_env) CORE_ROUTE_ITERATIONS=$$(CORE_ROUTE_ITERATIONS) \
+	  rc=0; $$(call openroad_stage,$$(core_eco_env) CORE_ROUTE_ITERATIONS=$$(CORE_ROUTE_ITERATIONS) \
 	    CORE_ECO_OUTPUT=$(4),$$(CORE_FLOW)/eco_route.tcl,$$(CORE_LOGS)/$(4)_route_$$$$attempt.log) || rc=$$$$?; \
 	  if [ $$$$rc -eq 0 ]; then exit 0; fi; \
 	  if [ $$$$rc -ne 3 ]; then echo "eco_route: stopped with code $$$$rc" >&2; exit $$$$rc; fi; \

@@ -612,6 +612,66 @@ for {set first 0} {$first < [llength $trunk_heads]} {incr first 2} {
 }
 puts "cts: [llength $trunk_heads] trunk heads on $fanouts clkbuf_16 behind the region root"
 
+# TRUNK DETOURS
+# A pair is sized for pair_span um of wire, but the global route takes a
+# trunk round full met4 tracks. On core-g41 two trunks ran north beside the
+# lanes' load pins, where the round load buses fill met4, and were routed
+# 100 um further west and back: 594 um of wire for 389 um planned, 127 fF
+# and 0.170 ns of slew at ss. A trial global route of the placed design
+# finds such nets, and each pair net routed more than 60 um longer than a
+# span gets another pair halfway along its planned path, before the branches
+# are balanced. The trial's routes are then dropped. The gcells and pin
+# offsets add up to 20 um to a route, and on the same layout a 476 um feed
+# net read 101 fF, while 580 um read 113 fF and 0.155 ns.
+proc route_length {net} {
+    set gcell 0
+    set length 0
+    set extents {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set gcell [expr {$gcell ? min($gcell, $width, $height) : min($width, $height)}]
+        lappend extents [expr {max($width, $height)}]
+    }
+    foreach extent $extents {
+        incr length [expr {$extent - $gcell}]
+    }
+    return [microns $length]
+}
+
+source flow/scd_core/route_layers.tcl
+global_connect
+detailed_placement
+estimate_parasitics -placement
+pin_access
+global_route -congestion_iterations 100 -critical_nets_percentage 10 -resistance_aware -allow_congestion
+set detours {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![regexp {^clk_.*_[0-9]+_net$} $name]} continue
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    if {[get_property [get_cells -of_objects $driver] ref_name] ne "sky130_fd_sc_hd__clkinv_16" || [llength $loads] != 1} continue
+    set length [route_length $net]
+    if {$length <= $pair_span + 60.0} continue
+    set from [location $driver]
+    set to [location [lindex $loads 0]]
+    set points [concat [list $from] [clear_corners $from $to] [list $to]]
+    set planned 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set planned [expr {$planned + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    insert_pair $loads [point_along $points [expr {$planned / 2}]] [string range $name 0 end-4]_split
+    lappend detours [format "%s %.0f um for %.0f um" $name $length $planned]
+}
+foreach net [$block getNets] {
+    $net clearGuides
+}
+puts "cts: [llength $detours] pair nets routed over [expr {$pair_span + 60.0}] um, each split by a pair: [join $detours {, }]"
+global_connect
+detailed_placement
+
 # CLOCK WIRE
 # The fitted clock wire is the mean of met3 and met4 over every routed net,
 # 0.2135 fF/um at ss. In the extraction of core-g5 the tree's own nets had

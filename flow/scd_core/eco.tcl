@@ -689,6 +689,110 @@ set left [repair_hold_leftovers 0.10 {}]
 if {[llength $left]} {
     puts "hold: no setup slack to mend [join $left {, }]"
 }
+# FLAT MEAN ARRIVAL
+# Flat timing counts the port budgets from the mean clock arrival over every
+# register, the lanes' too, which this session, with the lanes as blocks,
+# leaves out. At ff the lanes' registers are clocked before the core's, so
+# the input ports' hold paths are shorter in flat timing than here: it read
+# -0.004 ns at u_ingest/half_data[8]_reg, where this session read +0.10 ns
+# and sign-off on the core alone +0.058 ns (core-g41). The flat mean at ff
+# is estimated from the core's registers and, for each of a lane's scan
+# flops, the lane's clock pin plus the middle of the routed lane's insertion
+# (its model's earliest and latest clock tree path). The input ports' hold
+# paths get the difference from this session's reference pin on top of
+# their margin.
+proc clock_middle {pin corner} {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    return [expr {[dict get $times clk $corner] * 1e9}]
+}
+
+set channel [open $::env(CORE_LANE_MODEL) r]
+set text [read $channel]
+close $channel
+foreach side {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"} $side]
+    if {[regexp -all $pattern $text] != 1 || ![regexp $pattern $text -> lane_tree_$side]} {
+        error "eco: $::env(CORE_LANE_MODEL) gives no single ${side}_clock_tree_path"
+    }
+}
+set lane_tree [expr {($lane_tree_min + $lane_tree_max) / 2.0}]
+set lane_registers 0
+set channel [open $::env(CORE_LANE_CHAINS) r]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^chain \d+ (\d+) } $line -> length]} {
+        incr lane_registers $length
+    }
+}
+close $channel
+if {!$lane_registers} {
+    error "eco: $::env(CORE_LANE_CHAINS) lists no scan flops"
+}
+
+set sum 0.0
+set count 0
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set sum [expr {$sum + [dict get $corners fast] * 1e9}]
+    incr count
+}
+set lanes [get_cells -filter "ref_name == scd_lane" *]
+foreach lane $lanes {
+    set sum [expr {$sum + $lane_registers * ([clock_middle [get_full_name $lane]/clk fast] + $lane_tree)}]
+    incr count $lane_registers
+}
+set flat_mean [expr {$sum / $count}]
+set reference 0.0
+foreach key [array names ::clock_arrival::chosen clk,*] {
+    set reference [expr {max($reference, [clock_middle [get_full_name $::clock_arrival::chosen($key)] fast])}]
+}
+set input_margin [expr {0.10 + max(0.0, $reference - $flat_mean)}]
+puts [format "eco: mean clock at ff %.3f ns flat, reference pin %.3f ns, lane insertion %.3f ns over %d flops, input hold margin %.3f ns" \
+          $flat_mean $reference $lane_tree $lane_registers $input_margin]
+
+proc input_hold_misses {margin} {
+    set misses {}
+    foreach path [find_timing_paths -from [get_ports {syn_* cor_ready scan_en scan_in*}] -path_delay min -corner fast -slack_max $margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        lappend misses [get_property $path slack] [hold_path_pins $path]
+    }
+    return $misses
+}
+set left [repair_hold_leftovers $input_margin {} [list input_hold_misses $input_margin]]
+if {[llength $left]} {
+    puts "hold: no setup slack to mend [join $left {, }]"
+}
+
+# LANE OUTPUT BUDGETS
+# The lane's budget lets every output change from the mean clock arrival at
+# its registers on, plus the hold uncertainty, since each has a minimum
+# output delay of 0 ns. The model's own clock-to-output is later, so paths
+# from the lanes met hold here while lane 1's msk_valid changed 0.007 ns too
+# early for u_commit at ff by the budget (core-g41). Each path from a lane
+# output is held to the budget with a margin of 0.03 ns.
+set lane_hold_uncertainty 0.05
+proc lane_output_hold_misses {margin} {
+    set misses {}
+    foreach lane [get_cells -filter "ref_name == scd_lane" *] {
+        set name [get_full_name $lane]
+        set earliest [expr {[clock_middle $name/clk fast] + $::lane_tree + $::lane_hold_uncertainty}]
+        foreach pin [get_pins -of_objects $lane -filter "direction == output"] {
+            foreach transition {rise fall} {
+                set at_pin [get_property $pin arrival_min_$transition]
+                set slack [get_property $pin slack_min_$transition]
+                if {![string is double -strict $at_pin] || ![string is double -strict $slack] || $slack > 1e10} continue
+                if {$slack >= $at_pin - $earliest + $margin} continue
+                foreach path [find_timing_paths -${transition}_through $pin -path_delay min -corner fast -group_path_count 1] {
+                    lappend misses $slack [hold_path_pins $path]
+                }
+            }
+        }
+    }
+    return $misses
+}
+set left [repair_hold_leftovers 0.03 {} [list lane_output_hold_misses 0.03]]
+if {[llength $left]} {
+    puts "hold: no setup slack to mend [join $left {, }]"
+}
+
 foreach corner {slow typical fast} {
     report_checks -path_delay min -corner $corner -format end -group_path_count 3
 }

@@ -334,6 +334,46 @@ set arbiter_cells [concat [dict keys $grant_flops] [dict keys $arbiter_cells]]
 scd_place_block $arbiter_cells [expr {$stack_east + $face_gap}] $stack_middle east
 puts "commit arbitration: [llength $arbiter_cells] cells on the spine, flops $grant_names"
 
+# LANE READY GATES
+# msk_ready is the grant flop ORed with the lane's disable. Placement put
+# lane 3's gate beside the settings registers west of the stack, so the
+# grant ran from the spine round the stack and back, 4.7 ns of buffers, and
+# reached lane 3 6.33 ns after its reference against a budget of 6.0 ns
+# (core-g41). Each lane's gate goes on the spine in front of its msk_ready
+# pin, so the grant runs straight down the spine.
+set ready_cells {}
+foreach lane_inst $lane_insts {
+    set pin [$lane_inst findITerm msk_ready]
+    set gates {}
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [$driver findITerm CLK] ne "NULL" || [lsearch -exact $arbiter_cells $driver] >= 0} break
+        lappend gates $driver
+        if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 1} break
+    }
+    if {![llength $gates] || [regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[[lindex $gates end] getMaster] getName]]} {
+        error "lane ready gates: no logic gate drives [$lane_inst getName]/msk_ready through single-load buffers"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    scd_place_block $gates [expr {$stack_east + $face_gap}] $pin_y east
+    lappend ready_cells {*}$gates
+}
+puts "lane ready gates: [llength $ready_cells] cells in front of the msk_ready pins"
+
 # SCAN CHAINS
 # Chains are stitched once the timing-driven placement has moved the flops.
 # Stitched on the first placement (up to core-g24), they were ordered by
@@ -342,7 +382,7 @@ puts "commit arbitration: [llength $arbiter_cells] cells on the spine, flops $gr
 # lane channels.
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
     -pad_left 1 -pad_right 1
-foreach inst [concat $idle_registers $mux_cells $arbiter_cells] {
+foreach inst [concat $idle_registers $mux_cells $arbiter_cells $ready_cells] {
     $inst setPlacementStatus PLACED
 }
 
@@ -719,12 +759,17 @@ puts "round mux inputs: $input_nets inputs on $input_repeaters buf_16 repeaters,
 # the south edge. The slew repair left lane 0's on a few buf_12 over 2.1 mm,
 # and at ff they reached the lane 0.27 ns later than its budget allows
 # (core-g39). Where a lane pin lies more than 1,000 um from its test pin,
-# the buffers after the port's own buffer are replaced by a buf_16 every
-# 300 um, as for rnd_valid. Lane 3's short paths set the hold margin of the
-# test inputs, so they stay as they are.
+# the buffers after the port's own buffer are replaced by buf_16 repeaters.
+# Lane 3's short paths set the hold margin of the test inputs, so they stay
+# as they are. The test inputs' budget binds at ff, where a buf_16 takes
+# about 0.05 ns plus 0.5 ns per pF, so its delay hardly grows with the wire
+# behind it: with one every 300 um, lane 0's scan inputs spent 1.0 ns in
+# eight repeaters and missed the budget by 0.46 ns (core-g41). They get one
+# every 600 um, which keeps the slew at ss near 0.2 ns.
 set test_buffers 0
 set test_repeaters 0
 set test_reach [expr {round(1000.0 * $dbu)}]
+set test_pitch [expr {round(600.0 * $dbu)}]
 foreach lane_inst $lane_insts {
     for {set chain 0} {$chain < 4} {incr chain} {
         set pin [$lane_inst findITerm "scan_in\[$chain\]"]
@@ -768,7 +813,7 @@ foreach lane_inst $lane_insts {
         }
         set rise [expr {abs($to_y - $from_y)}]
         set length [expr {$rise + abs($to_x - $from_x)}]
-        set count [expr {max(1, int(ceil(double($length) / $repeater_pitch)))}]
+        set count [expr {max(1, int(ceil(double($length) / $test_pitch)))}]
         $pin disconnect
         for {set index 0} {$index < $count} {incr index} {
             set along [expr {$index * $length / $count}]
