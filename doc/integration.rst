@@ -9,7 +9,7 @@ Placement and neighbours
 ------------------------
 
 The core is a rectangle of 2,436.16 x 2,162.40 um (aspect ratio 1.13) in
-run core-g41, signed off with the lanes of run lane-g8c. The
+run core-g42, signed off with the lanes of run lane-g8c. The
 syndrome pins are on the west edge, where the link receiver abuts, and the
 correction pins on the east edge, where the transmitter abuts. Clock, reset,
 APB and test pins are on the south edge. The ``clk`` pin stands 913 to
@@ -91,7 +91,7 @@ earliest. The earliest arrival of every output at each corner is therefore
 listed in the `output arrival table <output_arrivals.rst>`_, which ``make
 model-check`` and ``make output-arrivals`` write from flat timing of the
 routed core and lanes, so that the chip's hold can be closed without the flat
-netlist. Its figures are those of run core-g41, the run whose views are
+netlist. Its figures are those of run core-g42, the run whose views are
 committed under ``views/``.
 
 The models' arcs include the core's clock insertion, so the chip must time

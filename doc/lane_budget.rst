@@ -185,11 +185,11 @@ port group and names every failing lane pin. For setup and for hold at each
 corner in each mode it also gives the worst margin over all pins and the
 number of pins over.
 
-Results on core-g41
+Results on core-g42
 -------------------
 
-The check was run on the routed core of core-g41 with the views of
-lane-g8c (``make lane-budget-check``, run checks-g41), at ss and at ff for
+The check was run on the routed core of core-g42 with the views of
+lane-g8c (``make lane-budget-check``, run checks-g42), at ss and at ff for
 setup and for hold, in every mode. Each margin is in ns, with its pin
 where the core uses more than its share. ``func`` and ``bist`` give the
 same figures, and ``shift`` differs only in the test pins.
@@ -203,76 +203,68 @@ same figures, and ``shift`` differs only in the test pins.
      - hold at ss
      - hold at ff
    * - round load inputs
-     - -0.675 (``u_lane0/rnd_valid``), 4 of 164 pins over, every
-       ``rnd_data`` pin meets
-     - +3.722
-     - +1.462
-     - +0.512
+     - +0.003 (``u_lane0/rnd_valid``)
+     - +3.994
+     - +1.578
+     - +0.556
    * - round load output
-     - +5.071
-     - +6.368
-     - +0.285
-     - +0.082
+     - +4.842
+     - +6.285
+     - +0.323
+     - +0.081
    * - commit outputs
-     - +0.589
-     - +4.947
-     - +0.083
-     - -0.007 (``u_lane1/msk_valid``), 1 of 504 pins over
-   * - commit input
-     - -0.333 (``u_lane3/msk_ready``), 2 of 4 pins over
-     - +3.748
-     - +2.128
-     - +0.784
-   * - settings
-     - +1.063
-     - +4.304
-     - +1.194
-     - +0.396
-   * - status
-     - +4.485
-     - +6.221
-     - +0.425
-     - +0.067
-   * - reset
-     - +1.135 (constant in ``shift``)
-     - +4.382
-     - +1.586
-     - +0.500
-   * - test inputs
-     - -2.306 (``u_lane0/scan_in[0]``), all 16 pins over in ``func``
-     - -0.459 (``u_lane0/scan_in[0]``), 11 pins over in ``func``;
-       -0.686 (``u_lane1/scan_en``), 15 in ``shift``
      - +0.459
-     - +0.207
+     - +4.876
+     - +0.272
+     - +0.047 (``u_lane1/msk_valid``)
+   * - commit input
+     - +0.610
+     - +4.081
+     - +2.366
+     - +0.770
+   * - settings
+     - +1.061
+     - +4.312
+     - +0.997
+     - +0.317
+   * - status
+     - +3.985
+     - +6.068
+     - +0.506
+     - +0.080
+   * - reset
+     - +0.665 (constant in ``shift``)
+     - +4.199
+     - +1.498
+     - +0.478
+   * - test inputs
+     - -1.471 (``u_lane0/scan_in[2]``), all 16 pins over in ``func``;
+       -4.534 (``u_lane0/scan_en``) in ``shift``
+     - -0.131 (``u_lane0/scan_in[3]``), 8 pins over in ``func``;
+       -1.158 (``u_lane0/scan_en``) in ``shift``
+     - +0.428
+     - +0.198
    * - test outputs
-     - -0.718 (``u_lane0/scan_out[2]``), 8 of 16 pins over
-     - +0.365
-     - +0.212
-     - +0.028
+     - -0.749 (``u_lane0/scan_out[1]``), 8 of 16 pins over
+     - +0.352
+     - +0.500
+     - +0.122
 
-The core's placement now puts the round load muxes with their select
-flops in the load channel and the commit arbitration on the spine, level
-with the middle of the stack, and repeats the round bus (the core budget
-record). On core-g39 the round load inputs missed by -3.402 ns and the
-commit outputs by -1.718 ns. Three groups still miss, and flat timing
-meets setup at ss (+0.232 ns):
+Every group but the lanes' test pins meets the budget, and hold meets the
+rule on every pin in every mode at ss and at ff. The placement puts the
+round load muxes with their select flops in the load channel, the commit
+arbitration on the spine level with the middle of the stack, and each
+lane's ``msk_ready`` gate on the spine in front of its pin. The round bus
+and ``rnd_valid`` are repeated by a buf_16 every 300 um, the upper lanes'
+scan inputs every 600 um. The ECO holds every path from a lane output to
+this rule with a margin of 0.03 ns.
 
-- ``rnd_valid`` comes from the round load gates south of the middle, which
-  were not moved, through the select flops, which were.
-- ``msk_ready`` is driven by the grant flops, now on the spine, and reaches
-  lanes 0 and 3 6.2 and 6.3 ns after their reference.
-- The test pins of the lanes come straight from and go straight to the
-  core's own test pins in the south strip, which have 5.3 ns in and 6.0 ns
-  out of their own, so the derivation above does not hold for them. The
-  buf_16 every 300 um that now carries the scan inputs of lanes 0 to 2 did
-  not make them faster: lane 0's worst input at ff was -0.266 ns on
-  core-g39 and is -0.459 ns on core-g41. We have not yet separated the
-  repeaters' part from the core's later mean clock arrival, from which the
-  port budget counts.
-
-Hold meets the rule on every pin in every mode at ss, and at ff on every
-pin but ``u_lane1/msk_valid``, whose fall reaches ``u_commit`` 0.131 ns
-after the pin and misses by -0.007 ns in every mode (it met by +0.012 ns on
-core-g40). The check
-does not time ``msk_data[125]`` to ``msk_data[127]``, which are tied low
-inside the lane and have no arc in its model.
+The test pins of the lanes come straight from and go straight to the
+core's own test pins in the south strip, which have 5.3 ns in and 6.0 ns
+out of their own, so the derivation above does not hold for them. Lane 0's
+scan inputs cross 2.1 mm. ``scan_en`` also passes a hold delay cell at the
+core's port, 1.15 ns at ss, which hold at the core's own scan flops in
+``shift`` needs, ahead of the whole tree. Flat timing meets setup at ss
+(+0.041 ns). The check does not time ``msk_data[125]`` to
+``msk_data[127]``, which are tied low inside the lane and have no arc in
+its model.

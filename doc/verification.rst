@@ -197,7 +197,7 @@ the core's ``decode`` run, whose dense and pairs cases reach them: a boundary
 flag that the wave can set but not clear, a term of a column scan, and the
 reach of one site through one inner edge.
 
-On the RTL of this commit the core's own draw (signoff-core-g41) caught 26
+On the RTL of this commit the core's own draw (signoff-core-g42) caught 26
 of 30 and 20 of 20. The draw includes the missing reset of the second stage
 of the BIST request synchronizer on the ``clk`` side. With ``clk`` running
 through a reset that stage is cleared in one cycle anyway, so only the

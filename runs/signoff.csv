@@ -2,19 +2,19 @@ name,figure,value
 scd_core,bench_bist_cycles,20508
 scd_core,bench_cycles_per_round,75
 scd_core,bench_latency_cycles,71
-scd_core,cell_area_um2,310306
+scd_core,cell_area_um2,313243
 scd_core,core_area_um2,5.17161e+06
 scd_core,die_area_um2,5.26795e+06
 scd_core,excepted_endpoints,738
 scd_core,exceptions,17
-scd_core,hold_slack_ns,0.051707
+scd_core,hold_slack_ns,0.100209
 scd_core,max_delays_ns,18.333
 scd_core,period_ns,13.333
-scd_core,power_mw,107.844
-scd_core,setup_slack_ns,0.306391
+scd_core,power_mw,107.714
+scd_core,setup_slack_ns,0.040748
 scd_core,synth_cells,21657
 scd_core,timed_endpoints,21341
-scd_core,wire_length_um,2.208e+06
+scd_core,wire_length_um,2.22732e+06
 scd_lane,bench_cycles_per_round,75
 scd_lane,bench_latency_cycles,71
 scd_lane,cell_area_um2,171077

@@ -1097,7 +1097,7 @@ MACRO scd_core
   END rst_n
   PIN scan_en
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.2130 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
@@ -1106,7 +1106,7 @@ MACRO scd_core
   END scan_en
   PIN scan_in[0]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.7425 ;
+    ANTENNAGATEAREA 0.4260 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
@@ -1635,7 +1635,7 @@ MACRO scd_core
   END syn_data[28]
   PIN syn_data[29]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.1260 ;
+    ANTENNAGATEAREA 0.2130 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
@@ -1734,7 +1734,7 @@ MACRO scd_core
   END syn_data[9]
   PIN syn_lane[0]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.9900 ;
+    ANTENNAGATEAREA 1.4850 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
@@ -1778,7 +1778,7 @@ MACRO scd_core
   END syn_round[0]
   PIN syn_round[1]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.2130 ;
+    ANTENNAGATEAREA 0.7425 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
@@ -1787,7 +1787,7 @@ MACRO scd_core
   END syn_round[1]
   PIN syn_round[2]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.9900 ;
+    ANTENNAGATEAREA 0.7425 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
@@ -1805,7 +1805,7 @@ MACRO scd_core
   END syn_round[3]
   PIN syn_round[4]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.9900 ;
+    ANTENNAGATEAREA 0.7425 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
@@ -1814,7 +1814,7 @@ MACRO scd_core
   END syn_round[4]
   PIN syn_round[5]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.9900 ;
+    ANTENNAGATEAREA 0.2130 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
@@ -1823,7 +1823,7 @@ MACRO scd_core
   END syn_round[5]
   PIN syn_round[6]
     DIRECTION INPUT ;
-    ANTENNAGATEAREA 0.9900 ;
+    ANTENNAGATEAREA 0.7425 ;
     USE SIGNAL ;
     PORT
       LAYER met3 ;
