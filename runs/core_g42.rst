@@ -150,3 +150,11 @@ the core's own scan flops needs it: sign-off reads +0.424 ns at
 ``u_control/commit_count[39]_reg/SCE`` in ``shift`` at ff through it. We did
 not move it onto the core's branches in this run. The model check still
 fails on the lanes' scan inputs, now up to 0.174 ns at ``scan_in[9]``.
+
+A trial ECO on core-g42 (core-g43a in the run table) gave each lane's
+``scan_en`` a buf_16 chain of its own from the port's net, every 600 um,
+and removed the lanes' old branch. Its first round ran and routed, but the
+second round stopped in the new step (STA-2204, ``get_property`` on a null
+object), and its session read setup -0.21 ns on the first round's extraction before repair.
+We did not carry it on in this session, so the lanes' ``scan_en`` stays as
+core-g42 has it.
